@@ -1,0 +1,400 @@
+=======================
+Achernar-ACQ specification
+=======================
+
+Achernar-ACQ searches eight antenna-band inputs for GNSS signals. Each lane correlates its samples with a local Gold code at ``CODE_PHASES`` code phases, half a chip apart, and with two carrier replicas 8 kHz apart. Every window (125 us, 125,000 samples) each correlator tap dumps a partial sum. The top keeps the eight partial sums of each 1 ms epoch in a ring SRAM, runs a zero-padded 16-point FFT over them, and adds the squared magnitudes into an accumulation SRAM over the epochs of a survey. At the end of a survey it reports the four strongest bins of each lane on a 64-bit valid/ready stream.
+
+The method is the partial matched filter with FFT described in "A New FFT Acquisition Scheme Based on Partial Matched Filter in GNSS Receivers for Harsh Environments" (section 2.3). The carrier pair sits at plus and minus 1/(2 Tp) of the search centre, with Tp the 125 us partial-correlation length, so the two 16-point spectra join into 32 contiguous Doppler bins at 500 Hz spacing.
+
+The design is implemented in ASAP7. Setup is timed at SS (0.63 V, 100 C), hold at SS and FF (0.77 V, 0 C), and power at TT. The core clock runs at 1.0 GHz and equals the sample rate.
+
+Levels and sizes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Content
+   * - partition
+     - ``acq_lane``
+     - ``u_lane0`` to ``u_lane7``
+     - elastic buffer, unpack and deskew, carrier NCOs and mixers, code generator, correlator array, lane control
+   * - top
+     - ``acq_top``
+     -
+     - epoch distribution, eight back ends ``u_post0`` to ``u_post7`` with 16 SRAMs, result merger and FIFO, APB slave and register file, survey control, clock gates, clock muxes and reset synchronizers
+
+The partition is hardened once and placed eight times. The sizing parameter ``CODE_PHASES`` sits in ``acq_pkg``. It must be even and between 40 and 64, because a lane yields ``32 x CODE_PHASES`` bins per epoch and the throughput goal is 1,280 bins. It is set to 40. The cell counts of the first synthesis and the sizing decision are kept in ``runs/``.
+
+Main sizes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - samples per window W
+     - 2,500 to 125,000, reset 125,000
+     - 125 us at 1 GHz. The lower limit leaves the back end one window to read the ring (2,050 cycles at 64 code phases).
+   * - accumulator width
+     - 25 bits signed
+     - 125,000 x 127 = 15,875,000, below 2^24 = 16,777,216
+   * - taps
+     - ``2 x CODE_PHASES`` complex taps (80)
+     - one per code phase and carrier
+   * - dump beat
+     - 64 bits, ``CODE_PHASES`` beats per dump
+     - four 16-bit components after one rounder and saturator at the head of the dump chain
+   * - ring SRAM
+     - ``8 x CODE_PHASES / 2`` = 160 of 256 words of 128 bits
+     - two beats a word, eight slots an epoch
+   * - accumulation SRAM
+     - ``4 x CODE_PHASES`` = 160 of 256 words of 256 bits
+     - eight 32-bit bins a word, 32 bins a code phase
+   * - FFT output
+     - 20 bits signed per component
+     - 8 x 32,768 x (cos + sin) <= 370,728 < 2^19
+   * - squared magnitude
+     - 38 bits before the shift
+     - 2 x 370,728^2 < 2^38
+   * - noise-floor sum T
+     - 43 bits
+     - 1,280 bins of 32 bits (2,048 bins at 64 code phases)
+   * - back-end time per epoch
+     - ``32 x CODE_PHASES`` + about 30 cycles
+     - one bin a cycle, so 1,310 cycles at 40 code phases
+
+Data formats
+============
+
+Lane words
+----------
+
+A lane word carries four complex samples, sample 0 first in time. Sample j is bits ``[8j+7:8j]``, with I in the low nibble and Q in the high nibble. Both are 4-bit two's complement (-8 to 7).
+
+Carrier NCOs and mixers
+-----------------------
+
+Each carrier NCO is a 32-bit phase accumulator. In epoch sample n (counted from 0 at the epoch) its phase is ``n x F mod 2^32``, where F is the carrier's frequency word, so the phase is 0 at sample 0 of every epoch. The table index is the phase's top six bits, ``i = phase[31:26]``. The tables hold ``C[i] = round(15 cos(2 pi i / 64))`` and ``S[i] = round(15 sin(2 pi i / 64))``, rounded half away from zero.
+
+The mixer rotates the sample by the negative phase and clamps each component to the range -127 to 127::
+
+   I' = clamp(I x C[i] + Q x S[i])
+   Q' = clamp(Q x C[i] - I x S[i])
+
+A carrier offset of f Hz from the sample's own frequency needs ``F = round(f / 1e9 x 2^32)`` taken mod 2^32. Software sets carrier B 8 kHz above carrier A and the search centre 4 kHz above A.
+
+Code generator
+--------------
+
+The code NCO is a 32-bit accumulator that starts at 0 at every epoch and adds the code frequency word ``Fc`` in every sample. The half-chip count before epoch sample n is ``h(n) = floor(n x Fc / 2^32)``. Half chip j carries chip ``floor(j / 2)``.
+
+The Gold code comes from two 14-bit Fibonacci LFSRs, G1 and G2, with programmable taps, initial states and code length L (1 to 16,383 chips). At every epoch both registers load their initial states, and chip 0 is ``G1[0] xor G2[0]``. Each register advances from r to ``{parity(r & taps), r[13:1]}``, so chip c is the output after c advances. After chip L - 1 both registers load their initial states again, so the code repeats every L chips.
+
+Tap k (0 to ``CODE_PHASES - 1``) in epoch sample n uses the code bit of half chip ``h(n) - k``. A half chip before the start of the epoch (``h(n) - k < 0``) has code bit 0.
+
+Correlator taps
+---------------
+
+Each tap holds four 25-bit accumulators, one for each of ``A_I``, ``A_Q``, ``B_I`` and ``B_Q``. In each sample of a window every accumulator adds its mixed component, negated where the tap's code bit is 1::
+
+   acc <= (first sample of window ? 0 : acc) + (code ? -x : x)
+
+This is a one-cycle loop. The value of the accumulator after the last sample of window j is the partial sum of window j.
+
+Windows are counted from the epoch. Window j (0 to 7) holds epoch samples ``j x W`` to ``(j + 1) x W - 1``.
+
+Dump rounding
+-------------
+
+At the end of every window all taps copy their sums into their dump registers, which then shift to the head of the chain, code phase 0 first. The head shifts each component right by the dump shift s (0 to 9), rounding half up, and saturates it to 16 bits::
+
+   v = (acc + (s > 0 ? 2^(s-1) : 0)) >>> s
+   out = min(max(v, -32768), 32767)
+
+A beat whose four components include a clamped one carries the saturation flag. The beat is ``{B_Q, B_I, A_Q, A_I}``.
+
+FFT
+---
+
+For each code phase p and carrier, the eight partial sums of an epoch form ``x[n] = I + jQ`` (n = 0 to 7), zero-padded to 16 points. The FFT is a radix-2 decimation-in-frequency transform in four stages. Stage s (s = 0 to 3) has span ``d = 8 >> s`` and, for each pair ``(i, i + d)`` with ``i mod 2d < d``::
+
+   a[i]     <= a[i] + a[i + d]
+   a[i + d] <= (a[i] - a[i + d]) x W^(m),  m = (i mod d) x 2^s
+
+The twiddle product is exact for ``m = 0`` (times 1) and ``m = 4`` (times -j, which maps ``a + jb`` to ``b - ja``). For every other m it uses ``c = round(16384 cos(2 pi m / 16))`` and ``e = round(16384 sin(2 pi m / 16))`` and rounds half up::
+
+   re = (a x c + b x e + 8192) >>> 14
+   im = (b x c - a x e + 8192) >>> 14
+
+which is ``(a + jb)(c - je)`` scaled back by 2^14. Additions are exact. After the last stage ``a[bitreverse4(k)]`` is ``X[k]``. All values fit 20-bit signed components.
+
+Bin k of carrier A becomes Doppler bin ``(k + 8) mod 16``. Bin k of carrier B becomes Doppler bin ``16 + (k + 8) mod 16``. Doppler bin d stands for ``(d - 16) x 500 Hz`` from the search centre.
+
+Magnitude and accumulation
+--------------------------
+
+The magnitude of bin X is ``min((re^2 + im^2) >> g, 2^32 - 1)``, where g is the magnitude shift (0 to 38). The accumulation SRAM adds each magnitude to its bin, saturating at ``2^32 - 1``. The first complete epoch of a lane in a survey writes instead of adding.
+
+Peak selection
+--------------
+
+After the last epoch of a survey the back end scans the lane's ``32 x CODE_PHASES`` bins. A bin is ranked above another when its power is larger, and on equal power when its code phase is lower, then when its Doppler bin is lower. The four best candidates are reported, best first.
+
+Doppler bin 0 (the fftshifted bin 0 of carrier A) also holds the alias of a signal at the search centre, which appears at the same strength in Doppler bin 16. Bin 0 of code phase p is therefore a candidate only where its power, less the lane's mean bin power, exceeds three times that of bin 16 of the same code phase, less the mean. With N = 32 x ``CODE_PHASES`` bins and T the sum of all of them, the test is done without division::
+
+   N x P0 + 2 x T > 3 x N x P16
+
+All other bins are always candidates. A true signal at bin 0 gives bin 16 about one ninth of its power, because the partial matched filter's envelope falls from 0.64 to 0.21, and subtracting the mean keeps a weak signal in noise from being rejected as an alias.
+
+Result word
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:61
+     - lane
+     - lane number
+   * - 60:59
+     - rank
+     - 0 is the strongest
+   * - 58:53
+     - code phase
+     - tap index p
+   * - 52:48
+     - Doppler bin
+     - d, 0 to 31
+   * - 47:40
+     - survey
+     - survey number
+   * - 39
+     - last
+     - last word of the survey's list
+   * - 38
+     - lane error
+     - the lane had an error or a gap during the survey
+   * - 37
+     - saturation
+     - a dump beat of the survey saturated
+   * - 36
+     - no data
+     - the lane completed no epoch in the survey; power, phase and bin are 0
+   * - 35:32
+     - reserved
+     - 0
+   * - 31:0
+     - power
+     - accumulated power of the bin
+
+Lane pipeline
+=============
+
+Elastic buffer
+--------------
+
+The elastic buffer is a 16-word FIFO of 33-bit entries, a 32-bit word and a gap bit. Its write side runs on ``lane_rclk``. The pointers are 5-bit Gray codes, and each crosses through a two-flop synchronizer per bit. The read side runs on ``core_clk``.
+
+While the lane runs, the write side writes one entry in every ``lane_rclk`` cycle, taken from the ``lane_valid`` and ``lane_data`` pins as registered one cycle earlier. A cycle with ``lane_valid`` low writes a zero word with the gap bit set, so the samples keep their timing. A gap word that reaches the array flags a gap in the lane's status.
+
+The read side starts once it sees eight words, whatever the epoch, and then takes one word every four core cycles. The lane joins at the next epoch. The fill level then only moves with the recovered clock's phase wander. The write side sees the read pointer two or three reads late, and the read side sees the write pointer up to one write late. The write side flags overflow when its view of the fill level reaches 16, and the read side flags underflow when it finds no word to read. Starting at eight words this leaves at least five words of tolerance each way.
+
+Overflow, underflow and a lane reset set the lane's error, take the lane out of its epoch, and restart the buffer. The core side drops the run request, the write side stops and acknowledges, the read side empties the buffer by taking the synchronized write pointer, and the run request rises again. The lane rejoins at the first epoch after the buffer refills. Neither pointer is reset by a restart.
+
+A restart starts reading after eight words again, so the lane's alignment after a restart can differ from the calibrated one by up to one word. Software must recalibrate the deskew after every restart and after the lane is turned on. The status register gives the fill level and read phase seen at each epoch for that purpose.
+
+Unpack and deskew
+-----------------
+
+The unpacker gives the four samples of a word in four consecutive cycles, sample 0 first. The deskew delay line holds 33 samples. Deskew D (0 to 32) delays the sample stream by D cycles.
+
+At the lane's epoch cycle the status captures the fill level F and the read phase P. F is the synchronized write pointer less the read pointer, which points at the next word to read. P is the index within its word of the sample entering the delay line. That sample is sample P of the word F words before the newest word the read side sees (F = 0 is the newest). With deskew D, epoch sample 0 is the sample that entered the delay line D cycles before the epoch cycle.
+
+A write at a ``lane_rclk`` edge becomes visible to the read side at the second core clock edge after it. The pin register samples ``epoch_strobe`` at a core clock edge, and the lanes' epoch cycle is the cycle that begins four core clock edges later.
+
+Broadcast and correlator array
+------------------------------
+
+Both mixed samples go to every tap through a register fan-out tree of equal depth, each register driving at most about 16 loads. The code shift register, the window start and the dump load are delayed by the same depth, so every tap sees sample n with its own code bit in the same cycle.
+
+The dump registers shift towards the head one code phase per cycle, so a dump leaves the partition as ``CODE_PHASES`` consecutive beats, code phase 0 first. Rounding once at the head rather than in every tap saves about 300 instances per code phase.
+
+Lane control
+------------
+
+An enabled lane joins an epoch at the epoch cycle if its buffer is reading. It then counts W samples a window and dumps at the end of each window. After the eighth dump it waits for the next epoch. A strobe that comes before the eighth dump abandons the epoch's sums (no further dump of that epoch) and flags an error, and the lane starts the new epoch at once.
+
+Clearing the lane's enable stops it at the next epoch. A lane that is in an epoch finishes it, including the eighth dump. The lane then drops its run request, and reports idle once its write side has stopped, its buffer is empty and its dump chain is empty.
+
+Top
+===
+
+Epoch distribution
+------------------
+
+``epoch_strobe`` is registered at the west edge and sent to every lane and back end through a balanced register pipeline. Every lane's epoch register sees the strobe in the same cycle, four core cycles after the pin register samples it. After deskew, all eight arrays therefore take same-epoch samples in the same cycle.
+
+Lane back end
+-------------
+
+Each lane has a back end, ``acq_post``, placed in its lane's column.
+
+The ring writer packs the dump beats of code phases 2m and 2m + 1 into one 128-bit word, the even phase in the low half, at ring address ``slot x CODE_PHASES / 2 + m``.
+
+After the eighth dump of an epoch that belongs to a survey, the FFT reads each code-phase pair's eight words and streams the four 16-point transforms of the pair (code phase 2m carrier A, 2m carrier B, 2m + 1 carrier A, 2m + 1 carrier B), one bin a cycle. The next epoch's dump 0 overwrites slot 0 one window after the strobe, so the back end finishes reading within ``32 x CODE_PHASES + 30`` cycles, which is less than the shortest window.
+
+The accumulation SRAM holds code phase p's Doppler bins 8q to 8q + 7 in word ``4p + q``, bin ``8q + r`` in bits ``[32r + 31:32r]``. The read-modify-write of a word takes two cycles, a read and a write, out of the eight cycles in which its bins arrive. A bin that is written is counted in the lane's progress counter.
+
+After the last epoch of a survey, and once the lane's last dump has been processed, the peak finder reads the accumulation SRAM twice. The first pass sums the bins into T, and the second keeps the four best candidates. A lane that completed no epoch in the survey skips the scan and sends four words with the no-data flag.
+
+SRAM clock pins of each column are clocked about 60 ps ahead of the back end's registers, because the fakeram inputs need about 50 ps of hold.
+
+Survey control
+--------------
+
+Writing 1 to ``CONTROL.start`` starts a survey, which begins at the next epoch strobe and lasts the programmed number of epochs (1 to 256). A lane takes part if it is enabled when the survey starts or is enabled during it. An epoch belongs to the survey if its strobe is one of the survey's strobes, and only such epochs are accumulated. The first complete epoch of each lane writes its bins, later ones add.
+
+At the strobe that ends the survey, lanes whose ``off_at_end`` bit is set have their enable cleared. Once every taking-part lane's back end has its list, the merger pushes the lists into the result FIFO. The survey stays busy until then.
+
+Result stream
+-------------
+
+The merger takes the lists in lane order into a 32-word FIFO. The FIFO drives ``res_valid`` and ``res_data`` from registers. A word is transferred in a cycle in which both ``res_valid`` and ``res_ready`` are high. If the FIFO still holds any word when a new survey's lists are ready, the new lists are dropped and the sticky overrun flag is set, because the lanes cannot stall.
+
+Registers
+---------
+
+An APB3 slave on ``apb_pclk`` passes each access to the core-clock register file with a four-phase request and acknowledge handshake, and holds ``apb_pready`` low until the access completes. The register map is in the interface document. Lane settings are forwarded over each lane's write-only configuration port.
+
+Lane power-down
+---------------
+
+Each lane has two core clock gates in the top, one for the lane and one for its back end, and the partition has a gate at its ``lane_rclk`` root. Clearing a lane's enable stops the lane at the next epoch. Its core gate closes once the lane reports idle. Its back-end gate closes once the back end is idle and the lane takes part in no running survey, so a lane turned off during a survey still produces its list. Setting the enable opens both gates before the run request is forwarded.
+
+The core gates are held open while the core reset is asserted, because their enables reset to open, and for eight cycles around every configuration write to the lane. A lane that is off therefore still takes its reset and its configuration. The rclk gate is held open while the lane's write-side reset is asserted.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Reaches
+   * - ``core_clk``
+     - west pin, test mux with ``scan_clk`` at the root
+     - 1.0 ns
+     - top logic, each lane and back end through its top-level clock gate
+   * - ``lane<i>_rclk``
+     - south pin under partition i, test mux with ``scan_clk`` beside the pin
+     - 4.0 ns
+     - the lane's buffer write side, through a clock gate at the partition's rclk root
+   * - ``apb_pclk``
+     - north pin, test mux with ``scan_clk``
+     - 10 ns
+     - the APB front end
+   * - ``scan_clk``
+     - west pin
+     - 10 ns
+     - every flip-flop in ``shift``
+
+The core tree runs from the west pin as a balanced trunk along the channel north of the partitions. Its budget is 320 ps from the west pin to each partition's clock pin, 230 ps inside the partition and 50 ps of margin, within 600 ps of insertion and 100 ps of skew across both levels. Each rclk tree stays within 350 ps of insertion and 80 ps of skew.
+
+Resets are asynchronous at the pins and synchronized in their own domain. Every other flip-flop has a synchronous reset or none, because ASAP7 has no scan flip-flop with an asynchronous reset. In test mode the synchronized resets follow their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Alone, it does
+   * - ``core_rst_n``
+     - core, in the top and every lane
+     - clears all core-side state. ``res_valid`` is low and APB accesses complete with ``apb_pslverr`` until the APB side has seen the reset end
+   * - ``lane<i>_rst_n``
+     - lane i write side
+     - clears the write pointer. The core side sees it through a synchronized status, flags an error, leaves the current epoch and rejoins at the first epoch after the buffer refills
+   * - ``apb_presetn``
+     - APB front end
+     - drops a request in flight. The four-phase handshake lets the core side finish, and register contents are kept
+
+The core side of the register handshake holds a reset status from its reset until the APB side has returned a synchronized acknowledgement that it saw the status and dropped any request. Only then, and after it has seen the request low, does the core side take a request. A core reset of any length is therefore seen by the APB side, and an access in flight completes with ``apb_pslverr``. No port accepts a transfer while the logic behind it is in reset.
+
+Modes
+=====
+
+In ``func`` all functional clocks run and ``test_mode`` and ``scan_en`` are 0. In ``shift`` ``scan_clk`` reaches every register and ``test_mode`` and ``scan_en`` are 1. The rclk test muxes are in the top, so in ``shift`` both clock pins of every partition carry ``scan_clk``, and one timing view of the partition serves both modes.
+
+Each partition has four scan chains and the top four of its own, 36 at the top pins. A chain does not mix the rclk and core branches without a lockup latch, and no chain ends on a synchronizer's first stage. ASAP7's scan flip-flops have an inverting output, which the shift simulation allows for.
+
+Crossings
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Scheme
+   * - write pointer, 5-bit Gray
+     - ``lane_rclk``
+     - ``core_clk``
+     - two-flop synchronizer per bit
+   * - read pointer, 5-bit Gray
+     - ``core_clk``
+     - ``lane_rclk``
+     - two-flop synchronizer per bit
+   * - run request
+     - ``core_clk``
+     - ``lane_rclk``
+     - two-flop synchronizer, level
+   * - write-side active, overflow and reset status
+     - ``lane_rclk``
+     - ``core_clk``
+     - two-flop synchronizers, levels
+   * - buffer entries
+     - ``lane_rclk``
+     - ``core_clk``
+     - qualified by the write pointer synchronizer
+   * - APB request
+     - ``apb_pclk``
+     - ``core_clk``
+     - two-flop synchronizer, four-phase
+   * - APB address, write data and direction
+     - ``apb_pclk``
+     - ``core_clk``
+     - held while the request is high, qualified
+   * - APB acknowledge and core reset status
+     - ``core_clk``
+     - ``apb_pclk``
+     - two-flop synchronizers
+   * - APB read data and error
+     - ``core_clk``
+     - ``apb_pclk``
+     - held while the acknowledge is high, qualified
+   * - reset status acknowledgement
+     - ``apb_pclk``
+     - ``core_clk``
+     - two-flop synchronizer
+
+Each Gray bus has a maximum delay of 1.0 ns to its synchronizer, ignoring clock latency, and no hold check. Its bit-to-bit skew must stay within 200 ps.
+
+Floorplan
+=========
+
+The partition is about 64 x 160 um (1:2.5) at 52% utilization, and is resized from the first synthesis. ``lane_rclk``, ``lane_rst_n``, ``lane_valid``, ``lane_data`` and the scan chain pins are on its south edge, everything else on the north edge. Routing uses M1 to M6, with power pins on M6. Placement runs south to north in data-flow order: write side and rclk tree, then buffer read, deskew, NCOs and mixers, then the tap array with the code register beside it, and the dump chain leaving north.
+
+The top is about 620 x 310 um. The partitions sit in a row on the south edge at a 76 um pitch with 12 um channels, each over its lane's pins. Above each partition, past a 12 um channel, its two SRAMs stand side by side, 84 um tall. The ring SRAM is mirrored at the column's west side with its pins facing east, and the accumulation SRAM sits at the east side with its pins facing west. The back end is placed between them, in a gap of about 26 um. A north band holds survey control, the result merger, the registers, and the result and APB pins. ``core_clk``, ``scan_clk``, ``core_rst_n`` and ``epoch_strobe`` enter on the west. Routing uses M1 to M7, with M7 straps over the partitions joined to their M6 grid.
+
+The static IR-drop limit of 3% is shared as 2.0% inside the partition and 1.0% in the top. The SRAMs are counted at 2.5 mW (256x128) and 4 mW (256x256).
