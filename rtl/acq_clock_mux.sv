@@ -1,0 +1,11 @@
+module acq_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select_test,
+  output logic clk_out
+);
+
+  // select_test is static in every mode, so a plain mux cannot glitch
+  assign clk_out = select_test ? clk_test : clk_func;
+
+endmodule
