@@ -1,0 +1,100 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it: sizes against the floorplan, budgets across the boundary and the corners, the clock and power plans, and the design's own hazards. Each finding below was shown by a failing case, and the plan was changed before design work. R12 to R17 came from a second reading of the plan and were settled in the specification. A test or run is named for each. Runs are bench runs (``+test=NAME``) unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A lane enabled mid-epoch overflows an 8-word buffer while the read side waits for the epoch, and in steady state two words of wander already overflow it.
+     - high
+     - 16 words, 5-bit Gray pointers, reading starts at eight words whatever the epoch, full and empty judged with the synchronizer lag counted, leaving five words each way.
+     - ``late_start``, ``wander`` (five words without error, nine with error and rejoin)
+   * - R2
+     - At 32 code phases a lane yields 1,024 bins per epoch against the goal of 1,280, and an odd count splits a pair across ring slots.
+     - high
+     - ``CODE_PHASES`` even, 40 to 64, one rounder at the head of the dump chain. The planned size is corrected if 40 is above 25,000 instances.
+     - first-synthesis cell count in ``runs/``, ``FIGURE lane_bins_per_epoch`` of ``workload``
+   * - R3
+     - A 24-bit accumulator wraps at 65,536 full-scale samples and reads a large positive sum as negative with no flag.
+     - high
+     - 25-bit accumulators, mixer clamped to plus or minus 127, window limited to 2,500 to 125,000, early strobe abandons the epoch with an error.
+     - ``saturation`` (sign and flag), ``registers`` (window limits). The 125,000-sample bound is shown by arithmetic in the specification.
+   * - R4
+     - A sustained run at the specified epoch takes over two million cycles, beyond the bench's time budget.
+     - high
+     - The workload runs on a scaled epoch (W = 2,500, strobe every 20,000 cycles). The window's reset value is checked on its own.
+     - ``workload`` and its run time in ``runs/``, ``registers`` (WINDOW reset value)
+   * - R5
+     - A gated lane misses a core reset and a configuration write, while APB reports success.
+     - high
+     - Gate enables reset to open, gates held open around every configuration write, rclk gate held open during the lane's reset.
+     - ``power`` (core reset with lanes off, then enabled; configuration of an off lane)
+   * - R6
+     - One timing view of the partition cannot serve both top modes while the rclk test mux sits inside it.
+     - high
+     - The rclk test muxes move into the top beside each pin, and the partition's ``shift`` SDC creates ``scan_clk`` on both clock pins.
+     - the top's ``signoff run`` timing in ``func`` and ``shift``
+   * - R7
+     - Every fakeram input needs about 50 ps of hold, which would take thousands of hold buffers in the 26 um gap.
+     - high
+     - Each column's SRAM clock pins are clocked about 60 ps ahead of its back-end registers, and the top's estimate becomes about 25,000 instances.
+     - hold at FF in the top's ``signoff run``, with the hold-buffer count in ``runs/``
+   * - R8
+     - The first partition outline gave 68% utilization, not 52%, and pushed the trunk past its insertion share.
+     - medium
+     - About 64 x 160 um, resized from the first synthesis, 76 um pitch, 320 ps of insertion in the top and 230 ps in the partition.
+     - floorplan check script and the first placement's utilization
+   * - R9
+     - A signal at the search centre appears equally in Doppler bins 0 and 16 and the tie rule reports it 8 kHz away.
+     - medium
+     - Bin 0 is a candidate only if its power clearly exceeds that of bin 16 at the same code phase.
+     - ``doppler`` (``doppler_centre`` and ``doppler_minus8k`` cases)
+   * - R10
+     - An APB write raised during core reset is performed after the release but completes with an error.
+     - medium
+     - The core side takes a request only after seeing it low since its reset, and the APB side drops the request on every error.
+     - ``resets`` (a write across the release of ``core_rst_n`` and one in the first cycle after it)
+   * - R11
+     - A 5-bit deskew register stops at 31 against a requirement of 32 samples.
+     - low
+     - A 33-entry delay line and a range of 0 to 32.
+     - ``deskew`` (deskew 0 and 32)
+   * - R12
+     - The bin-0 test of R9 ignores noise. With a true bin-0 signal as strong as the noise, bin 16 holds 1.1 times the noise and bin 0 twice it, so the factor of three rejects a peak that stands far above the floor.
+     - medium
+     - The lane's mean bin power is taken from both bins before the factor of three is applied, computed without division as ``N x P0 + 2T > 3 x N x P16``.
+     - ``doppler`` (``weak_bin0`` case)
+   * - R13
+     - A lane turned off during the last epoch of a survey reports idle while its dump chain still holds the eighth dump, so its gates close, the epoch is lost and the merger can wait for its list forever.
+     - high
+     - A lane reports idle only with its dump chain empty, and the back-end gate stays open until the lane's list has been taken.
+     - ``power`` (lane turned off mid-survey still delivers its list)
+   * - R14
+     - A core reset shorter than an ``apb_pclk`` period is never sampled by the APB side, which then waits for an acknowledge that never comes.
+     - high
+     - The core side holds its reset status until the APB side acknowledges having seen it, and takes no request until then.
+     - ``resets`` (5 ns core reset during an access)
+   * - R15
+     - A cycle with ``lane_valid`` low makes the read side run one word ahead for good, moving the lane four samples against the others with no flag.
+     - medium
+     - The write side writes a zero word with a gap bit in every cycle while the lane runs, and the gap is flagged.
+     - ``gaps``
+   * - R16
+     - Every buffer restart can move the lane's alignment by a word, and the status register cannot tell a shift of 3 samples from one of -1.
+     - medium
+     - Open. The specification requires a deskew recalibration after each restart. A restart that keeps a running word count is not yet designed.
+     - listed in ``signoff/pending``
+   * - R17
+     - A lane with no complete epoch in a survey reports the previous survey's sums, or uninitialized SRAM after power-up, as new peaks.
+     - medium
+     - The back end records whether the lane completed an epoch in the survey and otherwise sends a list with zero power and the no-data flag.
+     - ``gaps`` (a lane that completes no epoch)
