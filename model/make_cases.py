@@ -1,0 +1,358 @@
+import argparse
+import math
+import sys
+import time
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+import acq_model as model
+
+EPOCH_WORDS = 5000
+WINDOW = 2500
+CODE_LENGTH = 1023
+G1_TAPS = 0x002B
+G2_TAPS = 0x0443
+G1_INIT = 0x3FFF
+G2_INITS = [0x0155, 0x2A3C, 0x1F0B, 0x3301, 0x0C6E, 0x25D9, 0x1A47, 0x3E92]
+CASES_FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+@dataclass
+class Signal:
+    phase: int
+    doppler: float
+    amplitude: float
+    carrier_phase: float = 0.0
+
+
+@dataclass
+class LaneStimulus:
+    centre: float
+    signals: list
+    noise: float = 0.0
+    seed: int = 0
+    g2_init: int = G2_INITS[0]
+
+
+@dataclass
+class CaseSpec:
+    name: str
+    survey: model.SurveySettings
+    lanes: dict
+    words: int = EPOCH_WORDS
+    code_period: int = None
+    settings: dict = field(default_factory=dict)
+    runs: dict = field(default_factory=dict)
+    expected: list = field(default_factory=list)
+    tables: dict = field(default_factory=dict)
+    case: model.Case = None
+
+
+# the code period is one epoch unless the table is shorter, so that the code stays
+# continuous where the table repeats.
+
+def lane_settings(centre, window, g2_init, code_period=None):
+    offset = 1e9 / (2 * window)
+    code_period = code_period or model.WINDOWS * window
+    return model.LaneSettings(
+        carrier_a=model.frequency_word(centre - offset),
+        carrier_b=model.frequency_word(centre + offset),
+        code_freq=round(2 * CODE_LENGTH / code_period * 2**32),
+        g1_taps=G1_TAPS,
+        g2_taps=G2_TAPS,
+        g1_init=G1_INIT,
+        g2_init=g2_init,
+        code_length=CODE_LENGTH,
+    )
+
+
+def doppler_frequency(centre, doppler, window):
+    return centre + (doppler - 16) * 1e9 / (16 * window)
+
+
+def stimulus_words(settings, lane, window, words):
+    epoch = model.WINDOWS * window
+    samples = np.arange(4 * words, dtype=np.int64) % epoch
+    chips = model.gold_chips(settings)
+    real = np.zeros(4 * words)
+    imag = np.zeros(4 * words)
+
+    for signal in lane.signals:
+        delay = round(signal.phase * 2**32 / settings.code_freq)
+        half_chip = ((samples - delay) * settings.code_freq) >> 32
+        code = 1 - 2 * chips[(half_chip >> 1) % len(chips)]
+        frequency = doppler_frequency(lane.centre, signal.doppler, window)
+        angle = 2 * math.pi * frequency / 1e9 * samples + math.radians(signal.carrier_phase)
+        real += signal.amplitude * code * np.cos(angle)
+        imag += signal.amplitude * code * np.sin(angle)
+
+    if lane.noise > 0:
+        generator = np.random.default_rng(lane.seed)
+        real += generator.normal(0.0, lane.noise, real.shape)
+        imag += generator.normal(0.0, lane.noise, imag.shape)
+
+    sample_i = np.clip(np.round(real), -8, 7).astype(np.int64)
+    sample_q = np.clip(np.round(imag), -8, 7).astype(np.int64)
+    return model.pack_words(sample_i, sample_q)
+
+
+def build(spec):
+    spec.settings = {}
+    spec.runs = {}
+    spec.tables = {}
+    registers = spec.survey.registers()
+    for lane, stimulus in sorted(spec.lanes.items()):
+        settings = lane_settings(stimulus.centre, spec.survey.window, stimulus.g2_init, spec.code_period)
+        registers += settings.registers(lane)
+        words = stimulus_words(settings, stimulus, spec.survey.window, spec.words)
+        table_i, table_q = model.unpack_words(words)
+        spec.settings[lane] = settings
+        spec.tables[lane] = words
+        spec.runs[lane] = model.run_lane(settings, table_i, table_q, spec.survey)
+    spec.expected = model.survey_words(spec.runs)
+    lanes = sum(1 << lane for lane in spec.lanes)
+    spec.case = model.Case(spec.words, lanes, spec.survey, registers, len(spec.expected))
+    return spec
+
+
+# cases
+
+def survey(epochs, dump_shift, mag_shift, window=WINDOW):
+    return model.SurveySettings(epochs=epochs, window=window, dump_shift=dump_shift, mag_shift=mag_shift)
+
+
+def workload():
+    placements = [(0, 5), (39, 27), (1, 20), (38, 10), (13, 30), (21, 2), (27, 14), (33, 18)]
+    centres = [0.0, 1.5e6, -2.25e6, 3.1e6, -0.7e6, 12.5e6, -9.3e6, 0.45e6]
+    lanes = {}
+    for lane, ((phase, doppler), centre) in enumerate(zip(placements, centres)):
+        signal = Signal(phase, doppler, amplitude=2.5, carrier_phase=40.0 * lane)
+        lanes[lane] = LaneStimulus(centre, [signal], noise=2.0, seed=100 + lane, g2_init=G2_INITS[lane])
+    return CaseSpec("workload", survey(epochs=3, dump_shift=3, mag_shift=6), lanes)
+
+
+def saturation():
+    lanes = {
+        0: LaneStimulus(2.0e6, [Signal(6, 8, amplitude=12.0, carrier_phase=45.0)], g2_init=G2_INITS[0]),
+        1: LaneStimulus(2.0e6, [Signal(17, 8, amplitude=12.0, carrier_phase=225.0)], g2_init=G2_INITS[1]),
+        2: LaneStimulus(-1.0e6, [Signal(25, 24, amplitude=12.0, carrier_phase=135.0)], g2_init=G2_INITS[2]),
+        3: LaneStimulus(-1.0e6, [Signal(31, 12, amplitude=1.0, carrier_phase=300.0)], g2_init=G2_INITS[3]),
+    }
+    return CaseSpec("saturation", survey(epochs=2, dump_shift=2, mag_shift=8), lanes)
+
+
+def doppler_centre():
+    lanes = {
+        0: LaneStimulus(1.0e6, [Signal(9, 16, amplitude=2.5)], noise=2.0, seed=300, g2_init=G2_INITS[4]),
+        1: LaneStimulus(-4.0e6, [Signal(30, 16, amplitude=2.5, carrier_phase=70.0)], noise=2.0, seed=301,
+                        g2_init=G2_INITS[5]),
+    }
+    return CaseSpec("doppler_centre", survey(epochs=2, dump_shift=3, mag_shift=6), lanes)
+
+
+def doppler_minus8k():
+    lanes = {
+        0: LaneStimulus(1.0e6, [Signal(14, 0, amplitude=2.5)], noise=2.0, seed=400, g2_init=G2_INITS[6]),
+        1: LaneStimulus(-4.0e6, [Signal(35, 0, amplitude=2.5, carrier_phase=200.0)], noise=2.0, seed=401,
+                        g2_init=G2_INITS[7]),
+    }
+    return CaseSpec("doppler_minus8k", survey(epochs=2, dump_shift=3, mag_shift=6), lanes)
+
+
+WEAK_EPOCHS = 32
+
+
+def weak_bin0():
+    lanes = {0: LaneStimulus(0.5e6, [Signal(22, 0, amplitude=0.036)], noise=2.0, seed=505, g2_init=G2_INITS[2])}
+    return CaseSpec("weak_bin0", survey(epochs=WEAK_EPOCHS, dump_shift=0, mag_shift=4), lanes,
+                    words=EPOCH_WORDS * WEAK_EPOCHS)
+
+
+def deskew():
+    lanes = {}
+    for lane in range(model.LANES):
+        lanes[lane] = LaneStimulus(2.5e6, [Signal(19, 11, amplitude=2.5, carrier_phase=10.0)], noise=2.0, seed=600,
+                                   g2_init=G2_INITS[3])
+    return CaseSpec("deskew", survey(epochs=2, dump_shift=3, mag_shift=6), lanes)
+
+
+def ties():
+    lanes = {
+        0: LaneStimulus(0.0, []),
+        1: LaneStimulus(3.0e6, [Signal(4, 8, amplitude=12.0, carrier_phase=45.0)], g2_init=G2_INITS[1]),
+    }
+    return CaseSpec("ties", survey(epochs=2, dump_shift=1, mag_shift=0), lanes)
+
+
+def wide_window():
+    lanes = {0: LaneStimulus(4.0e3, [Signal(0, 8, amplitude=12.0, carrier_phase=45.0)], g2_init=G2_INITS[0])}
+    return CaseSpec("wide_window", survey(epochs=1, dump_shift=9, mag_shift=5, window=125000), lanes,
+                    code_period=4 * EPOCH_WORDS)
+
+
+CASES = [workload, saturation, doppler_centre, doppler_minus8k, weak_bin0, deskew, ties, wide_window]
+
+
+# intent of each case
+
+def peaks(words, lane):
+    return [model.decode_word(word) for word in words if model.decode_word(word)["lane"] == lane]
+
+
+def require(condition, message):
+    if not condition:
+        raise AssertionError(message)
+
+
+def require_peak(spec, lane, phase, doppler):
+    best = peaks(spec.expected, lane)[0]
+    require((best["phase"], best["doppler"]) == (phase, doppler),
+            f"{spec.name} lane {lane}: rank 0 at phase {best['phase']} bin {best['doppler']}, "
+            f"designed phase {phase} bin {doppler}")
+
+
+def check_intent(spec):
+    unsaturated = spec.name not in ("saturation", "ties")
+    for lane, stimulus in spec.lanes.items():
+        for signal in stimulus.signals[:1]:
+            if unsaturated or spec.runs[lane].power.max() < model.POWER_MAX:
+                require_peak(spec, lane, signal.phase, signal.doppler)
+    for lane, run in spec.runs.items():
+        if unsaturated:
+            require(not run.saturated, f"{spec.name} lane {lane}: a dump saturated")
+            require(run.power.max() < model.POWER_MAX, f"{spec.name} lane {lane}: power saturated")
+    for word in spec.expected:
+        require(not model.decode_word(word)["error"], f"{spec.name}: lane error in a result word")
+    globals()[f"intent_{spec.name}"](spec)
+
+
+# the bench checks its alignment and deskew by these lists, so a stream that is one
+# sample early or late must give a different list on every lane.
+
+def require_alignment_sensitive(spec, lanes):
+    for lane in lanes:
+        table_i, table_q = model.unpack_words(spec.tables[lane])
+        aligned = model.lane_words(lane, spec.runs[lane])
+        for shift in (-1, 1):
+            run = model.run_lane(spec.settings[lane], np.roll(table_i, -shift), np.roll(table_q, -shift), spec.survey)
+            require(model.lane_words(lane, run) != aligned,
+                    f"{spec.name} lane {lane}: a shift of {shift} samples leaves the list unchanged")
+
+
+def intent_workload(spec):
+    require(len(spec.lanes) == model.LANES, "workload must use every lane")
+    require_alignment_sensitive(spec, spec.lanes)
+
+
+def intent_saturation(spec):
+    for lane in (0, 1, 2):
+        require(spec.runs[lane].saturated, f"saturation lane {lane}: no dump saturated")
+    require(not spec.runs[3].saturated, "saturation lane 3 must stay below the limit")
+
+    sums = np.concatenate([spec.runs[lane].partial_sums[0] for lane in (0, 1, 2)])
+    for component, name in enumerate(["A_I", "A_Q"]):
+        values = sums[..., component] >> spec.survey.dump_shift
+        require(values.max() > 32767 and values.min() < -32768, f"saturation: {name} does not saturate both ways")
+
+    sample_i, sample_q = model.unpack_words(spec.tables[0])
+    require(sample_i.min() == -8 and sample_i.max() == 7, "saturation lane 0: input not at full scale")
+    index = model.carrier_index(spec.settings[0].carrier_a, np.arange(len(sample_i), dtype=np.int64))
+    unclamped = sample_i * model.CARRIER_COS[index] + sample_q * model.CARRIER_SIN[index]
+    require(np.abs(unclamped).max() > 127, "saturation lane 0: the mixer never clamps")
+    require(all(run.power.max() < model.POWER_MAX for run in spec.runs.values()), "saturation: power saturated")
+
+
+def intent_doppler_centre(spec):
+    for lane, run in spec.runs.items():
+        phase = spec.lanes[lane].signals[0].phase
+        ratio = run.power[phase, 0] / run.power[phase, 16]
+        require(0.5 < ratio < 2.0, f"doppler_centre lane {lane}: bin 0 to bin 16 ratio {ratio:.2f}")
+        listed = [(word["phase"], word["doppler"]) for word in peaks(spec.expected, lane)]
+        require((phase, 0) not in listed, f"doppler_centre lane {lane}: bin 0 of the signal is listed")
+
+
+def intent_doppler_minus8k(spec):
+    for lane, run in spec.runs.items():
+        phase = spec.lanes[lane].signals[0].phase
+        ratio = run.power[phase, 0] / run.power[phase, 16]
+        require(ratio > 5.0, f"doppler_minus8k lane {lane}: bin 0 to bin 16 ratio {ratio:.2f}")
+
+
+def intent_weak_bin0(spec):
+    run = spec.runs[0]
+    phase = spec.lanes[0].signals[0].phase
+    floor = run.power.mean()
+    ratio = (run.power[phase, 0] - floor) / floor
+    require(0.8 < ratio < 1.5, f"weak_bin0: signal to floor ratio {ratio:.2f}")
+
+    distant = np.delete(run.power, np.s_[phase - 3:phase + 4], axis=0)
+    require(distant.max() < 0.8 * run.power[phase, 0], "weak_bin0: the signal does not stand clear of the floor")
+    plain = model.select_peaks(run.power, rule="plain")
+    require(all((p, d) != (phase, 0) for p, d, _ in plain), "weak_bin0: the plain rule keeps the signal")
+
+
+def intent_deskew(spec):
+    lists = [[word & ~(0x7 << 61 | 1 << 39) for word in spec.expected[lane * 4:lane * 4 + 4]]
+             for lane in range(model.LANES)]
+    require(all(entry == lists[0] for entry in lists), "deskew: lanes differ")
+    require_alignment_sensitive(spec, [0])
+
+
+def intent_ties(spec):
+    quiet = peaks(spec.expected, 0)
+    require([(word["phase"], word["doppler"], word["power"]) for word in quiet]
+            == [(0, 1, 0), (0, 2, 0), (0, 3, 0), (0, 4, 0)], "ties lane 0: wrong tie order at zero power")
+    loud = peaks(spec.expected, 1)
+    require(all(word["power"] == model.POWER_MAX for word in loud), "ties lane 1: fewer than four saturated bins")
+
+
+def intent_wide_window(spec):
+    sums = spec.runs[0].partial_sums[0]
+    require(np.abs(sums).max() >= 1 << 23, "wide_window: sums stay within 24 bits")
+    require(not spec.runs[0].saturated, "wide_window: a dump saturated")
+
+
+# files
+
+def main():
+    parser = argparse.ArgumentParser(description="generate the test cases from the reference model")
+    parser.add_argument("--out", type=Path, default=CASES_FOLDER)
+    parser.add_argument("--check", action="store_true", help="compare with the files in --out instead of writing")
+    parser.add_argument("cases", nargs="*", help="case names, default all")
+    arguments = parser.parse_args()
+
+    selected = [case for case in CASES if not arguments.cases or case.__name__ in arguments.cases]
+    unknown = set(arguments.cases) - {case.__name__ for case in CASES}
+    if unknown:
+        parser.error(f"unknown case {sorted(unknown)}")
+
+    failed = 0
+    for case in selected:
+        start = time.perf_counter()
+        spec = build(case())
+        check_intent(spec)
+        files = model.case_files(spec.case, spec.tables, spec.expected)
+        folder = arguments.out / spec.name
+        if arguments.check:
+            differ = [name for name, text in files.items()
+                      if not (folder / name).is_file() or (folder / name).read_text() != text]
+            extra = sorted(path.name for path in folder.glob("*") if path.name not in files)
+            if differ or extra:
+                print(f"{spec.name}: differs in {differ + extra}")
+                failed += 1
+        else:
+            folder.mkdir(parents=True, exist_ok=True)
+            for path in folder.glob("*"):
+                if path.name not in files:
+                    path.unlink()
+            for name, text in files.items():
+                (folder / name).write_text(text)
+        print(f"{spec.name}: {len(spec.expected)} results, {time.perf_counter() - start:.1f} s")
+    print(f"{len(selected) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
