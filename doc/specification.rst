@@ -87,7 +87,7 @@ The mixer rotates the sample by the negative phase and clamps each component to 
    I' = clamp(I x C[i] + Q x S[i])
    Q' = clamp(Q x C[i] - I x S[i])
 
-A carrier offset of f Hz from the sample's own frequency needs ``F = round(f / 1e9 x 2^32)`` taken mod 2^32. Software sets carrier B 8 kHz above carrier A and the search centre 4 kHz above A.
+A carrier offset of f Hz from the sample's own frequency needs ``F = round(f / 1e9 x 2^32)`` taken mod 2^32. Software sets carrier B 8 kHz above carrier A and the search centre 4 kHz above A. These spacings follow the window: the carriers sit ``1 / (2 Tp)`` either side of the centre and the bins are ``1 / (16 Tp)`` apart, where Tp is W samples. At the scaled window of 2,500 samples used by the sustained-workload test, the carriers are therefore 200 kHz either side of the centre and the bins 25 kHz apart.
 
 Code generator
 --------------
@@ -134,7 +134,7 @@ The twiddle product is exact for ``m = 0`` (times 1) and ``m = 4`` (times -j, wh
 
 which is ``(a + jb)(c - je)`` scaled back by 2^14. Additions are exact. After the last stage ``a[bitreverse4(k)]`` is ``X[k]``. All values fit 20-bit signed components.
 
-Bin k of carrier A becomes Doppler bin ``(k + 8) mod 16``. Bin k of carrier B becomes Doppler bin ``16 + (k + 8) mod 16``. Doppler bin d stands for ``(d - 16) x 500 Hz`` from the search centre.
+Bin k of carrier A becomes Doppler bin ``(k + 8) mod 16``. Bin k of carrier B becomes Doppler bin ``16 + (k + 8) mod 16``. Doppler bin d stands for ``(d - 16) x 500 Hz`` from the search centre at the full window.
 
 Magnitude and accumulation
 --------------------------
@@ -184,7 +184,7 @@ Result word
      - the lane had an error or a gap during the survey
    * - 37
      - saturation
-     - a dump beat of the survey saturated
+     - a dump beat of one of the survey's epochs saturated
    * - 36
      - no data
      - the lane completed no epoch in the survey; power, phase and bin are 0
