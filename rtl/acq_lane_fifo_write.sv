@@ -1,0 +1,122 @@
+module acq_lane_fifo_write
+  import acq_pkg::*;
+(
+  input  logic                                 lane_rclk,
+  input  logic                                 lane_rst_n,
+  input  logic                                 lane_valid,
+  input  logic [WORD_WIDTH-1:0]                lane_data,
+  input  logic                                 test_mode,
+  input  logic                                 scan_en,
+  input  logic                                 run_request,
+  input  logic [POINTER_WIDTH-1:0]             read_gray,
+  output logic [POINTER_WIDTH-1:0]             write_gray,
+  output logic                                 write_active,
+  output logic                                 write_overflow,
+  output logic                                 write_reset,
+  output logic [FIFO_DEPTH-1:0][ENTRY_WIDTH-1:0] entries
+);
+
+  // reset, run request and clock gate on the ungated clock
+  logic write_rst_n;
+  logic run_sync;
+  logic write_awake;
+  logic gated_rclk;
+
+  acq_reset_sync u_lane_reset_sync (
+    .clk(lane_rclk),
+    .async_rst_n(lane_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(write_rst_n)
+  );
+
+  acq_sync u_run_request_sync (
+    .clk(lane_rclk),
+    .rst_n(write_rst_n),
+    .async_in(run_request),
+    .sync_out(run_sync)
+  );
+
+  acq_clock_gate u_rclk_gate (
+    .clk(lane_rclk),
+    .enable(run_sync || write_awake || !write_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(gated_rclk)
+  );
+
+  assign write_reset = !write_rst_n;
+
+  // read pointer from the core
+  logic [POINTER_WIDTH-1:0] read_sync;
+  logic [POINTER_WIDTH-1:0] read_binary;
+
+  acq_sync #(
+    .WIDTH(POINTER_WIDTH)
+  ) u_read_pointer_sync (
+    .clk(gated_rclk),
+    .rst_n(write_rst_n),
+    .async_in(read_gray),
+    .sync_out(read_sync)
+  );
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < POINTER_WIDTH; bit_index++) begin
+      read_binary[bit_index] = ^(read_sync >> bit_index);
+    end
+  end
+
+  // lane pins
+  logic                  valid_pin;
+  logic [WORD_WIDTH-1:0] data_pin;
+
+  always_ff @(posedge gated_rclk) begin
+    valid_pin <= lane_valid;
+    data_pin <= lane_data;
+  end
+
+  // write side
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] write_next;
+  logic [POINTER_WIDTH-1:0] write_fill;
+  logic                     full;
+  logic                     write_enable;
+
+  assign write_fill = write_pointer - read_binary;
+  assign full = write_fill[POINTER_WIDTH-1];
+  assign write_enable = write_active && !full;
+  assign write_next = write_pointer + 1'b1;
+
+  // the first write waits two gated edges so that the read pointer synchronizer holds a fresh value
+  always_ff @(posedge gated_rclk) begin
+    if (!write_rst_n) begin
+      write_awake <= 1'b0;
+      write_active <= 1'b0;
+      write_overflow <= 1'b0;
+    end else begin
+      write_awake <= run_sync;
+      write_active <= run_sync && write_awake && !write_overflow && !(write_active && full);
+      if (!run_sync) begin
+        write_overflow <= 1'b0;
+      end else if (write_active && full) begin
+        write_overflow <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_rclk) begin
+    if (!write_rst_n) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else if (write_enable) begin
+      write_pointer <= write_next;
+      write_gray <= write_next ^ (write_next >> 1);
+    end
+  end
+
+  // storage, a zero word with the gap bit where lane_valid was low
+  always_ff @(posedge gated_rclk) begin
+    if (write_enable) begin
+      entries[write_pointer[POINTER_WIDTH-2:0]] <= {!valid_pin, valid_pin ? data_pin : '0};
+    end
+  end
+
+endmodule
