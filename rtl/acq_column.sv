@@ -1,0 +1,239 @@
+module acq_column
+  import acq_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic         clk,
+  input  logic         reset_n,
+  output logic         lane_reset_n,
+
+  input  logic         epoch,
+  output logic         lane_epoch,
+  output logic         post_epoch,
+
+  input  logic         survey_begin,
+  input  logic         survey_end,
+  input  logic         epoch_in_survey,
+  input  logic         take_part,
+  input  logic         list_ack,
+  input  logic [1:0]   list_rank,
+  input  logic [5:0]   mag_shift,
+  output logic         post_survey_begin,
+  output logic         post_survey_end,
+  output logic         post_epoch_in_survey,
+  output logic         post_take_part,
+  output logic         post_list_ack,
+  output logic [5:0]   post_mag_shift,
+
+  input  logic         enabled,
+  input  logic         hold,
+  input  logic         cfg_valid,
+  input  logic [3:0]   cfg_address,
+  input  logic [31:0]  cfg_data,
+  input  logic [3:0]   read_offset,
+  output logic         lane_cfg_valid,
+  output logic [3:0]   lane_cfg_address,
+  output logic [31:0]  lane_cfg_data,
+  output logic [31:0]  read_data,
+
+  input  logic [15:0]  lane_status,
+  input  logic         lane_idle,
+  input  logic         dump_valid,
+  input  logic         dump_sat,
+  output logic         post_lane_error,
+  output logic         post_lane_gap,
+  output logic         post_lane_dump_busy,
+  output logic         error,
+  output logic         gap,
+  output logic         saturation,
+  output logic         idle,
+  output logic         running,
+
+  input  logic         post_busy,
+  input  logic         list_valid,
+  input  logic         list_no_data,
+  input  logic         list_error,
+  input  logic         list_saturation,
+  input  logic [23:0]  list_phase,
+  input  logic [19:0]  list_bin,
+  input  logic [127:0] list_power,
+  input  logic [31:0]  progress,
+  input  logic [8:0]   epochs_done,
+  output logic         list_ready,
+  output logic [45:0]  list_word,
+
+  output logic         lane_gate_enable,
+  output logic         post_gate_enable
+);
+
+  logic        column_reset_n;
+  logic        begin_received;
+  logic        end_received;
+  logic        in_survey_received;
+  logic        take_part_received;
+  logic        enabled_received;
+  logic        hold_received;
+  logic [3:0]  read_offset_received;
+  logic [1:0]  rank_received;
+  logic [15:0] status_seen;
+  logic        busy_seen;
+  logic [31:0] read_value;
+
+  logic [NCO_WIDTH-1:0]    carrier_a;
+  logic [NCO_WIDTH-1:0]    carrier_b;
+  logic [NCO_WIDTH-1:0]    code_frequency;
+  logic [LFSR_WIDTH-1:0]   g1_taps;
+  logic [LFSR_WIDTH-1:0]   g2_taps;
+  logic [LFSR_WIDTH-1:0]   g1_init;
+  logic [LFSR_WIDTH-1:0]   g2_init;
+  logic [LFSR_WIDTH-1:0]   code_length;
+  logic [DESKEW_WIDTH-1:0] deskew;
+
+  // reset pipeline
+  // the column logic sees the reset one cycle ahead of the lane and the back
+  // end, so their gates are already open when it reaches them
+  (* keep *) always_ff @(posedge clk) column_reset_n <= reset_n;
+  (* keep *) always_ff @(posedge clk) lane_reset_n <= column_reset_n;
+
+  // epoch stages 3 and 4
+  (* keep *) always_ff @(posedge clk) lane_epoch <= epoch;
+  (* keep *) always_ff @(posedge clk) post_epoch <= lane_epoch;
+
+  // survey controls to the back end
+  always_ff @(posedge clk) begin
+    if (!column_reset_n) begin
+      begin_received <= 1'b0;
+      end_received <= 1'b0;
+      in_survey_received <= 1'b0;
+      take_part_received <= 1'b0;
+      post_survey_begin <= 1'b0;
+      post_survey_end <= 1'b0;
+      post_epoch_in_survey <= 1'b0;
+      post_take_part <= 1'b0;
+      post_list_ack <= 1'b0;
+    end else begin
+      begin_received <= survey_begin;
+      end_received <= survey_end;
+      in_survey_received <= epoch_in_survey;
+      take_part_received <= take_part;
+      post_survey_begin <= begin_received;
+      post_survey_end <= end_received;
+      post_epoch_in_survey <= in_survey_received;
+      post_take_part <= take_part_received;
+      post_list_ack <= list_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    post_mag_shift <= mag_shift;
+  end
+
+  // configuration port
+  always_ff @(posedge clk) begin
+    if (!column_reset_n) begin
+      enabled_received <= 1'b0;
+      hold_received <= 1'b1;
+      lane_cfg_valid <= 1'b0;
+    end else begin
+      enabled_received <= enabled;
+      hold_received <= hold;
+      lane_cfg_valid <= cfg_valid;
+    end
+  end
+
+  // a run write carries every lane's bit, and the lane reads bit 0
+  always_ff @(posedge clk) begin
+    lane_cfg_address <= cfg_address;
+    lane_cfg_data <= {cfg_data[31:1], cfg_address == CFG_RUN ? cfg_data[LANE] : cfg_data[0]};
+  end
+
+  // lane settings as forwarded
+  always_ff @(posedge clk) begin
+    if (!column_reset_n) begin
+      carrier_a <= 32'd0;
+      carrier_b <= 32'd0;
+      code_frequency <= 32'd0;
+      g1_taps <= 14'd0;
+      g2_taps <= 14'd0;
+      g1_init <= 14'd0;
+      g2_init <= 14'd0;
+      code_length <= 14'd1;
+      deskew <= 6'd0;
+    end else if (lane_cfg_valid) begin
+      case (lane_cfg_address)
+        CFG_CARRIER_A: carrier_a <= lane_cfg_data;
+        CFG_CARRIER_B: carrier_b <= lane_cfg_data;
+        CFG_CODE_FREQ: code_frequency <= lane_cfg_data;
+        CFG_G1_TAPS: g1_taps <= lane_cfg_data[13:0];
+        CFG_G2_TAPS: g2_taps <= lane_cfg_data[13:0];
+        CFG_G1_INIT: g1_init <= lane_cfg_data[13:0];
+        CFG_G2_INIT: g2_init <= lane_cfg_data[13:0];
+        CFG_CODE_LENGTH: code_length <= lane_cfg_data[13:0];
+        CFG_DESKEW: deskew <= lane_cfg_data[5:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // register read
+  always_ff @(posedge clk) begin
+    read_offset_received <= read_offset;
+  end
+
+  always_comb begin
+    case (read_offset_received)
+      4'd0: read_value = carrier_a;
+      4'd1: read_value = carrier_b;
+      4'd2: read_value = code_frequency;
+      4'd3: read_value = {18'd0, g1_taps};
+      4'd4: read_value = {18'd0, g2_taps};
+      4'd5: read_value = {18'd0, g1_init};
+      4'd6: read_value = {18'd0, g2_init};
+      4'd7: read_value = {18'd0, code_length};
+      4'd8: read_value = {26'd0, deskew};
+      4'd9: read_value = {15'd0, idle, status_seen};
+      4'd10: read_value = progress;
+      4'd11: read_value = {23'd0, epochs_done};
+      default: read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    read_data <= read_value;
+  end
+
+  // lane status
+  always_ff @(posedge clk) begin
+    status_seen <= lane_status;
+    idle <= lane_idle;
+    saturation <= dump_valid && dump_sat;
+    busy_seen <= post_busy;
+  end
+
+  assign running = status_seen[0];
+  assign error = status_seen[1];
+  assign gap = status_seen[2];
+  assign post_lane_error = status_seen[1];
+  assign post_lane_gap = status_seen[2];
+  assign post_lane_dump_busy = status_seen[5];
+
+  // list word of the rank asked for
+  always_ff @(posedge clk) begin
+    list_ready <= list_valid;
+    rank_received <= list_rank;
+    list_word <= {list_no_data, list_error, list_saturation, list_phase[6 * rank_received +: 6],
+                  list_bin[5 * rank_received +: 5], list_power[32 * rank_received +: 32]};
+  end
+
+  // clock gate enables
+  always_ff @(posedge clk) begin
+    if (!column_reset_n) begin
+      lane_gate_enable <= 1'b1;
+      post_gate_enable <= 1'b1;
+    end else begin
+      lane_gate_enable <= enabled_received || !idle || hold_received;
+      post_gate_enable <= enabled_received || take_part_received || busy_seen || hold_received;
+    end
+  end
+
+endmodule
