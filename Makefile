@@ -1,0 +1,52 @@
+THREADS ?= 4
+VT_LIST ?= LVT RVT SLVT
+RTL_DIR ?= rtl
+BUILD ?= build
+OPENROAD ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+
+LANE_SDC ?= constraints/acq_lane/func.sdc
+TOP_SDC ?= constraints/acq_top/func.sdc
+
+include flow/flow.mk
+
+.PHONY: lane lane-synth lane-scan lane-floorplan lane-pdn lane-gpl lane-place lane-check lane-abstract
+lane: lane-place lane-check lane-abstract
+lane-synth: $(BUILD)/acq_lane/synth.odb
+lane-scan: $(BUILD)/acq_lane/scan.odb
+lane-floorplan: $(BUILD)/acq_lane/floorplan.odb
+lane-pdn: $(BUILD)/acq_lane/pdn.odb
+lane-gpl: $(BUILD)/acq_lane/gpl.odb $(BUILD)/acq_lane/checks.rpt
+lane-place: lane-gpl $(BUILD)/acq_lane/place.odb
+lane-check: $(BUILD)/acq_lane/floorplan_check.rpt
+lane-abstract: $(BUILD)/acq_lane/acq_lane.lef
+
+.PHONY: top top-synth top-scan top-floorplan top-pdn top-gpl top-place top-check
+top: top-place top-check
+top-synth: $(BUILD)/acq_top/synth.odb
+top-scan: $(BUILD)/acq_top/scan.odb
+top-floorplan: $(BUILD)/acq_top/floorplan.odb
+top-pdn: $(BUILD)/acq_top/pdn.odb
+top-gpl: $(BUILD)/acq_top/gpl.odb $(BUILD)/acq_top/checks.rpt
+top-place: top-gpl $(BUILD)/acq_top/place.odb
+top-check: $(BUILD)/acq_top/floorplan_check.rpt
+
+.PHONY: images
+images: runs/acq_lane_placed.png runs/acq_top_placed.png
+
+# The floorplan check must fail on a damaged lane. A crash is no detection,
+# so the check must also reach its verdict and name each fault that the case
+# puts in.
+.PHONY: test-floorplan-check
+test-floorplan-check: $(BUILD)/acq_lane/place.odb
+	@env $(call level_env,acq_lane) STAGE_INPUT=$(abspath $<) STAGE_OUTPUT=$(abspath $(BUILD)/acq_lane/damaged.odb) \
+	  $(OPENROAD) -no_init -no_splash -exit tests/cases/floorplan_check_bad_lane.tcl > $(BUILD)/acq_lane/damaged.log 2>&1 \
+	  || { tail -30 $(BUILD)/acq_lane/damaged.log; exit 1; }
+	@! env $(call level_env,acq_lane) STAGE_INPUT=$(abspath $(BUILD)/acq_lane/damaged.odb) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/floorplan_check.tcl > $(BUILD)/acq_lane/damaged_check.log 2>&1
+	@grep '^FAIL' $(BUILD)/acq_lane/damaged_check.log
+	@grep -q '^floorplan check: [0-9]* failures' $(BUILD)/acq_lane/damaged_check.log
+	@grep -q '^FAIL pin lane_valid is on the north edge' $(BUILD)/acq_lane/damaged_check.log
+	@grep -q '^FAIL net lane_valid is routed on M7' $(BUILD)/acq_lane/damaged_check.log
+	@grep -q '^FAIL flop .* has no scan input' $(BUILD)/acq_lane/damaged_check.log
+	@echo "floorplan check failed on the damaged lane as expected"

@@ -1,0 +1,14 @@
+export DESIGN_NAME = acq_lane
+export PLATFORM = asap7
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(LEVEL_SDC)
+
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export CORNER = WC
+export ASAP7_USE_VT = $(VT_LIST)
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export CLOCK_GATE_MIN_FLOPS = 8

@@ -1,0 +1,41 @@
+# outline
+set utilization 0.52
+set utilization_window {0.50 0.58}
+set aspect_ratio 2.5
+set outline_tolerance 0.05
+set core_margin 1.08
+
+# pins
+# The lane side faces the PHY on the short south edge, and the core side
+# faces the top's SRAM column on the north edge.
+proc pin_side {name} {
+  foreach pattern {lane_rclk lane_rst_n lane_valid lane_data* scan_in* scan_out*} {
+    if {[string match $pattern $name]} {
+      return {south {}}
+    }
+  }
+  return {north {}}
+}
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+
+# macros
+set partition_master acq_lane
+set macro_orientation {}
+set macro_pin_face {}
+set macro_halo 2.0
+set channel_width 12.0
+set channel_tolerance 0.5
+
+# routing and supply
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+set supply_pin_layer M6
+
+# placement
+set tap_distance 25
+set place_density 0.65
+
+# scan
+set scan_enable_port scan_en

@@ -1,0 +1,171 @@
+PROJECT_ROOT := $(CURDIR)
+FLOW_DIR := $(PROJECT_ROOT)/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+STAMP := $(FLOW_DIR)/stamp.sh
+
+# cell libraries by threshold voltage
+VT_TAGS := $(patsubst %VT,%,$(VT_LIST))
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+cell_libs = $(foreach vt,$(VT_LIST), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(call cell_libs,SS)
+FAST_LIBS := $(call cell_libs,FF)
+TAP_CELL := TAPCELL_ASAP7_75t_$(firstword $(VT_TAGS))
+
+# Flops without a scan twin, latches and the kit's weak cells stay unused.
+# DFFASRHQNx1 stays usable for the reset synchronizers alone, because
+# their asynchronous assertion has no scan twin in the kit.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
+SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF* ICG*
+
+export THREADS FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS TAP_CELL DONT_USE_CELLS
+
+# macros of each level
+SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x256.lib
+LANE_VIEWS := $(BUILD)/acq_lane/acq_lane.lef $(BUILD)/acq_lane/acq_lane_slow.lib $(BUILD)/acq_lane/acq_lane_fast.lib
+
+acq_lane_SDC = $(LANE_SDC)
+acq_lane_MACRO_LEFS =
+acq_lane_MACRO_SLOW_LIBS =
+acq_lane_MACRO_FAST_LIBS =
+
+acq_top_SDC = $(TOP_SDC)
+acq_top_MACRO_LEFS = $(SRAM_LEFS) $(BUILD)/acq_lane/acq_lane.lef
+acq_top_MACRO_SLOW_LIBS = $(SRAM_LIBS) $(BUILD)/acq_lane/acq_lane_slow.lib
+acq_top_MACRO_FAST_LIBS = $(SRAM_LIBS) $(BUILD)/acq_lane/acq_lane_fast.lib
+
+macro_files = $($(1)_MACRO_LEFS) $($(1)_MACRO_SLOW_LIBS) $($(1)_MACRO_FAST_LIBS)
+level_env = DESIGN=$(1) STAGE_DIR=$(abspath $(BUILD)/$(1)) SDC_FILE=$(abspath $($(1)_SDC)) \
+  SETTINGS=$(FLOW_DIR)/$(1)/settings.tcl MACRO_LEFS="$(abspath $($(1)_MACRO_LEFS))" \
+  MACRO_SLOW_LIBS="$(abspath $($(1)_MACRO_SLOW_LIBS))" MACRO_FAST_LIBS="$(abspath $($(1)_MACRO_FAST_LIBS))"
+stage_inputs = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(1)/settings.tcl $(call macro_files,$(1))
+stamp = STAMP_SETTINGS="$(THREADS) $(VT_LIST)" $(STAMP) $@ $(filter-out FORCE,$^)
+
+# $(call openroad_stage,level,stage,script,input database)
+define openroad_stage
+	@echo "$(1) $(2)"
+	@env $(call level_env,$(1)) STAGE_INPUT=$(abspath $(BUILD)/$(1)/$(4)) \
+	  STAGE_OUTPUT=$(abspath $(BUILD)/$(1)/$(2).tmp.odb) \
+	  time -f 'elapsed %e s, peak %M KB' \
+	  $(OPENROAD) -no_init -no_splash -exit $(3) > $(BUILD)/$(1)/$(2).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/$(2).log
+	@mv $(BUILD)/$(1)/$(2).tmp.odb $(BUILD)/$(1)/$(2).odb
+endef
+
+.PHONY: FORCE
+.SECONDARY:
+.DELETE_ON_ERROR:
+FORCE:
+
+# synthesis
+ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(THREADS) \
+  VT_LIST="$(VT_LIST)" DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+RTL_FILES := $(abspath $(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+$(BUILD)/acq_top/synth.key: $(LANE_VIEWS)
+
+$(BUILD)/%/synth.key: FORCE $(RTL_FILES) $(FLOW_DIR)/synth/synth.tcl $(FLOW_DIR)/%/orfs.mk $(FLOW_DIR)/synth_db.tcl
+	@STAMP_SETTINGS="$(THREADS) $(VT_LIST) $(SYNTH_DONT_USE)" $(STAMP) $@ $(filter-out FORCE,$^) $($*_SDC) $(call macro_files,$*)
+
+$(BUILD)/%/synth.odb: $(BUILD)/%/synth.key
+	@echo "$* synth"
+	@rm -rf $(BUILD)/$*/orfs
+	@time -f 'elapsed %e s, peak %M KB' $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/$*/orfs.mk \
+	  WORK_HOME=$(abspath $(BUILD)/$*/orfs) RTL_FILES="$(RTL_FILES)" LEVEL_SDC=$(abspath $($*_SDC)) \
+	  MACRO_LEFS="$(abspath $($*_MACRO_LEFS))" MACRO_LIBS="$(abspath $($*_MACRO_SLOW_LIBS))" \
+	  do-yosys-canonicalize do-yosys > $(BUILD)/$*/yosys.log 2>&1 \
+	  || { tail -30 $(BUILD)/$*/yosys.log; exit 1; }
+	@tail -1 $(BUILD)/$*/yosys.log
+	@cp $(BUILD)/$*/orfs/results/asap7/$*/base/1_2_yosys.v $(BUILD)/$*/synth.v
+	$(call openroad_stage,$*,synth,$(FLOW_DIR)/synth_db.tcl,synth.v)
+
+# scan flop swap
+$(BUILD)/%/scan.key: FORCE $(BUILD)/%/synth.odb $(FLOW_DIR)/scan.tcl
+	@$(stamp) $(call stage_inputs,$*)
+
+$(BUILD)/%/scan.odb: $(BUILD)/%/scan.key
+	$(call openroad_stage,$*,scan,$(FLOW_DIR)/scan.tcl,synth.odb)
+
+# floorplan, pins, macros and taps
+$(BUILD)/%/floorplan.key: FORCE $(BUILD)/%/scan.odb $(FLOW_DIR)/%/floorplan.tcl
+	@$(stamp) $(call stage_inputs,$*)
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.key
+	$(call openroad_stage,$*,floorplan,$(FLOW_DIR)/$*/floorplan.tcl,scan.odb)
+
+# power grid
+$(BUILD)/%/pdn.key: FORCE $(BUILD)/%/floorplan.odb $(FLOW_DIR)/%/pdn.tcl
+	@$(stamp) $(call stage_inputs,$*)
+
+$(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.key
+	$(call openroad_stage,$*,pdn,$(FLOW_DIR)/$*/pdn.tcl,floorplan.odb)
+
+# global placement and electrical repair
+$(BUILD)/%/gpl.key: FORCE $(BUILD)/%/pdn.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/report.tcl
+	@$(stamp) $($*_SDC) $(call stage_inputs,$*)
+
+$(BUILD)/%/gpl.odb: $(BUILD)/%/gpl.key
+	$(call openroad_stage,$*,gpl,$(FLOW_DIR)/global_place.tcl,pdn.odb)
+
+# constraint, macro and supply checks on the placed design
+$(BUILD)/%/checks.key: FORCE $(BUILD)/%/gpl.odb $(FLOW_DIR)/checks.tcl
+	@$(stamp) $($*_SDC) $(call stage_inputs,$*)
+
+$(BUILD)/%/checks.rpt: $(BUILD)/%/checks.key
+	@echo "$* checks"
+	@env $(call level_env,$*) STAGE_INPUT=$(abspath $(BUILD)/$*/gpl.odb) \
+	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/checks.tcl > $(BUILD)/$*/checks.log 2>&1 \
+	  || { cat $(BUILD)/$*/checks.log; exit 1; }
+	@cp $(BUILD)/$*/checks.log $@
+
+# detailed placement
+$(BUILD)/%/place.key: FORCE $(BUILD)/%/gpl.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/report.tcl
+	@$(stamp) $($*_SDC) $(call stage_inputs,$*)
+
+$(BUILD)/%/place.odb: $(BUILD)/%/place.key
+	$(call openroad_stage,$*,place,$(FLOW_DIR)/detail_place.tcl,gpl.odb)
+
+# floorplan and scan targets on the placed design
+$(BUILD)/%/floorplan_check.key: FORCE $(BUILD)/%/place.odb $(PROJECT_ROOT)/scripts/floorplan_check.tcl
+	@$(stamp) $(call stage_inputs,$*)
+
+$(BUILD)/%/floorplan_check.rpt: $(BUILD)/%/floorplan_check.key
+	@echo "$* floorplan check"
+	@env $(call level_env,$*) STAGE_INPUT=$(abspath $(BUILD)/$*/place.odb) \
+	  $(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/floorplan_check.tcl \
+	  > $(BUILD)/$*/floorplan_check.log 2>&1 \
+	  || { cat $(BUILD)/$*/floorplan_check.log; exit 1; }
+	@cp $(BUILD)/$*/floorplan_check.log $@
+
+# partition views for the top, one session a corner
+$(BUILD)/acq_lane/abstract.key: FORCE $(BUILD)/acq_lane/place.odb $(FLOW_DIR)/abstract.tcl
+	@$(stamp) $(LANE_SDC) $(call stage_inputs,acq_lane)
+
+$(LANE_VIEWS) &: $(BUILD)/acq_lane/abstract.key
+	@echo "acq_lane abstract"
+	@for corner in slow fast; do \
+	  env $(call level_env,acq_lane) STAGE_INPUT=$(abspath $(BUILD)/acq_lane/place.odb) LOAD_CORNERS=$$corner \
+	    $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/abstract.tcl > $(BUILD)/acq_lane/abstract_$$corner.log 2>&1 \
+	    || { tail -30 $(BUILD)/acq_lane/abstract_$$corner.log; exit 1; }; \
+	done
+
+# layout pictures
+acq_lane_IMAGE_SIZE = 320 800
+acq_top_IMAGE_SIZE = 1000 500
+
+runs/%_placed.png: $(BUILD)/%/place.odb $(FLOW_DIR)/image.tcl $(FLOW_DIR)/image.py
+	@mkdir -p runs
+	@env $(call level_env,$*) STAGE_INPUT=$(abspath $<) \
+	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/image.tcl > $(BUILD)/$*/image.log 2>&1 \
+	  || { tail -30 $(BUILD)/$*/image.log; exit 1; }
+	klayout -zz -r $(FLOW_DIR)/image.py -rd boxes=$(BUILD)/$*/image.txt \
+	  -rd image=$@ \
+	  -rd width=$(word 1,$($*_IMAGE_SIZE)) -rd height=$(word 2,$($*_IMAGE_SIZE))
