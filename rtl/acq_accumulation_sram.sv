@@ -1,0 +1,19 @@
+module acq_accumulation_sram (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write_enable,
+  input  logic [7:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  fakeram7_256x256 u_macro (
+    .rd_out(read_data),
+    .addr_in(address),
+    .we_in(write_enable),
+    .wd_in(write_data),
+    .clk(clk),
+    .ce_in(enable)
+  );
+
+endmodule
