@@ -116,6 +116,9 @@ module acq_post_control
     end
   end
 
+  // an epoch completes at least a window after the last one started, which outlasts its transform
+  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) !start_now || !(fft_start || fft_busy || accumulator_busy));
+
   // survey flags and epoch count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
