@@ -60,8 +60,8 @@ Main sizes
      - 20 bits signed per component
      - 8 x 32,768 x (cos + sin) <= 370,728 < 2^19
    * - squared magnitude
-     - 38 bits before the shift
-     - 2 x 370,728^2 < 2^38
+     - 39 bits before the shift
+     - 2 x 370,728^2 < 2^39
    * - noise-floor sum T
      - 43 bits
      - 1,280 bins of 32 bits (2,048 bins at 64 code phases)
