@@ -77,10 +77,12 @@ module acq_lane_fifo_read
   assign fault = run_request && (write_overflow_sync || write_reset_sync || underflow);
   assign stop = fault || (run_request && !want_run);
 
-  // the read pointer follows the write pointer while stopped, which empties the buffer
+  // once the write side has stopped, the read pointer takes the write pointer, which empties the buffer
   always_comb begin
-    if (!run_request) begin
+    if (!run_request && !write_busy) begin
       read_next = write_binary;
+    end else if (!run_request) begin
+      read_next = read_pointer;
     end else if (read_slot && !stop) begin
       read_next = read_pointer + 1'b1;
     end else begin
@@ -98,7 +100,11 @@ module acq_lane_fifo_read
     end
   end
 
-  // run request and restart
+  // the restart jump is taken while the write side is stopped, so only running steps are Gray steps
+  assert property (@(posedge clk) disable iff (!rst_n) !(run_request && $past(run_request)) || $countones(read_gray ^ $past(read_gray)) <= 1);
+
+  // the request rises after 16 quiet cycles, so the rclk side holds the new read pointer
+  // and a write side leaving reset has seen the request low
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_request <= 1'b0;

@@ -112,6 +112,8 @@ module acq_lane_fifo_write
     end
   end
 
+  assert property (@(posedge gated_rclk) disable iff (!write_rst_n) $countones(write_gray ^ $past(write_gray)) <= 1);
+
   // storage, a zero word with the gap bit where lane_valid was low
   always_ff @(posedge gated_rclk) begin
     if (write_enable) begin
