@@ -43,18 +43,38 @@ module acq_carrier_nco
   endfunction
 
   // phase accumulator, zero at epoch sample 0
-  logic [NCO_WIDTH-1:0]   phase;
+  // The accumulator is split into two 16-bit loops with the carry between them registered,
+  // so the upper half, which alone feeds the tables, trails the lower half by one cycle.
+  localparam int HALF = NCO_WIDTH / 2;
+
+  logic [HALF-1:0]        phase_low;
+  logic                   carry;
+  logic [HALF-1:0]        phase_high;
+  logic                   start_high;
   logic [INDEX_WIDTH-1:0] index;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      phase <= '0;
+      phase_low <= '0;
+      carry <= 1'b0;
     end else begin
-      phase <= phase + frequency;
+      {carry, phase_low} <= phase_low + frequency[HALF-1:0];
     end
   end
 
-  assign index = phase[NCO_WIDTH-1-:INDEX_WIDTH];
+  always_ff @(posedge clk) begin
+    start_high <= start;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_high) begin
+      phase_high <= '0;
+    end else begin
+      phase_high <= phase_high + frequency[NCO_WIDTH-1:HALF] + HALF'(carry);
+    end
+  end
+
+  assign index = phase_high[HALF-1-:INDEX_WIDTH];
 
   // quantized tables, sine read a quarter turn back
   always_ff @(posedge clk) begin

@@ -14,25 +14,38 @@ module acq_code_generator
   output logic                  code_bit
 );
 
-  // code NCO, one half-chip tick per carry
-  logic [NCO_WIDTH-1:0] code_phase;
-  logic [NCO_WIDTH:0]   code_sum;
-  logic                 tick;
-  logic                 start_delayed;
+  // code NCO, one half-chip tick per carry out of 32 bits
+  // As in the carrier NCOs, the two 16-bit halves are separate loops with a registered carry.
+  localparam int HALF = NCO_WIDTH / 2;
 
-  assign code_sum = {1'b0, code_phase} + {1'b0, code_frequency};
+  logic [HALF-1:0] code_low;
+  logic            carry;
+  logic [HALF-1:0] code_high;
+  logic            start_high;
+  logic            tick;
+  logic            start_delayed;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      code_phase <= '0;
+      code_low <= '0;
+      carry <= 1'b0;
     end else begin
-      code_phase <= code_sum[NCO_WIDTH-1:0];
+      {carry, code_low} <= code_low + code_frequency[HALF-1:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    tick <= !start && code_sum[NCO_WIDTH];
-    start_delayed <= start;
+    start_high <= start;
+    start_delayed <= start_high;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_high) begin
+      code_high <= '0;
+      tick <= 1'b0;
+    end else begin
+      {tick, code_high} <= code_high + code_frequency[NCO_WIDTH-1:HALF] + HALF'(carry);
+    end
   end
 
   // Gold code, one chip every second tick

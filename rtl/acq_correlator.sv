@@ -7,7 +7,7 @@ module acq_correlator
   input  logic [SAMPLE_WIDTH-1:0] sample_a_q,
   input  logic [SAMPLE_WIDTH-1:0] sample_b_i,
   input  logic [SAMPLE_WIDTH-1:0] sample_b_q,
-  input  logic                    first,
+  input  logic                    first_ahead,
   input  logic                    load,
   input  logic                    code_clear,
   input  logic                    code_advance,
@@ -37,7 +37,7 @@ module acq_correlator
     .COPIES(GROUPS)
   ) u_carrier_a_broadcast (
     .clk(clk),
-    .root({load, first, sample_a_q, sample_a_i}),
+    .root({load, first_ahead, sample_a_q, sample_a_i}),
     .leaves(carrier_a)
   );
 
@@ -46,7 +46,7 @@ module acq_correlator
     .COPIES(GROUPS)
   ) u_carrier_b_broadcast (
     .clk(clk),
-    .root({load, first, sample_b_q, sample_b_i}),
+    .root({load, first_ahead, sample_b_q, sample_b_i}),
     .leaves(carrier_b)
   );
 
@@ -105,7 +105,7 @@ module acq_correlator
 
     acq_tap u_tap_a (
       .clk(clk),
-      .first(carrier_a[GROUP][FIRST_BIT]),
+      .first_ahead(carrier_a[GROUP][FIRST_BIT]),
       .load(carrier_a[GROUP][LOAD_BIT]),
       .code(code_shift[phase]),
       .sample_i(carrier_a[GROUP][SAMPLE_WIDTH-1:0]),
@@ -118,7 +118,7 @@ module acq_correlator
 
     acq_tap u_tap_b (
       .clk(clk),
-      .first(carrier_b[GROUP][FIRST_BIT]),
+      .first_ahead(carrier_b[GROUP][FIRST_BIT]),
       .load(carrier_b[GROUP][LOAD_BIT]),
       .code(code_shift[phase]),
       .sample_i(carrier_b[GROUP][SAMPLE_WIDTH-1:0]),

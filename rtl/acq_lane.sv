@@ -275,7 +275,7 @@ module acq_lane
     .sample_a_q(mixed_a_q),
     .sample_b_i(mixed_b_i),
     .sample_b_q(mixed_b_q),
-    .first(window_first),
+    .first_ahead(window_first),
     .load(dump_load),
     .code_clear(code_clear),
     .code_advance(code_advance),

@@ -20,8 +20,7 @@ module acq_lane_control
 );
 
   // pipeline stages after the delay line, counted from its output register
-  localparam int NCO_STAGE = 1;
-  localparam int CODE_STAGE = 2;
+  localparam int CODE_STAGE = 1;
   localparam int MIXER_STAGE = 4;
   localparam int ROOT_STAGE = 5;
   localparam logic [SLOT_WIDTH-1:0] LAST_SLOT = SLOT_WIDTH'(WINDOWS - 1);
@@ -79,7 +78,7 @@ module acq_lane_control
   // sample-aligned control pipelines
   logic [CODE_STAGE:1]   start_pipe;
   logic [MIXER_STAGE:1]  valid_pipe;
-  logic [ROOT_STAGE:1]   first_pipe;
+  logic [ROOT_STAGE-1:1] first_pipe;
   logic [ROOT_STAGE+1:1] last_pipe;
 
   always_ff @(posedge clk) begin
@@ -89,18 +88,20 @@ module acq_lane_control
       first_pipe <= '0;
       last_pipe <= '0;
     end else begin
-      start_pipe <= {start_pipe[CODE_STAGE-1:1], join_epoch};
+      start_pipe <= join_epoch;
       valid_pipe <= {valid_pipe[MIXER_STAGE-1:1], sample_valid};
-      first_pipe <= {first_pipe[ROOT_STAGE-1:1], first_now};
+      first_pipe <= {first_pipe[ROOT_STAGE-2:1], first_now};
       last_pipe <= {last_pipe[ROOT_STAGE:1], last_now};
     end
   end
 
-  // the dump load reaches each tap with the sample after the last of its window
-  assign nco_start = start_pipe[NCO_STAGE];
+  // the dump load reaches each tap with the sample after the last of its window, and the
+  // window start leaves a stage early for its register in each tap
+  // the carrier NCOs take the start in the epoch cycle itself, as their upper halves trail by a cycle
+  assign nco_start = join_epoch;
   assign code_start = start_pipe[CODE_STAGE];
   assign mixer_valid = valid_pipe[MIXER_STAGE];
-  assign window_first = first_pipe[ROOT_STAGE];
+  assign window_first = first_pipe[ROOT_STAGE-1];
   assign dump_load = last_pipe[ROOT_STAGE+1];
 
 endmodule

@@ -2,7 +2,7 @@ module acq_tap
   import acq_pkg::*;
 (
   input  logic                    clk,
-  input  logic                    first,
+  input  logic                    first_ahead,
   input  logic                    load,
   input  logic                    code,
   input  logic [SAMPLE_WIDTH-1:0] sample_i,
@@ -15,6 +15,7 @@ module acq_tap
 
   localparam int EXTEND = ACC_WIDTH - SAMPLE_WIDTH;
 
+  logic                    first;
   logic [SAMPLE_WIDTH-1:0] flipped_i;
   logic [SAMPLE_WIDTH-1:0] flipped_q;
   logic [ACC_WIDTH-1:0]    addend_i;
@@ -31,6 +32,10 @@ module acq_tap
   assign addend_q = {{EXTEND{flipped_q[SAMPLE_WIDTH-1]}}, flipped_q};
 
   // window start clears the sum
+  // A local copy of the window start, taken a cycle ahead, keeps its fan-out tree off the adder path.
+  (* keep *)
+  always_ff @(posedge clk) first <= first_ahead;
+
   assign base_i = first ? '0 : acc_i;
   assign base_q = first ? '0 : acc_q;
 
