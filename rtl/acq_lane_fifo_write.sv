@@ -85,7 +85,8 @@ module acq_lane_fifo_write
   assign write_enable = write_active && !full;
   assign write_next = write_pointer + 1'b1;
 
-  // the first write waits two gated edges so that the read pointer synchronizer holds a fresh value
+  // write_awake holds back the first write until the read pointer synchronizer has a fresh value,
+  // and keeps the clock gate open for the edge that clears the write side after the request falls
   always_ff @(posedge gated_rclk) begin
     if (!write_rst_n) begin
       write_awake <= 1'b0;
