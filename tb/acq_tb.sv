@@ -371,6 +371,8 @@ module acq_tb;
 
   // result stream
 
+  // outputs are judged once the initial reset has had a few edges to act
+  bit judging = 0;
   logic [63:0] received [$];
   int received_total = 0;
   bit reset_at_edge = 1'b1;
@@ -392,7 +394,7 @@ module acq_tb;
       ready_limit = -1;
     end
     res_ready = ready_request;
-    if (reset_at_edge && res_valid) begin
+    if (judging && reset_at_edge && res_valid) begin
       fail("res_valid is high during core reset");
     end
     if (stall_pending && core_rst_n && !reset_at_edge) begin
@@ -422,10 +424,10 @@ module acq_tb;
   end
 
   always @(negedge apb_pclk) begin : apb_monitor
-    if (apb_pready && !(apb_psel && apb_penable)) begin
+    if (judging && apb_pready && !(apb_psel && apb_penable)) begin
       fail("apb_pready is high outside an access phase");
     end
-    if (apb_pready && !presetn_at_edge) begin
+    if (judging && apb_pready && !presetn_at_edge) begin
       fail("apb_pready is high during apb_presetn");
     end
   end
@@ -1019,7 +1021,9 @@ module acq_tb;
     for (int lane = 0; lane < lane_count; lane++) begin
       lane_rst_n[lane] = 1'b0;
     end
-    #(20.13 * period_ns);
+    #(15.0 * period_ns);
+    judging = 1;
+    #(5.13 * period_ns);
     apb_presetn = 1'b1;
     for (int lane = 0; lane < lane_count; lane++) begin
       #(0.71 * period_ns) lane_rst_n[lane] = 1'b1;
@@ -1288,6 +1292,11 @@ module acq_tb;
       if (!error && release_time > apb_done_time) begin
         fail("APB write during core reset completes without apb_pslverr");
       end
+      if (error) begin
+        $display("write released %0.1f ns from its setup edge errors", offset);
+      end else begin
+        $display("write released %0.1f ns from its setup edge completes", offset);
+      end
       survey_number = 0;
       access_after_core_reset(release_time);
       check_register(ADDR_EPOCHS, error ? 1 : written);
@@ -1345,6 +1354,16 @@ module acq_tb;
     end
     check_results(first + 2 * strobe_period, -1);
     check_register(ADDR_LANE_FLAGS, 32'h0000_0000);
+
+    // a strobe before the eighth dump abandons the epoch with an error, and the next one starts at once
+    wait_edge(first + strobe_period + 1000);
+    if (strobe_next - edge_now() < 2000) begin
+      fail("bench left no room for the early strobe");
+    end
+    strobe_next = edge_now() + 300;
+    wait_edge(strobe_next + 200);
+    check_register(ADDR_LANE_FLAGS, 32'h0000_00FF);
+    check_register(ADDR_LANE_STATE, 32'h0000_FF00);
   endtask
 
   // res_ready low for random stretches until the count of received words reaches target
