@@ -226,13 +226,16 @@ module acq_column
   end
 
   // clock gate enables
+  // every back end is clocked at the first and the last strobe of a survey,
+  // so that a lane which joins later starts from the survey's own state
   always_ff @(posedge clk) begin
     if (!column_reset_n) begin
       lane_gate_enable <= 1'b1;
       post_gate_enable <= 1'b1;
     end else begin
       lane_gate_enable <= enabled_received || !idle || hold_received;
-      post_gate_enable <= enabled_received || take_part_received || busy_seen || hold_received;
+      post_gate_enable <= enabled_received || take_part_received || busy_seen || hold_received
+                       || begin_received || end_received;
     end
   end
 
