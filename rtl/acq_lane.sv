@@ -36,21 +36,11 @@ module acq_lane
   logic [3:0]  cfg_addr_pin;
   logic [31:0] cfg_data_pin;
 
+  // no reset on the pin registers, as the logic behind them is held in reset instead
   always_ff @(posedge core_clk) begin
     rst_n <= core_rst_n;
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      epoch_pin <= 1'b0;
-      cfg_valid_pin <= 1'b0;
-    end else begin
-      epoch_pin <= epoch;
-      cfg_valid_pin <= cfg_valid;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
+    epoch_pin <= epoch;
+    cfg_valid_pin <= cfg_valid;
     cfg_addr_pin <= cfg_addr;
     cfg_data_pin <= cfg_data;
   end
