@@ -27,10 +27,10 @@ module acq_result_merger (
   logic [2:0] next_lane;
   logic [1:0] rank;
 
-  logic       issue_valid;
-  logic [2:0] issue_lane;
-  logic       issue_final;
-  logic       issue_last;
+  logic       select_valid;
+  logic [2:0] select_lane;
+  logic       select_final;
+  logic       select_last;
   logic       read_valid;
   logic [2:0] read_lane;
   logic       read_final;
@@ -86,24 +86,24 @@ module acq_result_merger (
   // the rank goes to every column, which returns the word two cycles later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_valid <= 1'b0;
+      select_valid <= 1'b0;
       read_valid <= 1'b0;
       word_valid <= 1'b0;
     end else begin
-      issue_valid <= remaining != 8'd0;
-      read_valid <= issue_valid;
+      select_valid <= remaining != 8'd0;
+      read_valid <= select_valid;
       word_valid <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    issue_lane <= next_lane;
+    select_lane <= next_lane;
     list_rank <= rank;
-    issue_final <= rank == 2'd3;
-    issue_last <= rank == 2'd3 && remaining_after == 8'd0;
-    read_lane <= issue_lane;
-    read_final <= issue_final;
-    read_last <= issue_last;
+    select_final <= rank == 2'd3;
+    select_last <= rank == 2'd3 && remaining_after == 8'd0;
+    read_lane <= select_lane;
+    read_final <= select_final;
+    read_last <= select_last;
     word_lane <= read_lane;
     word_last <= read_last;
   end
