@@ -66,25 +66,39 @@ endef
 FORCE:
 
 # synthesis
+# Elaboration is cheap and gives a netlist without source positions, so
+# synthesis reruns only when the elaborated design of its own level changed.
 ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(THREADS) \
   VT_LIST="$(VT_LIST)" DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 RTL_FILES := $(abspath $(sort $(wildcard $(RTL_DIR)/*.sv)))
+orfs_level = DESIGN_CONFIG=$(FLOW_DIR)/$(1)/orfs.mk WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) \
+  RTL_FILES="$(RTL_FILES)" LEVEL_SDC=$(abspath $($(1)_SDC)) \
+  MACRO_LEFS="$(abspath $($(1)_MACRO_LEFS))" MACRO_LIBS="$(abspath $($(1)_MACRO_SLOW_LIBS))"
+orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
-$(BUILD)/acq_top/synth.key: $(LANE_VIEWS)
+$(BUILD)/acq_top/elaborate.key: $(LANE_VIEWS)
 
-$(BUILD)/%/synth.key: FORCE $(RTL_FILES) $(FLOW_DIR)/synth/synth.tcl $(FLOW_DIR)/%/orfs.mk $(FLOW_DIR)/synth_db.tcl
-	@STAMP_SETTINGS="$(THREADS) $(VT_LIST) $(SYNTH_DONT_USE)" $(STAMP) $@ $(filter-out FORCE,$^) $($*_SDC) $(call macro_files,$*)
+$(BUILD)/%/elaborate.key: FORCE $(RTL_FILES) $(FLOW_DIR)/%/orfs.mk
+	@$(stamp) $(call macro_files,$*)
+
+$(BUILD)/%/elaborated.rtlil: $(BUILD)/%/elaborate.key
+	@echo "$* elaborate"
+	@rm -rf $(BUILD)/$*/orfs
+	@$(ORFS) $(call orfs_level,$*) do-yosys-canonicalize > $(BUILD)/$*/elaborate.log 2>&1 \
+	  || { tail -30 $(BUILD)/$*/elaborate.log; exit 1; }
+	@cp $(call orfs_results,$*)/1_1_yosys_canonicalize.rtlil $@
+
+$(BUILD)/%/synth.key: FORCE $(BUILD)/%/elaborated.rtlil $(FLOW_DIR)/synth/synth.tcl $(FLOW_DIR)/%/orfs.mk $(FLOW_DIR)/synth_db.tcl
+	@STAMP_SETTINGS="$(THREADS) $(VT_LIST) $(SYNTH_DONT_USE)" $(STAMP) $@ $(filter-out FORCE,$^) \
+	  $($*_SDC) $(FLOW_DIR)/load.tcl $(call macro_files,$*)
 
 $(BUILD)/%/synth.odb: $(BUILD)/%/synth.key
 	@echo "$* synth"
-	@rm -rf $(BUILD)/$*/orfs
-	@time -f 'elapsed %e s, peak %M KB' $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/$*/orfs.mk \
-	  WORK_HOME=$(abspath $(BUILD)/$*/orfs) RTL_FILES="$(RTL_FILES)" LEVEL_SDC=$(abspath $($*_SDC)) \
-	  MACRO_LEFS="$(abspath $($*_MACRO_LEFS))" MACRO_LIBS="$(abspath $($*_MACRO_SLOW_LIBS))" \
-	  do-yosys-canonicalize do-yosys > $(BUILD)/$*/yosys.log 2>&1 \
+	@cp $(BUILD)/$*/elaborated.rtlil $(call orfs_results,$*)/1_1_yosys_canonicalize.rtlil
+	@time -f 'elapsed %e s, peak %M KB' $(ORFS) $(call orfs_level,$*) do-yosys > $(BUILD)/$*/yosys.log 2>&1 \
 	  || { tail -30 $(BUILD)/$*/yosys.log; exit 1; }
 	@tail -1 $(BUILD)/$*/yosys.log
-	@cp $(BUILD)/$*/orfs/results/asap7/$*/base/1_2_yosys.v $(BUILD)/$*/synth.v
+	@cp $(call orfs_results,$*)/1_2_yosys.v $(BUILD)/$*/synth.v
 	$(call openroad_stage,$*,synth,$(FLOW_DIR)/synth_db.tcl,synth.v)
 
 # scan flop swap

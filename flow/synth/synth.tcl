@@ -3,8 +3,7 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # coarse synthesis, every module kept
-set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
-  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+set synth_args [env_var_or_empty SYNTH_ARGS]
 synth -run :fine
 keep_hierarchy
 synth -flatten -run coarse:fine {*}$synth_args
