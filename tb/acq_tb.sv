@@ -1446,6 +1446,10 @@ module acq_tb;
     wait_edge(first + strobe_period + 3333);
     apb_write(ADDR_LANE_ENABLE, 32'h0000_06F7);
 
+    // lane 5 is turned off in the last epoch, which it still completes
+    wait_edge(first + strobe_period + 4000);
+    apb_write(ADDR_LANE_ENABLE, 32'h0000_06D7);
+
     // a gap inside the survey flags the lane
     wait_edge(first + strobe_period + 5000);
     insert_gap(0);
@@ -1461,9 +1465,10 @@ module acq_tb;
     wait_edge(first + 2 * strobe_period + 500);
     apb_read(ADDR_LANE_STATE, value);
     check_value("lane 4 running after its first epoch", value[12], 1'b1);
+    check_value("lane 5 running after the survey", value[13], 1'b0);
     apb_read(ADDR_LANE_FLAGS, value);
     check_value("LANE_FLAGS after the last strobe", value[15:0], 16'h0000);
-    check_register(ADDR_LANE_ENABLE, 32'h0000_06F1);
+    check_register(ADDR_LANE_ENABLE, 32'h0000_06D1);
 
     expect_zero_lane(0, 1);
     expect_plan_lane(1, 2);
