@@ -414,7 +414,7 @@ The partition's ``lane_status`` widens the plan's eight bits to sixteen, to carr
    * - 2
      - gap
      - pulse
-     - a gap word reached the delay line while the lane was running
+     - a gap word reached the delay line while the lane was running, one pulse per gap word
    * - 3
      - write reset
      - level
@@ -447,6 +447,10 @@ The partition's ``lane_status`` widens the plan's eight bits to sixteen, to carr
      - reserved
      -
      - 0
+
+``lane_idle`` is high when the run setting is off, the run request to the write side is low, the lane is in no epoch, the write side has stopped, the buffer is empty and the dump chain is empty. For one or two cycles after a core reset it can be high while the status synchronizers refill, which is harmless because the top holds the gates open during and after reset.
+
+After a buffer error the run request to the write side rises again only after 16 core cycles in which the write side has been seen stopped, so every synchronizer has settled before the restart.
 
 Configuration port
 ------------------
