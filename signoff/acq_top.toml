@@ -32,7 +32,6 @@ name = ["scan_in[0]", "scan_out[0]", "scan_in[4]", "scan_out[4]", "scan_in[8]", 
 modes = ["func"]
 input_ns = [0.0, 1.8]
 output_ns = [0.0, 1.8]
-against = "pin"
 
 [[timing.port]]
 name = ["scan_in[35]", "scan_out[35]"]
@@ -79,6 +78,12 @@ scheme = "reset"
 from = ["core_rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "core and APB reset pins, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["lane*_rst_n"]
+modes = ["func"]
+reason = "each write-side reset pin goes straight to its lane, which synchronizes it on lane_rclk under its own crossings check"
 
 # scan
 [[inserted]]

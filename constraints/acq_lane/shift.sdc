@@ -28,49 +28,5 @@ set_output_delay {*}$tester -max 3000 [all_outputs]
 set_output_delay {*}$tester -min 0 [all_outputs]
 
 # buffer crossings
-# registers inside scope that feed the D pins of the given flops
-proc crossing_sources {flops scope} {
-  set sources {}
-  foreach cell [get_fanin -to [get_pins -of_objects $flops -filter "name == D"] -startpoints_only -only_cells] {
-    if {[string match $scope [get_full_name $cell]]} {
-      lappend sources $cell
-    }
-  }
-  return $sources
-}
-
-# the crossings keep their functional bounds, since their D pins are not selected in shift and the two clock branches are not balanced
-set write_pointer_stage1 [get_cells u_fifo_read/u_write_pointer_sync/sync_stage1*]
-set write_pointer_source [crossing_sources $write_pointer_stage1 u_fifo_write/*]
-# Gray write pointer, bounded to one core period as in func
-set_max_delay 1000 -ignore_clock_latency -from $write_pointer_source -to $write_pointer_stage1
-# scan_en deselects D, so no hold check applies
-set_false_path -hold -from $write_pointer_source -to $write_pointer_stage1
-
-set read_pointer_stage1 [get_cells u_fifo_write/u_read_pointer_sync/sync_stage1*]
-set read_pointer_source [crossing_sources $read_pointer_stage1 u_fifo_read/*]
-# Gray read pointer, bounded to one core period as in func
-set_max_delay 1000 -ignore_clock_latency -from $read_pointer_source -to $read_pointer_stage1
-# scan_en deselects D, so no hold check applies
-set_false_path -hold -from $read_pointer_source -to $read_pointer_stage1
-
-set run_stage1 [get_cells u_fifo_write/u_run_request_sync/sync_stage1*]
-set run_source [crossing_sources $run_stage1 u_fifo_read/*]
-# run request level, bounded as in func
-set_max_delay 1000 -ignore_clock_latency -from $run_source -to $run_stage1
-# scan_en deselects D, so no hold check applies
-set_false_path -hold -from $run_source -to $run_stage1
-
-set status_stage1 [get_cells u_fifo_read/u_write_status_sync/sync_stage1*]
-set status_source [crossing_sources $status_stage1 u_fifo_write/*]
-# write-side status levels, bounded as in func
-set_max_delay 1000 -ignore_clock_latency -from $status_source -to $status_stage1
-# scan_en deselects D, so no hold check applies
-set_false_path -hold -from $status_source -to $status_stage1
-
-set word_register [get_cells u_fifo_read/word*]
-set entry_source [crossing_sources $word_register u_fifo_write/*]
-# buffer entries, bounded as in func
-set_max_delay 1000 -ignore_clock_latency -from $entry_source -to $word_register
-# scan_en deselects D, so no hold check applies
-set_false_path -hold -from $entry_source -to $word_register
+source constraints/lane_crossings.sdc
+constrain_lane_crossings ""

@@ -13,7 +13,7 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The SRAM models are typical only, so their delays take 10% either way and their setup and hold 10% more.
+# the SRAM models are typical only, so their delays take 10% either way and their setup and hold 10% more
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
@@ -65,11 +65,11 @@ for {set chain 0} {$chain < 35} {incr chain} {
   set scan_input [get_ports [format {scan_in[%d]} $chain]]
   set scan_output [get_ports [format {scan_out[%d]} $chain]]
   if {$chain < 32 && $chain % 4 == 0} {
-    set rclk lane[expr {$chain / 4}]_rclk
-    set_input_delay -clock $rclk -max 1800 $scan_input
-    set_input_delay -clock $rclk -min 0 $scan_input
-    set_output_delay -clock $rclk -max 1800 $scan_output
-    set_output_delay -clock $rclk -min 0 $scan_output
+    set rclk_outside [at_mean_arrival lane[expr {$chain / 4}]_rclk]
+    set_input_delay {*}$rclk_outside -max 1800 $scan_input
+    set_input_delay {*}$rclk_outside -min 0 $scan_input
+    set_output_delay {*}$rclk_outside -max 1800 $scan_output
+    set_output_delay {*}$rclk_outside -min 0 $scan_output
   } else {
     lappend core_scan_inputs $scan_input
     lappend core_scan_outputs $scan_output
@@ -86,22 +86,13 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[35]}]
 
 # reset pins
 set reset_pins [get_ports {core_rst_n apb_presetn lane*_rst_n}]
-# the resets are asynchronous and reach only their synchronizers, so their assertion is bounded to one core period
+# asynchronous pins, bounded to one core period from the pin
 set_max_delay 1000 -ignore_clock_latency -from $reset_pins
 # release is timed at the synchronizers, so no hold check applies at the pins
 set_false_path -hold -from $reset_pins
 
 # register handshake crossings
-# registers inside scope that feed the D pins of the given flops
-proc crossing_sources {flops scope} {
-  set sources {}
-  foreach cell [get_fanin -to [get_pins -of_objects $flops -filter "name == D"] -startpoints_only -only_cells] {
-    if {[string match $scope [get_full_name $cell]]} {
-      lappend sources $cell
-    }
-  }
-  return $sources
-}
+source constraints/lane_crossings.sdc
 
 set request_stage1 [get_cells {u_register_file/u_request_sync/sync_stage1* u_register_file/u_reset_acknowledge_sync/sync_stage1*}]
 set request_source [crossing_sources $request_stage1 u_apb_slave/*]
@@ -119,16 +110,22 @@ set_false_path -hold -from $acknowledge_source -to $acknowledge_stage1
 
 set access_register [get_cells {u_register_file/access_address* u_register_file/access_write* u_register_file/access_data*}]
 set held_request [crossing_sources $access_register u_apb_slave/*]
-# The request's address, direction and data are held while the request is
-# high and taken two core edges after it is seen, so one core period bounds them.
+# the request's address, direction and data are held while the request is high and taken two core edges after it is seen
 set_max_delay 1000 -ignore_clock_latency -from $held_request -to $access_register
 # the fields are held while they are taken, so no hold check applies
 set_false_path -hold -from $held_request -to $access_register
 
 set response_register [get_cells {u_apb_slave/prdata* u_apb_slave/pslverr*}]
 set held_response [crossing_sources $response_register u_register_file/*]
-# Read data and error are held while the acknowledge is high and taken two
-# APB edges after it is seen, so one core period bounds them with margin.
+# read data and error are held while the acknowledge is high and taken two APB edges after it is seen
 set_max_delay 1000 -ignore_clock_latency -from $held_response -to $response_register
 # the response is held while it is taken, so no hold check applies
 set_false_path -hold -from $held_response -to $response_register
+
+# lane crossings
+# the lanes are hardened blocks in the top's own runs, so their buffer crossings are seen only in a flat netlist
+foreach lane $lanes {
+  if {[llength [get_cells -quiet u_lane${lane}/u_fifo_read/u_write_pointer_sync/sync_stage1*]]} {
+    constrain_lane_crossings u_lane${lane}/
+  }
+}

@@ -1,5 +1,5 @@
 # clocks
-# test_mode selects scan_clk in every clock mux, so it reaches every register and both clock pins of every lane.
+# test_mode selects scan_clk in every clock mux, so it reaches every register and both clock pins of every lane
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 250 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
@@ -7,7 +7,7 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The SRAM models are typical only, so their delays take 10% either way and their setup and hold 10% more.
+# the SRAM models are typical only, so their delays take 10% either way and their setup and hold 10% more
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
@@ -35,19 +35,8 @@ set_output_delay {*}$tester -max 2500 [all_outputs]
 set_output_delay {*}$tester -min 0 [all_outputs]
 
 # register handshake crossings
-# registers inside scope that feed the D pins of the given flops
-proc crossing_sources {flops scope} {
-  set sources {}
-  foreach cell [get_fanin -to [get_pins -of_objects $flops -filter "name == D"] -startpoints_only -only_cells] {
-    if {[string match $scope [get_full_name $cell]]} {
-      lappend sources $cell
-    }
-  }
-  return $sources
-}
+source constraints/lane_crossings.sdc
 
-# The crossings keep their functional bounds. In shift their D pins are not
-# selected, and the APB and core trees are not balanced against each other.
 set request_stage1 [get_cells {u_register_file/u_request_sync/sync_stage1* u_register_file/u_reset_acknowledge_sync/sync_stage1*}]
 set request_source [crossing_sources $request_stage1 u_apb_slave/*]
 # APB request and reset acknowledgement levels, bounded as in func
@@ -75,3 +64,11 @@ set held_response [crossing_sources $response_register u_register_file/*]
 set_max_delay 1000 -ignore_clock_latency -from $held_response -to $response_register
 # scan_en deselects D, so no hold check applies
 set_false_path -hold -from $held_response -to $response_register
+
+# lane crossings
+# the lanes are hardened blocks in the top's own runs, so their buffer crossings are seen only in a flat netlist
+foreach lane {0 1 2 3 4 5 6 7} {
+  if {[llength [get_cells -quiet u_lane${lane}/u_fifo_read/u_write_pointer_sync/sync_stage1*]]} {
+    constrain_lane_crossings u_lane${lane}/
+  }
+}
