@@ -17,7 +17,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - A lane enabled mid-epoch overflows an 8-word buffer while the read side waits for the epoch, and in steady state two words of wander already overflow it.
      - high
      - 16 words, 5-bit Gray pointers, reading starts at eight words whatever the epoch, full and empty judged with the synchronizer lag counted, leaving five words each way.
-     - ``late_start``, ``wander`` (five words without error, nine with error and rejoin)
+     - ``lanes`` (a lane started mid-epoch, wander of five words without error and nine with error and rejoin)
    * - R2
      - At 32 code phases a lane yields 1,024 bins per epoch against the goal of 1,280, and an odd count splits a pair across ring slots.
      - high
@@ -27,7 +27,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - A 24-bit accumulator wraps at 65,536 full-scale samples and reads a large positive sum as negative with no flag.
      - high
      - 25-bit accumulators, mixer clamped to plus or minus 127, window limited to 2,500 to 125,000, early strobe abandons the epoch with an error.
-     - ``saturation`` (sign and flag), ``registers`` (window limits). The 125,000-sample bound is shown by arithmetic in the specification.
+     - ``cases`` (``saturation`` case: sign and flag), ``registers`` (window limits). The 125,000-sample bound is shown by arithmetic in the specification.
    * - R4
      - A sustained run at the specified epoch takes over two million cycles, beyond the bench's time budget.
      - high
@@ -37,7 +37,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - A gated lane misses a core reset and a configuration write, while APB reports success.
      - high
      - Gate enables reset to open, gates held open around every configuration write, rclk gate held open during the lane's reset.
-     - ``power`` (core reset with lanes off, then enabled; configuration of an off lane)
+     - ``resets`` (core reset with lanes off, then enabled), ``workload`` (configuration of a lane that is off)
    * - R6
      - One timing view of the partition cannot serve both top modes while the rclk test mux sits inside it.
      - high
@@ -57,7 +57,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - A signal at the search centre appears equally in Doppler bins 0 and 16 and the tie rule reports it 8 kHz away.
      - medium
      - Bin 0 is a candidate only if its power clearly exceeds that of bin 16 at the same code phase.
-     - ``doppler`` (``doppler_centre`` and ``doppler_minus8k`` cases)
+     - ``cases`` (``doppler_centre`` and ``doppler_minus8k`` cases)
    * - R10
      - An APB write raised during core reset is performed after the release but completes with an error.
      - medium
@@ -72,12 +72,12 @@ The plan was reviewed against the requirements by working concrete cases through
      - The bin-0 test of R9 ignores noise. With a true bin-0 signal as strong as the noise, bin 16 holds 1.1 times the noise and bin 0 twice it, so the factor of three rejects a peak that stands far above the floor.
      - medium
      - The lane's mean bin power is taken from both bins before the factor of three is applied, computed without division as ``N x P0 + 2T > 3 x N x P16``.
-     - ``doppler`` (``weak_bin0`` case)
+     - ``cases`` (``weak_bin0`` case)
    * - R13
      - A lane turned off during the last epoch of a survey reports idle while its dump chain still holds the eighth dump, so its gates close, the epoch is lost and the merger can wait for its list forever.
      - high
      - A lane reports idle only with its dump chain empty, and the back-end gate stays open until the lane's list has been taken.
-     - ``power`` (lane turned off mid-survey still delivers its list)
+     - ``lanes`` (a lane turned off in the last epoch of a survey still delivers its list)
    * - R14
      - A core reset shorter than an ``apb_pclk`` period is never sampled by the APB side, which then waits for an acknowledge that never comes.
      - high
@@ -87,7 +87,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - A cycle with ``lane_valid`` low makes the read side run one word ahead for good, moving the lane four samples against the others with no flag.
      - medium
      - The write side writes a zero word with a gap bit in every cycle while the lane runs, and the gap is flagged.
-     - ``gaps``
+     - ``lanes`` (gap words)
    * - R16
      - Every buffer restart can move the lane's alignment by a word, and the status register cannot tell a shift of 3 samples from one of -1.
      - medium
@@ -97,4 +97,4 @@ The plan was reviewed against the requirements by working concrete cases through
      - A lane with no complete epoch in a survey reports the previous survey's sums, or uninitialized SRAM after power-up, as new peaks.
      - medium
      - The back end records whether the lane completed an epoch in the survey and otherwise sends a list with zero power and the no-data flag.
-     - ``gaps`` (a lane that completes no epoch)
+     - ``lanes`` (a lane that completes no epoch)

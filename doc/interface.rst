@@ -165,7 +165,7 @@ The slave follows APB3. Every access has at least one wait state. ``apb_pready``
 - a write of 1 to ``CONTROL.start`` while a survey is busy,
 - any access while the core side is in reset, or until the APB side has seen the reset end.
 
-A typical access takes four to six ``apb_pclk`` cycles.
+A typical access takes four to six ``apb_pclk`` cycles. An access refused during a core reset completes with one wait state. An access that the core side has already performed before a core reset arrives completes without an error, because it took effect.
 
 Registers
 =========
@@ -228,7 +228,7 @@ Addresses are byte addresses. Reserved bits read 0 and ignore writes. A write of
    * - 0x024
      - ``LANE_STATE``
      - RO
-     - 0
+     - 0x00FF
      - [7:0] lane i idle, [15:8] lane i running
 
 The block of lane i starts at ``0x100 + 0x40 x i``.
@@ -289,7 +289,7 @@ The block of lane i starts at ``0x100 + 0x40 x i``.
    * - 0x24
      - ``STATUS``
      - RO
-     - 0
+     - 0x10000
      - [15:0] the lane's ``lane_status`` as last seen, [16] ``lane_idle``
    * - 0x28
      - ``PROGRESS``
