@@ -94,7 +94,7 @@
   "macros": [],
   "platform": "asap7",
   "flow": {
-    "config": "flow/acq_lane/config.mk",
+    "config": "flow/acq_lane/orfs.mk",
     "sdc": [
       "constraints/acq_lane/func.sdc"
     ]

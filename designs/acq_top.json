@@ -182,7 +182,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/acq_top/config.mk",
+    "config": "flow/acq_top/orfs.mk",
     "sdc": [
       "constraints/acq_top/func.sdc"
     ]

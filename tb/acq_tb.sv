@@ -462,6 +462,11 @@ module acq_tb;
       apb_start_time = $realtime;
       @(negedge apb_pclk);
       apb_penable = 1'b1;
+
+      // pready high here would complete the access at its first access edge
+      if (apb_presetn && apb_pready) begin
+        fail($sformatf("APB access to 0x%03h completed without a wait state", apb_request_address));
+      end
       waits = 0;
       forever begin
         @(negedge apb_pclk);
@@ -479,9 +484,6 @@ module acq_tb;
         end
       end
       if (!apb_response_aborted) begin
-        if (waits == 0) begin
-          fail($sformatf("APB access to 0x%03h completed without a wait state", apb_request_address));
-        end
         apb_response_data = apb_prdata;
         apb_response_error = apb_pslverr;
         @(posedge apb_pclk);
