@@ -98,3 +98,8 @@ The plan was reviewed against the requirements by working concrete cases through
      - medium
      - The back end records whether the lane completed an epoch in the survey and otherwise sends a list with zero power and the no-data flag.
      - ``lanes`` (a lane that completes no epoch)
+   * - R18
+     - At one bin a cycle for each lane, which the 2,500-cycle minimum window forces, a back end takes about 15,300 cells. The top then holds about 144,000 cells of its own against the plan's 16,000 and the locked bar of 48,000 at synthesis.
+     - high
+     - Open. Back ends shared between lanes would meet the bar, but need a ring that holds more than one epoch or a longer minimum window, which is an architecture change not yet designed.
+     - the first-synthesis counts in ``runs/sizing.rst``, ``signoff/pending`` (``acq_top:size``)

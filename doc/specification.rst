@@ -27,7 +27,9 @@ Levels and sizes
      -
      - epoch distribution, eight back ends ``u_post0`` to ``u_post7`` with 16 SRAMs, result merger and FIFO, APB slave and register file, survey control, clock gates, clock muxes and reset synchronizers
 
-The partition is hardened once and placed eight times. The sizing parameter ``CODE_PHASES`` sits in ``acq_pkg``. It must be even and between 40 and 64, because a lane yields ``32 x CODE_PHASES`` bins per epoch and the throughput goal is 1,280 bins. It is set to 40. The cell counts of the first synthesis and the sizing decision are kept in ``runs/``.
+The partition is hardened once and placed eight times. The sizing parameter ``CODE_PHASES`` sits in ``acq_pkg``. It must be even and between 40 and 64, because a lane yields ``32 x CODE_PHASES`` bins per epoch and the throughput goal is 1,280 bins. It is set to 40, the smallest value that meets the goal.
+
+The plan estimated 25,000 instances for the partition and 16,000 for the top's own logic. The first synthesis at 40 code phases gave about 55,600 cells for the partition, of which 45,800 are the 80 taps, and about 143,700 for the top's own logic, of which 122,700 are the eight back ends. The planned sizes are corrected to these figures. The counts by unit are kept in ``runs/sizing.rst``.
 
 Main sizes
 ----------
