@@ -50,3 +50,43 @@ test-floorplan-check: $(BUILD)/acq_lane/place.odb
 	@grep -q '^FAIL net lane_valid is routed on M7' $(BUILD)/acq_lane/damaged_check.log
 	@grep -q '^FAIL flop .* has no scan input' $(BUILD)/acq_lane/damaged_check.log
 	@echo "floorplan check failed on the damaged lane as expected"
+
+# continuous integration
+# The bench runs and the lane flow are independent, so they run side by side.
+CI_JOBS ?= 3
+SIGNOFF_RUN = signoff run -j $(THREADS)
+
+.PHONY: ci ci-steps ci-bench-lane ci-bench-top ci-early-lane ci-early-top
+ci:
+	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-steps
+
+ci-steps: ci-bench-lane ci-bench-top lane-gpl lane-check test-floorplan-check ci-early-lane ci-early-top
+
+ci-bench-lane:
+	$(SIGNOFF_RUN) signoff/acq_lane.toml --only lock,design,bench --out $(BUILD)/ci/acq_lane_bench
+
+ci-bench-top:
+	$(SIGNOFF_RUN) signoff/acq_top.toml --only lock,design,bench --out $(BUILD)/ci/acq_top_bench
+
+ci-early-lane: $(BUILD)/acq_lane/place.odb
+	$(SIGNOFF_RUN) signoff/acq_lane.toml --early $< --out $(BUILD)/ci/acq_lane_early
+
+ci-early-top: $(BUILD)/acq_top/synth.odb
+	$(SIGNOFF_RUN) signoff/acq_top.toml --early $(BUILD)/acq_top/synth.v --out $(BUILD)/ci/acq_top_early
+
+# The placement checks must fail on a lane with a cell off its supply and
+# with constraints that match nothing and leave the write side unclocked.
+.PHONY: test-ci-checks
+test-ci-checks: $(BUILD)/acq_lane/gpl.odb
+	@env $(call level_env,acq_lane) STAGE_INPUT=$(abspath $<) STAGE_OUTPUT=$(abspath $(BUILD)/acq_lane/unsupplied.odb) \
+	  $(OPENROAD) -no_init -no_splash -exit tests/cases/ci_checks_bad_lane.tcl > $(BUILD)/acq_lane/unsupplied.log 2>&1 \
+	  || { tail -30 $(BUILD)/acq_lane/unsupplied.log; exit 1; }
+	@! env $(call level_env,acq_lane) STAGE_INPUT=$(abspath $(BUILD)/acq_lane/unsupplied.odb) \
+	  SDC_FILE=$(abspath tests/cases/ci_checks_bad_lane.sdc) \
+	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/checks.tcl > $(BUILD)/acq_lane/unsupplied_checks.log 2>&1
+	@grep '^FAIL' $(BUILD)/acq_lane/unsupplied_checks.log | head -8
+	@grep -q '^checks: [0-9]* failures' $(BUILD)/acq_lane/unsupplied_checks.log
+	@grep -q '^FAIL sdc: .*lane_strobe' $(BUILD)/acq_lane/unsupplied_checks.log
+	@grep -q '^FAIL unconstrained endpoint: u_fifo_write/' $(BUILD)/acq_lane/unsupplied_checks.log
+	@grep -q '^FAIL supply pin .*/VDD is not on a POWER net' $(BUILD)/acq_lane/unsupplied_checks.log
+	@echo "placement checks failed on the damaged lane as expected"

@@ -10,6 +10,9 @@ export SYNTH_REPEATABLE_BUILD = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export CORNER = WC
 export ASAP7_USE_VT = $(VT_LIST)
+
+# The script that ABC_AREA selects maps for delay. With the default carry
+# lookahead and no full-adder cells it gave the smallest lane that met 1 GHz.
 export ADDER_MAP_FILE =
 export ABC_AREA = 1
 export CLOCK_GATE_MIN_FLOPS = 8

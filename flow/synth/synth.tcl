@@ -22,7 +22,8 @@ clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE \
 tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:ICGx1_ASAP7_75t_R
 
 # flip-flops
-# Only flops with a scan twin are left usable, so every register maps to DFFHQN.
+# Flops without a scan twin are not usable, so every register maps to DFFHQN
+# and every reset synchronizer stage to DFFASRHQN.
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
