@@ -54,13 +54,13 @@ test-floorplan-check: $(BUILD)/acq_lane/place.odb
 # continuous integration
 # The bench runs and the lane flow are independent, so they run side by side.
 CI_JOBS ?= 3
-SIGNOFF_RUN = signoff run -j $(THREADS)
+SIGNOFF_RUN = signoff run -j $(THREADS) -D build=$(BUILD)
 
 .PHONY: ci ci-steps ci-bench-lane ci-bench-top ci-early-lane ci-early-top
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-steps
 
-ci-steps: ci-bench-lane ci-bench-top lane-gpl lane-check test-floorplan-check ci-early-lane ci-early-top
+ci-steps: ci-bench-lane ci-bench-top lane-gpl test-ci-checks lane-check test-floorplan-check ci-early-lane ci-early-top
 
 ci-bench-lane:
 	$(SIGNOFF_RUN) signoff/acq_lane.toml --only lock,design,bench --out $(BUILD)/ci/acq_lane_bench

@@ -1,6 +1,9 @@
 include = "signoff/acq_lane.limits.toml"
 design = "designs/acq_lane.json"
 
+[vars]
+build = "build"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/acq_lane/func.sdc"]
@@ -10,9 +13,9 @@ name = "shift"
 sdc = ["constraints/acq_lane/shift.sdc"]
 
 [files]
-synth = "build/acq_lane/synth.v"
-odb = "build/acq_lane/final.odb"
-gds = "build/acq_lane/final.gds"
+synth = "$build/acq_lane/synth.v"
+odb = "$build/acq_lane/final.odb"
+gds = "$build/acq_lane/final.gds"
 
 # port budgets of the partition
 [[timing.port]]

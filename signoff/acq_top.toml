@@ -1,6 +1,9 @@
 include = "signoff/acq_top.limits.toml"
 design = "designs/acq_top.json"
 
+[vars]
+build = "build"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/acq_top/func.sdc"]
@@ -10,9 +13,9 @@ name = "shift"
 sdc = ["constraints/acq_top/shift.sdc"]
 
 [files]
-synth = "build/acq_top/synth.v"
-odb = "build/acq_top/final.odb"
-gds = "build/acq_top/final.gds"
+synth = "$build/acq_top/synth.v"
+odb = "$build/acq_top/final.odb"
+gds = "$build/acq_top/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -22,9 +25,9 @@ name = "fakeram7_256x256"
 
 [[macro]]
 name = "acq_lane"
-lef = "build/acq_lane/acq_lane.lef"
-gds = "build/acq_lane/final.gds"
-lib = { slow = "build/acq_lane/acq_lane_slow.lib", typical = "build/acq_lane/acq_lane_typical.lib", fast = "build/acq_lane/acq_lane_fast.lib" }
+lef = "$build/acq_lane/acq_lane.lef"
+gds = "$build/acq_lane/final.gds"
+lib = { slow = "$build/acq_lane/acq_lane_slow.lib", typical = "$build/acq_lane/acq_lane_typical.lib", fast = "$build/acq_lane/acq_lane_fast.lib" }
 
 # scan port budgets in func
 [[timing.port]]
