@@ -8,7 +8,7 @@ module acq_tb;
   localparam int EPOCH_CYCLES = 20000;
   localparam int MAX_WORDS = 160000;
   localparam int APB_TIMEOUT = 200;
-  localparam int RING = 16;
+  localparam int RING = 32;
 
   localparam logic [31:0] ID_VALUE = 32'h4143_5101;
 
@@ -320,6 +320,8 @@ module acq_tb;
   longint snapshot_due = -1;
   longint snapshot_strobe = -1;
   longint snapshot_newest [LANES];
+  longint snapshot_count [LANES];
+  real snapshot_time [LANES][RING];
 
   // a word written at rclk edge t is visible to the read side from the second core edge
   // after t, so in the epoch cycle (strobe edge + 4) the newest visible word is the one
@@ -337,6 +339,8 @@ module acq_tb;
         fail($sformatf("lane %0d edge history too short for the epoch snapshot", lane));
       end
       snapshot_newest[lane] = edge_index - 1;
+      snapshot_count[lane] = rclk_count[lane];
+      snapshot_time[lane] = rclk_time[lane];
     end
     snapshot_strobe = strobe;
   endtask
@@ -837,6 +841,7 @@ module acq_tb;
   int lane_deskew [LANES];
   longint calib_sample [LANES];
   longint calib_strobe [LANES];
+  longint read_latency = -1;
 
   task automatic set_deskew(input int lane, input int deskew);
     lane_deskew[lane] = deskew;
@@ -850,6 +855,8 @@ module acq_tb;
     int count;
     int fill;
     int phase;
+    longint write_edge;
+    longint latency;
     count = strobe_count;
     apb_read(lane_reg(lane, LANE_STATUS), status);
     if (strobe_count != count || snapshot_strobe != strobe_last) begin
@@ -862,8 +869,23 @@ module acq_tb;
     phase = status[14:13];
     calib_sample[lane] = 4 * (snapshot_newest[lane] - fill) + phase;
     calib_strobe[lane] = snapshot_strobe;
-    $display("lane %0d: fill %0d, phase %0d, newest word %0d, sample %0d at strobe edge %0d",
-             lane, fill, phase, snapshot_newest[lane], calib_sample[lane], snapshot_strobe);
+
+    // reading starts at a set fill level and then takes a word every four cycles, so every lane
+    // moves sample 0 of a word into the delay line the same number of core edges after the rclk
+    // edge that wrote it, whatever its rclk phase
+    write_edge = snapshot_newest[lane] - fill + 1;
+    if (snapshot_count[lane] - write_edge >= RING) begin
+      fail($sformatf("lane %0d fill %0d reaches beyond the edge history", lane, fill));
+    end
+    latency = snapshot_strobe + 4 - phase - longint'($floor(snapshot_time[lane][write_edge % RING] / period_ns));
+    if (read_latency < 0) begin
+      read_latency = latency;
+    end else if (latency != read_latency) begin
+      fail($sformatf("lane %0d takes its words %0d core edges after they are written, another lane %0d",
+                     lane, latency, read_latency));
+    end
+    $display("lane %0d: fill %0d, phase %0d, newest word %0d, sample %0d at strobe edge %0d, read latency %0d",
+             lane, fill, phase, snapshot_newest[lane], calib_sample[lane], snapshot_strobe, latency);
   endtask
 
   // table sample 0 becomes epoch sample 0 of the epoch that starts at strobe edge first
