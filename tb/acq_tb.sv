@@ -1715,22 +1715,34 @@ module acq_tb;
     end
     run_table(0);
 
-    // start while busy errors and leaves the survey alone
+    // a lane enabled over a strobe outside a survey, or after START, and cleared again before the
+    // survey's first strobe takes no part and sends no list
     apb_write(ADDR_LANE_ENABLE, 0);
     apb_write(ADDR_EPOCHS, 1);
     check_register(ADDR_STATUS, 0);
+    strobe_period = 200;
+    apb_write(ADDR_LANE_ENABLE, 32'h0000_0020);
+    start_strobes(edge_now() + 20);
+    wait_strobe(strobe);
+    strobe_on = 0;
+    apb_write(ADDR_LANE_ENABLE, 0);
+
+    // start while busy errors and leaves the survey alone
     apb_write(ADDR_CONTROL, 1);
     survey_number++;
     check_register(ADDR_STATUS, {16'h0, survey_number, 8'h01});
     apb_write_error(ADDR_CONTROL, 1);
     check_register(ADDR_STATUS, {16'h0, survey_number, 8'h01});
-    strobe_period = 200;
+    apb_write(ADDR_LANE_ENABLE, 32'h0000_0040);
+    wait_cycles(100);
+    apb_write(ADDR_LANE_ENABLE, 0);
     start_strobes(edge_now() + 100);
     wait_strobe(strobe);
     wait_strobe(strobe);
     strobe_on = 0;
     wait_cycles(200);
     check_register(ADDR_STATUS, {16'h0, survey_number, 8'h00});
+    check_quiet();
     apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
     check_register(ADDR_STATUS, {16'h0, survey_number, 8'h00});
     apb_write(ADDR_LANE_FLAGS, 32'hFFFF_FFFF);
