@@ -173,9 +173,9 @@ def weak_bin0():
 def deskew():
     lanes = {}
     for lane in range(model.LANES):
-        lanes[lane] = LaneStimulus(2.5e6, [Signal(19, 11, amplitude=2.5, carrier_phase=10.0)], noise=2.0, seed=600,
+        lanes[lane] = LaneStimulus(2.5e6, [Signal(39, 11, amplitude=2.5, carrier_phase=10.0)], noise=2.0, seed=600,
                                    g2_init=G2_INITS[3])
-    return CaseSpec("deskew", survey(epochs=2, dump_shift=3, mag_shift=6), lanes)
+    return CaseSpec("deskew", survey(epochs=2, dump_shift=4, mag_shift=0), lanes)
 
 
 def ties():
@@ -294,6 +294,7 @@ def intent_weak_bin0(spec):
 
 
 def intent_deskew(spec):
+    require(spec.survey.mag_shift == 0, "deskew: the magnitude shift must keep every bit")
     lists = [[word & ~(0x7 << 61 | 1 << 39) for word in spec.expected[lane * 4:lane * 4 + 4]]
              for lane in range(model.LANES)]
     require(all(entry == lists[0] for entry in lists), "deskew: lanes differ")
