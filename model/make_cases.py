@@ -25,6 +25,7 @@ class Signal:
     doppler: float
     amplitude: float
     carrier_phase: float = 0.0
+    windows: tuple = None
 
 
 @dataclass
@@ -74,7 +75,8 @@ def doppler_frequency(centre, doppler, window):
 
 def stimulus_words(settings, lane, window, words):
     epoch = model.WINDOWS * window
-    samples = np.arange(4 * words, dtype=np.int64) % epoch
+    position = np.arange(4 * words, dtype=np.int64)
+    samples = position % epoch
     chips = model.gold_chips(settings)
     real = np.zeros(4 * words)
     imag = np.zeros(4 * words)
@@ -85,8 +87,11 @@ def stimulus_words(settings, lane, window, words):
         code = 1 - 2 * chips[(half_chip >> 1) % len(chips)]
         frequency = doppler_frequency(lane.centre, signal.doppler, window)
         angle = 2 * math.pi * frequency / 1e9 * samples + math.radians(signal.carrier_phase)
-        real += signal.amplitude * code * np.cos(angle)
-        imag += signal.amplitude * code * np.sin(angle)
+        amplitude = signal.amplitude
+        if signal.windows is not None:
+            amplitude = amplitude * np.isin(position // window, signal.windows)
+        real += amplitude * code * np.cos(angle)
+        imag += amplitude * code * np.sin(angle)
 
     if lane.noise > 0:
         generator = np.random.default_rng(lane.seed)
@@ -161,6 +166,18 @@ def doppler_minus8k():
     return CaseSpec("doppler_minus8k", survey(epochs=2, dump_shift=3, mag_shift=6), lanes)
 
 
+# the survey takes the first epoch of the table, and the burst lands on the first beat of the next;
+# the code repeats every half epoch, so it restarts by its length inside the epoch
+def late_saturation():
+    lanes = {}
+    for lane in range(4):
+        signals = [Signal(5 + 9 * lane, 20 - 3 * lane, amplitude=1.0, carrier_phase=50.0 * lane),
+                   Signal(0, 8, amplitude=5.0, windows=(model.WINDOWS,))]
+        lanes[lane] = LaneStimulus(-2.0e6 + 1.5e6 * lane, signals, g2_init=G2_INITS[4 + lane])
+    return CaseSpec("late_saturation", survey(epochs=1, dump_shift=2, mag_shift=8), lanes, words=2 * EPOCH_WORDS,
+                    code_period=2 * EPOCH_WORDS)
+
+
 WEAK_EPOCHS = 32
 
 
@@ -192,7 +209,7 @@ def wide_window():
                     code_period=4 * EPOCH_WORDS)
 
 
-CASES = [workload, saturation, doppler_centre, doppler_minus8k, weak_bin0, deskew, ties, wide_window]
+CASES = [workload, saturation, late_saturation, doppler_centre, doppler_minus8k, weak_bin0, deskew, ties, wide_window]
 
 
 # intent of each case
@@ -217,7 +234,8 @@ def check_intent(spec):
     unsaturated = spec.name not in ("saturation", "ties")
     for lane, stimulus in spec.lanes.items():
         for signal in stimulus.signals[:1]:
-            if unsaturated or spec.runs[lane].power.max() < model.POWER_MAX:
+            # a signal in some windows only spreads over every Doppler bin of its code phase
+            if signal.windows is None and (unsaturated or spec.runs[lane].power.max() < model.POWER_MAX):
                 require_peak(spec, lane, signal.phase, signal.doppler)
     for lane, run in spec.runs.items():
         if unsaturated:
@@ -262,6 +280,19 @@ def intent_saturation(spec):
     unclamped = sample_i * model.CARRIER_COS[index] + sample_q * model.CARRIER_SIN[index]
     require(np.abs(unclamped).max() > 127, "saturation lane 0: the mixer never clamps")
     require(all(run.power.max() < model.POWER_MAX for run in spec.runs.values()), "saturation: power saturated")
+
+
+def intent_late_saturation(spec):
+    epoch = model.WINDOWS * spec.survey.window
+    for lane, settings in spec.settings.items():
+        require(2 * settings.code_length * 2**32 < epoch * settings.code_freq,
+                f"late_saturation lane {lane}: the code does not repeat inside the epoch")
+    for lane, run in spec.runs.items():
+        require(not run.saturated, f"late_saturation lane {lane}: the survey's epoch saturates")
+        table_i, table_q = model.unpack_words(spec.tables[lane])
+        later = model.run_lane(spec.settings[lane], table_i, table_q, spec.survey, epochs=2).partial_sums[1]
+        beats, saturated = model.dump_round(later, spec.survey.dump_shift)
+        require(saturated[0, 0] and saturated.sum() == 1, f"late_saturation lane {lane}: not the first beat alone")
 
 
 def intent_doppler_centre(spec):

@@ -1817,7 +1817,7 @@ module acq_tb;
     logic [7:0] enabled;
     longint first;
     logic [31:0] value;
-    names = '{"saturation", "doppler_centre", "doppler_minus8k", "ties", "weak_bin0"};
+    names = '{"saturation", "late_saturation", "doppler_centre", "doppler_minus8k", "ties", "weak_bin0"};
     deskew = '{32, 0, 6, 19, 2, 25, 13, 30};
     enabled = '0;
     next = 0;
