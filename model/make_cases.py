@@ -14,6 +14,7 @@ WINDOW = 2500
 CODE_LENGTH = 1023
 G1_TAPS = 0x002B
 G2_TAPS = 0x0443
+G2_TAPS_OTHER = 0x040B
 G1_INIT = 0x3FFF
 G2_INITS = [0x0155, 0x2A3C, 0x1F0B, 0x3301, 0x0C6E, 0x25D9, 0x1A47, 0x3E92]
 CASES_FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -35,6 +36,7 @@ class LaneStimulus:
     noise: float = 0.0
     seed: int = 0
     g2_init: int = G2_INITS[0]
+    g2_taps: int = G2_TAPS
 
 
 @dataclass
@@ -54,7 +56,7 @@ class CaseSpec:
 # the code period is one epoch unless the table is shorter, so that the code stays
 # continuous where the table repeats.
 
-def lane_settings(centre, window, g2_init, code_period=None):
+def lane_settings(centre, window, g2_init, code_period=None, g2_taps=G2_TAPS):
     offset = 1e9 / (2 * window)
     code_period = code_period or model.WINDOWS * window
     return model.LaneSettings(
@@ -62,7 +64,7 @@ def lane_settings(centre, window, g2_init, code_period=None):
         carrier_b=model.frequency_word(centre + offset),
         code_freq=round(2 * CODE_LENGTH / code_period * 2**32),
         g1_taps=G1_TAPS,
-        g2_taps=G2_TAPS,
+        g2_taps=g2_taps,
         g1_init=G1_INIT,
         g2_init=g2_init,
         code_length=CODE_LENGTH,
@@ -109,7 +111,8 @@ def build(spec):
     spec.tables = {}
     registers = spec.survey.registers()
     for lane, stimulus in sorted(spec.lanes.items()):
-        settings = lane_settings(stimulus.centre, spec.survey.window, stimulus.g2_init, spec.code_period)
+        settings = lane_settings(stimulus.centre, spec.survey.window, stimulus.g2_init, spec.code_period,
+                                 stimulus.g2_taps)
         registers += settings.registers(lane)
         words = stimulus_words(settings, stimulus, spec.survey.window, spec.words)
         table_i, table_q = model.unpack_words(words)
@@ -161,7 +164,7 @@ def doppler_minus8k():
     lanes = {
         0: LaneStimulus(1.0e6, [Signal(14, 0, amplitude=2.5)], noise=2.0, seed=400, g2_init=G2_INITS[6]),
         1: LaneStimulus(-4.0e6, [Signal(35, 0, amplitude=2.5, carrier_phase=200.0)], noise=2.0, seed=401,
-                        g2_init=G2_INITS[7]),
+                        g2_init=G2_INITS[7], g2_taps=G2_TAPS_OTHER),
     }
     return CaseSpec("doppler_minus8k", survey(epochs=2, dump_shift=3, mag_shift=6), lanes)
 
@@ -305,6 +308,7 @@ def intent_doppler_centre(spec):
 
 
 def intent_doppler_minus8k(spec):
+    require(spec.settings[0].g2_taps != spec.settings[1].g2_taps, "doppler_minus8k: both lanes use the same G2 taps")
     for lane, run in spec.runs.items():
         phase = spec.lanes[lane].signals[0].phase
         ratio = run.power[phase, 0] / run.power[phase, 16]

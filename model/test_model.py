@@ -58,7 +58,7 @@ class LaneFront(unittest.TestCase):
 class CodeGenerator(unittest.TestCase):
 
     def test_maximal_registers(self):
-        for taps in (make_cases.G1_TAPS, make_cases.G2_TAPS):
+        for taps in (make_cases.G1_TAPS, make_cases.G2_TAPS, make_cases.G2_TAPS_OTHER):
             state = 1
             for period in range(1, 2**model.LFSR_BITS + 1):
                 state = (model.parity(state & taps) << 13) | (state >> 1)
