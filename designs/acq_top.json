@@ -161,7 +161,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 60,
+    "seconds": 50,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

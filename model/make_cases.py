@@ -181,11 +181,11 @@ def late_saturation():
                     code_period=2 * EPOCH_WORDS)
 
 
-WEAK_EPOCHS = 32
+WEAK_EPOCHS = 18
 
 
 def weak_bin0():
-    lanes = {0: LaneStimulus(0.5e6, [Signal(22, 0, amplitude=0.036)], noise=2.0, seed=505, g2_init=G2_INITS[2])}
+    lanes = {0: LaneStimulus(0.5e6, [Signal(22, 0, amplitude=0.042)], noise=2.0, seed=505, g2_init=G2_INITS[2])}
     return CaseSpec("weak_bin0", survey(epochs=WEAK_EPOCHS, dump_shift=0, mag_shift=4), lanes,
                     words=EPOCH_WORDS * WEAK_EPOCHS)
 

@@ -1809,7 +1809,9 @@ module acq_tb;
   // cases with equal survey settings share a survey on consecutive lanes
   task automatic test_cases();
     string names [$];
+    int starts [$];
     int deskew [LANES];
+    int survey;
     int next;
     int free;
     bit added;
@@ -1818,12 +1820,18 @@ module acq_tb;
     longint first;
     logic [31:0] value;
     names = '{"saturation", "late_saturation", "doppler_centre", "doppler_minus8k", "ties", "weak_bin0"};
+
+    // the last two surveys start at lane 2, so that in the one-lane survey the merger waits on
+    // the ranking of lane 2 alone
+    starts = '{0, 0, 2, 2};
     deskew = '{32, 0, 6, 19, 2, 25, 13, 30};
     enabled = '0;
+    survey = 0;
     next = 0;
     while (next < names.size()) begin
       clear_plan();
-      free = 0;
+      free = (survey < starts.size()) ? starts[survey] : 0;
+      survey++;
       while (next < names.size()) begin
         add_case(names[next], free, added);
         if (!added) begin
