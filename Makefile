@@ -63,10 +63,10 @@ ci:
 ci-steps: ci-bench-lane ci-bench-top lane-gpl test-ci-checks lane-check test-floorplan-check ci-early-lane ci-early-top
 
 ci-bench-lane:
-	$(SIGNOFF_RUN) signoff/acq_lane.toml --only lock,design,bench --out $(BUILD)/ci/acq_lane_bench
+	$(SIGNOFF_RUN) signoff/acq_lane.toml --only lock,design,bench,mutants --out $(BUILD)/ci/acq_lane_bench
 
 ci-bench-top:
-	$(SIGNOFF_RUN) signoff/acq_top.toml --only lock,design,bench --out $(BUILD)/ci/acq_top_bench
+	$(SIGNOFF_RUN) signoff/acq_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/acq_top_bench
 
 ci-early-lane: $(BUILD)/acq_lane/place.odb
 	$(SIGNOFF_RUN) signoff/acq_lane.toml --early $< --out $(BUILD)/ci/acq_lane_early

@@ -56,5 +56,5 @@ set_max_delay 1000 -ignore_clock_latency -from $lane_reset
 set_false_path -hold -from $lane_reset
 
 # buffer crossings
-source constraints/lane_crossings.sdc
+source constraints/crossings.sdc
 constrain_lane_crossings ""

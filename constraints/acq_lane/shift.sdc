@@ -28,5 +28,5 @@ set_output_delay {*}$tester -max 3000 [all_outputs]
 set_output_delay {*}$tester -min 0 [all_outputs]
 
 # buffer crossings
-source constraints/lane_crossings.sdc
+source constraints/crossings.sdc
 constrain_lane_crossings ""

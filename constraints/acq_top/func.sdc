@@ -92,8 +92,7 @@ set_max_delay 1000 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
 # register handshake crossings
-source constraints/lane_crossings.sdc
-
+source constraints/crossings.sdc
 set request_stage1 [get_cells {u_register_file/u_request_sync/sync_stage1* u_register_file/u_reset_acknowledge_sync/sync_stage1*}]
 set request_source [crossing_sources $request_stage1 u_apb_slave/*]
 # APB request and reset acknowledgement levels into core_clk, bounded to one core period

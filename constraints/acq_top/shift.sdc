@@ -35,8 +35,7 @@ set_output_delay {*}$tester -max 2500 [all_outputs]
 set_output_delay {*}$tester -min 0 [all_outputs]
 
 # register handshake crossings
-source constraints/lane_crossings.sdc
-
+source constraints/crossings.sdc
 set request_stage1 [get_cells {u_register_file/u_request_sync/sync_stage1* u_register_file/u_reset_acknowledge_sync/sync_stage1*}]
 set request_source [crossing_sources $request_stage1 u_apb_slave/*]
 # APB request and reset acknowledgement levels, bounded as in func

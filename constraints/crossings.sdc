@@ -10,8 +10,7 @@ proc crossing_sources {flops scope} {
 }
 
 # buffer crossings of the lane under path, which is empty in the partition itself
-# In shift both clock branches carry scan_clk, and the bounds stay as in func
-# because the D pins are not selected and the branches are not balanced.
+# in shift both clock branches carry scan_clk, and the bounds stay as in func because the D pins are not selected and the branches are not balanced
 proc constrain_lane_crossings {path} {
   set write_pointer_stage1 [get_cells ${path}u_fifo_read/u_write_pointer_sync/sync_stage1*]
   set write_pointer_source [crossing_sources $write_pointer_stage1 ${path}u_fifo_write/*]
