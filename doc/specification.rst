@@ -395,7 +395,7 @@ Each Gray bus has a maximum delay of 1.0 ns to its synchronizer, ignoring clock 
 Floorplan
 =========
 
-The partition is about 64 x 160 um (1:2.5) at 52% utilization, and is resized from the first synthesis. ``lane_rclk``, ``lane_rst_n``, ``lane_valid``, ``lane_data`` and the scan chain pins are on its south edge, everything else on the north edge. Routing uses M1 to M6, with power pins on M6. Placement runs south to north in data-flow order: write side and rclk tree, then buffer read, deskew, NCOs and mixers, then the tap array with the code register beside it, and the dump chain leaving north.
+The partition's outline is derived from its synthesized area at 52% utilization and an aspect of 1:2.5. The first synthesis gave 81.8 x 201.2 um, against the 64 x 160 um first planned, so the partitions' pitch and the top's width grow to match. ``lane_rclk``, ``lane_rst_n``, ``lane_valid``, ``lane_data`` and the scan chain pins are on its south edge, everything else on the north edge. Routing uses M1 to M6, with power pins on M6. Placement runs south to north in data-flow order: write side and rclk tree, then buffer read, deskew, NCOs and mixers, then the tap array with the code register beside it, and the dump chain leaving north.
 
 The top is about 620 x 310 um. The partitions sit in a row on the south edge at a 76 um pitch with 12 um channels, each over its lane's pins. Above each partition, past a 12 um channel, its two SRAMs stand side by side, 84 um tall. The ring SRAM is mirrored at the column's west side with its pins facing east, and the accumulation SRAM sits at the east side with its pins facing west. The back end is placed between them, in a gap of about 26 um. A north band holds survey control, the result merger, the registers, and the result and APB pins. ``core_clk``, ``scan_clk``, ``core_rst_n`` and ``epoch_strobe`` enter on the west. Routing uses M1 to M7, with M7 straps over the partitions joined to their M6 grid.
 
