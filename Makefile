@@ -90,3 +90,9 @@ test-ci-checks: $(BUILD)/acq_lane/gpl.odb
 	@grep -q '^FAIL unconstrained endpoint: u_fifo_write/' $(BUILD)/acq_lane/unsupplied_checks.log
 	@grep -q '^FAIL supply pin .*/VDD is not on a POWER net' $(BUILD)/acq_lane/unsupplied_checks.log
 	@echo "placement checks failed on the damaged lane as expected"
+
+# bench cases from the reference model
+.PHONY: cases
+cases:
+	python3 model/make_cases.py
+	python3 model/make_cases.py --check
