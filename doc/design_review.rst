@@ -42,17 +42,17 @@ The plan was reviewed against the requirements by working concrete cases through
      - One timing view of the partition cannot serve both top modes while the rclk test mux sits inside it.
      - high
      - The rclk test muxes move into the top beside each pin, and the partition's ``shift`` SDC creates ``scan_clk`` on both clock pins.
-     - the top's ``signoff run`` timing in ``func`` and ``shift``
+     - the top's ``signoff run`` timing in ``func`` and ``shift``, not yet run because the top is not yet routed
    * - R7
      - Every fakeram input needs about 50 ps of hold, which would take thousands of hold buffers in the 26 um gap.
      - high
      - Each column's SRAM clock pins are clocked about 60 ps ahead of its back-end registers, and the top's estimate becomes about 25,000 instances.
-     - hold at FF in the top's ``signoff run``, with the hold-buffer count in ``runs/``
+     - hold at FF in the top's ``signoff run``, with the hold-buffer count in ``runs/``, not yet run because the top has no clock tree yet
    * - R8
      - The first partition outline gave 68% utilization, not 52%, and pushed the trunk past its insertion share.
      - medium
      - About 64 x 160 um, resized from the first synthesis, 76 um pitch, 320 ps of insertion in the top and 230 ps in the partition.
-     - floorplan check script and the first placement's utilization
+     - floorplan check script and the first placement's utilization (52.2%, run lane-2)
    * - R9
      - A signal at the search centre appears equally in Doppler bins 0 and 16 and the tie rule reports it 8 kHz away.
      - medium
