@@ -1,0 +1,49 @@
+# outline
+set core_margin 1.08
+set south_band 10.8
+set north_band 40.0
+
+# pins
+# Each lane's pins sit under its partition, the clock and strobe pins enter
+# from the west, and results, registers and test pins leave north.
+proc pin_side {name} {
+  if {[regexp {^lane([0-9]+)_} $name -> lane]} {
+    return [list south u_lane$lane]
+  }
+  if {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction bit] && $bit < 32} {
+    return [list south u_lane[expr {$bit / 4}]]
+  }
+  if {$name in {core_clk scan_clk core_rst_n epoch_strobe}} {
+    return {west {}}
+  }
+  return {north {}}
+}
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+
+# macros
+# Partitions in a row at the south edge, each with its SRAM pair above it
+# past a channel. The ring SRAM is mirrored so that both SRAMs face the back
+# end between them.
+set partition_master acq_lane
+set ring_master fakeram_256x128
+set accumulation_master fakeram7_256x256
+set macro_orientation {acq_lane R0 fakeram_256x128 MY fakeram7_256x256 R0}
+set macro_pin_face {fakeram_256x128 east fakeram7_256x256 west}
+set channel_width 12.0
+set channel_tolerance 0.5
+set macro_halo 2.0
+set sram_back_gap 2.0
+
+# routing and supply
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+set supply_pin_layer M7
+
+# placement
+set tap_distance 25
+set place_density 0.60
+
+# scan
+set scan_enable_port scan_en
