@@ -16,6 +16,7 @@ cell_libs = $(foreach vt,$(VT_LIST), \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SLOW_LIBS := $(call cell_libs,SS)
 FAST_LIBS := $(call cell_libs,FF)
+TYPICAL_LIBS := $(call cell_libs,TT)
 TAP_CELL := TAPCELL_ASAP7_75t_$(firstword $(VT_TAGS))
 
 # Flops without a scan twin, latches and the kit's weak cells stay unused.
@@ -24,12 +25,13 @@ TAP_CELL := TAPCELL_ASAP7_75t_$(firstword $(VT_TAGS))
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
 SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF* ICG*
 
-export THREADS FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS TAP_CELL DONT_USE_CELLS
+export THREADS FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS TAP_CELL DONT_USE_CELLS
 
 # macros of each level
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x256.lib
-LANE_VIEWS := $(BUILD)/acq_lane/acq_lane.lef $(BUILD)/acq_lane/acq_lane_slow.lib $(BUILD)/acq_lane/acq_lane_fast.lib
+LANE_VIEWS := $(BUILD)/acq_lane/acq_lane.lef $(BUILD)/acq_lane/acq_lane_slow.lib $(BUILD)/acq_lane/acq_lane_fast.lib \
+  $(BUILD)/acq_lane/acq_lane_typical.lib
 
 acq_lane_SDC = $(LANE_SDC)
 acq_lane_MACRO_LEFS =
@@ -165,7 +167,7 @@ $(BUILD)/acq_lane/abstract.key: FORCE $(BUILD)/acq_lane/place.odb $(FLOW_DIR)/ab
 
 $(LANE_VIEWS) &: $(BUILD)/acq_lane/abstract.key
 	@echo "acq_lane abstract"
-	@for corner in slow fast; do \
+	@for corner in slow fast typical; do \
 	  env $(call level_env,acq_lane) STAGE_INPUT=$(abspath $(BUILD)/acq_lane/place.odb) LOAD_CORNERS=$$corner \
 	    $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/abstract.tcl > $(BUILD)/acq_lane/abstract_$$corner.log 2>&1 \
 	    || { tail -30 $(BUILD)/acq_lane/abstract_$$corner.log; exit 1; }; \

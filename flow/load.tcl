@@ -22,3 +22,10 @@ if {"fast" in $corners} {
     read_liberty -corner fast $lib
   }
 }
+
+# typical corner, only for the partition's power view
+if {"typical" in $corners} {
+  foreach lib $::env(TYPICAL_LIBS) {
+    read_liberty -corner typical $lib
+  }
+}
