@@ -29,6 +29,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - the top's own cell count, three times the locked bar (R18), which needs shared back ends;
 - the alignment of a lane after a buffer restart, which needs a deskew recalibration (R16);
 - clock trees, routing, GDS, views and every layout and timing check of a full `signoff run`;
+- the four hold exceptions of the top's `shift` SDC on the APB handshake, whose reason has no proof or assertion yet;
 - scan chain stitching, coverage and the project's own sign-off scripts.
 
 ## Tools
@@ -37,7 +38,7 @@ The project needs the `signoff` command, which is its sign-off: only `SIGNOFF PA
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing what is missing. It runs `signoff run --only lock,design,bench,mutants` at both levels, the lane's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and its failing case, and `signoff run --early` on the placed lane and on the top's synthesized netlist.
+The test command is `make ci`, which `.ci/run` calls after installing what is missing. It runs `signoff run --only lock,design,bench,mutants` at both levels, the lane's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and its failing case, and `signoff run --early` on the placed lane and on the top's synthesized netlist. It took 24 minutes on this machine type from a clean checkout.
 
 Each stage of each level has its own target: `make lane-synth`, `lane-scan`, `lane-floorplan`, `lane-pdn`, `lane-gpl`, `lane-place`, `lane-check`, `lane-abstract`, and the same with `top-`. A stage is redone only when the content of its inputs changes. `THREADS` sets the thread count (4 by default). `make cases` regenerates the bench's expected results from the reference model.
 
