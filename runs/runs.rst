@@ -45,7 +45,7 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
      - `lane_synthesis.rst <lane_synthesis.rst>`_
    * - top-1
      - ``acq_top``
-     - ``b8307bb`` with the lane views of lane-2
+     - RTL of ``b8307bb``, top scripts before ``8905ea9``, lane views of lane-2
      - global placement
      - -1.6
      - -2.0

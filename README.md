@@ -8,7 +8,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The placement figures are from commit `b8307bb` (runs lane-2 and top-1), and the bench and mutant figures from commit `192a59b`. No RTL has changed since `b8307bb`. The constraints have been rearranged since, and the scan ports given budgets by chain branch. Both levels are synthesized, floorplanned, given their power grids and scan flops, and placed at 1.0 GHz. Clock trees, routing, GDS and a full sign-off run are the next work, so neither level is signed off.
+The lane's placement figures are from commit `b8307bb` (run lane-2). The top's (run top-1) are from the same RTL, with the top's floorplan and grid scripts as they stood before they were first committed in `8905ea9`. The bench and mutant figures are from commit `192a59b`. No RTL has changed since `b8307bb`. The constraints have been rearranged since, and the scan ports given budgets by chain branch. Both levels are synthesized, floorplanned, given their power grids and scan flops, and placed at 1.0 GHz. Clock trees, routing, GDS and a full sign-off run are the next work, so neither level is signed off.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
