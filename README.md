@@ -29,6 +29,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - the top's own cell count, three times the locked bar (R18), which needs shared back ends;
 - the alignment of a lane after a buffer restart, which needs a deskew recalibration (R16);
 - clock trees, routing, GDS, views and every layout and timing check of a full `signoff run`;
+- sixteen top registers that take the lane's reserved status bits, untimed through the lane's view, and 48 lane pins without an arc until the scan chains are stitched;
 - nine hold exceptions inside `scan_clk` in the `shift` SDCs (four on the top's APB handshake, five on the lane's buffer crossings), whose reason has no proof or assertion yet;
 - scan chain stitching, coverage and the project's own sign-off scripts.
 
