@@ -64,6 +64,22 @@ foreach lane $lanes {
 # rows around the macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# rows between partitions
+# Nothing crosses the channels between partitions but wires, so their rows go.
+# That keeps the back ends in their columns and saves the endcaps.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach lane [lrange $lanes 1 end] {
+    set west_box [[dict get $partitions [expr {$lane - 1}]] getBBox]
+    set east_box [[dict get $partitions $lane] getBBox]
+    if {[$box xMin] >= [$west_box xMax] && [$box xMax] <= [$east_box xMin] \
+      && [$box yMin] >= [$west_box yMin] && [$box yMax] <= [$west_box yMax]} {
+      odb::dbRow_destroy $row
+      break
+    }
+  }
+}
+
 # tie cells, one for each load
 set tie_masters {}
 foreach inst [$block getInsts] {
