@@ -33,6 +33,10 @@ SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x256.lib
 LANE_VIEWS := $(BUILD)/acq_lane/acq_lane.lef $(BUILD)/acq_lane/acq_lane_slow.lib $(BUILD)/acq_lane/acq_lane_fast.lib \
   $(BUILD)/acq_lane/acq_lane_typical.lib
 
+# The level's SDC sources shared fragments, whose content counts as well.
+SDC_FRAGMENTS := $(wildcard constraints/*.sdc)
+level_sdc = $($(1)_SDC) $(SDC_FRAGMENTS)
+
 acq_lane_SDC = $(LANE_SDC)
 acq_lane_MACRO_LEFS =
 acq_lane_MACRO_SLOW_LIBS =
@@ -126,14 +130,14 @@ $(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.key
 
 # global placement and electrical repair
 $(BUILD)/%/gpl.key: FORCE $(BUILD)/%/pdn.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/report.tcl
-	@$(stamp) $($*_SDC) $(call stage_inputs,$*)
+	@$(stamp) $(call level_sdc,$*) $(call stage_inputs,$*)
 
 $(BUILD)/%/gpl.odb: $(BUILD)/%/gpl.key
 	$(call openroad_stage,$*,gpl,$(FLOW_DIR)/global_place.tcl,pdn.odb)
 
 # constraint, macro and supply checks on the placed design
 $(BUILD)/%/checks.key: FORCE $(BUILD)/%/gpl.odb $(FLOW_DIR)/checks.tcl
-	@$(stamp) $($*_SDC) $(call stage_inputs,$*)
+	@$(stamp) $(call level_sdc,$*) $(call stage_inputs,$*)
 
 $(BUILD)/%/checks.rpt: $(BUILD)/%/checks.key
 	@echo "$* checks"
@@ -144,7 +148,7 @@ $(BUILD)/%/checks.rpt: $(BUILD)/%/checks.key
 
 # detailed placement
 $(BUILD)/%/place.key: FORCE $(BUILD)/%/gpl.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/report.tcl
-	@$(stamp) $($*_SDC) $(call stage_inputs,$*)
+	@$(stamp) $(call level_sdc,$*) $(call stage_inputs,$*)
 
 $(BUILD)/%/place.odb: $(BUILD)/%/place.key
 	$(call openroad_stage,$*,place,$(FLOW_DIR)/detail_place.tcl,gpl.odb)
@@ -163,7 +167,7 @@ $(BUILD)/%/floorplan_check.rpt: $(BUILD)/%/floorplan_check.key
 
 # partition views for the top, one session a corner
 $(BUILD)/acq_lane/abstract.key: FORCE $(BUILD)/acq_lane/place.odb $(FLOW_DIR)/abstract.tcl
-	@$(stamp) $(LANE_SDC) $(call stage_inputs,acq_lane)
+	@$(stamp) $(call level_sdc,acq_lane) $(call stage_inputs,acq_lane)
 
 $(LANE_VIEWS) &: $(BUILD)/acq_lane/abstract.key
 	@echo "acq_lane abstract"
