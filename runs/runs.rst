@@ -68,6 +68,19 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
      - 19,400
      - `top_placement.rst <top_placement.rst>`_
 
+   * - top-2
+     - ``acq_top``
+     - ``61bebcc``, no rows in the channels between partitions
+     - detailed placement
+     - -1.1
+     - -1.1
+     - -19.2
+     - not routed
+     - not routed
+     - 142,187
+     - 19,400
+     - `top_placement.rst <top_placement.rst>`_
+
 The lane's placed outline is 81.8 x 201.2 um at 52.2% utilization, with 16.4% SLVT instances. The top's own cells are 26.6% SLVT, and its design area of 184,529 um2 (70% of the core) includes the partitions and SRAMs, so its own cells take about 19,400 um2. The first synthesis of both levels, by unit, is in `sizing.rst <sizing.rst>`_.
 
 Bench runs

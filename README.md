@@ -2,13 +2,13 @@
 
 Achernar-ACQ is the eight-lane matched-filter acquisition engine of a GNSS reference-station monitor, implemented in ASAP7 at a 1.0 GHz core clock. Each lane takes four complex 4-bit samples per word on its own 250 MHz recovered clock, correlates them against a local Gold code at 40 code phases and two carriers, and dumps a partial sum every window. The top runs a zero-padded 16-point FFT over each epoch's eight partial sums, accumulates squared magnitudes over a survey in SRAM, and reports the four strongest bins of each lane on a 64-bit valid/ready stream. The lane partition `acq_lane` is hardened once and placed eight times in the top `acq_top`, beside sixteen SRAMs.
 
-<img src="runs/acq_top_placed.png" alt="acq_top after placement" width="420">
+<img src="runs/acq_top_placed.png" alt="acq_top after placement, run top-2" width="420">
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the plan's review is [doc/design_review.rst](doc/design_review.rst), and [doc/integration.rst](doc/integration.rst) has the integration notes.
 
 ## Status
 
-The lane's placement figures are from commit `b8307bb` (run lane-2). The top's (run top-1) are from the same RTL, with the top's floorplan and grid scripts as they stood before they were first committed in `8905ea9`. The bench and mutant figures are from commit `192a59b`. No RTL has changed since `b8307bb`. The constraints have been rearranged since, and the scan ports given budgets by chain branch. Both levels are synthesized, floorplanned, given their power grids and scan flops, and placed at 1.0 GHz. Clock trees, routing, GDS and a full sign-off run are the next work, so neither level is signed off.
+The lane's placement figures are from commit `b8307bb` (run lane-2). The top's (run top-2) are from commit `61bebcc`, on the same RTL. The bench and mutant figures are from commit `192a59b`. No RTL has changed since `b8307bb`. The constraints have been rearranged since, and the scan ports given budgets by chain branch. Both levels are synthesized, floorplanned, given their power grids and scan flops, and placed at 1.0 GHz. Clock trees, routing, GDS and a full sign-off run are the next work, so neither level is signed off.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -17,7 +17,7 @@ The lane's placement figures are from commit `b8307bb` (run lane-2). The top's (
 | mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | `--only mutants` |
 | mutants caught, lane | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `--only mutants` |
 | lane setup slack at SS after placement | WNS of -50 ps or better | +154.1 ps, TNS 0 | `make lane-place`, run lane-2 ([runs](runs/runs.rst)) |
-| top setup slack at SS after placement | WNS of -50 ps or better | -10.9 ps, TNS -25.6 ps | `make top-place`, run top-1 |
+| top setup slack at SS after placement | WNS of -50 ps or better | -1.1 ps, TNS -1.1 ps | `make top-place`, run top-2 |
 | lane cells at synthesis | 75,000 (1.5 x 50,000) | 55,638 | `make lane-synth` ([sizing](runs/sizing.rst)) |
 | top cells of its own at synthesis | 48,000 (1.5 x 32,000) | 143,714, open (R18) | `make top-synth` |
 | SLVT share of instances | at most 28% | lane 16.4%, top 26.6% | `make lane-place`, `make top-place` |
@@ -29,6 +29,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - the top's own cell count, three times the locked bar (R18), which needs shared back ends;
 - the alignment of a lane after a buffer restart, which needs a deskew recalibration (R16);
 - clock trees, routing, GDS, views and every layout and timing check of a full `signoff run`;
+- the top's placement checks, which find 56 unconstrained endpoints behind the lane's view (CI checks the lane's placement only);
 - sixteen top registers that take the lane's reserved status bits, untimed through the lane's view, and 48 lane pins without an arc until the scan chains are stitched;
 - nine hold exceptions inside `scan_clk` in the `shift` SDCs (four on the top's APB handshake, five on the lane's buffer crossings), whose reason has no proof or assertion yet;
 - scan chain stitching, coverage and the project's own sign-off scripts.
