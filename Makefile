@@ -10,8 +10,9 @@ TOP_SDC ?= constraints/acq_top/func.sdc
 
 include flow/flow.mk
 
-.PHONY: lane lane-synth lane-scan lane-floorplan lane-pdn lane-gpl lane-place lane-check lane-abstract
-lane: lane-place lane-check lane-abstract
+.PHONY: lane lane-synth lane-scan lane-floorplan lane-pdn lane-gpl lane-place lane-check lane-abstract \
+  lane-cts lane-grt lane-route lane-final lane-gds
+lane: lane-gds lane-check lane-abstract
 lane-synth: $(BUILD)/acq_lane/synth.odb
 lane-scan: $(BUILD)/acq_lane/scan.odb
 lane-floorplan: $(BUILD)/acq_lane/floorplan.odb
@@ -19,10 +20,17 @@ lane-pdn: $(BUILD)/acq_lane/pdn.odb
 lane-gpl: $(BUILD)/acq_lane/gpl.odb $(BUILD)/acq_lane/checks.rpt
 lane-place: lane-gpl $(BUILD)/acq_lane/place.odb
 lane-check: $(BUILD)/acq_lane/floorplan_check.rpt
-lane-abstract: $(BUILD)/acq_lane/acq_lane.lef
+lane-cts: $(BUILD)/acq_lane/shift_hold.odb
+lane-grt: $(BUILD)/acq_lane/grt.odb
+lane-route: $(BUILD)/acq_lane/route.odb
+lane-final: $(BUILD)/acq_lane/final.odb
+lane-gds: $(BUILD)/acq_lane/final.gds
+lane-placed-views: $(PLACED_LANE_VIEWS)
+lane-abstract: $(LANE_VIEWS)
 
-.PHONY: top top-synth top-scan top-floorplan top-pdn top-gpl top-place top-check
-top: top-place top-check
+.PHONY: top top-synth top-scan top-floorplan top-pdn top-gpl top-place top-check \
+  top-cts top-grt top-route top-final top-gds
+top: top-gds top-check
 top-synth: $(BUILD)/acq_top/synth.odb
 top-scan: $(BUILD)/acq_top/scan.odb
 top-floorplan: $(BUILD)/acq_top/floorplan.odb
@@ -30,6 +38,11 @@ top-pdn: $(BUILD)/acq_top/pdn.odb
 top-gpl: $(BUILD)/acq_top/gpl.odb $(BUILD)/acq_top/checks.rpt
 top-place: top-gpl $(BUILD)/acq_top/place.odb
 top-check: $(BUILD)/acq_top/floorplan_check.rpt
+top-cts: $(BUILD)/acq_top/shift_hold.odb
+top-grt: $(BUILD)/acq_top/grt.odb
+top-route: $(BUILD)/acq_top/route.odb
+top-final: $(BUILD)/acq_top/final.odb
+top-gds: $(BUILD)/acq_top/final.gds
 
 .PHONY: images
 images: runs/acq_lane_placed.png runs/acq_top_placed.png
@@ -96,3 +109,28 @@ test-ci-checks: $(BUILD)/acq_lane/gpl.odb
 cases:
 	python3 model/make_cases.py
 	python3 model/make_cases.py --check
+
+# a session on a stage's database, with the flow's libraries and settings
+# (make session LEVEL=acq_lane STAGE=cts SCRIPT=report.tcl)
+.PHONY: session
+session:
+	@env $(call routed_env,$(LEVEL)) STAGE_INPUT=$(abspath $(BUILD)/$(LEVEL)/$(STAGE).odb) \
+	  $(OPENROAD) -no_init -no_splash $(if $(SCRIPT),-exit $(SCRIPT))
+
+# full sign-off
+# Both levels are rebuilt to GDS and signed off, and the project's own checks
+# run beside them. A failing check stops none of the others, and the target
+# fails at the end if any did.
+.PHONY: signoff
+signoff: lane-gds lane-abstract top-gds
+	@mkdir -p $(BUILD)/signoff
+	@status=0; \
+	for level in acq_lane acq_top; do \
+	  echo "signoff $$level"; \
+	  $(SIGNOFF_RUN) signoff/$$level.toml > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
+	  tail -1 $(BUILD)/signoff/$$level.log; \
+	done; \
+	python3 scripts/signoff_table.py runs/signoff.csv $(BUILD)/signoff/acq_lane/report.json \
+	  $(BUILD)/signoff/acq_top/report.json || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -25,39 +25,50 @@ TAP_CELL := TAPCELL_ASAP7_75t_$(firstword $(VT_TAGS))
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
 SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF* ICG*
 
-export THREADS FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS TAP_CELL DONT_USE_CELLS
+export VT_TAGS THREADS FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS TAP_CELL DONT_USE_CELLS
 
 # macros of each level
+# The top is synthesized and placed on views of the placed lane, and takes
+# the routed lane's views from the clock tree on. Both LEFs must agree.
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x256.lib
 LANE_VIEWS := $(BUILD)/acq_lane/acq_lane.lef $(BUILD)/acq_lane/acq_lane_slow.lib $(BUILD)/acq_lane/acq_lane_fast.lib \
   $(BUILD)/acq_lane/acq_lane_typical.lib
+PLACED_LANE_VIEWS := $(BUILD)/acq_lane/placed/acq_lane.lef $(BUILD)/acq_lane/placed/acq_lane_slow.lib \
+  $(BUILD)/acq_lane/placed/acq_lane_fast.lib
 
 # The level's SDC sources shared fragments, whose content counts as well.
 SDC_FRAGMENTS := $(wildcard constraints/*.sdc)
 level_sdc = $($(1)_SDC) $(SDC_FRAGMENTS)
 
 acq_lane_SDC = $(LANE_SDC)
-acq_lane_MACRO_LEFS =
-acq_lane_MACRO_SLOW_LIBS =
-acq_lane_MACRO_FAST_LIBS =
+acq_lane_SHIFT_SDC = constraints/acq_lane/shift.sdc
 
 acq_top_SDC = $(TOP_SDC)
+acq_top_SHIFT_SDC = constraints/acq_top/shift.sdc
+acq_top_PLACE_MACRO_LEFS = $(SRAM_LEFS) $(BUILD)/acq_lane/placed/acq_lane.lef
+acq_top_PLACE_MACRO_SLOW_LIBS = $(SRAM_LIBS) $(BUILD)/acq_lane/placed/acq_lane_slow.lib
+acq_top_PLACE_MACRO_FAST_LIBS = $(SRAM_LIBS) $(BUILD)/acq_lane/placed/acq_lane_fast.lib
 acq_top_MACRO_LEFS = $(SRAM_LEFS) $(BUILD)/acq_lane/acq_lane.lef
 acq_top_MACRO_SLOW_LIBS = $(SRAM_LIBS) $(BUILD)/acq_lane/acq_lane_slow.lib
 acq_top_MACRO_FAST_LIBS = $(SRAM_LIBS) $(BUILD)/acq_lane/acq_lane_fast.lib
 
 macro_files = $($(1)_MACRO_LEFS) $($(1)_MACRO_SLOW_LIBS) $($(1)_MACRO_FAST_LIBS)
+place_macro_files = $($(1)_PLACE_MACRO_LEFS) $($(1)_PLACE_MACRO_SLOW_LIBS) $($(1)_PLACE_MACRO_FAST_LIBS)
 level_env = DESIGN=$(1) STAGE_DIR=$(abspath $(BUILD)/$(1)) SDC_FILE=$(abspath $($(1)_SDC)) \
-  SETTINGS=$(FLOW_DIR)/$(1)/settings.tcl MACRO_LEFS="$(abspath $($(1)_MACRO_LEFS))" \
+  SHIFT_SDC_FILE=$(abspath $($(1)_SHIFT_SDC)) \
+  SETTINGS=$(FLOW_DIR)/$(1)/settings.tcl MACRO_LEFS="$(abspath $($(1)_PLACE_MACRO_LEFS))" \
+  MACRO_SLOW_LIBS="$(abspath $($(1)_PLACE_MACRO_SLOW_LIBS))" MACRO_FAST_LIBS="$(abspath $($(1)_PLACE_MACRO_FAST_LIBS))"
+routed_env = $(call level_env,$(1)) MACRO_LEFS="$(abspath $($(1)_MACRO_LEFS))" \
   MACRO_SLOW_LIBS="$(abspath $($(1)_MACRO_SLOW_LIBS))" MACRO_FAST_LIBS="$(abspath $($(1)_MACRO_FAST_LIBS))"
-stage_inputs = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(1)/settings.tcl $(call macro_files,$(1))
+stage_inputs = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(1)/settings.tcl $(call place_macro_files,$(1))
+routed_stage_inputs = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(1)/settings.tcl $(call macro_files,$(1))
 stamp = STAMP_SETTINGS="$(THREADS) $(VT_LIST)" $(STAMP) $@ $(filter-out FORCE,$^)
 
-# $(call openroad_stage,level,stage,script,input database)
+# $(call openroad_stage,level,stage,script,input database[,environment])
 define openroad_stage
 	@echo "$(1) $(2)"
-	@env $(call level_env,$(1)) STAGE_INPUT=$(abspath $(BUILD)/$(1)/$(4)) \
+	@env $(call $(or $(5),level_env),$(1)) STAGE_INPUT=$(abspath $(BUILD)/$(1)/$(4)) \
 	  STAGE_OUTPUT=$(abspath $(BUILD)/$(1)/$(2).tmp.odb) \
 	  time -f 'elapsed %e s, peak %M KB' \
 	  $(OPENROAD) -no_init -no_splash -exit $(3) > $(BUILD)/$(1)/$(2).log 2>&1 \
@@ -79,13 +90,13 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory PROJECT_ROOT=$(PROJECT_ROOT)
 RTL_FILES := $(abspath $(sort $(wildcard $(RTL_DIR)/*.sv)))
 orfs_level = DESIGN_CONFIG=$(FLOW_DIR)/$(1)/orfs.mk WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) \
   RTL_FILES="$(RTL_FILES)" LEVEL_SDC=$(abspath $($(1)_SDC)) \
-  MACRO_LEFS="$(abspath $($(1)_MACRO_LEFS))" MACRO_LIBS="$(abspath $($(1)_MACRO_SLOW_LIBS))"
+  MACRO_LEFS="$(abspath $($(1)_PLACE_MACRO_LEFS))" MACRO_LIBS="$(abspath $($(1)_PLACE_MACRO_SLOW_LIBS))"
 orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
-$(BUILD)/acq_top/elaborate.key: $(LANE_VIEWS)
+$(BUILD)/acq_top/elaborate.key: $(PLACED_LANE_VIEWS)
 
 $(BUILD)/%/elaborate.key: FORCE $(RTL_FILES) $(FLOW_DIR)/%/orfs.mk
-	@$(stamp) $(call macro_files,$*)
+	@$(stamp) $(call place_macro_files,$*)
 
 $(BUILD)/%/elaborated.rtlil: $(BUILD)/%/elaborate.key
 	@echo "$* elaborate"
@@ -96,7 +107,7 @@ $(BUILD)/%/elaborated.rtlil: $(BUILD)/%/elaborate.key
 
 $(BUILD)/%/synth.key: FORCE $(BUILD)/%/elaborated.rtlil $(FLOW_DIR)/synth/synth.tcl $(FLOW_DIR)/%/orfs.mk $(FLOW_DIR)/synth_db.tcl
 	@STAMP_SETTINGS="$(THREADS) $(VT_LIST) $(SYNTH_DONT_USE)" $(STAMP) $@ $(filter-out FORCE,$^) \
-	  $($*_SDC) $(FLOW_DIR)/load.tcl $(call macro_files,$*)
+	  $($*_SDC) $(FLOW_DIR)/load.tcl $(call place_macro_files,$*)
 
 $(BUILD)/%/synth.odb: $(BUILD)/%/synth.key
 	@echo "$* synth"
@@ -165,17 +176,102 @@ $(BUILD)/%/floorplan_check.rpt: $(BUILD)/%/floorplan_check.key
 	  || { cat $(BUILD)/$*/floorplan_check.log; exit 1; }
 	@cp $(BUILD)/$*/floorplan_check.log $@
 
+# scan chains by placement
+$(BUILD)/%/stitch.key: FORCE $(BUILD)/%/place.odb $(FLOW_DIR)/scan_stitch.tcl
+	@$(stamp) $(call stage_inputs,$*)
+
+$(BUILD)/%/stitch.odb: $(BUILD)/%/stitch.key
+	$(call openroad_stage,$*,stitch,$(FLOW_DIR)/scan_stitch.tcl,place.odb)
+
+$(BUILD)/%/scan_chains.txt: $(BUILD)/%/stitch.odb
+	@test -f $@
+
+# clock tree and timing repair, then hold repair of the chains in shift
+.SECONDEXPANSION:
+$(BUILD)/%/cts.key: FORCE $(BUILD)/%/stitch.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report.tcl $$(wildcard $(FLOW_DIR)/$$*/clock_tree.tcl)
+	@$(stamp) $(call level_sdc,$*) $(call routed_stage_inputs,$*)
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.key
+	$(call openroad_stage,$*,cts,$(FLOW_DIR)/cts.tcl,stitch.odb,routed_env)
+
+$(BUILD)/%/shift_hold.key: FORCE $(BUILD)/%/cts.odb $(FLOW_DIR)/shift_hold.tcl
+	@$(stamp) $(call level_sdc,$*) $($*_SHIFT_SDC) $(call routed_stage_inputs,$*)
+
+$(BUILD)/%/shift_hold.odb: $(BUILD)/%/shift_hold.key
+	$(call openroad_stage,$*,shift_hold,$(FLOW_DIR)/shift_hold.tcl,cts.odb,routed_env)
+
+# global route with repair on its parasitics
+$(BUILD)/%/grt.key: FORCE $(BUILD)/%/shift_hold.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/report.tcl
+	@$(stamp) $(call level_sdc,$*) $(call routed_stage_inputs,$*)
+
+$(BUILD)/%/grt.odb: $(BUILD)/%/grt.key
+	$(call openroad_stage,$*,grt,$(FLOW_DIR)/global_route.tcl,shift_hold.odb,routed_env)
+
+# detailed route
+$(BUILD)/%/route.key: FORCE $(BUILD)/%/grt.odb $(FLOW_DIR)/detail_route.tcl
+	@$(stamp) $(call routed_stage_inputs,$*)
+
+$(BUILD)/%/route.odb: $(BUILD)/%/route.key
+	$(call openroad_stage,$*,route,$(FLOW_DIR)/detail_route.tcl,grt.odb,routed_env)
+
+# filler, hand-off netlist, DEF and parasitics
+$(BUILD)/%/final.key: FORCE $(BUILD)/%/route.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl
+	@$(stamp) $(call level_sdc,$*) $(call routed_stage_inputs,$*)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/final.key
+	$(call openroad_stage,$*,final,$(FLOW_DIR)/final.tcl,route.odb,routed_env)
+
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb
+	@test -f $@
+
+# GDS
+# The layer table takes its LEF paths relative to the DEF's folder, so it is
+# written beside the DEF.
+acq_lane_GDS_MACROS =
+acq_top_GDS_MACROS = $(BUILD)/acq_lane/final.gds
+CELL_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def $(FLOW_DIR)/flow.mk
+	@echo "$* gds"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/$*/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(abspath $($*_MACRO_LEFS)) \
+	  --reference-dir $(abspath $(BUILD)/$*) > $(BUILD)/$*/gds.log 2>&1 || { tail -30 $(BUILD)/$*/gds.log; exit 1; }
+	@GDS_ALLOW_EMPTY='fakeram.*' time -f 'elapsed %e s, peak %M KB' klayout -zz -rd design_name=$* \
+	  -rd in_def=$(abspath $(BUILD)/$*/final.def) -rd in_files="$(CELL_GDS) $($*_GDS_MACROS)" \
+	  -rd seal_file="" -rd out_file=$(abspath $(BUILD)/$*/final.tmp.gds) \
+	  -rd tech_file=$(abspath $(BUILD)/$*/klayout.lyt) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$*/gds.log 2>&1 || { tail -30 $(BUILD)/$*/gds.log; exit 1; }
+	@tail -1 $(BUILD)/$*/gds.log
+	@mv $(BUILD)/$*/final.tmp.gds $@
+
 # partition views for the top, one session a corner
-$(BUILD)/acq_lane/abstract.key: FORCE $(BUILD)/acq_lane/place.odb $(FLOW_DIR)/abstract.tcl
+# The placed lane's views let the top start before the lane is routed. The
+# routed lane's views replace them from the top's clock tree on.
+$(BUILD)/acq_lane/placed/abstract.key: FORCE $(BUILD)/acq_lane/place.odb $(FLOW_DIR)/abstract.tcl
 	@$(stamp) $(call level_sdc,acq_lane) $(call stage_inputs,acq_lane)
 
-$(LANE_VIEWS) &: $(BUILD)/acq_lane/abstract.key
-	@echo "acq_lane abstract"
-	@for corner in slow fast typical; do \
+$(PLACED_LANE_VIEWS) &: $(BUILD)/acq_lane/placed/abstract.key
+	@echo "acq_lane placed views"
+	@for corner in slow fast; do \
 	  env $(call level_env,acq_lane) STAGE_INPUT=$(abspath $(BUILD)/acq_lane/place.odb) LOAD_CORNERS=$$corner \
+	    VIEW_DIR=$(abspath $(BUILD)/acq_lane/placed) \
+	    $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/abstract.tcl > $(BUILD)/acq_lane/placed/abstract_$$corner.log 2>&1 \
+	    || { tail -30 $(BUILD)/acq_lane/placed/abstract_$$corner.log; exit 1; }; \
+	done
+
+$(BUILD)/acq_lane/abstract.key: FORCE $(BUILD)/acq_lane/final.odb $(BUILD)/acq_lane/final.spef $(FLOW_DIR)/abstract.tcl
+	@$(stamp) $(call level_sdc,acq_lane) $(call stage_inputs,acq_lane)
+
+$(LANE_VIEWS) &: $(BUILD)/acq_lane/abstract.key $(PLACED_LANE_VIEWS)
+	@echo "acq_lane views"
+	@for corner in slow fast typical; do \
+	  env $(call level_env,acq_lane) STAGE_INPUT=$(abspath $(BUILD)/acq_lane/final.odb) LOAD_CORNERS=$$corner \
+	    VIEW_DIR=$(abspath $(BUILD)/acq_lane) SPEF_FILE=$(abspath $(BUILD)/acq_lane/final.spef) \
 	    $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/abstract.tcl > $(BUILD)/acq_lane/abstract_$$corner.log 2>&1 \
 	    || { tail -30 $(BUILD)/acq_lane/abstract_$$corner.log; exit 1; }; \
 	done
+	@diff -q -I '^#' $(BUILD)/acq_lane/placed/acq_lane.lef $(BUILD)/acq_lane/acq_lane.lef \
+	  || { echo "the routed lane's LEF differs from the placed lane's, on which the top was built"; exit 1; }
 
 # layout pictures
 acq_lane_IMAGE_SIZE = 320 800

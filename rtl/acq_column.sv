@@ -204,7 +204,8 @@ module acq_column
 
   // lane status
   always_ff @(posedge clk) begin
-    status_seen <= lane_status;
+    // bits 7 and 15 are reserved and read as zero, so they take no register
+    status_seen <= lane_status & 16'h7f7f;
     idle <= lane_idle;
     saturation <= dump_valid && dump_sat;
     busy_seen <= post_busy;

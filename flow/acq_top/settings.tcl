@@ -47,3 +47,17 @@ set place_density 0.60
 
 # scan
 set scan_enable_port scan_en
+
+# clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+
+# timing repair, in ps and percent
+set setup_margin 10
+set hold_margin 15
+set max_utilization 75
+
+# routing
+set routing_adjustments {M2 0.5 M3 0.4 M4-M7 0.2}
