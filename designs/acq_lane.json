@@ -86,7 +86,8 @@
       "+test=resets",
       "+test=lanes",
       "+test=deskew",
-      "+test=cases"
+      "+test=cases",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

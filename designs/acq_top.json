@@ -96,7 +96,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -170,7 +170,8 @@
       "+test=resets",
       "+test=lanes",
       "+test=deskew",
-      "+test=cases"
+      "+test=cases",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,8 +1,9 @@
-include = "signoff/acq_lane.limits.toml"
+include = ["signoff/acq_lane.limits.toml", "signoff/acq_lane.coverage.toml"]
 design = "designs/acq_lane.json"
 
 [vars]
 build = "build"
+workload = "test=workload"
 
 [[mode]]
 name = "func"
@@ -11,6 +12,9 @@ sdc = ["constraints/acq_lane/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/acq_lane/shift.sdc"]
+
+[power]
+workload = "$workload"
 
 [files]
 synth = "$build/acq_lane/synth.v"

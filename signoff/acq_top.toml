@@ -1,8 +1,9 @@
-include = "signoff/acq_top.limits.toml"
+include = ["signoff/acq_top.limits.toml", "signoff/acq_top.coverage.toml"]
 design = "designs/acq_top.json"
 
 [vars]
 build = "build"
+workload = "test=workload"
 
 [[mode]]
 name = "func"
@@ -11,6 +12,9 @@ sdc = ["constraints/acq_top/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/acq_top/shift.sdc"]
+
+[power]
+workload = "$workload"
 
 [files]
 synth = "$build/acq_top/synth.v"

@@ -64,7 +64,7 @@ module acq_tb;
   logic lane_rst_n [LANES];
   logic lane_valid [LANES];
   logic [31:0] lane_data [LANES];
-  logic scan_clk = 1'b0;
+  logic scan_clk;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [35:0] scan_in = '0;
@@ -83,39 +83,54 @@ module acq_tb;
   logic apb_pready;
   logic apb_pslverr;
 
+  // the test mode run stops the functional clocks at the pins and runs scan_clk in step with the
+  // bench's apb clock, so the master's timing holds in both modes
+  bit test_clocks = 0;
+  logic core_clk_pin;
+  logic apb_pclk_pin;
+  logic lane_rclk_pin [LANES];
+
+  assign core_clk_pin = core_clk && !test_clocks;
+  assign apb_pclk_pin = apb_pclk && !test_clocks;
+  assign scan_clk = apb_pclk && test_clocks;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : rclk_pin
+    assign lane_rclk_pin[lane] = lane_rclk[lane] && !test_clocks;
+  end
+
   acq_top dut (
-    .core_clk     (core_clk),
+    .core_clk     (core_clk_pin),
     .core_rst_n   (core_rst_n),
     .epoch_strobe (epoch_strobe),
-    .lane0_rclk   (lane_rclk[0]),
+    .lane0_rclk   (lane_rclk_pin[0]),
     .lane0_rst_n  (lane_rst_n[0]),
     .lane0_valid  (lane_valid[0]),
     .lane0_data   (lane_data[0]),
-    .lane1_rclk   (lane_rclk[1]),
+    .lane1_rclk   (lane_rclk_pin[1]),
     .lane1_rst_n  (lane_rst_n[1]),
     .lane1_valid  (lane_valid[1]),
     .lane1_data   (lane_data[1]),
-    .lane2_rclk   (lane_rclk[2]),
+    .lane2_rclk   (lane_rclk_pin[2]),
     .lane2_rst_n  (lane_rst_n[2]),
     .lane2_valid  (lane_valid[2]),
     .lane2_data   (lane_data[2]),
-    .lane3_rclk   (lane_rclk[3]),
+    .lane3_rclk   (lane_rclk_pin[3]),
     .lane3_rst_n  (lane_rst_n[3]),
     .lane3_valid  (lane_valid[3]),
     .lane3_data   (lane_data[3]),
-    .lane4_rclk   (lane_rclk[4]),
+    .lane4_rclk   (lane_rclk_pin[4]),
     .lane4_rst_n  (lane_rst_n[4]),
     .lane4_valid  (lane_valid[4]),
     .lane4_data   (lane_data[4]),
-    .lane5_rclk   (lane_rclk[5]),
+    .lane5_rclk   (lane_rclk_pin[5]),
     .lane5_rst_n  (lane_rst_n[5]),
     .lane5_valid  (lane_valid[5]),
     .lane5_data   (lane_data[5]),
-    .lane6_rclk   (lane_rclk[6]),
+    .lane6_rclk   (lane_rclk_pin[6]),
     .lane6_rst_n  (lane_rst_n[6]),
     .lane6_valid  (lane_valid[6]),
     .lane6_data   (lane_data[6]),
-    .lane7_rclk   (lane_rclk[7]),
+    .lane7_rclk   (lane_rclk_pin[7]),
     .lane7_rst_n  (lane_rst_n[7]),
     .lane7_valid  (lane_valid[7]),
     .lane7_data   (lane_data[7]),
@@ -127,7 +142,7 @@ module acq_tb;
     .res_valid    (res_valid),
     .res_ready    (res_ready),
     .res_data     (res_data),
-    .apb_pclk     (apb_pclk),
+    .apb_pclk     (apb_pclk_pin),
     .apb_presetn  (apb_presetn),
     .apb_psel     (apb_psel),
     .apb_penable  (apb_penable),
@@ -1895,6 +1910,63 @@ module acq_tb;
     end
   endtask
 
+  task automatic wait_scan_cycles(input int count);
+    repeat (count) @(posedge scan_clk);
+  endtask
+
+  // in test mode every register takes scan_clk and every synchronized reset follows its pin, and
+  // the functional clock pins are stopped here, so the design runs on scan_clk alone
+  task automatic test_test_mode();
+    logic [31:0] value;
+    real edge_time;
+    apb_write(ADDR_EPOCHS, 77);
+    check_register(ADDR_EPOCHS, 77);
+
+    // switch while core_clk and apb_pclk are both low
+    @(negedge apb_pclk);
+    #(0.3 * period_ns);
+    test_clocks = 1;
+    test_mode = 1'b1;
+    check_register(ADDR_ID, ID_VALUE);
+    check_register(ADDR_EPOCHS, 77);
+    apb_write(ADDR_EPOCHS, 78);
+    check_register(ADDR_EPOCHS, 78);
+    check_register(ADDR_LANE_STATE, 32'h0000_00FF);
+
+    // reset pulses that no scan_clk edge sees reach no register
+    wait_scan_cycles(3);
+    edge_time = $realtime;
+    #(1.7 * period_ns) core_rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    #(2.2 * period_ns) core_rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    if (scan_clk !== 1'b1 || $realtime - edge_time > 5.0 * period_ns) begin
+      fail("bench reset pulses crossed a scan_clk edge");
+    end
+    check_register(ADDR_EPOCHS, 78);
+
+    // a core reset over scan_clk edges clears the registers, and accesses error until it has ended
+    core_rst_n = 1'b0;
+    wait_scan_cycles(2);
+    apb_read_error(ADDR_EPOCHS);
+    apb_write_error(ADDR_EPOCHS, 79);
+    core_rst_n = 1'b1;
+    wait_apb_ready();
+    check_register(ADDR_EPOCHS, 1);
+
+    // with lane 0 rclk stopped, its write side runs on scan_clk four times as fast as the read side
+    // takes words, so the buffer overflows and flags an error
+    apb_write(ADDR_LANE_ENABLE, 32'h0000_0001);
+    wait_scan_cycles(100);
+    apb_read(ADDR_LANE_FLAGS, value);
+    check_value("LANE_FLAGS with the write side on scan_clk", value[15:0], 16'h0001);
+    apb_write(ADDR_LANE_ENABLE, 0);
+    wait_scan_cycles(100);
+    check_register(ADDR_LANE_STATE, 32'h0000_00FF);
+    apb_write(ADDR_LANE_FLAGS, 32'h0000_0001);
+    check_register(ADDR_LANE_FLAGS, 0);
+  endtask
+
   // each run is its own process, which keeps the generated coroutines small
 
   bit test_go = 0;
@@ -1956,6 +2028,14 @@ module acq_tb;
     end
   end
 
+  initial begin : test_mode_run
+    wait (test_go);
+    if (test_name == "test_mode") begin
+      test_test_mode();
+      test_done = 1;
+    end
+  end
+
   initial begin : main
     real limit;
     lane_count = LANES;
@@ -1976,7 +2056,7 @@ module acq_tb;
     end
     clocks_run = 1;
     $display("test %s, core period %0.3f ns", test_name, period_ns);
-    if (!(test_name inside {"workload", "idle", "resets", "lanes", "registers", "deskew", "cases"})) begin
+    if (!(test_name inside {"workload", "idle", "resets", "lanes", "registers", "deskew", "cases", "test_mode"})) begin
       fail({"unknown test ", test_name});
     end
 
