@@ -111,10 +111,12 @@ cases:
 	python3 model/make_cases.py --check
 
 # a session on a stage's database, with the flow's libraries and settings
-# (make session LEVEL=acq_lane STAGE=cts SCRIPT=report.tcl)
+# (make session LEVEL=acq_lane STAGE=cts SCRIPT=report.tcl), on the placed
+# lane's views with ENV=level_env, and in another folder with DIR
 .PHONY: session
 session:
-	@env $(call routed_env,$(LEVEL)) STAGE_INPUT=$(abspath $(BUILD)/$(LEVEL)/$(STAGE).odb) \
+	@env $(call $(or $(ENV),routed_env),$(LEVEL)) STAGE_INPUT=$(abspath $(or $(DIR),$(BUILD)/$(LEVEL))/$(STAGE).odb) \
+	  $(if $(DIR),STAGE_DIR=$(abspath $(DIR)) STAGE_OUTPUT=$(abspath $(DIR))/$(OUTPUT).odb) \
 	  $(OPENROAD) -no_init -no_splash $(if $(SCRIPT),-exit $(SCRIPT))
 
 # full sign-off

@@ -246,14 +246,15 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def $(FLOW_DIR)/flow.mk
 
 # partition views for the top, one session a corner
 # The placed lane's views let the top start before the lane is routed. The
-# routed lane's views replace them from the top's clock tree on.
-$(BUILD)/acq_lane/placed/abstract.key: FORCE $(BUILD)/acq_lane/place.odb $(FLOW_DIR)/abstract.tcl
+# routed lane's views replace them from the top's clock tree on. The chains
+# are stitched first, so that the scan ports have their arcs.
+$(BUILD)/acq_lane/placed/abstract.key: FORCE $(BUILD)/acq_lane/stitch.odb $(FLOW_DIR)/abstract.tcl
 	@$(stamp) $(call level_sdc,acq_lane) $(call stage_inputs,acq_lane)
 
 $(PLACED_LANE_VIEWS) &: $(BUILD)/acq_lane/placed/abstract.key
 	@echo "acq_lane placed views"
 	@for corner in slow fast; do \
-	  env $(call level_env,acq_lane) STAGE_INPUT=$(abspath $(BUILD)/acq_lane/place.odb) LOAD_CORNERS=$$corner \
+	  env $(call level_env,acq_lane) STAGE_INPUT=$(abspath $(BUILD)/acq_lane/stitch.odb) LOAD_CORNERS=$$corner \
 	    VIEW_DIR=$(abspath $(BUILD)/acq_lane/placed) \
 	    $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/abstract.tcl > $(BUILD)/acq_lane/placed/abstract_$$corner.log 2>&1 \
 	    || { tail -30 $(BUILD)/acq_lane/placed/abstract_$$corner.log; exit 1; }; \

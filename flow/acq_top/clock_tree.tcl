@@ -47,26 +47,29 @@ proc after_clock_tree {} {
     set sram_y [expr {([$sram_box yMin] + [$sram_box yMax]) / 2}]
 
     # the tree below the SRAM's old clock net
-    set nets [list [$block findNet $root_name]]
+    # Registers behind the back end's own clock gates count for the mean, but
+    # only nets ahead of those gates can clock the SRAM.
+    set nets [list [$block findNet $root_name] 1]
     set candidates {}
     set sink_arrivals {}
     while {$nets != {}} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
+      lassign $nets net ungated
+      set nets [lrange $nets 2 end]
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-          lappend candidates $net $iterm
+          if {$ungated} {
+            lappend candidates $net $iterm
+          }
           continue
         }
         set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isSequential] && [$iterm getMTerm] != "NULL" && [[$iterm getMTerm] getName] == "CLK"} {
+        set master_name [[$inst getMaster] getName]
+        if {[string match SDF* $master_name]} {
           lappend sink_arrivals [clock_arrival [$inst getName]/CLK]
-        } elseif {[string match BUF* [$master getName]] || [string match CKINV* [$master getName]]} {
-          set output [$inst findITerm Y]
-          if {[$output getNet] != "NULL"} {
-            lappend nets [$output getNet]
-          }
+        } elseif {[string match BUF* $master_name]} {
+          lappend nets [[$inst findITerm Y] getNet] $ungated
+        } elseif {[string match ICG* $master_name]} {
+          lappend nets [[$inst findITerm GCLK] getNet] 0
         }
       }
     }
