@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 8
 VT_LIST ?= LVT RVT SLVT
 RTL_DIR ?= rtl
 BUILD ?= build
@@ -9,6 +9,7 @@ LANE_SDC ?= constraints/acq_lane/func.sdc
 TOP_SDC ?= constraints/acq_top/func.sdc
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: lane lane-synth lane-scan lane-floorplan lane-pdn lane-gpl lane-place lane-check lane-abstract \
   lane-cts lane-grt lane-route lane-final lane-gds
@@ -23,6 +24,7 @@ lane-check: $(BUILD)/acq_lane/floorplan_check.rpt
 lane-cts: $(BUILD)/acq_lane/shift_hold.odb
 lane-grt: $(BUILD)/acq_lane/grt.odb
 lane-route: $(BUILD)/acq_lane/route.odb
+lane-eco: $(BUILD)/acq_lane/eco.odb
 lane-final: $(BUILD)/acq_lane/final.odb
 lane-gds: $(BUILD)/acq_lane/final.gds
 lane-placed-views: $(PLACED_LANE_VIEWS)
@@ -41,6 +43,7 @@ top-check: $(BUILD)/acq_top/floorplan_check.rpt
 top-cts: $(BUILD)/acq_top/shift_hold.odb
 top-grt: $(BUILD)/acq_top/grt.odb
 top-route: $(BUILD)/acq_top/route.odb
+top-eco: $(BUILD)/acq_top/eco.odb
 top-final: $(BUILD)/acq_top/final.odb
 top-gds: $(BUILD)/acq_top/final.gds
 
@@ -120,19 +123,32 @@ session:
 	  $(OPENROAD) -no_init -no_splash $(if $(SCRIPT),-exit $(SCRIPT))
 
 # full sign-off
-# Both levels are rebuilt to GDS and signed off, and the project's own checks
-# run beside them. A failing check stops none of the others, and the target
-# fails at the end if any did.
+# Both levels are rebuilt to GDS and signed off, the lane first because the
+# top reads its report, and their figures are recorded in runs/signoff.csv.
+# The project's own checks run beside them. A failing check stops none of
+# the others, and the target fails at the end if any did.
 .PHONY: signoff
 signoff: lane-gds lane-abstract top-gds
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	for level in acq_lane acq_top; do \
 	  echo "signoff $$level"; \
-	  $(SIGNOFF_RUN) signoff/$$level.toml > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
+	  $(SIGNOFF_RUN) --record signoff/$$level.toml > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
 	  tail -1 $(BUILD)/signoff/$$level.log; \
 	done; \
-	python3 scripts/signoff_table.py runs/signoff.csv $(BUILD)/signoff/acq_lane/report.json \
-	  $(BUILD)/signoff/acq_top/report.json || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# the project's own checks beside the sign-off
+# Each runs even when an earlier one fails, and the target fails at the end
+# if any did.
+OWN_CHECKS = $(BUILD)/acq_lane/final_floorplan_check.rpt $(BUILD)/acq_top/final_floorplan_check.rpt \
+  checks
+.PHONY: own-checks
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "check $$check"; \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "MISS $$check"; }; \
+	done; \
 	exit $$status

@@ -164,17 +164,25 @@ $(BUILD)/%/place.key: FORCE $(BUILD)/%/gpl.odb $(FLOW_DIR)/detail_place.tcl $(FL
 $(BUILD)/%/place.odb: $(BUILD)/%/place.key
 	$(call openroad_stage,$*,place,$(FLOW_DIR)/detail_place.tcl,gpl.odb)
 
-# floorplan and scan targets on the placed design
-$(BUILD)/%/floorplan_check.key: FORCE $(BUILD)/%/place.odb $(PROJECT_ROOT)/scripts/floorplan_check.tcl
+# floorplan and scan targets on the placed and on the final design
+$(BUILD)/%/floorplan_check.key: FORCE $(BUILD)/%/place.odb $(BUILD)/%/floorplan.odb $(PROJECT_ROOT)/scripts/floorplan_check.tcl
 	@$(stamp) $(call stage_inputs,$*)
 
 $(BUILD)/%/floorplan_check.rpt: $(BUILD)/%/floorplan_check.key
 	@echo "$* floorplan check"
-	@env $(call level_env,$*) STAGE_INPUT=$(abspath $(BUILD)/$*/place.odb) \
+	@env $(call level_env,$*) STAGE_INPUT=$(abspath $(BUILD)/$*/place.odb) FLOORPLAN_INPUT=$(abspath $(BUILD)/$*/floorplan.odb) \
 	  $(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/floorplan_check.tcl \
 	  > $(BUILD)/$*/floorplan_check.log 2>&1 \
 	  || { cat $(BUILD)/$*/floorplan_check.log; exit 1; }
 	@cp $(BUILD)/$*/floorplan_check.log $@
+
+$(BUILD)/%/final_floorplan_check.rpt: $(BUILD)/%/final.odb $(BUILD)/%/floorplan.odb $(PROJECT_ROOT)/scripts/floorplan_check.tcl
+	@echo "$* final floorplan check"
+	@env $(call routed_env,$*) STAGE_INPUT=$(abspath $(BUILD)/$*/final.odb) FLOORPLAN_INPUT=$(abspath $(BUILD)/$*/floorplan.odb) \
+	  $(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/floorplan_check.tcl \
+	  > $(BUILD)/$*/final_floorplan_check.log 2>&1 \
+	  || { cat $(BUILD)/$*/final_floorplan_check.log; exit 1; }
+	@cp $(BUILD)/$*/final_floorplan_check.log $@
 
 # scan chains by placement
 $(BUILD)/%/stitch.key: FORCE $(BUILD)/%/place.odb $(FLOW_DIR)/scan_stitch.tcl
@@ -214,12 +222,19 @@ $(BUILD)/%/route.key: FORCE $(BUILD)/%/grt.odb $(FLOW_DIR)/detail_route.tcl
 $(BUILD)/%/route.odb: $(BUILD)/%/route.key
 	$(call openroad_stage,$*,route,$(FLOW_DIR)/detail_route.tcl,grt.odb,routed_env)
 
+# engineering changes on the routed database
+$(BUILD)/%/eco.key: FORCE $(BUILD)/%/route.odb $(FLOW_DIR)/eco.tcl
+	@$(stamp) $(call level_sdc,$*) $(call routed_stage_inputs,$*)
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/eco.key
+	$(call openroad_stage,$*,eco,$(FLOW_DIR)/eco.tcl,route.odb,routed_env)
+
 # filler, hand-off netlist, DEF and parasitics
-$(BUILD)/%/final.key: FORCE $(BUILD)/%/route.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl
+$(BUILD)/%/final.key: FORCE $(BUILD)/%/eco.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl
 	@$(stamp) $(call level_sdc,$*) $(call routed_stage_inputs,$*)
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.key
-	$(call openroad_stage,$*,final,$(FLOW_DIR)/final.tcl,route.odb,routed_env)
+	$(call openroad_stage,$*,final,$(FLOW_DIR)/final.tcl,eco.odb,routed_env)
 
 $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb
 	@test -f $@
@@ -247,7 +262,8 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def $(FLOW_DIR)/flow.mk
 # partition views for the top, one session a corner
 # The placed lane's views let the top start before the lane is routed. The
 # routed lane's views replace them from the top's clock tree on. The chains
-# are stitched first, so that the scan ports have their arcs.
+# are stitched first, so that the scan ports have their arcs. Obstructions
+# may differ at the edges, so the top blocks each lane's whole outline.
 $(BUILD)/acq_lane/placed/abstract.key: FORCE $(BUILD)/acq_lane/stitch.odb $(FLOW_DIR)/abstract.tcl
 	@$(stamp) $(call level_sdc,acq_lane) $(call stage_inputs,acq_lane)
 
@@ -271,8 +287,10 @@ $(LANE_VIEWS) &: $(BUILD)/acq_lane/abstract.key $(PLACED_LANE_VIEWS)
 	    $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/abstract.tcl > $(BUILD)/acq_lane/abstract_$$corner.log 2>&1 \
 	    || { tail -30 $(BUILD)/acq_lane/abstract_$$corner.log; exit 1; }; \
 	done
-	@diff -q -I '^#' $(BUILD)/acq_lane/placed/acq_lane.lef $(BUILD)/acq_lane/acq_lane.lef \
-	  || { echo "the routed lane's LEF differs from the placed lane's, on which the top was built"; exit 1; }
+	@sed '/^ *OBS/,/^ *END/d' $(BUILD)/acq_lane/placed/acq_lane.lef > $(BUILD)/acq_lane/placed/acq_lane_pins.lef
+	@sed '/^ *OBS/,/^ *END/d' $(BUILD)/acq_lane/acq_lane.lef > $(BUILD)/acq_lane/acq_lane_pins.lef
+	@diff -q -I '^#' $(BUILD)/acq_lane/placed/acq_lane_pins.lef $(BUILD)/acq_lane/acq_lane_pins.lef \
+	  || { echo "the routed lane's size or pins differ from the placed lane's, on which the top was built"; exit 1; }
 
 # layout pictures
 acq_lane_IMAGE_SIZE = 320 800

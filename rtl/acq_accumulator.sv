@@ -157,7 +157,15 @@ module acq_accumulator
     end
   end
 
+  // the checks start once a reset has been seen, because gate-level runs
+  // start from random register values and the reset arrives registered
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // a write back never meets a read
-  write_apart_from_read: assert property (@(posedge clk) disable iff (!rst_n) !(write_pending && read_now));
+  write_apart_from_read: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_pending && read_now));
 
 endmodule

@@ -125,9 +125,17 @@ module acq_fft
       fifo_next <= push_data;
   end
 
+  // the checks start once a reset has been seen, because gate-level runs
+  // start from random register values and the reset arrives registered
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // the queue is never read empty nor written full
-  queue_not_empty: assert property (@(posedge clk) disable iff (!rst_n) !pop || fifo_count != 2'd0);
-  queue_not_full: assert property (@(posedge clk) disable iff (!rst_n) !push || pop || fifo_count != 2'd2);
+  queue_not_empty: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !pop || fifo_count != 2'd0);
+  queue_not_full: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !push || pop || fifo_count != 2'd2);
 
   // stream timing, from the first item at the queue head to the last output
   always_ff @(posedge clk) begin

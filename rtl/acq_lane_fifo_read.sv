@@ -100,8 +100,16 @@ module acq_lane_fifo_read
     end
   end
 
+  // the checks start once a reset has been seen, because gate-level runs
+  // start from random register values and the reset arrives registered
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // the restart jump is taken while the write side is stopped, so only running steps are Gray steps
-  assert property (@(posedge clk) disable iff (!rst_n) !(run_request && $past(run_request)) || $countones(read_gray ^ $past(read_gray)) <= 1);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(run_request && $past(run_request)) || $countones(read_gray ^ $past(read_gray)) <= 1);
 
   // the request rises after 16 quiet cycles, so the rclk side holds the new read pointer
   // and a write side leaving reset has seen the request low

@@ -113,7 +113,15 @@ module acq_lane_fifo_write
     end
   end
 
-  assert property (@(posedge gated_rclk) disable iff (!write_rst_n) $countones(write_gray ^ $past(write_gray)) <= 1);
+  // the checks start once a reset has been seen, because gate-level runs
+  // start from random register values and the reset arrives registered
+  logic reset_seen = 1'b0;
+  always_ff @(posedge gated_rclk) begin
+    if (!write_rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge gated_rclk) disable iff (!write_rst_n || !reset_seen) $countones(write_gray ^ $past(write_gray)) <= 1);
 
   // storage, a zero word with the gap bit where lane_valid was low
   always_ff @(posedge gated_rclk) begin

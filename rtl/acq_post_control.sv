@@ -116,8 +116,16 @@ module acq_post_control
     end
   end
 
+  // the checks start once a reset has been seen, because gate-level runs
+  // start from random register values and the reset arrives registered
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // an epoch completes at least a window after the last one started, which outlasts its transform
-  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) !start_now || !(fft_start || fft_busy || accumulator_busy));
+  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !start_now || !(fft_start || fft_busy || accumulator_busy));
 
   // survey flags and epoch count
   always_ff @(posedge clk) begin

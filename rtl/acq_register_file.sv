@@ -454,11 +454,19 @@ module acq_register_file
     end
   end
 
+  // the checks start once a reset has been seen, because gate-level runs
+  // start from random register values and the reset arrives registered
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // handshake rules
-  response_held: assert property (@(posedge clk) disable iff (!rst_n)
+  response_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(acknowledge && $past(acknowledge))
     || (response_data == $past(response_data) && response_error == $past(response_error)));
-  no_take_in_reset_status: assert property (@(posedge clk) disable iff (!rst_n)
+  no_take_in_reset_status: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(core_reset_status && take));
 
 endmodule

@@ -85,9 +85,17 @@ module acq_result_fifo (
     end
   end
 
-  never_full: assert property (@(posedge clk) disable iff (!rst_n)
+  // the checks start once a reset has been seen, because gate-level runs
+  // start from random register values and the reset arrives registered
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  never_full: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !push || stored + 6'(output_valid) < 6'd32);
-  whole_groups: assert property (@(posedge clk) disable iff (!rst_n)
+  whole_groups: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(push && push_last) || write_pointer[1:0] == 2'd3);
 
 endmodule

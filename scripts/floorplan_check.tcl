@@ -79,20 +79,37 @@ if {[info exists aspect_ratio]} {
 puts [format "outline: %.2f x %.2f um" $die_width $die_height]
 
 # utilization
-set cell_area 0.0
-foreach inst $cells {
-  set cell_area [expr {$cell_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+# Fill and taps do not count. The window holds the starting utilization, on
+# the floorplan's database when one is given, since the tree and the repairs
+# add cells later.
+proc utilization {block} {
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller] && [$master getType] != "CORE_WELLTAP"} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  return [expr {$cell_area / ([um [$core dx]] * [um [$core dy]] - $macro_area)}]
 }
-set free_area [expr {[um [$core dx]] * [um [$core dy]]}]
-foreach inst $macros {
-  set free_area [expr {$free_area - [um [[$inst getBBox] getDX]] * [um [[$inst getBBox] getDY]]}]
-}
-set placed_utilization [expr {$cell_area / $free_area}]
+set placed_utilization [utilization $block]
 puts [format "utilization: %.3f" $placed_utilization]
+set starting_utilization $placed_utilization
+if {[info exists ::env(FLOORPLAN_INPUT)]} {
+  set floorplan_db [odb::dbDatabase_create]
+  odb::read_db $floorplan_db $::env(FLOORPLAN_INPUT)
+  set starting_utilization [utilization [[$floorplan_db getChip] getBlock]]
+  puts [format "starting utilization: %.3f" $starting_utilization]
+}
 if {[info exists utilization_window]} {
   lassign $utilization_window lowest highest
-  if {$placed_utilization < $lowest || $placed_utilization > $highest} {
-    fail [format "utilization %.3f is outside %.2f to %.2f" $placed_utilization $lowest $highest]
+  if {$starting_utilization < $lowest || $starting_utilization > $highest} {
+    fail [format "utilization %.3f is outside %.2f to %.2f" $starting_utilization $lowest $highest]
   }
 }
 

@@ -104,3 +104,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and clock-gate test enables are added after synthesis"
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["lane_status[7]", "lane_status[15]"]
+reason = "reserved status bits, driven low as the interface specifies"
