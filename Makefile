@@ -24,7 +24,6 @@ lane-check: $(BUILD)/acq_lane/floorplan_check.rpt
 lane-cts: $(BUILD)/acq_lane/shift_hold.odb
 lane-grt: $(BUILD)/acq_lane/grt.odb
 lane-route: $(BUILD)/acq_lane/route.odb
-lane-eco: $(BUILD)/acq_lane/eco.odb
 lane-final: $(BUILD)/acq_lane/final.odb
 lane-gds: $(BUILD)/acq_lane/final.gds
 lane-placed-views: $(PLACED_LANE_VIEWS)
@@ -43,7 +42,6 @@ top-check: $(BUILD)/acq_top/floorplan_check.rpt
 top-cts: $(BUILD)/acq_top/shift_hold.odb
 top-grt: $(BUILD)/acq_top/grt.odb
 top-route: $(BUILD)/acq_top/route.odb
-top-eco: $(BUILD)/acq_top/eco.odb
 top-final: $(BUILD)/acq_top/final.odb
 top-gds: $(BUILD)/acq_top/final.gds
 

@@ -1,5 +1,8 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(SETTINGS)
+if {[file exists $::env(FLOW_DIR)/$::env(DESIGN)/repair.tcl]} {
+  source $::env(FLOW_DIR)/$::env(DESIGN)/repair.tcl
+}
 read_db $::env(STAGE_INPUT)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -44,7 +47,9 @@ report_clock_skew -digits 1
 report_clock_latency -digits 1
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+if {![info exists hold_repair] || $hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

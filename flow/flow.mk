@@ -196,20 +196,22 @@ $(BUILD)/%/scan_chains.txt: $(BUILD)/%/stitch.odb
 
 # clock tree and timing repair, then hold repair of the chains in shift
 .SECONDEXPANSION:
-$(BUILD)/%/cts.key: FORCE $(BUILD)/%/stitch.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report.tcl $$(wildcard $(FLOW_DIR)/$$*/clock_tree.tcl)
+$(BUILD)/%/cts.key: FORCE $(BUILD)/%/stitch.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report.tcl $$(wildcard $(FLOW_DIR)/$$*/clock_tree.tcl) \
+  $$(wildcard $(FLOW_DIR)/$$*/repair.tcl)
 	@$(stamp) $(call level_sdc,$*) $(call routed_stage_inputs,$*)
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.key
 	$(call openroad_stage,$*,cts,$(FLOW_DIR)/cts.tcl,stitch.odb,routed_env)
 
-$(BUILD)/%/shift_hold.key: FORCE $(BUILD)/%/cts.odb $(FLOW_DIR)/shift_hold.tcl
+$(BUILD)/%/shift_hold.key: FORCE $(BUILD)/%/cts.odb $(FLOW_DIR)/shift_hold.tcl $$(wildcard $(FLOW_DIR)/$$*/repair.tcl)
 	@$(stamp) $(call level_sdc,$*) $($*_SHIFT_SDC) $(call routed_stage_inputs,$*)
 
 $(BUILD)/%/shift_hold.odb: $(BUILD)/%/shift_hold.key
 	$(call openroad_stage,$*,shift_hold,$(FLOW_DIR)/shift_hold.tcl,cts.odb,routed_env)
 
 # global route with repair on its parasitics
-$(BUILD)/%/grt.key: FORCE $(BUILD)/%/shift_hold.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/report.tcl
+$(BUILD)/%/grt.key: FORCE $(BUILD)/%/shift_hold.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/report.tcl \
+  $$(wildcard $(FLOW_DIR)/$$*/repair.tcl)
 	@$(stamp) $(call level_sdc,$*) $(call routed_stage_inputs,$*)
 
 $(BUILD)/%/grt.odb: $(BUILD)/%/grt.key
@@ -222,19 +224,12 @@ $(BUILD)/%/route.key: FORCE $(BUILD)/%/grt.odb $(FLOW_DIR)/detail_route.tcl
 $(BUILD)/%/route.odb: $(BUILD)/%/route.key
 	$(call openroad_stage,$*,route,$(FLOW_DIR)/detail_route.tcl,grt.odb,routed_env)
 
-# engineering changes on the routed database
-$(BUILD)/%/eco.key: FORCE $(BUILD)/%/route.odb $(FLOW_DIR)/eco.tcl
-	@$(stamp) $(call level_sdc,$*) $(call routed_stage_inputs,$*)
-
-$(BUILD)/%/eco.odb: $(BUILD)/%/eco.key
-	$(call openroad_stage,$*,eco,$(FLOW_DIR)/eco.tcl,route.odb,routed_env)
-
 # filler, hand-off netlist, DEF and parasitics
-$(BUILD)/%/final.key: FORCE $(BUILD)/%/eco.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl
+$(BUILD)/%/final.key: FORCE $(BUILD)/%/route.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl
 	@$(stamp) $(call level_sdc,$*) $(call routed_stage_inputs,$*)
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.key
-	$(call openroad_stage,$*,final,$(FLOW_DIR)/final.tcl,eco.odb,routed_env)
+	$(call openroad_stage,$*,final,$(FLOW_DIR)/final.tcl,route.odb,routed_env)
 
 $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb
 	@test -f $@

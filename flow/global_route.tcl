@@ -1,5 +1,8 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(SETTINGS)
+if {[file exists $::env(FLOW_DIR)/$::env(DESIGN)/repair.tcl]} {
+  source $::env(FLOW_DIR)/$::env(DESIGN)/repair.tcl
+}
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -23,7 +26,9 @@ source $::env(FLOW_DIR)/report.tcl
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+if {![info exists hold_repair] || $hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_incremental.rpt
 check_placement -verbose

@@ -1,5 +1,8 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(SETTINGS)
+if {[file exists $::env(FLOW_DIR)/$::env(DESIGN)/repair.tcl]} {
+  source $::env(FLOW_DIR)/$::env(DESIGN)/repair.tcl
+}
 read_db $::env(STAGE_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -14,7 +17,9 @@ read_sdc $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+if {![info exists hold_repair] || $hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -11,6 +11,7 @@ set sram_masters {fakeram_256x128 fakeram7_256x256}
 # lanes are balanced after the tree is built.
 set clock_tree_options {-no_insertion_delay}
 set sram_clock_lead 60.0
+set sram_tap_reach 50.0
 
 # Each SRAM keeps its clock net's name as a property, so that the database
 # can be taken up again between the two steps.
@@ -45,7 +46,7 @@ proc clock_arrival {pin_name} {
 }
 
 proc after_clock_tree {} {
-  global sram_masters sram_clock_lead
+  global sram_masters sram_clock_lead sram_tap_reach
   set block [ord::get_db_block]
   set sram_clock_nets {}
   foreach inst [$block getInsts] {
@@ -96,21 +97,32 @@ proc after_clock_tree {} {
     set sink_mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$sink_arrivals]] / [llength $sink_arrivals]}]
     set target [expr {$sink_mean - $sram_clock_lead}]
 
-    # the tap whose arrival is nearest the target, and then nearest the pin
+    # the tap whose arrival is nearest the target
+    # Only clock buffers within reach qualify. A long branch from the gate
+    # itself slowed every register behind it by hundreds of ps.
     set best {}
     set best_cost 1e30
     foreach {net driver} $candidates {
+      if {[$driver getInst] == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
       set driver_name [expr {[$driver getInst] == "NULL" ? [$driver getName] : "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
       set arrival [clock_arrival $driver_name]
       set driver_box [$driver getBBox]
       set distance [ord::dbu_to_microns [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $sram_x) \
         + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $sram_y)}]]
+      if {$distance > $sram_tap_reach} {
+        continue
+      }
       # about 1.4 ps for each um of wire to the SRAM's pin, as the first runs measured
       set cost [expr {abs($arrival + 1.4 * $distance - $target)}]
       if {$cost < $best_cost} {
         set best_cost $cost
         set best [list $net $arrival $distance]
       }
+    }
+    if {$best == {}} {
+      error "no clock buffer of $root_name lies within $sram_tap_reach um of $sram_name"
     }
     lassign $best net arrival distance
     [$sram findITerm clk] connect $net
