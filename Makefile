@@ -10,9 +10,10 @@ TOP_SDC ?= constraints/acq_top/func.sdc
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/scan.mk
 
 .PHONY: lane lane-synth lane-scan lane-floorplan lane-pdn lane-gpl lane-place lane-check lane-abstract \
-  lane-cts lane-grt lane-route lane-final lane-gds
+  lane-stitch lane-cts lane-grt lane-route lane-final lane-gds
 lane: lane-gds lane-check lane-abstract
 lane-synth: $(BUILD)/acq_lane/synth.odb
 lane-scan: $(BUILD)/acq_lane/scan.odb
@@ -21,6 +22,7 @@ lane-pdn: $(BUILD)/acq_lane/pdn.odb
 lane-gpl: $(BUILD)/acq_lane/gpl.odb $(BUILD)/acq_lane/checks.rpt
 lane-place: lane-gpl $(BUILD)/acq_lane/place.odb
 lane-check: $(BUILD)/acq_lane/floorplan_check.rpt
+lane-stitch: $(BUILD)/acq_lane/stitch.odb
 lane-cts: $(BUILD)/acq_lane/shift_hold.odb
 lane-grt: $(BUILD)/acq_lane/grt.odb
 lane-route: $(BUILD)/acq_lane/route.odb
@@ -30,7 +32,7 @@ lane-placed-views: $(PLACED_LANE_VIEWS)
 lane-abstract: $(LANE_VIEWS)
 
 .PHONY: top top-synth top-scan top-floorplan top-pdn top-gpl top-place top-check \
-  top-cts top-grt top-route top-final top-gds
+  top-stitch top-cts top-grt top-route top-final top-gds
 top: top-gds top-check
 top-synth: $(BUILD)/acq_top/synth.odb
 top-scan: $(BUILD)/acq_top/scan.odb
@@ -39,6 +41,7 @@ top-pdn: $(BUILD)/acq_top/pdn.odb
 top-gpl: $(BUILD)/acq_top/gpl.odb $(BUILD)/acq_top/checks.rpt
 top-place: top-gpl $(BUILD)/acq_top/place.odb
 top-check: $(BUILD)/acq_top/floorplan_check.rpt
+top-stitch: $(BUILD)/acq_top/stitch.odb
 top-cts: $(BUILD)/acq_top/shift_hold.odb
 top-grt: $(BUILD)/acq_top/grt.odb
 top-route: $(BUILD)/acq_top/route.odb
@@ -141,7 +144,7 @@ signoff: lane-gds lane-abstract top-gds
 # Each runs even when an earlier one fails, and the target fails at the end
 # if any did.
 OWN_CHECKS = $(BUILD)/acq_lane/final_floorplan_check.rpt $(BUILD)/acq_top/final_floorplan_check.rpt \
-  checks
+  checks scan-shift-lane scan-shift-top test-scan-stitch test-scan-shift
 .PHONY: own-checks
 own-checks:
 	@status=0; \

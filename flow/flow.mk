@@ -191,7 +191,7 @@ $(BUILD)/%/stitch.key: FORCE $(BUILD)/%/place.odb $(FLOW_DIR)/scan_stitch.tcl
 $(BUILD)/%/stitch.odb: $(BUILD)/%/stitch.key
 	$(call openroad_stage,$*,stitch,$(FLOW_DIR)/scan_stitch.tcl,place.odb)
 
-$(BUILD)/%/scan_chains.txt: $(BUILD)/%/stitch.odb
+$(BUILD)/%/scan_chains.txt $(BUILD)/%/scan_partitions.txt $(BUILD)/%/stitch.v: $(BUILD)/%/stitch.odb
 	@test -f $@
 
 # clock tree and timing repair, then hold repair of the chains in shift

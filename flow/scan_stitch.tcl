@@ -3,6 +3,7 @@ read_db $::env(STAGE_INPUT)
 
 set block [ord::get_db_block]
 set failures 0
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_[lindex $::env(VT_TAGS) 0]]
 
 proc fail {message} {
   global failures
@@ -119,15 +120,15 @@ if {$failures > 0} {
 
 # chain order
 # Each branch is cut into vertical strips of equal flop count, one a chain.
-# A strip is walked away from the scan pins in serpentine bands over its half
-# nearer scan_in and back over the other half, so both chain ends sit near
-# their pins. The band height sqrt(3 A / n) keeps the band sweeps and the hops
-# within a band about equal in length.
+# A strip is walked away from the scan pins in serpentine bands over one half
+# and back over the half nearer scan_out, so both chain ends sit at the pin
+# edge. The band height sqrt(3 A / n) keeps the band sweeps and the hops within
+# a band about equal in length.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set die [$block getDieArea]
 set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
 
-proc serpentine {flops away_from_south} {
+proc serpentine {flops away_from_south parity} {
   global row_height
   if {[llength $flops] == 0} {
     return {}
@@ -153,7 +154,7 @@ proc serpentine {flops away_from_south} {
     if {!$away_from_south} {
       set index [expr {-$index}]
     }
-    set along [expr {$index % 2 == 0 ? $x : -$x}]
+    set along [expr {($index + $parity) % 2 == 0 ? $x : -$x}]
     lappend keyed [list $index $along [$inst getName] $inst]
   }
   set order {}
@@ -161,6 +162,24 @@ proc serpentine {flops away_from_south} {
     lappend order [lindex $entry 3]
   }
   return $order
+}
+
+# The bands of a half run in the direction that puts the end of the half
+# that meets a pin (first or last flop) nearer to that pin.
+proc serpentine_toward {flops away_from_south pin_x end} {
+  set best {}
+  foreach parity {0 1} {
+    set order [serpentine $flops $away_from_south $parity]
+    if {[llength $order] == 0} {
+      return {}
+    }
+    lassign [center [lindex $order $end]] x y
+    if {$best == {} || abs($x - $pin_x) < $best_distance} {
+      set best $order
+      set best_distance [expr {abs($x - $pin_x)}]
+    }
+  }
+  return $best
 }
 
 proc chain_port {direction chain} {
@@ -178,23 +197,24 @@ dict for {branch chains} $branch_chains {
   }
   set by_x [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $by_x]]]
 
-  # strips from west to east go to the chains in the order of their scan_in pins
-  set pin_x {}
+  # strips from west to east go to the chains in the order of their scan_out
+  # pins, because the last hop of a chain is also a functional path
+  set pins {}
   foreach chain $chains {
-    set port [chain_port scan_in $chain]
-    if {$port == "NULL"} {
-      fail "port scan_in\[$chain\] is missing"
+    if {[chain_port scan_in $chain] == "NULL" || [chain_port scan_out $chain] == "NULL"} {
+      fail "port scan_in\[$chain\] or scan_out\[$chain\] is missing"
       continue
     }
-    lassign [center $port] x y
-    lappend pin_x [list $chain $x $y]
+    lassign [center [chain_port scan_in $chain]] in_x in_y
+    lassign [center [chain_port scan_out $chain]] out_x out_y
+    lappend pins [list $chain $out_x $in_x $in_y]
   }
-  set pin_x [lsort -integer -index 1 $pin_x]
+  set pins [lsort -integer -index 1 $pins]
 
   set count [llength $by_x]
-  set strips [llength $pin_x]
+  set strips [llength $pins]
   for {set strip 0} {$strip < $strips} {incr strip} {
-    lassign [lindex $pin_x $strip] chain pin_x_position pin_y_position
+    lassign [lindex $pins $strip] chain out_x in_x in_y
     set first [expr {$strip * $count / $strips}]
     set last [expr {($strip + 1) * $count / $strips - 1}]
     set members [lrange $by_x $first $last]
@@ -209,15 +229,16 @@ dict for {branch chains} $branch_chains {
     }
     set west_edge [lindex $members 0 0]
     set east_edge [lindex $members end 0]
-    if {abs($pin_x_position - $west_edge) <= abs($pin_x_position - $east_edge)} {
-      set outward $west
-      set inward $east
-    } else {
+    if {abs($out_x - $west_edge) < abs($out_x - $east_edge)} {
       set outward $east
       set inward $west
+    } else {
+      set outward $west
+      set inward $east
     }
-    set from_south [expr {$pin_y_position < $die_middle}]
-    dict set chain_order $chain [concat [serpentine $outward $from_south] [serpentine $inward [expr {!$from_south}]]]
+    set from_south [expr {$in_y < $die_middle}]
+    dict set chain_order $chain [concat [serpentine_toward $outward $from_south $in_x 0] \
+      [serpentine_toward $inward [expr {!$from_south}] $out_x end]]
   }
 }
 
@@ -291,7 +312,23 @@ foreach chain [lsort -integer [dict keys $chain_order]] {
     continue
   }
   $load disconnect
-  $load connect $previous_net
+  if {$load == $port} {
+    # a port straight on a flop gets a buffer of its own beside the pin
+    set buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$chain]
+    set buffered [odb::dbNet_create $block scan_out_buffer_$chain]
+    $port connect $buffered
+    [$buffer findITerm A] connect $previous_net
+    [$buffer findITerm Y] connect $buffered
+    lassign [center $port] x y
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "buffered scan_out\[$chain\]"
+  } else {
+    $load connect $previous_net
+  }
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
     puts "removed tie cell [$driver getName]"
     odb::dbInst_destroy $driver
@@ -440,6 +477,17 @@ foreach entry [lsort -index 0 $named] {
     }
     lappend partition_lines [list $chain [$inst getName] $partition_chain]
     puts "chain $chain: [$inst getName] chain $partition_chain"
+  }
+}
+
+# every scan_in pin feeds a chain of this level or of a partition
+set fed [dict keys $chain_order]
+foreach line $partition_lines {
+  lappend fed [lindex $line 0]
+}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain] && $chain ni $fed} {
+    fail "scan_in\[$chain\] feeds no chain"
   }
 }
 
