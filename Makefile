@@ -11,6 +11,7 @@ TOP_SDC ?= constraints/acq_top/func.sdc
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/scan.mk
+include scripts/timing.mk
 
 .PHONY: lane lane-synth lane-scan lane-floorplan lane-pdn lane-gpl lane-place lane-check lane-abstract \
   lane-stitch lane-cts lane-grt lane-route lane-final lane-gds
@@ -73,17 +74,23 @@ test-floorplan-check: $(BUILD)/acq_lane/place.odb
 CI_JOBS ?= 3
 SIGNOFF_RUN = signoff run -j $(THREADS) -D build=$(BUILD)
 
-.PHONY: ci ci-steps ci-bench-lane ci-bench-top ci-early-lane ci-early-top
+.PHONY: ci ci-steps ci-bench-lane ci-bench-top ci-early-lane ci-early-top ci-own-checks
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-steps
 
-ci-steps: ci-bench-lane ci-bench-top lane-gpl test-ci-checks lane-check test-floorplan-check ci-early-lane ci-early-top
+ci-steps: ci-bench-lane ci-bench-top lane-gpl test-ci-checks lane-check test-floorplan-check ci-early-lane ci-early-top \
+  ci-own-checks
+
+# the project's own checks that need no routed database, and their failing cases
+ci-own-checks: $(BUILD)/acq_lane/place.odb
+	$(MAKE) --no-print-directory xprop test-xprop proof-shift-hold-cells test-power-ratio test-vt-share \
+	  test-proof-shift-hold test-scan-stitch test-scan-shift
 
 ci-bench-lane:
-	$(SIGNOFF_RUN) signoff/acq_lane.toml --only lock,design,bench,mutants --out $(BUILD)/ci/acq_lane_bench
+	$(SIGNOFF_RUN) signoff/acq_lane.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/acq_lane_bench
 
 ci-bench-top:
-	$(SIGNOFF_RUN) signoff/acq_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/acq_top_bench
+	$(SIGNOFF_RUN) signoff/acq_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/acq_top_bench
 
 ci-early-lane: $(BUILD)/acq_lane/place.odb
 	$(SIGNOFF_RUN) signoff/acq_lane.toml --early $< --out $(BUILD)/ci/acq_lane_early
@@ -144,7 +151,7 @@ signoff: lane-gds lane-abstract top-gds
 # Each runs even when an earlier one fails, and the target fails at the end
 # if any did.
 OWN_CHECKS = $(BUILD)/acq_lane/final_floorplan_check.rpt $(BUILD)/acq_top/final_floorplan_check.rpt \
-  checks scan-shift-lane scan-shift-top test-scan-stitch test-scan-shift
+  checks scan-shift-lane scan-shift-top test-scan-stitch test-scan-shift flat-timing clock-tree gray-buses
 .PHONY: own-checks
 own-checks:
 	@status=0; \

@@ -400,3 +400,8 @@ The partition's outline is derived from its synthesized area at 52% utilization 
 The top is about 620 x 310 um. The partitions sit in a row on the south edge at a 76 um pitch with 12 um channels, each over its lane's pins. Above each partition, past a 12 um channel, its two SRAMs stand side by side, 84 um tall. The ring SRAM is mirrored at the column's west side with its pins facing east, and the accumulation SRAM sits at the east side with its pins facing west. The back end is placed between them, in a gap of about 26 um. A north band holds survey control, the result merger, the registers, and the result and APB pins. ``core_clk``, ``scan_clk``, ``core_rst_n`` and ``epoch_strobe`` enter on the west. Routing uses M1 to M7, with M7 straps over the partitions joined to their M6 grid.
 
 The static IR-drop limit of 3% is shared as 2.0% inside the partition and 1.0% in the top. The SRAMs are counted at 2.5 mW (256x128) and 4 mW (256x256).
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit ``27f2475``, with 100% of lines and branches reached by the bench runs together (one listed exclusion, an unreachable default in the lane configuration decoder). From this commit on, an RTL change needs a reason from a report, a review or a failing test, and CI runs the coverage check. Open items that call for RTL changes are the top's cell count (design review R18) and the lane's alignment after a buffer restart (R16).

@@ -299,3 +299,9 @@ runs/%_placed.png: $(BUILD)/%/place.odb $(FLOW_DIR)/image.tcl $(FLOW_DIR)/image.
 	klayout -zz -r $(FLOW_DIR)/image.py -rd boxes=$(BUILD)/$*/image.txt \
 	  -rd image=$@ \
 	  -rd width=$(word 1,$($*_IMAGE_SIZE)) -rd height=$(word 2,$($*_IMAGE_SIZE))
+
+runs/%_routed.png: $(BUILD)/%/final.gds $(FLOW_DIR)/gds_image.py
+	@mkdir -p runs
+	klayout -zz -r $(FLOW_DIR)/gds_image.py -rd gds=$(abspath $<) \
+	  -rd image=$@ \
+	  -rd width=$(word 1,$($*_IMAGE_SIZE)) -rd height=$(word 2,$($*_IMAGE_SIZE))

@@ -1,0 +1,62 @@
+=====================
+Lane: first full pass
+=====================
+
+Run lane-3 takes the lane from placement to GDS with ``make lane-gds`` at eight threads, on the RTL of ``dd4b0ba`` and the flow of ``f1bc301``: scan stitching by placement, clock tree synthesis with timing and hold repair, hold repair of the chains under the ``shift`` constraints, global route with repair on its parasitics, detailed route, filler, and the hand-off netlist, DEF, SPEF and GDS.
+
+.. code-block:: none
+
+   stitch:   chain 0: 585 flops on the lane_rclk branch, chains 1 to 3: 3116, 3116, 3117 flops on the core_clk branch
+   cts:      summary: setup wns 126.0 ps, tns 0.0 ps, hold wns 8.7 ps, 62377 cells, slvt 14.3%
+   grt:      summary: setup wns 112.1 ps, tns 0.0 ps, hold wns 15.0 ps, 62632 cells, slvt 14.2%
+   route:    [INFO DRT-0199]   Number of violations = 0.   elapsed 2245.38 s, peak 20354548 KB
+   final:    summary: setup wns 155.8 ps, tns 0.0 ps, hold wns -1.9 ps (own extraction, 10 ps hold uncertainty)
+
+Global routing had no overflow, and detailed routing took 37 minutes and 20 GB at eight threads, from 10,285 markers after the first pass to none.
+
+Hold repair added about 8,000 buffers, from 54,311 cells after placement to 62,632. Most sit on the chains' SI pins. The kit's scan flops time SI in every mode, so each short QN-to-SI hop between neighbours needs about one buffer at FF. An earlier attempt that built the tree before the chains were stitched put 5,414 buffers on each flop's SI loop to its own QN, which stitching would have left dangling, so stitching now runs before the tree.
+
+The clock tree reaches the lane's registers at a mean of 218 ps at SS for ``core_clk`` and 278 ps for ``lane_rclk``, within the planned 230 ps and the 350 ps limit. ``signoff`` gives 83 ps of skew and 25.9 ps of clock slew.
+
+Sign-off
+========
+
+``signoff run --record signoff/acq_lane.toml`` on this layout, commit ``27f2475`` (RTL assertions fixed, see below), gave 25 checks passed and one failed:
+
+.. code-block:: none
+
+   FAIL  electrical   12 of 13 items passed
+         fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+   PASS  slack        39 of 39 items passed
+   PASS  gatesim      16 of 16 items passed
+   SIGNOFF FAIL acq_lane (not signed off): 25 passed; failed: electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst of SS, TT, FF in both modes
+     - +127.3 ps (``func``, SS)
+   * - hold slack
+     - +3.6 ps (``shift``, FF), +9.9 ps in ``func`` at FF
+   * - power, workload run at TT
+     - 25.49 mW, of which 0.11 mW leakage
+   * - static IR drop
+     - 0.25% (1.76 mV)
+   * - DRC, routing markers
+     - 0, 0
+   * - utilization after routing
+     - 57.0%
+   * - coverage, lines and branches
+     - 100%, 100% (one listed exclusion)
+   * - mutants
+     - 100% over all modules, 90% in control logic
+
+The stitching stage connected the last flop of each chain straight to its ``scan_out`` port, which the electrical check rejects. The stage now puts a buffer beside each such port (commit ``7d66726``), which only a new pass through the clock tree and routing brings into the layout. An ECO stage that added the four buffers to the routed database was tried first. Its detailed route reran every net, and stalled at about 160 spacing markers between clock nets with non-default rules and the rails, so it was dropped.
+
+The first sign-off run of the same layout, before the assertions were fixed, failed ``gatesim`` in every run. In the gate-level runs the registers start from random values, and a back end's reset reaches it through two column registers, so assertions in the FFT and the result FIFO fired in the first cycles, before any reset had arrived. Each assertion now waits until its module has seen a reset, with a flag that only the assertions read and synthesis removes. The same run failed ``structure`` on the two reserved status outputs, which are constant by the interface and are now listed under ``[[allow]]``.
+
+The lane's views for the top were written from this layout, one corner a session, without driving cells. They give the top a clock tree path of 165 to 207 ps at ``core_clk`` and up to 270 ps at ``lane_rclk`` at SS.
+
+Not run on this layout: the flat timing, clock tree and Gray bus scripts, which need the routed top.

@@ -1,0 +1,244 @@
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set sdc $::env([string toupper $mode]_SDC)
+set lanes {0 1 2 3 4 5 6 7}
+set misses 0
+
+proc stop {message} {
+  global mode corner
+  puts "ERROR flat_timing $message"
+  puts "flat timing $mode $corner: ERROR"
+  exit 2
+}
+
+proc miss {figure message} {
+  global misses
+  puts "MISS flat_timing $figure $message"
+  incr misses
+}
+
+proc picoseconds {value} {
+  return [format %.1f $value]
+}
+
+# path ends sorted by slack, worst first
+proc worst_ends {args} {
+  set ends [lmap end [find_timing_paths {*}$args] {
+    list [get_property $end slack] $end
+  }]
+  return [lmap entry [lsort -real -index 0 $ends] {lindex $entry 1}]
+}
+
+# lane copy that holds a pin, empty for the top
+proc lane_of {pin} {
+  regexp {^u_lane(\d+)/} [get_full_name $pin] -> lane
+  return [expr {[info exists lane] ? $lane : ""}]
+}
+
+# inputs
+set libs [concat $::env([string toupper $corner]_LIBS) $::env(SRAM_LIBS)]
+set inputs [list $::env(TOP_NETLIST) $::env(LANE_NETLIST) $::env(TOP_SPEF) $::env(LANE_SPEF) $sdc]
+foreach file [concat $inputs $libs] {
+  if {![file readable $file]} {
+    stop "cannot read $file"
+  }
+}
+foreach {file design} [list $::env(TOP_SPEF) acq_top $::env(LANE_SPEF) acq_lane] {
+  set channel [open $file]
+  set header [read $channel 2000]
+  close $channel
+  if {![regexp {\*DESIGN "([^"]*)"} $header -> name] || $name ne $design} {
+    stop "$file holds no parasitics of $design"
+  }
+}
+
+# libraries
+sta::set_thread_count $::env(THREADS)
+suppress_msg 1212
+# The kit's fast RVT SIMPLE library lacks a few arcs of its slow twin, which
+# the slow corner times.
+suppress_msg 1111
+foreach lib $libs {
+  read_liberty $lib
+}
+
+# netlists of both levels
+read_verilog $::env(TOP_NETLIST)
+read_verilog $::env(LANE_NETLIST)
+link_design -no_black_boxes acq_top
+foreach lane $lanes {
+  if {![llength [get_cells -quiet u_lane$lane/*]]} {
+    stop "u_lane$lane holds no cells of $::env(LANE_NETLIST)"
+  }
+}
+puts "cells: [sta::network_leaf_instance_count] leaf instances in both levels"
+
+# parasitics of the top and of every lane copy
+read_spef $::env(TOP_SPEF)
+foreach lane $lanes {
+  read_spef -path u_lane$lane $::env(LANE_SPEF)
+}
+
+# Drivers without loads, such as the tree's dummy loads and unused inputs,
+# have no parasitics and do not count. A partly annotated driver is listed
+# with its missing loads indented below it.
+set unannotated_limit 0
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set headings 0
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
+    incr headings
+  } elseif {[regexp {^  \S+$} $line]} {
+    continue
+  } elseif {[regexp {^ (\S+)$} $line -> name]} {
+    set driver [get_pins -quiet $name]
+    if {$driver ne ""} {
+      set net [get_nets -quiet -of_objects $driver]
+    } else {
+      set driver [get_ports -quiet $name]
+      set net [get_nets -quiet $name]
+    }
+    set loads {}
+    if {$net ne ""} {
+      set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == 0"] \
+        [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$driver eq "" || [llength $loads]} {
+      lappend unannotated $name
+    }
+  } elseif {[string trim $line] ne ""} {
+    stop "cannot read the parasitic annotation line '$line'"
+  }
+}
+if {$headings != 2} {
+  stop "cannot read the parasitic annotation report"
+}
+if {[llength $unannotated] > $unannotated_limit} {
+  stop "[llength $unannotated] drivers with loads lack parasitics, more than $unannotated_limit, first [lindex $unannotated 0]"
+}
+puts "parasitics: [llength $unannotated] drivers with loads lack parasitics"
+
+# constraints
+# The tree is built, so the port delays count from the mean clock arrival
+# at the registers, as in each level's own sign-off.
+set clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+foreach lane $lanes {
+  if {![llength [get_cells -quiet u_lane$lane/u_fifo_read/u_write_pointer_sync/sync_stage1*]]} {
+    stop "the buffer crossings of u_lane$lane are not constrained, as their first stages are not found"
+  }
+}
+
+# clocks and endpoints
+sta::redirect_string_begin
+check_setup -verbose -no_clock -multiple_clock -unconstrained_endpoints -loops -generated_clocks
+set findings [sta::redirect_string_end]
+set finding ""
+foreach line [split $findings "\n"] {
+  if {[regexp {^Warning: There (?:is|are) (\d+) (.*)\.$} $line -> count finding]} {
+    miss $count "$finding in $mode at $corner"
+    set listed 0
+  } elseif {[regexp {^\s+(\S.*)$} $line -> item]} {
+    if {$finding eq ""} {
+      stop "check_setup listed $item under no heading"
+    }
+    if {[incr listed] <= 10} {
+      puts "  $item"
+    }
+  } elseif {[string trim $line] ne ""} {
+    stop "cannot read the check_setup line '$line'"
+  }
+}
+
+# slack
+set wns(setup) [sta::worst_slack -max]
+set tns(setup) [sta::total_negative_slack -max]
+set failing(setup) [sta::endpoint_violation_count max]
+set wns(hold) [sta::worst_slack -min]
+set tns(hold) [sta::total_negative_slack -min]
+set failing(hold) [sta::endpoint_violation_count min]
+if {abs($wns(setup)) > 1e6 || abs($wns(hold)) > 1e6} {
+  stop "no constrained setup or hold path was found"
+}
+foreach check {setup hold} {
+  if {$wns($check) < 0} {
+    miss [picoseconds $wns($check)]ps \
+      "$check WNS in $mode at $corner, TNS [picoseconds $tns($check)] ps over $failing($check) endpoints"
+  }
+}
+
+# worst paths
+sta::set_report_path_format full_clock_expanded
+sta::set_report_path_digits 1
+foreach check {setup hold} delay {max min} {
+  set ends [worst_ends -path_delay $delay -group_path_count 10]
+  puts "\nworst $check endpoints in $mode at $corner"
+  puts [format "%10s  %s" "slack ps" "startpoint and endpoint"]
+  foreach end [lrange $ends 0 9] {
+    puts [format "%10s  %s to %s" [picoseconds [get_property $end slack]] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+  puts "\nworst $check path in $mode at $corner"
+  sta::report_path_end [lindex $ends 0]
+}
+
+# paths across the partition boundary
+# The lane's clock pins carry the clock network, so only its data pins
+# bound the paths that cross. OpenSTA also returns clock gating checks of
+# the top that pass no such pin, so a path counts only where its ends lie
+# in different partitions.
+set boundary(into) {}
+set boundary(out) {}
+foreach pin [get_pins u_lane*/*] {
+  if {[regexp {/(core_clk|lane_rclk)$} [get_full_name $pin]]} {
+    continue
+  }
+  if {[get_property $pin direction] eq "input"} {
+    lappend boundary(into) $pin
+  } else {
+    lappend boundary(out) $pin
+  }
+}
+foreach check {setup hold} delay {max min} {
+  foreach direction {into out} {
+    set where "$direction lanes"
+    if {$direction eq "out"} {
+      set where "out of lanes"
+    }
+    set worst ""
+    foreach end [worst_ends -path_delay $delay -through $boundary($direction) -group_path_count 1000] {
+      if {[lane_of [get_property $end startpoint]] ne [lane_of [get_property $end endpoint]]} {
+        set worst $end
+        break
+      }
+    }
+    if {$worst eq ""} {
+      stop "no $check path was found $where"
+    }
+    set crossing($check,$direction) [get_property $worst slack]
+    puts "\nworst $check path $where in $mode at $corner"
+    sta::report_path_end $worst
+    if {$crossing($check,$direction) < 0} {
+      miss [picoseconds $crossing($check,$direction)]ps "$check $where in $mode at $corner,\
+        [get_full_name [get_property $worst startpoint]] to [get_full_name [get_property $worst endpoint]]"
+    }
+  }
+}
+
+# summary
+puts ""
+puts [format "%-6s %10s %12s %10s %12s %14s" check "WNS ps" "TNS ps" endpoints "into lanes" "out of lanes"]
+foreach check {setup hold} {
+  puts [format "%-6s %10s %12s %10d %12s %14s" $check [picoseconds $wns($check)] [picoseconds $tns($check)] \
+    $failing($check) [picoseconds $crossing($check,into)] [picoseconds $crossing($check,out)]]
+}
+
+if {$misses} {
+  puts "flat timing $mode $corner: FAIL, $misses misses"
+  exit 1
+}
+puts "flat timing $mode $corner: PASS"
