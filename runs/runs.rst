@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and the specified uncertainty, with ideal clocks and placement parasitics (``estimate_parasitics -placement``). Hold at this stage is before any clock tree and is shown for reference only. Routing has not been run, so there is no overflow or DRC count yet. Area is the standard-cell area of the level's own cells, and cells count its logic cells without taps.
+Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and the specified uncertainty. Up to detailed placement the clocks are ideal and the parasitics estimated from placement (``estimate_parasitics -placement``), so hold there is for reference only. After the clock tree, clocks are propagated, and after routing the figures are ``signoff``'s, on extracted parasitics at every corner. Area is the standard-cell area of the level's own cells, and cells count its logic cells without taps or filler.
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +80,43 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
      - 142,187
      - 19,400
      - `top_placement.rst <top_placement.rst>`_
+
+   * - lane-3
+     - ``acq_lane``
+     - RTL of ``dd4b0ba``, flow of ``f1bc301``
+     - GDS, full sign-off at ``27f2475``
+     - +127.3
+     - 0.0
+     - +3.6
+     - 0
+     - 0
+     - 62,632
+     - 8,910
+     - `lane_routing.rst <lane_routing.rst>`_
+   * - top-3
+     - ``acq_top``
+     - ``7d66726``, lane views of lane-3
+     - clock tree, no hold repair
+     - -798.4
+     - -6,146.3
+     - -462.7
+     - not routed
+     - not routed
+     - 146,348
+     -
+     - `top_routing.rst <top_routing.rst>`_
+   * - top-3
+     - ``acq_top``
+     - same
+     - global route
+     - -151.8
+     - -3,409.9
+     - -493.7
+     - 0
+     - not routed
+     - 146,503
+     -
+     - `top_routing.rst <top_routing.rst>`_
 
 The lane's placed outline is 81.8 x 201.2 um at 52.2% utilization, with 16.4% SLVT instances. The top's own cells are 26.6% SLVT, and its design area of 184,529 um2 (70% of the core) includes the partitions and SRAMs, so its own cells take about 19,400 um2. The first synthesis of both levels, by unit, is in `sizing.rst <sizing.rst>`_.
 

@@ -8,31 +8,42 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The lane's placement figures are from commit `b8307bb` (run lane-2). The top's (run top-2) are from commit `61bebcc`, on the same RTL. The bench and mutant figures are from commit `192a59b`. No RTL has changed since `b8307bb`. The constraints have been rearranged since, and the scan ports given budgets by chain branch. Both levels are synthesized, floorplanned, given their power grids and scan flops, and placed at 1.0 GHz. Clock trees, routing, GDS and a full sign-off run are the next work, so neither level is signed off.
+Both levels are taken through scan stitching, clock trees, routing and GDS by `make`, and the RTL is frozen at commit `27f2475` with full line and branch coverage. Neither level is signed off.
+
+The lane (run lane-3, [record](runs/lane_routing.rst)) is routed clean and its full `signoff run` passes 25 checks and fails one: the four scan outputs leave their last flops without a buffer. The stitching stage now adds those buffers (commit `7d66726`), and the next pass through the lane's tree and routing brings them into the layout.
+
+The top (run top-3, [record](runs/top_routing.rst)) is placed and routed globally without overflow, but its clock tree misses the plan. The tree builder leaves the gated back ends about 600 ps behind the top's other registers and puts the root in the middle of the die, so the top's registers see 388 to 1,324 ps of insertion at SS. Hold repair is switched off at the top until the tree is rebuilt as the planned trunk from the west pin.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| lane throughput, `bench_lane_bins_per_epoch` | at least 1,280 | 1,280 | `signoff run signoff/acq_top.toml --only lock,design,bench`, run `workload` |
-| bench on the RTL, both levels | every run passes | 7 of 7 runs pass, 42.6 s in all | same, and `signoff/acq_lane.toml` |
+| lane throughput, `bench_lane_bins_per_epoch` | at least 1,280 | 1,280 | `signoff run`, bench run `workload` |
+| bench on RTL and netlists, both levels | every run passes | 8 of 8 runs pass on RTL, 35 s in all; lane netlists pass `gatesim` | lane-3 sign-off |
+| coverage, lines and branches | 90% | 100%, 100% at both levels, one listed exclusion | `--only coverage` |
 | mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | `--only mutants` |
-| mutants caught, lane | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `--only mutants` |
-| lane setup slack at SS after placement | WNS of -50 ps or better | +154.1 ps, TNS 0 | `make lane-place`, run lane-2 ([runs](runs/runs.rst)) |
-| top setup slack at SS after placement | WNS of -50 ps or better | -1.1 ps, TNS -1.1 ps | `make top-place`, run top-2 |
+| mutants caught, lane | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | lane-3 sign-off |
+| lane setup and hold slack, SS and FF, both modes | 0 or better | +127.3 ps, +3.6 ps | lane-3 sign-off |
+| lane core clock insertion and skew (its share) | 230 ps planned | 218 ps mean at SS, 83 ps skew | lane-3 sign-off |
+| lane rclk insertion inside the lane | 350 ps, 80 ps skew | 278 ps mean at SS | lane-3 sign-off |
+| core clock insertion and skew across both levels | 600 ps, 100 ps | about 940 ps, more than 900 ps skew, open | top-3 clock tree, placement parasitics |
+| lane static IR drop | 2.0% (of the 3% shared) | 0.25% | lane-3 sign-off |
 | lane cells at synthesis | 75,000 (1.5 x 50,000) | 55,638 | `make lane-synth` ([sizing](runs/sizing.rst)) |
 | top cells of its own at synthesis | 48,000 (1.5 x 32,000) | 143,714, open (R18) | `make top-synth` |
-| SLVT share of instances | at most 28% | lane 16.4%, top 26.6% | `make lane-place`, `make top-place` |
-| partition utilization | 52% at the start | 52.2%, 81.8 x 201.2 um | `make lane-check` |
+| SLVT share of instances | at most 28% | lane 14.2%, top 26.0% after its clock tree | `make vt-share`, top-3 |
+| partition utilization | 52% at the start | 52.0% at the floorplan, 57.0% routed, 81.5 x 200.6 um | `make lane-check`, lane-3 sign-off |
+| lane power, workload run at TT | none | 25.49 mW, idle run 0.28 mW | lane-3 sign-off and `make power-runs` |
 
-Closed: the specification, interface, design review and reference model; the RTL of both levels at full size; the testbench with its seven runs, passing at both levels; constraints for both levels and modes; the flow through detailed placement at both levels, with the floorplan and placement checks; CI.
+The lane figures come from the layout of run lane-3 (RTL of `dd4b0ba`, flow of `f1bc301`) signed off at commit `27f2475`. The top figures come from run top-3 on the same lane views. The bench and coverage figures are from commit `f33bb9a` and later, and the mutant figures from the lane-3 sign-off and commit `192a59b` for the top.
+
+Closed: the specification, interface, design review and reference model; the RTL of both levels at full size, frozen; the testbench with its eight runs, passing at both levels, and 100% coverage; constraints for both levels and modes; the flow through GDS at the lane; scan stitching and the shift simulation of all 36 chains; the four-state simulation; the proof of the shift-mode hold exceptions; CI.
 
 Open, each listed in `signoff/pending` with its figure and cause:
+- the lane's scan output buffers, fixed in the flow and not yet in the layout;
+- the top's clock tree, its insertion and skew, and the hold and setup misses that follow from it;
+- the top's full `signoff run`, and the flat timing, clock tree and Gray bus scripts on both routed levels;
+- the idle-to-full power ratio, which needs the top's power runs;
 - the top's own cell count, three times the locked bar (R18), which needs shared back ends;
 - the alignment of a lane after a buffer restart, which needs a deskew recalibration (R16);
-- clock trees, routing, GDS, views and every layout and timing check of a full `signoff run`;
-- the top's placement checks, which find 56 unconstrained endpoints behind the lane's view (CI checks the lane's placement only);
-- sixteen top registers that take the lane's reserved status bits, untimed through the lane's view, and 48 lane pins without an arc until the scan chains are stitched;
-- nine hold exceptions inside `scan_clk` in the `shift` SDCs (four on the top's APB handshake, five on the lane's buffer crossings), whose reason has no proof or assertion yet;
-- scan chain stitching, coverage and the project's own sign-off scripts.
+- an ECO stage on the routed database, which was tried and dropped because its detailed route reran every net.
 
 ## Tools
 
@@ -40,9 +51,21 @@ The project needs the `signoff` command, which is its sign-off: only `SIGNOFF PA
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing what is missing. It runs `signoff run --only lock,design,bench,mutants` at both levels, the lane's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and its failing case, and `signoff run --early` on the placed lane and on the top's synthesized netlist. It took 24 minutes on this machine type from a clean checkout.
+The test command is `make ci`, which `.ci/run` calls after installing what is missing. It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and its failing case, `signoff run --early` on the placed lane and on the top's synthesized netlist, and the project's checks that need no routed database, each beside its failing case. A clean run of an earlier commit took 24 minutes on this machine type.
 
-Each stage of each level has its own target: `make lane-synth`, `lane-scan`, `lane-floorplan`, `lane-pdn`, `lane-gpl`, `lane-place`, `lane-check`, `lane-abstract`, and the same with `top-`. A stage is redone only when the content of its inputs changes. `THREADS` sets the thread count (4 by default). `make cases` regenerates the bench's expected results from the reference model.
+Each stage of each level has its own target: `make lane-synth`, `lane-scan`, `lane-floorplan`, `lane-pdn`, `lane-gpl`, `lane-place`, `lane-check`, `lane-stitch`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-gds`, `lane-abstract`, and the same with `top-`. A stage is redone only when the content of its inputs or the thread count changes. `THREADS` sets the thread count (8 by default), and results repeat only at a fixed count. `make signoff` rebuilds both levels to GDS, runs `signoff run --record` on the lane and then on the top, and runs the project's own checks (`make own-checks`). It takes several hours. `make cases` regenerates the bench's expected results from the reference model, and `make session LEVEL=acq_lane STAGE=cts SCRIPT=file.tcl` runs a script on a stage's database with the flow's libraries.
+
+The project's own checks cover what `signoff` does not measure. Each lists its misses as `MISS key figure` and fails on a miss or when it cannot run.
+
+| Check | Target | Failing case |
+| --- | --- | --- |
+| floorplan, pins, macros, layers and scan flops on the placed and final databases | `make lane-check`, `build/LEVEL/final_floorplan_check.rpt` | `make test-floorplan-check` |
+| shift through every scan chain (Icarus, gate level) | `make scan-shift-lane scan-shift-top` | `make test-scan-shift`, `make test-scan-stitch` |
+| four-state simulation of the top, no unknown control output after reset | `make xprop` | `make test-xprop` |
+| SLVT share per level and overall | `make vt-share` | `make test-vt-share` |
+| idle-to-full standard-cell power | `make power-ratio` | `make test-power-ratio` |
+| proof that a scan flop ignores D in shift, and that the shift hold exceptions end only on such D pins | `make proof-shift-hold` | `make test-proof-shift-hold` |
+| flat timing across both levels, clock insertion and skew, Gray pointer buses | `make flat-timing clock-tree gray-buses` | `make test-timing-scripts` |
 
 | Folder | Contents |
 | --- | --- |
@@ -50,9 +73,10 @@ Each stage of each level has its own target: `make lane-synth`, `lane-scan`, `la
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated stimulus and expected results, and the failing cases of the project's checks |
+| `tests/proofs/`, `tests/xprop/` | the shift hold proof and the four-state simulation |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis settings and the Tcl stages of each level |
-| `scripts/` | the floorplan check |
+| `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `runs/` | the run table, run records and layout pictures |
+| `runs/` | the run table, run records, sign-off figures and layout pictures |
 | `doc/` | specification, interface, design review and integration notes |
