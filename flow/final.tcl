@@ -12,6 +12,16 @@ filler_placement $filler_masters
 global_connect
 check_placement -verbose
 
+# nets named like an instance
+# Verilog keeps nets and instances in one name space, so such a net is
+# renamed before the netlist is written.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] != "NULL"} {
+    puts "renamed net [$net getName]"
+    $net rename [$net getName]_net
+  }
+}
+
 # hand-off files
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.

@@ -315,7 +315,7 @@ foreach chain [lsort -integer [dict keys $chain_order]] {
   if {$load == $port} {
     # a port straight on a flop gets a buffer of its own beside the pin
     set buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$chain]
-    set buffered [odb::dbNet_create $block scan_out_buffer_$chain]
+    set buffered [odb::dbNet_create $block scan_out_buffered_$chain]
     $port connect $buffered
     [$buffer findITerm A] connect $previous_net
     [$buffer findITerm Y] connect $buffered
