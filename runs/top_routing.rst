@@ -22,10 +22,12 @@ That skew puts more than 21,000 endpoints, mostly the chains' SI pins between a 
 
 .. code-block:: none
 
-   cts:  summary: setup wns -798.4 ps, tns -6026.1 ps, hold wns -462.7 ps, 146342 cells, 14526 taps, 24 macros, 21582 scan flops, slvt 26.0%
+   cts:  summary: setup wns -798.4 ps, tns -6146.3 ps, hold wns -462.7 ps, 146348 cells, 14526 taps, 24 macros, 21582 scan flops, slvt 26.0%
    grt:  Total  15145517  1402782  9.26%  0 / 0 / 0
-   grt:  summary: setup wns -166.1 ps, tns -3295.0 ps, hold wns -493.7 ps, 146493 cells, slvt 26.0%
+   grt:  summary: setup wns -151.8 ps, tns -3409.9 ps, hold wns -493.7 ps, 146503 cells, slvt 26.0%
+
+The worst setup paths after the tree end on SI pins of the chains, the worst at ``u_post1/u_magnitude/partial_sum[35]``. Repair at global route found 183 failing endpoints and left 75, and the worst setup slack with global-route parasitics is -151.8 ps.
 
 Global routing had no overflow. The rclk test muxes drive each lane's ``lane_rclk`` pin with 178 ps of slew, so each rclk reaches its lane's registers after about 100 ps in the top and 270 ps in the lane.
 
-The figures above are from the first pass on the stitch of commit ``f1bc301``. The stage was run again on the stitch of ``7d66726``, which puts a buffer beside each scan output port, and the routing and sign-off below are from that second pass.
+The figures above are from the second pass, on the stitch of commit ``7d66726``, which puts a buffer beside each scan output port. A first pass on the stitch of ``f1bc301`` gave the same tree and slack within 20 ps. Detailed routing of the second pass was started at 8 threads and had reached 30% of its first iteration with 8,555 markers after 23 minutes, so it was still running when these records were written. The top has no routed layout and no sign-off run yet.

@@ -2,17 +2,17 @@
 
 Achernar-ACQ is the eight-lane matched-filter acquisition engine of a GNSS reference-station monitor, implemented in ASAP7 at a 1.0 GHz core clock. Each lane takes four complex 4-bit samples per word on its own 250 MHz recovered clock, correlates them against a local Gold code at 40 code phases and two carriers, and dumps a partial sum every window. The top runs a zero-padded 16-point FFT over each epoch's eight partial sums, accumulates squared magnitudes over a survey in SRAM, and reports the four strongest bins of each lane on a 64-bit valid/ready stream. The lane partition `acq_lane` is hardened once and placed eight times in the top `acq_top`, beside sixteen SRAMs.
 
-<img src="runs/acq_top_placed.png" alt="acq_top after placement, run top-2" width="420">
+<img src="runs/acq_lane_routed.png" alt="acq_lane routed, run lane-3, metals M2 to M6" width="160"> <img src="runs/acq_top_placed.png" alt="acq_top after placement, run top-2" width="420">
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the plan's review is [doc/design_review.rst](doc/design_review.rst), and [doc/integration.rst](doc/integration.rst) has the integration notes.
 
 ## Status
 
-Both levels are taken through scan stitching, clock trees, routing and GDS by `make`, and the RTL is frozen at commit `27f2475` with full line and branch coverage. Neither level is signed off.
+Both levels are taken through scan stitching, clock trees, routing and GDS by `make`, and the RTL is frozen at commit `27f2475` with full line and branch coverage. Neither level is signed off. The lane has a routed GDS and a recorded full sign-off run, and the top does not yet.
 
 The lane (run lane-3, [record](runs/lane_routing.rst)) is routed clean and its full `signoff run` passes 25 checks and fails one: the four scan outputs leave their last flops without a buffer. The stitching stage now adds those buffers (commit `7d66726`), and the next pass through the lane's tree and routing brings them into the layout.
 
-The top (run top-3, [record](runs/top_routing.rst)) is placed and routed globally without overflow, but its clock tree misses the plan. The tree builder leaves the gated back ends about 600 ps behind the top's other registers and puts the root in the middle of the die, so the top's registers see 388 to 1,324 ps of insertion at SS. Hold repair is switched off at the top until the tree is rebuilt as the planned trunk from the west pin.
+The top (run top-3, [record](runs/top_routing.rst)) is placed and routed globally without overflow, and its detailed routing had not finished when this commit was made, so it has no GDS or sign-off run yet. Its clock tree misses the plan. The tree builder leaves the gated back ends about 600 ps behind the top's other registers and puts the root in the middle of the die, so the top's registers see 388 to 1,324 ps of insertion at SS. Hold repair is switched off at the top until the tree is rebuilt as the planned trunk from the west pin.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
