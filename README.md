@@ -25,6 +25,7 @@ The top (run top-3, [record](runs/top_routing.rst)) is placed and routed globall
 | lane core clock insertion and skew (its share) | 230 ps planned | 218 ps mean at SS, 83 ps skew | lane-3 sign-off |
 | lane rclk insertion inside the lane | 350 ps, 80 ps skew | 278 ps mean at SS | lane-3 sign-off |
 | core clock insertion and skew across both levels | 600 ps, 100 ps | about 940 ps, more than 900 ps skew, open | top-3 clock tree, placement parasitics |
+| each of the 16 Gray pointer buses, SS and FF | 1.0 ns, 200 ps bit-to-bit skew | at most 146.8 ps and 45.8 ps at SS, 78.8 ps and 27.3 ps at FF | `make gray-buses` on the routed lane of lane-3, with the top from its placement |
 | lane static IR drop | 2.0% (of the 3% shared) | 0.25% | lane-3 sign-off |
 | lane cells at synthesis | 75,000 (1.5 x 50,000) | 55,638 | `make lane-synth` ([sizing](runs/sizing.rst)) |
 | top cells of its own at synthesis | 48,000 (1.5 x 32,000) | 143,714, open (R18) | `make top-synth` |
