@@ -8,7 +8,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-Both levels are taken through scan stitching, clock trees, routing and GDS by `make`, and the RTL is frozen at commit `27f2475` with full line and branch coverage. Neither level is signed off. The lane has a routed GDS and a recorded full sign-off run, and the top does not yet.
+The flow takes both levels through scan stitching, clock trees, routing and GDS, and the RTL is frozen at commit `27f2475` with full line and branch coverage. Neither level is signed off. The lane has a routed GDS and a recorded full sign-off run, and the top does not yet.
 
 The lane (run lane-3, [record](runs/lane_routing.rst)) is routed clean and its full `signoff run` passes 25 checks and fails one: the four scan outputs leave their last flops without a buffer. The stitching stage now adds those buffers (commit `7d66726`), and the next pass through the lane's tree and routing brings them into the layout.
 
