@@ -1,24 +1,199 @@
+# Top clock tree
+#
+# The core clock runs from the test mux at the west pin along the channel
+# north of the partitions as a balanced trunk: a binary tree of buffers on
+# one line, whose every branch point halves the columns it serves, so that
+# every column's leaf sees the same buffers and the same wire. At each
+# column's leaf hang the lane's clock gate (beside the partition's clock
+# pin), the back end's clock gate and the column's ungated registers.
+#
+# The tree builder then builds a tree below each gate and each group of
+# registers alone (-clk_nets), and the groups are balanced afterwards by
+# buffer chains at their inputs: first the registers of each gated group
+# against those behind its inner clock gates, then every group of every
+# column, the lanes counted with their internal insertion from the lane's
+# view, against the latest.
+#
+# The tree builder reads a lane view's clock tree path as if in ns and pads
+# every other sink by tens of ns, so the views' insertion is left out of the
+# builder (-no_insertion_delay) and counted here instead.
+
 # SRAM clock pins
 # The tree builder would give the SRAMs a macro tree of their own, far ahead
 # of the back ends' registers. Their clock pins are taken off before the tree
 # is built and hung on the register tree where it runs about 60 ps ahead of
 # the registers, which the read paths into the accumulators use.
 set sram_masters {fakeram_256x128 fakeram7_256x256}
-
-# lanes
-# The tree builder reads a lane view's clock tree path as if in ns and pads
-# every other sink by tens of ns, so the views' insertion is left out and the
-# lanes are balanced after the tree is built.
-set clock_tree_options {-no_insertion_delay}
 set sram_clock_lead 60.0
 set sram_tap_reach 50.0
 
-# Each SRAM keeps its clock net's name as a property, so that the database
-# can be taken up again between the two steps.
+set clock_tree_options {-no_insertion_delay}
+
+# trunk and fan-out buffers, and the longest wire one trunk buffer drives, in um
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set fan_buffer BUFx16f_ASAP7_75t_L
+set direct_buffer BUFx12f_ASAP7_75t_L
+set trunk_segment 120.0
+
+# The lane and back-end gates drive a partition's clock pin and a whole back
+# end's tree, which the wrapper's ICGx1 does slowly (110 ps into a lane), and
+# the test mux's NAND gates drive the trunk.
+set gate_master ICGx4_ASAP7_75t_L
+set mux_nand_master NAND2x2_ASAP7_75t_SL
+
+# an inner gate of a back end is hung on the back end's tree within this reach, in um
+set gate_tap_reach 60.0
+
+# balancing chains
+set chain_buffer BUFx4_ASAP7_75t_L
+set chain_step_guess 20.0
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc dbu {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_register {master_name} {
+  return [expr {[string match SDF* $master_name] || [string match DFF* $master_name]}]
+}
+
+proc is_gate {master_name} {
+  return [string match ICG* $master_name]
+}
+
+proc clock_pin {inst} {
+  set master_name [[$inst getMaster] getName]
+  if {[is_register $master_name]} {
+    return [$inst findITerm CLK]
+  }
+  if {[is_gate $master_name]} {
+    return [$inst findITerm CLK]
+  }
+  return NULL
+}
+
+# a cell on a free spot near (x, y), in dbu, off every macro
+proc place_near {inst x y} {
+  set block [ord::get_db_block]
+  foreach other [$block getInsts] {
+    if {![[$other getMaster] isBlock]} {
+      continue
+    }
+    set box [$other getBBox]
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      set margin [dbu 2.0]
+      if {$x - [$box xMin] < [$box xMax] - $x} {
+        set x [expr {[$box xMin] - $margin}]
+      } else {
+        set x [expr {[$box xMax] + $margin}]
+      }
+    }
+  }
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# a buffer named NAME on NET at (x, y); returns its output net
+proc clock_buffer {master_name name net x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  place_near $inst $x $y
+  return $output
+}
+
+# repeaters from from_x to to_x on the trunk line, the last one at to_x
+proc trunk_run {net from_x to_x y name} {
+  global trunk_buffer trunk_segment
+  set length [expr {abs([microns $to_x] - [microns $from_x])}]
+  set count [expr {max(1, int(ceil($length / $trunk_segment)))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$from_x + ($to_x - $from_x) * $index / $count}]
+    set net [clock_buffer $trunk_buffer clock_trunk_${name}_$index $net $x $y]
+  }
+  return $net
+}
+
+# the binary trunk over the columns whose leaf positions are XS
+proc trunk_node {net from_x columns y name} {
+  global leaf_nets
+  if {[llength $columns] == 1} {
+    lassign [lindex $columns 0] column x
+    dict set leaf_nets $column [trunk_run $net $from_x $x $y ${name}]
+    return
+  }
+  set xs {}
+  foreach entry $columns {
+    lappend xs [lindex $entry 1]
+  }
+  set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set node [trunk_run $net $from_x $centre $y $name]
+  set half [expr {[llength $columns] / 2}]
+  set sorted [lsort -integer -index 1 $columns]
+  trunk_node $node $centre [lrange $sorted 0 [expr {$half - 1}]] $y ${name}0
+  trunk_node $node $centre [lrange $sorted $half end] $y ${name}1
+}
+
+# every register and gate clock pin below NET, through buffers and gates,
+# as {pin_name ...}; lanes count as their core_clk pin
+proc sinks_below_net {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set sinks [concat $sinks [sinks_below $iterm]]
+  }
+  return $sinks
+}
+
+proc sinks_below {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[$master isBlock]} {
+    if {[[$iterm getMTerm] getName] == "core_clk"} {
+      return [list lane:[$inst getName]]
+    }
+    return {}
+  }
+  if {[is_register $master_name]} {
+    return [list [$inst getName]/CLK]
+  }
+  if {[is_gate $master_name]} {
+    set output [[$inst findITerm GCLK] getNet]
+  } elseif {[string match BUF* $master_name]} {
+    set output [[$inst findITerm Y] getNet]
+  } else {
+    return {}
+  }
+  if {$output == "NULL"} {
+    return {}
+  }
+  return [sinks_below_net $output]
+}
+
 proc before_clock_tree {} {
-  global sram_masters
+  global sram_masters fan_buffer direct_buffer clock_tree_options leaf_nets fan_nets inner_gates
+  set block [ord::get_db_block]
+  set inner_gates {}
+
+  # SRAM clock pins, each SRAM keeping its clock net's name as a property
+  # so that the database can be taken up again between the two steps
   set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $sram_masters} {
       continue
     }
@@ -28,6 +203,198 @@ proc before_clock_tree {} {
     incr count
   }
   puts "SRAM clock pins taken off: $count"
+
+  # columns, channel and the north band
+  set columns {}
+  set lane_top 0
+  set sram_bottom 1e12
+  set sram_top 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[regexp {^u_lane([0-9]+)$} [$inst getName] -> lane]} {
+      set pin_box [[$inst findITerm core_clk] getBBox]
+      dict set columns $lane [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$box xMin] [$box xMax]]
+      set lane_top [expr {max($lane_top, [$box yMax])}]
+    } else {
+      set sram_bottom [expr {min($sram_bottom, [$box yMin])}]
+      set sram_top [expr {max($sram_top, [$box yMax])}]
+    }
+  }
+  set channel_y [expr {($lane_top + $sram_bottom) / 2}]
+
+  # the core clock's sinks come off the mux
+  set root_net [$block findNet core_clock]
+  set root_driver [$root_net getFirstOutput]
+  lassign [inst_centre [$root_driver getInst]] mux_x mux_y
+  set sinks {}
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  foreach inst [$block getInsts] {
+    if {[string match u_core_clock_mux/* [$inst getName]] && [string match NAND2* [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster $::mux_nand_master]
+    }
+  }
+  puts [format "core clock: %d sinks taken off the mux at (%.1f, %.1f), channel at y %.1f" \
+    [llength $sinks] [microns $mux_x] [microns $mux_y] [microns $channel_y]]
+
+  # trunk
+  set leaf_nets {}
+  set entries {}
+  dict for {lane column} $columns {
+    lappend entries [list $lane [lindex $column 0]]
+  }
+  set first [clock_buffer $::trunk_buffer clock_trunk_root $root_net $mux_x $channel_y]
+  trunk_node $first $mux_x $entries $channel_y t
+  dict for {lane net} $leaf_nets {
+    puts "leaf of column $lane: [$net getName], driver [[[$net getFirstOutput] getInst] getName]"
+  }
+
+  # sinks by column: lane gate, back-end gate and ungated groups
+  set fan_nets {}
+  set groups {}
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[regexp {^u_lane_gate([0-9]+)/} $name -> lane]} {
+      set net [dict get $leaf_nets $lane]
+      $iterm connect $net
+      lassign [dict get $columns $lane] pin_x
+      place_near $inst $pin_x [expr {$lane_top + [dbu 1.0]}]
+      $inst swapMaster [[ord::get_db] findMaster $::gate_master]
+      continue
+    }
+    if {[regexp {^u_post_gate([0-9]+)/} $name -> lane]} {
+      # The back end's gate sits at its registers' centre and the builder
+      # builds one tree below it. Its inner gates come off that net and are
+      # hung on the built tree where their registers then meet the others.
+      set output [[$inst findITerm GCLK] getNet]
+      set xs 0
+      set ys 0
+      set loads_below [loads $output]
+      foreach load $loads_below {
+        lassign [inst_centre [$load getInst]] x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+      }
+      set x [expr {$xs / [llength $loads_below]}]
+      set y [expr {$ys / [llength $loads_below]}]
+      $iterm connect [dict get $leaf_nets $lane]
+      place_near $inst $x $y
+      $inst swapMaster [[ord::get_db] findMaster $::gate_master]
+      foreach load $loads_below {
+        set load_inst [$load getInst]
+        if {[is_gate [[$load_inst getMaster] getName]]} {
+          odb::dbStringProperty_create $load_inst clock_net [$output getName]
+          $load disconnect
+          dict lappend inner_gates post$lane [$load_inst getName]
+        }
+      }
+      continue
+    }
+    # an ungated sink joins the group of its nearest column and band
+    lassign [inst_centre $inst] x y
+    set best {}
+    set best_distance 1e30
+    dict for {lane column} $columns {
+      set distance [expr {abs($x - [lindex $column 0])}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $lane
+      }
+    }
+    set band [expr {$y > $sram_top ? "north" : "column"}]
+    dict lappend groups "$best $band" $iterm
+  }
+
+  # ungated groups: a fan-out buffer at the group's centre on the leaf
+  dict for {key members} $groups {
+    lassign $key lane band
+    set xs 0
+    set ys 0
+    foreach iterm $members {
+      lassign [inst_centre [$iterm getInst]] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    set x [expr {$xs / [llength $members]}]
+    set y [expr {$ys / [llength $members]}]
+    set fan [clock_buffer $fan_buffer clock_group_${band}_$lane [dict get $leaf_nets $lane] $x $y]
+    fan_out $fan $members $x $y ${band}$lane
+    puts [format "column %d %s group: %d sinks at (%.1f, %.1f)" $lane $band [llength $members] [microns $x] [microns $y]]
+  }
+
+  # the builder builds a tree on every net below the fan-outs that clocks a
+  # register or a gate
+  set clock_nets {}
+  foreach inst [$block getInsts] {
+    set pin [clock_pin $inst]
+    if {$pin == "NULL" || [$pin getNet] == "NULL"} {
+      continue
+    }
+    set net_name [[$pin getNet] getName]
+    if {[string match clock_trunk_* $net_name] || [string match clock_group_* $net_name] \
+      || [string match clock_fan_* $net_name]} {
+      continue
+    }
+    dict set clock_nets $net_name 1
+  }
+  puts "nets for the tree builder: [dict size $clock_nets]"
+  # the builder splits the names at spaces and reads them as they stand
+  lappend clock_tree_options -clk_nets [join [dict keys $clock_nets] " "]
+}
+
+# the loads MEMBERS now on NET: their registers move to a net of their own
+# behind a buffer, and their gates stay on NET, so that both can be balanced
+# by chains at their inputs
+proc fan_out {net members x y name} {
+  global direct_buffer fan_buffer fan_nets
+  set block [ord::get_db_block]
+  # a gate's own output first gets a strong buffer, as the gate is small
+  set driver [[$net getFirstOutput] getInst]
+  if {$driver != "NULL" && [is_gate [[$driver getMaster] getName]]} {
+    set fan [odb::dbNet_create $block clock_fan_$name]
+    $fan setSigType CLOCK
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $fan
+    }
+    set master [[ord::get_db] findMaster $fan_buffer]
+    set buffer [odb::dbInst_create $block $master clock_fan_$name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $fan
+    place_near $buffer $x $y
+    lassign [$buffer getLocation] x y
+    set net $fan
+  } else {
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  set registers {}
+  foreach iterm $members {
+    if {[is_register [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {$registers != {}} {
+    set direct [clock_buffer $direct_buffer clock_direct_$name $net $x $y]
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $direct
+    }
+  }
+  dict set fan_nets $name [$net getName]
 }
 
 # mean of the early and late slow-corner arrival of a rising clock at a pin, in ps
@@ -45,7 +412,303 @@ proc clock_arrival {pin_name} {
   return [expr {1e12 * [tcl::mathfunc::max {*}$arrivals]}]
 }
 
+# the lanes' internal insertion at core_clk from the slow view
+proc lane_insertion {} {
+  foreach path $::env(MACRO_SLOW_LIBS) {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {[regexp {pin\("?core_clk"?\)\s*\{(.*?)\n    \}} $text -> pin_text]} {
+      regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $pin_text -> early
+      regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $pin_text -> late
+      return [expr {($early + $late) / 2.0}]
+    }
+  }
+  error "no partition view gives the insertion at core_clk"
+}
+
+# mean register arrival below an input pin, lanes with their insertion
+proc group_mean {iterm} {
+  global lane_delay
+  set total 0.0
+  set count 0
+  foreach sink [sinks_below $iterm] {
+    if {[string match lane:* $sink]} {
+      set arrival [expr {[clock_arrival [string range $sink 5 end]/core_clk] + $lane_delay}]
+    } else {
+      set arrival [clock_arrival $sink]
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [expr {$total / $count}]
+}
+
+proc add_chain {iterm count} {
+  global chain_buffer chain_serial
+  if {![info exists chain_serial]} {
+    set chain_serial 0
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $chain_buffer]
+  lassign [[$iterm getInst] getLocation] x y
+  set net [$iterm getNet]
+  for {set index 0} {$index < $count} {incr index} {
+    incr chain_serial
+    set buffer [odb::dbInst_create $block $master clock_balance_$chain_serial]
+    set output [odb::dbNet_create $block clock_balance_$chain_serial]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# the input pins of a net's loads
+proc loads {net} {
+  set result {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend result $iterm
+    }
+  }
+  return $result
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# sink arrivals, in ps, once the timing is brought up to date
+proc update_arrivals {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# chains that bring every group in each set of SETS (lists of input pins)
+# to the mean of the latest group of its set, all sets in one pass
+proc balance {label sets} {
+  global chain_step_guess
+  set step $chain_step_guess
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    update_arrivals
+    set means {}
+    foreach groups $sets {
+      foreach iterm $groups {
+        set mean [group_mean $iterm]
+        if {$mean != {}} {
+          dict set means $iterm $mean
+        }
+      }
+    }
+    if {$pass == 2 && $added > 0} {
+      set gained 0.0
+      set counted 0
+      dict for {iterm count} $chains {
+        set gained [expr {$gained + [dict get $means $iterm] - [dict get $before $iterm]}]
+        incr counted $count
+      }
+      if {$gained > 0} {
+        set step [expr {$gained / $counted}]
+      }
+      puts [format "%s: %.1f ps a chain buffer" $label $step]
+    }
+    set before $means
+    set chains {}
+    set added 0
+    set spread 0.0
+    foreach groups $sets {
+      set set_means {}
+      foreach iterm $groups {
+        if {[dict exists $means $iterm]} {
+          dict set set_means $iterm [dict get $means $iterm]
+        }
+      }
+      if {[dict size $set_means] < 2} {
+        continue
+      }
+      set latest [tcl::mathfunc::max {*}[dict values $set_means]]
+      set spread [expr {max($spread, $latest - [tcl::mathfunc::min {*}[dict values $set_means]])}]
+      dict for {iterm mean} $set_means {
+        set short [expr {$latest - $mean}]
+        set count [expr {$pass == 1 ? int(floor($short / $step)) : int(round($short / $step))}]
+        if {$count > 0} {
+          # chains of later passes go in front of those of earlier ones
+          add_chain $iterm $count
+          dict set chains $iterm $count
+          incr added $count
+        }
+      }
+    }
+    puts [format "%s, pass %d: widest spread %.1f ps, %d chain buffers" $label $pass $spread $added]
+    if {$added == 0} {
+      break
+    }
+  }
+  update_arrivals
+  set spread 0.0
+  foreach groups $sets {
+    set set_means {}
+    foreach iterm $groups {
+      set mean [group_mean $iterm]
+      if {$mean != {}} {
+        lappend set_means $mean
+      }
+    }
+    if {[llength $set_means] > 1} {
+      set spread [expr {max($spread, [tcl::mathfunc::max {*}$set_means] - [tcl::mathfunc::min {*}$set_means])}]
+    }
+  }
+  puts [format "%s, balanced: widest spread %.1f ps" $label $spread]
+}
+
 proc after_clock_tree {} {
+  global leaf_nets fan_nets lane_delay
+  set block [ord::get_db_block]
+  set lane_delay [lane_insertion]
+  puts [format "lane insertion from the view: %.1f ps" $lane_delay]
+
+  hang_gates
+
+  # inside each group: its registers against its gates' registers
+  set sets {}
+  dict for {name net_name} $fan_nets {
+    lappend sets [loads [$block findNet $net_name]]
+  }
+  balance "inside the groups" $sets
+  # every column's groups against each other
+  set groups {}
+  dict for {lane net} $leaf_nets {
+    set groups [concat $groups [loads $net]]
+  }
+  balance "across the columns" [list $groups]
+  foreach iterm $groups {
+    set mean [group_mean $iterm]
+    if {$mean != {}} {
+      puts [format "  %-40s %.1f ps" [pin_name $iterm] $mean]
+    }
+  }
+
+  hang_srams
+  block_partitions
+}
+
+# inner gates of the back ends on their back end's tree
+# Each gate first goes on its back end's net, where its registers' delay
+# behind the gate is measured; it then moves to the clock buffer within
+# reach from which its registers meet the mean of the back end's other
+# registers.
+proc hang_gates {} {
+  global inner_gates gate_tap_reach
+  set block [ord::get_db_block]
+  set targets {}
+  dict for {group names} $inner_gates {
+    foreach name $names {
+      set inst [$block findInst $name]
+      [$inst findITerm CLK] connect [$block findNet [[odb::dbStringProperty_find $inst clock_net] getValue]]
+    }
+  }
+  update_arrivals
+  dict for {group names} $inner_gates {
+    set root [$block findNet [[odb::dbStringProperty_find [$block findInst [lindex $names 0]] clock_net] getValue]]
+    # the back end's own registers and the buffers ahead of them
+    set registers {}
+    set candidates {}
+    set nets [list $root]
+    while {$nets != {}} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [loads $net] {
+        set load [$iterm getInst]
+        set master_name [[$load getMaster] getName]
+        if {[is_register $master_name]} {
+          lappend registers [$load getName]/CLK
+        } elseif {[string match BUF* $master_name] && [[$load findITerm Y] getNet] != "NULL"} {
+          lappend nets [[$load findITerm Y] getNet]
+          lappend candidates [$load findITerm Y]
+        }
+      }
+    }
+    set total 0.0
+    foreach pin $registers {
+      set total [expr {$total + [clock_arrival $pin]}]
+    }
+    set target [expr {$total / [llength $registers]}]
+    set moves {}
+    foreach name $names {
+      set inst [$block findInst $name]
+      set clock [$inst findITerm CLK]
+      set behind [expr {[group_mean $clock] - [clock_arrival $name/CLK]}]
+      lassign [inst_centre $inst] gate_x gate_y
+      set best {}
+      set best_cost 1e30
+      foreach driver $candidates {
+        lassign [inst_centre [$driver getInst]] x y
+        set distance [microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+        if {$distance > $gate_tap_reach} {
+          continue
+        }
+        # a tap that comes late cannot be mended, one that comes early is
+        # made up by a chain below
+        set predicted [expr {[clock_arrival [pin_name $driver]] + 1.4 * $distance + $behind}]
+        if {$predicted > $target + 5.0} {
+          continue
+        }
+        set cost [expr {$target - $predicted}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best $driver
+        }
+      }
+      if {$best != {}} {
+        dict set moves $name $best
+      }
+    }
+    dict for {name driver} $moves {
+      set clock [[$block findInst $name] findITerm CLK]
+      $clock disconnect
+      $clock connect [$driver getNet]
+    }
+    puts [format "%s: %d inner gates hung on its tree, registers at %.1f ps" $group [dict size $moves] $target]
+    dict set targets $group $target
+  }
+
+  # chains make up what the taps leave early
+  set step $::chain_step_guess
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    update_arrivals
+    set added 0
+    dict for {group names} $inner_gates {
+      set target [dict get $targets $group]
+      foreach name $names {
+        set clock [[$block findInst $name] findITerm CLK]
+        set count [expr {int(round(($target - [group_mean $clock]) / $step))}]
+        if {$count > 0} {
+          add_chain $clock $count
+          incr added $count
+        }
+      }
+    }
+    puts "inner gates, pass $pass: $added chain buffers"
+  }
+  update_arrivals
+  dict for {group names} $inner_gates {
+    foreach name $names {
+      set clock [[$block findInst $name] findITerm CLK]
+      puts [format "  %-40s on %-30s registers %.1f ps" $name [[$clock getNet] getName] [group_mean $clock]]
+    }
+  }
+}
+
+# SRAM clock pins on the back end's tree
+proc hang_srams {} {
   global sram_masters sram_clock_lead sram_tap_reach
   set block [ord::get_db_block]
   set sram_clock_nets {}
@@ -82,11 +745,11 @@ proc after_clock_tree {} {
         }
         set inst [$iterm getInst]
         set master_name [[$inst getMaster] getName]
-        if {[string match SDF* $master_name]} {
+        if {[is_register $master_name]} {
           lappend sink_arrivals [clock_arrival [$inst getName]/CLK]
         } elseif {[string match BUF* $master_name] && [[$inst findITerm Y] getNet] != "NULL"} {
           lappend nets [[$inst findITerm Y] getNet] $ungated
-        } elseif {[string match ICG* $master_name] && [[$inst findITerm GCLK] getNet] != "NULL"} {
+        } elseif {[is_gate $master_name] && [[$inst findITerm GCLK] getNet] != "NULL"} {
           lappend nets [[$inst findITerm GCLK] getNet] 0
         }
       }
@@ -106,10 +769,9 @@ proc after_clock_tree {} {
       if {[$driver getInst] == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         continue
       }
-      set driver_name [expr {[$driver getInst] == "NULL" ? [$driver getName] : "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
-      set arrival [clock_arrival $driver_name]
+      set arrival [clock_arrival [pin_name $driver]]
       set driver_box [$driver getBBox]
-      set distance [ord::dbu_to_microns [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $sram_x) \
+      set distance [microns [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $sram_x) \
         + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $sram_y)}]]
       if {$distance > $sram_tap_reach} {
         continue
@@ -135,8 +797,6 @@ proc after_clock_tree {} {
   dict for {sram_name root_name} $sram_clock_nets {
     puts [format "%s clock pin arrival %.1f ps" $sram_name [clock_arrival $sram_name/clk]]
   }
-  balance_lanes
-  block_partitions
 }
 
 # partition outlines
@@ -145,7 +805,6 @@ proc after_clock_tree {} {
 # layer that the view blocks.
 proc block_partitions {} {
   set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} {
@@ -163,140 +822,4 @@ proc block_partitions {} {
       odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
   }
-}
-
-# lanes against the top's registers
-# The lane clock gates drive the partitions' clock pins straight, and each
-# lane's registers follow its pin by the tree inside it, which its view
-# gives. Every other branch of the core clock is delayed by that much with a
-# buffer chain at the highest node that feeds no lane gate.
-set lane_chain_buffer BUFx4_ASAP7_75t_L
-set lane_chain_step 20.0
-
-proc lane_insertion {} {
-  foreach path $::env(MACRO_SLOW_LIBS) {
-    set file [open $path]
-    set text [read $file]
-    close $file
-    if {[regexp {pin\("?core_clk"?\)\s*\{(.*?)\n    \}} $text -> pin_text]} {
-      regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $pin_text -> early
-      regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $pin_text -> late
-      return [expr {($early + $late) / 2.0}]
-    }
-  }
-  error "no partition view gives the insertion at core_clk"
-}
-
-proc register_mean {clock} {
-  set arrivals {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-    lappend arrivals [expr {1e12 * [dict get $corners slow]}]
-  }
-  return [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
-proc add_chain {iterm count} {
-  global lane_chain_buffer
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $lane_chain_buffer]
-  set inst [$iterm getInst]
-  lassign [$inst getLocation] x y
-  set net [$iterm getNet]
-  set base [string map {/ _ [ _ ] _ \\ _} [$inst getName]]
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block $master lane_balance_${base}_$index]
-    set output [odb::dbNet_create $block lane_balance_${base}_$index]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net $output
-  }
-  $iterm disconnect
-  $iterm connect $net
-}
-
-proc balance_lanes {} {
-  global lane_chain_step
-  set block [ord::get_db_block]
-
-  # lane gates and the core clock root
-  set lane_gates {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [$inst findITerm core_clk] != "NULL"} {
-      set driver [[[$inst findITerm core_clk] getNet] getFirstOutput]
-      dict set lane_gates [[$driver getInst] getName] 1
-      set root_net [[[$driver getInst] findITerm CLK] getNet]
-    }
-  }
-  while {[$root_net getFirstOutput] != "NULL" && [string match BUF* [[[[$root_net getFirstOutput] getInst] getMaster] getName]]} {
-    set root_net [[[[$root_net getFirstOutput] getInst] findITerm A] getNet]
-  }
-
-  # highest inputs that feed no lane gate
-  set feeds_lane {}
-  proc walk {net} {
-    upvar feeds_lane feeds_lane lane_gates lane_gates
-    set found 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[dict exists $lane_gates [$inst getName]]} {
-        set found 1
-      } elseif {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] != "NULL"} {
-        if {[walk [[$inst findITerm Y] getNet]]} {
-          set found 1
-        }
-      }
-    }
-    dict set feeds_lane [$net getName] $found
-    return $found
-  }
-  walk $root_net
-  set inputs {}
-  dict for {net_name found} $feeds_lane {
-    if {!$found} {
-      continue
-    }
-    foreach iterm [[$block findNet $net_name] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[dict exists $lane_gates [$inst getName]]} {
-        continue
-      }
-      if {[string match BUF* [[$inst getMaster] getName]] && [dict get $feeds_lane [[[$inst findITerm Y] getNet] getName]]} {
-        continue
-      }
-      lappend inputs $iterm
-    }
-  }
-
-  # delay needed
-  set insertion [lane_insertion]
-  set lane_arrivals {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [$inst findITerm core_clk] != "NULL"} {
-      lappend lane_arrivals [expr {[clock_arrival [$inst getName]/core_clk] + $insertion}]
-    }
-  }
-  set lane_mean [expr {[::tcl::mathop::+ {*}$lane_arrivals] / [llength $lane_arrivals]}]
-  set top_mean [register_mean core_clk]
-  set count [expr {int(round(($lane_mean - $top_mean) / $lane_chain_step))}]
-  puts [format "lane registers %.1f ps (pin and %.1f ps inside), top registers %.1f ps, %d branches, %d buffers each" \
-    $lane_mean $insertion $top_mean [llength $inputs] $count]
-  if {$count <= 0} {
-    return
-  }
-  foreach iterm $inputs {
-    add_chain $iterm $count
-  }
-
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  puts [format "top registers after the chains %.1f ps" [register_mean core_clk]]
 }

@@ -1,7 +1,5 @@
 # hold repair
-# The tree builder leaves the back ends' gated trees about 600 ps behind the
-# top's ungated registers, and the chains and functional paths between them
-# then miss hold by up to 730 ps at more than 21,000 endpoints. Buffering
-# those would bury the skew instead of mending it, so hold repair waits for a
-# balanced tree and the misses stand in the sign-off run.
-set hold_repair 0
+# The trunk and the balancing chains of flow/acq_top/clock_tree.tcl bring
+# every group of the top's registers and the lanes to one mean arrival, so
+# hold repair runs at the top as in the lane.
+set hold_repair 1
