@@ -1,6 +1,6 @@
-=====================
-Lane: first full pass
-=====================
+=======================
+Lane: routing and GDS
+=======================
 
 Run lane-3 takes the lane from placement to GDS with ``make lane-gds`` at eight threads, on the RTL of ``dd4b0ba`` and the flow of ``f1bc301``: scan stitching by placement, clock tree synthesis with timing and hold repair, hold repair of the chains under the ``shift`` constraints, global route with repair on its parasitics, detailed route, filler, and the hand-off netlist, DEF, SPEF and GDS.
 
@@ -59,4 +59,53 @@ The first sign-off run of the same layout, before the assertions were fixed, fai
 
 The lane's views for the top were written from this layout, one corner a session, without driving cells. They give the top a clock tree path of 165 to 207 ps at ``core_clk`` and up to 270 ps at ``lane_rclk`` at SS.
 
-Not run on this layout: the flat timing, clock tree and Gray bus scripts, which need the routed top.
+Second pass: run lane-4, signed off
+===================================
+
+Run lane-4 rebuilds the lane from its scan stitching on the same placement, so that each chain's last flop reaches its ``scan_out`` port through a buffer (``scan_out_buffer_N``, net ``scan_out_buffered_N``). It was made with ``make lane-gds lane-abstract`` at eight threads, the stages up to detailed placement held from run lane-3 (``make -o``), so on the RTL of ``dd4b0ba``, which differs from the freeze commit ``27f2475`` only in assertions, and on the flow of commit ``8dd4858``. ``signoff``'s equivalence check compares the layout with the synthesis of the frozen RTL, and passed.
+
+.. code-block:: none
+
+   stitch:   chain 0: 585 flops on the lane_rclk branch, chains 1 to 3: 3117, 3116, 3116 flops on the core_clk branch
+   cts:      summary: setup wns 126.0 ps, tns 0.0 ps, hold wns 8.7 ps, 62369 cells, slvt 14.3%
+   grt:      summary: setup wns 110.9 ps, tns 0.0 ps, hold wns 15.0 ps, 62626 cells, slvt 14.2%
+   route:    elapsed 2305.57 s, peak 20226248 KB
+   final:    summary: setup wns 155.8 ps, tns 0.0 ps, hold wns 4.9 ps (own extraction, 10 ps hold uncertainty)
+
+``signoff run --record signoff/acq_lane.toml`` on this layout, at commit ``ada479e`` with the port buffer row taken out of ``signoff/pending``, passed every check:
+
+.. code-block:: none
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      16 of 16 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS acq_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst of SS, TT, FF in both modes
+     - +128.0 ps (``func``, SS, ``cfg_data[0]`` to its input register)
+   * - hold slack
+     - +4.1 ps
+   * - core clock at the port registers, SS
+     - 217.8 ps mean, 11.2 ps port skew; clock slew 25.9 ps at TT
+   * - lane_rclk at the port registers, SS
+     - 278.0 ps mean, 5.7 ps port skew
+   * - power, workload run at TT
+     - 25.50 mW, of which 0.11 mW leakage and 5.70 mW clock
+   * - static IR drop
+     - 0.25% (1.76 mV)
+   * - DRC, routing markers
+     - 0, 0 (38 of 189 windows, as the tool samples them)
+   * - utilization after routing
+     - 57.0%, 62,626 cells, 8,909.5 um2
+   * - mutants
+     - 30 of 30 over all modules, 18 of 20 in control logic
+
+The shift simulation (``make scan-shift-lane``) passed all four chains on this layout's netlist in 140 s. The lane's views for the top were written again from this layout, one corner a session, without driving cells; they give 186.2 ps of clock tree path at ``core_clk`` at SS, as the top's clock tree log reads it.

@@ -117,6 +117,54 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
      - 146,503
      -
      - `top_routing.rst <top_routing.rst>`_
+   * - lane-4
+     - ``acq_lane``
+     - flow of ``8dd4858``, placement of lane-3
+     - sign-off
+     - +128.0
+     - 0.0
+     - +4.1
+     - 0
+     - 0
+     - 62,626
+     - 8,910
+     - `lane_routing.rst <lane_routing.rst>`_
+   * - top-4
+     - ``acq_top``
+     - clock tree of ``ada479e``, placement and stitch of top-3, lane views of lane-4
+     - clock tree
+     - -778.9
+     - -964.9
+     - -99.7
+     - not routed
+     - not routed
+     - 163,691
+     -
+     - `top_routing.rst <top_routing.rst>`_
+   * - top-4
+     - ``acq_top``
+     - same
+     - global route
+     - -110.9
+     - -331.9
+     - -89.7
+     - 0
+     - not routed
+     - 164,872
+     -
+     - `top_routing.rst <top_routing.rst>`_
+   * - top-4
+     - ``acq_top``
+     - same
+     - GDS (own extraction)
+     - +87.0
+     - 0.0
+     - -159.7
+     - 0
+     - 0 markers
+     - 164,872
+     -
+     - `top_routing.rst <top_routing.rst>`_
 
 The lane's placed outline is 81.8 x 201.2 um at 52.2% utilization, with 16.4% SLVT instances. The top's own cells are 26.6% SLVT, and its design area of 184,529 um2 (70% of the core) includes the partitions and SRAMs, so its own cells take about 19,400 um2. The first synthesis of both levels, by unit, is in `sizing.rst <sizing.rst>`_.
 

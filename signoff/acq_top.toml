@@ -98,3 +98,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and clock-gate test enables are added after synthesis"
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["res_data[32]", "res_data[33]", "res_data[34]", "res_data[35]"]
+reason = "reserved bits 35:32 of the result word, driven low as the specification's result word defines"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte address bits 1:0, which the interface ignores for word-wide registers"

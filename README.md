@@ -2,46 +2,49 @@
 
 Achernar-ACQ is the eight-lane matched-filter acquisition engine of a GNSS reference-station monitor, implemented in ASAP7 at a 1.0 GHz core clock. Each lane takes four complex 4-bit samples per word on its own 250 MHz recovered clock, correlates them against a local Gold code at 40 code phases and two carriers, and dumps a partial sum every window. The top runs a zero-padded 16-point FFT over each epoch's eight partial sums, accumulates squared magnitudes over a survey in SRAM, and reports the four strongest bins of each lane on a 64-bit valid/ready stream. The lane partition `acq_lane` is hardened once and placed eight times in the top `acq_top`, beside sixteen SRAMs.
 
-<img src="runs/acq_lane_routed.png" alt="acq_lane routed, run lane-3, metals M2 to M6" width="160"> <img src="runs/acq_top_placed.png" alt="acq_top after placement, run top-2" width="420">
+<img src="runs/acq_lane_routed.png" alt="acq_lane routed, run lane-4, metals M2 to M6" width="160"> <img src="runs/acq_top_routed.png" alt="acq_top routed, run top-4" width="420">
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the plan's review is [doc/design_review.rst](doc/design_review.rst), and [doc/integration.rst](doc/integration.rst) has the integration notes.
 
 ## Status
 
-The flow takes both levels through scan stitching, clock trees, routing and GDS, and the RTL is frozen at commit `27f2475` with full line and branch coverage. Neither level is signed off. The lane has a routed GDS and a recorded full sign-off run, and the top does not yet.
+The lane is signed off: run lane-4 passes every check of `signoff run` (`SIGNOFF PASS acq_lane`, recorded in `runs/signoff.csv` at commit `23a659c`). The top is not: its second pass (run top-4) has a new clock tree, the planned trunk from the west pin with every group of registers balanced, and reached detailed routing; the state of its GDS and sign-off run is below. The RTL is frozen at commit `27f2475` with full line and branch coverage.
 
-The lane (run lane-3, [record](runs/lane_routing.rst)) is routed clean and its full `signoff run` passes 25 checks and fails one: the four scan outputs leave their last flops without a buffer. The stitching stage now adds those buffers (commit `7d66726`), and the next pass through the lane's tree and routing brings them into the layout.
+The lane (run lane-4, [record](runs/lane_routing.rst)) was rebuilt from its scan stitching with a buffer before each scan output, routed clean and signed off: setup +128.0 ps, hold +4.1 ps, core clock 217.8 ps mean at SS, IR drop 0.25%, 25.50 mW in the workload run and 0.28 mW idle.
 
-The top (run top-3, [record](runs/top_routing.rst)) is placed and routed globally without overflow, and its detailed routing had not finished when this commit was made, so it has no GDS or sign-off run yet. Its clock tree misses the plan. The tree builder leaves the gated back ends about 600 ps behind the top's other registers and puts the root in the middle of the die, so the top's registers see 388 to 1,324 ps of insertion at SS. Hold repair is switched off at the top until the tree is rebuilt as the planned trunk from the west pin.
+The top (run top-4, [record](runs/top_routing.rst)) is routed clean to GDS on the lane-4 views, with the planned trunk from the west pin: a binary tree of buffers along the channel north of the partitions, a tree under each clock gate and each group of registers, and chains that bring every group, the lanes with their internal insertion, to one mean at SS. Across both levels the core clock now spreads over 172 ps at SS (707 to 988 ps) and 107 ps at FF, against 936 ps of skew in run top-3, but its insertion misses the 600 ps of the plan: the trunk crosses 656 um of a die three times its planned size. Hold repair runs after the tree (18,543 buffers); the chains, balanced at SS, leave the wire-heavy back-end trees late at FF, and flat timing misses hold by up to 81.7 ps in `func`. The top's full `signoff run` was started on this GDS; what it had reported when this commit was made is in the record.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | lane throughput, `bench_lane_bins_per_epoch` | at least 1,280 | 1,280 | `signoff run`, bench run `workload` |
-| bench on RTL and netlists, both levels | every run passes | 8 of 8 runs pass on RTL, 35 s in all; lane netlists pass `gatesim` | lane-3 sign-off |
+| bench on RTL and netlists, both levels | every run passes | 8 of 8 runs pass on RTL, 35 s in all; lane netlists pass `gatesim` | lane-4 sign-off |
 | coverage, lines and branches | 90% | 100%, 100% at both levels, one listed exclusion | `--only coverage` |
 | mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | `--only mutants` |
-| mutants caught, lane | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | lane-3 sign-off |
-| lane setup and hold slack, SS and FF, both modes | 0 or better | +127.3 ps, +3.6 ps | lane-3 sign-off |
-| lane core clock insertion and skew (its share) | 230 ps planned | 218 ps mean at SS, 83 ps skew | lane-3 sign-off |
-| lane rclk insertion inside the lane | 350 ps, 80 ps skew | 278 ps mean at SS | lane-3 sign-off |
-| core clock insertion and skew across both levels | 600 ps, 100 ps | about 940 ps, more than 900 ps skew, open | top-3 clock tree, placement parasitics |
-| each of the 16 Gray pointer buses, SS and FF | 1.0 ns, 200 ps bit-to-bit skew | at most 146.8 ps and 45.8 ps at SS, 78.8 ps and 27.3 ps at FF | `make gray-buses` on the routed lane of lane-3, with the top from its placement |
-| lane static IR drop | 2.0% (of the 3% shared) | 0.25% | lane-3 sign-off |
+| mutants caught, lane | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | lane-4 sign-off |
+| lane setup and hold slack, SS and FF, both modes | 0 or better | +128.0 ps, +4.1 ps | lane-4 sign-off |
+| lane core clock insertion (its share) | 230 ps planned | 217.8 ps mean at SS at the port registers | lane-4 sign-off |
+| lane rclk insertion inside the lane | 350 ps, 80 ps skew | 278.0 ps mean at SS at the port registers | lane-4 sign-off |
+| core clock insertion and skew across both levels | 600 ps, 100 ps | 987.6 ps and 172.0 ps at SS, 635.9 ps and 107.1 ps at FF, open | `make clock-tree` on lane-4 and top-4 |
+| each lane rclk, insertion and skew | 350 ps, 80 ps | 376.2 to 384.6 ps, 21.0 ps at SS, open | `make clock-tree` on lane-4 and top-4 |
+| each of the 16 Gray pointer buses, SS and FF | 1.0 ns, 200 ps bit-to-bit skew | at most 146.4 ps and 45.4 ps at SS, 78.7 ps and 27.4 ps at FF | `make gray-buses` on lane-4 and top-4 |
+| lane static IR drop | 2.0% (of the 3% shared) | 0.25% | lane-4 sign-off |
 | lane cells at synthesis | 75,000 (1.5 x 50,000) | 55,638 | `make lane-synth` ([sizing](runs/sizing.rst)) |
 | top cells of its own at synthesis | 48,000 (1.5 x 32,000) | 143,714, open (R18) | `make top-synth` |
-| SLVT share of instances | at most 28% | lane 14.2%, top 26.0% after its clock tree | `make vt-share`, top-3 |
-| partition utilization | 52% at the start | 52.0% at the floorplan, 57.0% routed, 81.5 x 200.6 um | `make lane-check`, lane-3 sign-off |
-| lane power, workload run at TT | none | 25.49 mW, idle run 0.28 mW | lane-3 sign-off and `make power-runs` |
+| SLVT share of instances | at most 28% | lane 14.23%, top 23.03%, overall 16.41% | `make vt-share` on lane-4 and top-4 |
+| partition utilization | 52% at the start | 52.0% at the floorplan, 57.0% routed, 81.5 x 200.6 um | `make lane-check`, lane-4 sign-off |
+| lane power, workload run at TT | none | 25.50 mW, idle run 0.28 mW (1.1%) | lane-4 sign-off and `signoff run --only power` on both runs |
 
-The lane figures come from the layout of run lane-3 (RTL of `dd4b0ba`, flow of `f1bc301`) signed off at commit `27f2475`. The top figures come from run top-3 on the same lane views. The bench and coverage figures are from commit `f33bb9a` and later, and the mutant figures from the lane-3 sign-off and commit `192a59b` for the top.
+The lane figures come from the layout of run lane-4 (placement of run lane-3 on the RTL of `dd4b0ba`, which differs from the freeze commit `27f2475` only in assertions; flow of `8dd4858`), signed off at commit `23a659c`. The top figures come from run top-4 (the same RTL, placement of run top-3) on the lane-4 views, with the clock tree of `ada479e`. The bench and coverage figures are from commit `f33bb9a` and later, and the mutant figures from the lane-4 sign-off and commit `192a59b` for the top.
 
-Closed: the specification, interface, design review and reference model; the RTL of both levels at full size, frozen; the testbench with its eight runs, passing at both levels, and 100% coverage; constraints for both levels and modes; the flow through GDS at the lane; scan stitching and the shift simulation of all 36 chains; the four-state simulation; the proof of the shift-mode hold exceptions; CI.
+Closed: the specification, interface, design review and reference model; the RTL of both levels at full size, frozen; the testbench with its eight runs, passing at both levels and on both levels' netlists, and 100% coverage; constraints for both levels and modes; the flow through GDS at both levels; the lane's sign-off; scan stitching and the shift simulation of all 36 chains; the floorplan, SLVT, Gray bus, four-state and shift hold checks on the final databases; CI.
 
 Open, each listed in `signoff/pending` with its figure and cause:
-- the lane's scan output buffers, fixed in the flow and not yet in the layout;
-- the top's clock tree, its insertion and skew, and the hold and setup misses that follow from it;
-- the top's full `signoff run`, and the flat timing, clock tree and Gray bus scripts on both routed levels;
-- the idle-to-full power ratio, which needs the top's power runs;
+- the top's sign-off: the results of its first full run are in the [record](runs/top_routing.rst);
+- the top's clock insertion (988 ps at SS against 600 ps) and skew (172 ps at SS, 107 ps at FF, against 100 ps), and each lane rclk's insertion (376 to 385 ps against 350 ps);
+- the top's hold, which the SS-balanced tree leaves short at FF, and the global-route stage's hold repair, which ran too long at the top and is off there;
+- flat timing across both levels: hold misses in `func`, one setup path, and the script's `shift` mode, which finds no path out of the lanes;
+- the scan pins at the north edge, whose long hops to two chains' ends cost setup on `scan_in[34]`;
+- the idle-to-full power ratio of the top, whose idle run has not been made (the lane idles at 1.1%);
 - the top's own cell count, three times the locked bar (R18), which needs shared back ends;
 - the alignment of a lane after a buffer restart, which needs a deskew recalibration (R16);
 - an ECO stage on the routed database, which was tried and dropped because its detailed route reran every net.
@@ -52,7 +55,7 @@ The project needs the `signoff` command, which is its sign-off: only `SIGNOFF PA
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing what is missing. It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and its failing case, `signoff run --early` on the placed lane and on the top's synthesized netlist, and the project's checks that need no routed database, each beside its failing case. A clean run of commit `cf32061` passed in 20 minutes on this machine type, beside a routing run.
+The test command is `make ci`, which `.ci/run` calls after installing what is missing. It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and its failing case, `signoff run --early` on the placed lane and on the top's synthesized netlist, and the project's checks that need no routed database, each beside its failing case. A clean run of commit `23a659c` passed in 21 minutes on this machine type, beside the top's detailed routing.
 
 Each stage of each level has its own target: `make lane-synth`, `lane-scan`, `lane-floorplan`, `lane-pdn`, `lane-gpl`, `lane-place`, `lane-check`, `lane-stitch`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-gds`, `lane-abstract`, and the same with `top-`. A stage is redone only when the content of its inputs or the thread count changes. `THREADS` sets the thread count (8 by default), and results repeat only at a fixed count. `make signoff` rebuilds both levels to GDS, runs `signoff run --record` on the lane and then on the top, and runs the project's own checks (`make own-checks`). It takes several hours. `make cases` regenerates the bench's expected results from the reference model, and `make session LEVEL=acq_lane STAGE=cts SCRIPT=file.tcl` runs a script on a stage's database with the flow's libraries.
 
