@@ -113,3 +113,28 @@ Run on run top-4 and run lane-4, beside the top's sign-off run:
    flat timing shift fast: hold -91.6 ps over 58 endpoints; 195194 unconstrained endpoints; ERROR no setup path out of the lanes
 
 The flat timing script stops in ``shift`` because it finds no setup path out of the lanes and counts nearly every endpoint unconstrained, so its ``shift`` figures are not to be trusted: how the script loads the ``shift`` constraints across both levels is open. The shift simulation of the top's 36 chains was not run again on the routed netlist (it took 87 minutes on the stitched top); it passed on the stitched top of run top-3, whose chains the routed top keeps.
+
+Sign-off
+--------
+
+``signoff run -j 10 --record signoff/acq_top.toml`` was started on the GDS of run top-4 at commit ``ada479e`` with the lane-4 views, and had not ended when the session's results were committed, so nothing of it is in ``runs/signoff.csv``. What it had printed by then, 57 minutes in:
+
+.. code-block:: none
+
+   PASS  lock, design, bench (21 of 21), coverage, equiv (6 of 6), gatesim (16 of 16), mutants, placement, rtl, grid, lvs (7 of 7), power (12 of 12)
+   OPEN  size         1 of 2 items passed; fail cells: 1.3711e+05 cells (at most 48000), on the pending row acq_top:size
+   FAIL  structure    4 of 6 items passed; res_data[35:32] constant and apb_paddr[1:0] unread, not listed under [[allow]]
+   FAIL  crossings    8 of 9 items passed; nothing fails under the pending row acq_top:crossings:unlisted/*: remove the row
+   not yet reported: slack, corners, clocks, electrical, parasitics, routing, drc, ir, sdc, constrained, exceptions
+
+``structure`` and ``crossings`` were mended in the configuration after the run started: the reserved result bits and the ignored address bits are listed under ``[[allow]]`` with their reasons (``signoff run --only structure`` then passed), and the stale crossings row left ``signoff/pending``. The timing reports that the run had written by then give the worst slack over the reported paths of each finished session:
+
+.. code-block:: none
+
+   func  SS   setup +17.8 ps   hold  -81.7 ps   (u_apb_slave registers in the APB tree, and core paths from the SS-balanced chains)
+   func  FF   setup +115.4 ps  hold  -68.1 ps   (u_post4 peak finder to the result FIFO)
+   shift TT   setup +781.5 ps  hold -228.5 ps
+   shift FF   setup +830.7 ps  hold -210.0 ps   (u_apb_slave's last chain flop to scan_out[35]; then scan_in[13] into u_lane3, -70.2 ps)
+   func TT and shift SS had not finished.
+
+The top is therefore not signed off. Its hold misses in ``func`` come from the tree (balanced at SS with cell-delay chains, it skews at FF) and the APB tree, which the trunk's balancing does not cover; those in ``shift`` come from the chain ends at the scan ports, whose budgets count from the core clock's mean arrival while the APB chain and the lanes' first flops sit on earlier or later branches.

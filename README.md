@@ -12,7 +12,7 @@ The lane is signed off: run lane-4 passes every check of `signoff run` (`SIGNOFF
 
 The lane (run lane-4, [record](runs/lane_routing.rst)) was rebuilt from its scan stitching with a buffer before each scan output, routed clean and signed off: setup +128.0 ps, hold +4.1 ps, core clock 217.8 ps mean at SS, IR drop 0.25%, 25.50 mW in the workload run and 0.28 mW idle.
 
-The top (run top-4, [record](runs/top_routing.rst)) is routed clean to GDS on the lane-4 views, with the planned trunk from the west pin: a binary tree of buffers along the channel north of the partitions, a tree under each clock gate and each group of registers, and chains that bring every group, the lanes with their internal insertion, to one mean at SS. Across both levels the core clock now spreads over 172 ps at SS (707 to 988 ps) and 107 ps at FF, against 936 ps of skew in run top-3, but its insertion misses the 600 ps of the plan: the trunk crosses 656 um of a die three times its planned size. Hold repair runs after the tree (18,543 buffers); the chains, balanced at SS, leave the wire-heavy back-end trees late at FF, and flat timing misses hold by up to 81.7 ps in `func`. The top's full `signoff run` was started on this GDS; what it had reported when this commit was made is in the record.
+The top (run top-4, [record](runs/top_routing.rst)) is routed clean to GDS on the lane-4 views, with the planned trunk from the west pin: a binary tree of buffers along the channel north of the partitions, a tree under each clock gate and each group of registers, and chains that bring every group, the lanes with their internal insertion, to one mean at SS. Across both levels the core clock now spreads over 172 ps at SS (707 to 988 ps) and 107 ps at FF, against 936 ps of skew in run top-3, but its insertion misses the 600 ps of the plan: the trunk crosses 656 um of a die that the top's own cells, three times their planned count, widen to 760 um. Hold repair runs after the tree (18,543 buffers); the chains, balanced at SS, leave the wire-heavy back-end trees late at FF, and flat timing misses hold by up to 81.7 ps in `func`. The top's full `signoff run` was started on this GDS and had not ended at this commit: 12 checks had passed (among them equivalence, gate-level simulation of every bench run, LVS and power), `size` was open on its pending row, `structure` and `crossings` had failed on configuration items mended since, and its timing reports show hold misses of up to 81.7 ps in `func` and 228.5 ps in `shift`, so the top is not signed off.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -24,6 +24,8 @@ The top (run top-4, [record](runs/top_routing.rst)) is routed clean to GDS on th
 | lane setup and hold slack, SS and FF, both modes | 0 or better | +128.0 ps, +4.1 ps | lane-4 sign-off |
 | lane core clock insertion (its share) | 230 ps planned | 217.8 ps mean at SS at the port registers | lane-4 sign-off |
 | lane rclk insertion inside the lane | 350 ps, 80 ps skew | 278.0 ps mean at SS at the port registers | lane-4 sign-off |
+| top setup and hold slack, SS, TT and FF, both modes | 0 or better | setup +17.8 ps (`func`, SS); hold -81.7 ps in `func`, -228.5 ps in `shift`; `func` TT and `shift` SS not yet reported, open | top-4 sign-off run, unfinished |
+| flat timing across both levels, every lane copy | 0 or better | `func`: setup -13.3 ps at one endpoint, hold -81.7 ps (SS) and -68.1 ps (FF); `shift`: the script stops, open | `make flat-timing` on lane-4 and top-4 |
 | core clock insertion and skew across both levels | 600 ps, 100 ps | 987.6 ps and 172.0 ps at SS, 635.9 ps and 107.1 ps at FF, open | `make clock-tree` on lane-4 and top-4 |
 | each lane rclk, insertion and skew | 350 ps, 80 ps | 376.2 to 384.6 ps, 21.0 ps at SS, open | `make clock-tree` on lane-4 and top-4 |
 | each of the 16 Gray pointer buses, SS and FF | 1.0 ns, 200 ps bit-to-bit skew | at most 146.4 ps and 45.4 ps at SS, 78.7 ps and 27.4 ps at FF | `make gray-buses` on lane-4 and top-4 |
