@@ -156,7 +156,7 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
    * - top-4
      - ``acq_top``
      - same
-     - GDS (own extraction)
+     - GDS (final stage, pin loads only)
      - +87.0
      - 0.0
      - -159.7
@@ -164,6 +164,18 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
      - 0 markers
      - 164,872
      -
+     - `top_routing.rst <top_routing.rst>`_
+   * - top-4
+     - ``acq_top``
+     - same, signed off at ``67fb002``
+     - sign-off, FAIL
+     - +17.8
+     - 0.0
+     - -260.1
+     - 0
+     - pass
+     - 164,872
+     - 21,391
      - `top_routing.rst <top_routing.rst>`_
 
 The lane's placed outline is 81.8 x 201.2 um at 52.2% utilization, with 16.4% SLVT instances. The top's own cells are 26.6% SLVT, and its design area of 184,529 um2 (70% of the core) includes the partitions and SRAMs, so its own cells take about 19,400 um2. The first synthesis of both levels, by unit, is in `sizing.rst <sizing.rst>`_.

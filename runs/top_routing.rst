@@ -63,7 +63,7 @@ The worst setup path after global route runs from the ``scan_in[34]`` port to th
 Detailed route and GDS
 ----------------------
 
-Detailed routing took 2 hours 13 minutes and 21 GB at eight threads, from 31,438 markers after the first pass to 3,127, 1,647, 55, 4 and none. The final stage's own extraction (10 ps hold uncertainty, both corners) gives:
+Detailed routing took 2 hours 13 minutes and 21 GB at eight threads, from 31,438 markers after the first pass to 3,127, 1,647, 55, 4 and none. The final stage's summary follows. Its timing is not that of the routed wires: ``flow/final.tcl`` extracts and writes the SPEF but does not read it back, so its slack comes from pin loads alone. A session that reads the same extraction for both corners (the ECO's first step below) gives setup +17.8 ps and hold -81.7 ps, as sign-off does.
 
 .. code-block:: none
 
@@ -109,32 +109,47 @@ Run on run top-4 and run lane-4, beside the top's sign-off run:
    gray_buses: PASS, at most 146.4 ps and 45.4 ps of bit-to-bit skew at SS, 78.7 ps and 27.4 ps at FF
    flat timing func slow:  setup -13.3 ps at 1 endpoint, hold -81.7 ps over 1155 endpoints, -20.6 ps into a lane (scan_in[13])
    flat timing func fast:  hold -68.1 ps over 1774 endpoints, -46.7 ps into a lane (scan_in[13])
-   flat timing shift slow: hold -176.9 ps over 14 endpoints; 195194 unconstrained endpoints; ERROR no setup path out of the lanes
-   flat timing shift fast: hold -91.6 ps over 58 endpoints; 195194 unconstrained endpoints; ERROR no setup path out of the lanes
+   flat timing shift slow: hold -276.4 ps over 1197 endpoints (scan_out[35]), -176.9 ps into a lane (lane7_rst_n), -3.2 ps out of a lane (to scan_out[4])
+   flat timing shift fast: hold -222.5 ps over 1817 endpoints, -91.6 ps into a lane, -57.5 ps out of a lane
+   power ratio: idle 10.844 mW against full load 235.317 mW, the top's own cells and 8 lanes, 4.61%: passed (at most 15%)
 
-The flat timing script stops in ``shift`` because it finds no setup path out of the lanes and counts nearly every endpoint unconstrained, so its ``shift`` figures are not to be trusted: how the script loads the ``shift`` constraints across both levels is open. The shift simulation of the top's 36 chains was not run again on the routed netlist (it took 87 minutes on the stitched top); it passed on the stitched top of run top-3, whose chains the routed top keeps.
+In ``shift`` the flat timing script first counted 195,194 endpoints unconstrained and found no path out of the lanes. With ``scan_en`` held at 1, OpenSTA passes no rising edge through the kit's clock gates, so every register behind a gate went unclocked. The script now holds ``scan_en`` at 1 on the scan flops' SE pins alone and times the gates as open, which they are in a shift. The gates' own SE pins, which ``scan_en`` holds still through a shift, are listed apart and are no miss (319 pins). The figures above are from that version, on the same databases as the ``func`` figures.
+
+The idle-to-full ratio takes the top's full-load report from its sign-off run below and the idle report from ``signoff run --only power -D workload=test=idle`` on the same GDS (266.75 mW, of which 258.12 mW is in the lanes, counted at their workload power, and the SRAMs). The lanes' own idle and full-load figures are those of run lane-4.
+
+The shift simulation of the top's 36 chains was started on the routed netlist and had not ended when these records were written. It passed on the stitched top of run top-3, whose chains the routed top keeps.
 
 Sign-off
 --------
 
-``signoff run -j 10 --record signoff/acq_top.toml`` was started on the GDS of run top-4 at commit ``ada479e`` with the lane-4 views, and had not ended when the session's results were committed, so nothing of it is in ``runs/signoff.csv``. What it had printed by then, 57 minutes in:
+``signoff run -j 10 --record signoff/acq_top.toml`` on the GDS of run top-4 and the lane-4 views ran for 2 hours 19 minutes, and its figures are in ``runs/signoff.csv``. It ran at commit ``67fb002`` with the configuration of that commit.
 
 .. code-block:: none
 
-   PASS  lock, design, bench (21 of 21), coverage, equiv (6 of 6), gatesim (16 of 16), mutants, placement, rtl, grid, lvs (7 of 7), power (12 of 12)
-   OPEN  size         1 of 2 items passed; fail cells: 1.3711e+05 cells (at most 48000), on the pending row acq_top:size
-   FAIL  structure    4 of 6 items passed; res_data[35:32] constant and apb_paddr[1:0] unread, not listed under [[allow]]
-   FAIL  crossings    8 of 9 items passed; nothing fails under the pending row acq_top:crossings:unlisted/*: remove the row
-   not yet reported: slack, corners, clocks, electrical, parasitics, routing, drc, ir, sdc, constrained, exceptions
+   SIGNOFF FAIL acq_top (not signed off): 24 passed; failed: macros, slack, clocks, electrical; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  lock, design, bench (21 of 21), structure, coverage, equiv (6 of 6), gatesim (16 of 16), mutants, rtl, crossings, placement,
+         grid, parasitics, corners, lvs (7 of 7), constrained, exceptions, sdc, power (12 of 12), drc (3 of 3), ir, routing (6 of 6), levels, goals
+   OPEN  size         cells: 1.3711e+05 cells (at most 48000), on its pending row
+   FAIL  slack        34 of 45 items passed
+         hold/func/SS    -81.7 ps  u_post7/u_fft/u_stage2/delay_im[2][16] to u_post7/u_accumulator/scan_power[7] SI; 1160 of 47130 endpoints
+         hold/func/TT    -65.6 ps  u_post4/u_peak_finder/entry_power[3][25] to u_result_fifo/entry[1][3] SI; 1444 endpoints
+         hold/func/FF    -68.1 ps  same path; 1786 endpoints
+         hold/shift/SS   -81.7 ps  1124 endpoints;  TT -65.6 ps, 1403;  FF -70.2 ps, scan_in[13] to u_lane3/scan_in[1], 1769
+         output_hold/shift  -260.1 ps (SS), -228.5 ps (TT), -210.0 ps (FF): u_apb_slave/request_address[8] to scan_out[35]; 38 of 131 ports at FF
+         removal/shift   -8.9 ps (TT), -15.2 ps (FF): core_rst_n to u_core_reset_sync/sync_stage2 RESETN
+   FAIL  electrical   10 of 13 items passed
+         slew/func/SS, slew/shift/SS: 4 pins over 320 ps, worst u_post6/u_ring_writer/beat_data[44] SI at 397.5 ps
+         port_buffers: 81 ports meet logic with no buffer or pad between: apb_presetn, apb_psel, lane0_data[0] and 78 more
+   FAIL  clocks       11 of 13 items passed
+         slew/func/TT, slew/shift/TT: 76.1 ps (at most 60) at u_post7/u_accumulator/sram_write_enable CLK; 1 of 21586 pins
+   FAIL  macros       14 of 15 items passed
+         lef/acq_lane: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, LVTP, RVTN, RVTP, SLVTN and 7 more
+   figures: setup_slack_ns=0.017786 hold_slack_ns=-0.26008 power_mw=330.04 wire_length_um=8.1725e+05 cell_area_um2=21391 timed_endpoints=94634
 
-``structure`` and ``crossings`` were mended in the configuration after the run started: the reserved result bits and the ignored address bits are listed under ``[[allow]]`` with their reasons (``signoff run --only structure`` then passed), and the stale crossings row left ``signoff/pending``. The timing reports that the run had written by then give the worst slack over the reported paths of each finished session:
+Setup passes at every corner of both modes (+17.8 ps at SS in ``func``). Sign-off's DRC ran on 539 of the die's 2,695 windows, as it draws them, and LVS traced the GDS's metal and vias to the cells' and the lanes' pins. Each failure is listed in ``signoff/pending`` with its figure and cause:
 
-.. code-block:: none
-
-   func  SS   setup +17.8 ps   hold  -81.7 ps   (u_apb_slave registers in the APB tree, and core paths from the SS-balanced chains)
-   func  FF   setup +115.4 ps  hold  -68.1 ps   (u_post4 peak finder to the result FIFO)
-   shift TT   setup +781.5 ps  hold -228.5 ps
-   shift FF   setup +830.7 ps  hold -210.0 ps   (u_apb_slave's last chain flop to scan_out[35]; then scan_in[13] into u_lane3, -70.2 ps)
-   func TT and shift SS had not finished.
-
-The top is therefore not signed off. Its hold misses in ``func`` come from the tree (balanced at SS with cell-delay chains, it skews at FF) and the APB tree, which the trunk's balancing does not cover; those in ``shift`` come from the chain ends at the scan ports, whose budgets count from the core clock's mean arrival while the APB chain and the lanes' first flops sit on earlier or later branches.
+- Hold misses in both modes come from the tree. Balanced at SS with cell-delay chains, its groups drift apart at FF, and the hold repair after the tree stopped short of its margin. Most of the failing endpoints are SI pins of the chain hops between groups.
+- ``scan_out[35]`` leaves the APB chain, whose registers hang on the short APB tree, several hundred ps ahead of the core clock's mean arrival from which the tester's hold budget counts.
+- The slew misses are long chain hops and one FIFO net that no repair saw after global route. The clock pin over 60 ps at TT sits at the end of a long leaf of its back end's tree.
+- The top's flow buffers none of its ports, and 81 of them reach logic or a partition pin directly.
+- The lane's LEF is written with ``write_abstract_lef -bloat_occupied_layers``, which blocks the whole outline on every layer that the lane uses, and sign-off finds it differs from the routed lane.

@@ -43,6 +43,24 @@ source scripts/flat_load.tcl
 # at the registers, as in each level's own sign-off.
 set clock_tree_built 1
 read_sdc $sdc
+# In shift, scan_en holds every clock gate's SE at 1, and OpenSTA then passes
+# no rising edge through the gate, which would leave the registers behind it
+# unclocked. The gate is transparent there, so the case on scan_en moves to
+# the scan flops' SE pins alone and the gates' SE pins are timed as data.
+if {$mode eq "shift"} {
+  set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*"]
+  set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+  if {![llength $scan_flops] || ![llength $gates]} {
+    stop "no scan flops or clock gates were found to hold scan_en on"
+  }
+  set scan_enables [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  if {[llength $scan_enables] != [llength $scan_flops]} {
+    stop "[llength $scan_enables] SE pins on [llength $scan_flops] scan flops"
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_enables
+  puts "shift: scan_en held at 1 on [llength $scan_enables] scan flops, [llength $gates] clock gates timed as open"
+}
 set_propagated_clock [all_clocks]
 foreach lane $lanes {
   if {![llength [get_cells -quiet u_lane$lane/u_fifo_read/u_write_pointer_sync/sync_stage1*]]} {
@@ -51,23 +69,52 @@ foreach lane $lanes {
 }
 
 # clocks and endpoints
+# scan_en stands still through a shift and has no input delay there, so the
+# clock gates' SE pins are listed apart and are no miss.
+set still_pins {}
+if {$mode eq "shift"} {
+  set still_pins [lmap pin [get_pins -of_objects $gates -filter "lib_pin_name == SE"] {get_full_name $pin}]
+}
 sta::redirect_string_begin
 check_setup -verbose -no_clock -multiple_clock -unconstrained_endpoints -loops -generated_clocks
 set findings [sta::redirect_string_end]
 set finding ""
+set findings_order {}
 foreach line [split $findings "\n"] {
   if {[regexp {^Warning: There (?:is|are) (\d+) (.*)\.$} $line -> count finding]} {
-    miss $count "$finding in $mode at $corner"
-    set listed 0
+    lappend findings_order $finding
+    set listed($finding) $count
+    set items($finding) {}
   } elseif {[regexp {^\s+(\S.*)$} $line -> item]} {
     if {$finding eq ""} {
       stop "check_setup listed $item under no heading"
     }
-    if {[incr listed] <= 10} {
-      puts "  $item"
-    }
+    lappend items($finding) $item
   } elseif {[string trim $line] ne ""} {
     stop "cannot read the check_setup line '$line'"
+  }
+}
+foreach finding $findings_order {
+  if {[llength $items($finding)] != $listed($finding)} {
+    stop "check_setup counted $listed($finding) $finding and listed [llength $items($finding)]"
+  }
+  set kept {}
+  set still 0
+  foreach item $items($finding) {
+    if {$finding eq "unconstrained endpoints" && $item in $still_pins} {
+      incr still
+    } else {
+      lappend kept $item
+    }
+  }
+  if {$still} {
+    puts "$still clock gate SE pins held by scan_en, not timed in $mode"
+  }
+  if {[llength $kept]} {
+    miss [llength $kept] "$finding in $mode at $corner"
+    foreach item [lrange $kept 0 9] {
+      puts "  $item"
+    }
   }
 }
 

@@ -8,11 +8,11 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The lane is signed off: run lane-4 passes every check of `signoff run` (`SIGNOFF PASS acq_lane`, recorded in `runs/signoff.csv` at commit `23a659c`). The top is not: its second pass (run top-4) has a new clock tree, the planned trunk from the west pin with every group of registers balanced, and reached detailed routing; the state of its GDS and sign-off run is below. The RTL is frozen at commit `27f2475` with full line and branch coverage.
+The lane is signed off: run lane-4 passes every check of `signoff run` (`SIGNOFF PASS acq_lane`, recorded in `runs/signoff.csv` at commit `23a659c`). The top is not: run top-4 is routed clean to GDS, and its full `signoff run` ended `SIGNOFF FAIL acq_top` with 24 checks passed, `size` open on its row, and `slack`, `electrical`, `clocks` and `macros` failed (recorded in `runs/signoff.csv`, run at commit `67fb002`). The RTL is frozen at commit `27f2475` with full line and branch coverage.
 
 The lane (run lane-4, [record](runs/lane_routing.rst)) was rebuilt from its scan stitching with a buffer before each scan output, routed clean and signed off: setup +128.0 ps, hold +4.1 ps, core clock 217.8 ps mean at SS, IR drop 0.25%, 25.50 mW in the workload run and 0.28 mW idle.
 
-The top (run top-4, [record](runs/top_routing.rst)) is routed clean to GDS on the lane-4 views, with the planned trunk from the west pin: a binary tree of buffers along the channel north of the partitions, a tree under each clock gate and each group of registers, and chains that bring every group, the lanes with their internal insertion, to one mean at SS. Across both levels the core clock now spreads over 172 ps at SS (707 to 988 ps) and 107 ps at FF, against 936 ps of skew in run top-3, but its insertion misses the 600 ps of the plan: the trunk crosses 656 um of a die that the top's own cells, three times their planned count, widen to 760 um. Hold repair runs after the tree (18,543 buffers); the chains, balanced at SS, leave the wire-heavy back-end trees late at FF, and flat timing misses hold by up to 81.7 ps in `func`. The top's full `signoff run` was started on this GDS and had not ended at this commit: 12 checks had passed (among them equivalence, gate-level simulation of every bench run, LVS and power), `size` was open on its pending row, `structure` and `crossings` had failed on configuration items mended since, and its timing reports show hold misses of up to 81.7 ps in `func` and 228.5 ps in `shift`, so the top is not signed off.
+The top (run top-4, [record](runs/top_routing.rst)) is routed clean to GDS on the lane-4 views, with the planned trunk from the west pin: a binary tree of buffers along the channel north of the partitions, a tree under each clock gate and each group of registers, and chains that bring every group, the lanes with their internal insertion, to one mean at SS. Across both levels the core clock spreads over 172 ps at SS (707 to 988 ps) and 107 ps at FF, against 936 ps of skew in run top-3, but its insertion misses the 600 ps of the plan: the trunk crosses 656 um of a die that the top's own cells, three times their planned count, widen to 760 um. Setup passes at every corner (+17.8 ps at SS). Hold misses by up to 81.7 ps in `func` and 260.1 ps in `shift`: the chains, balanced at SS, leave the wire-heavy back-end trees apart at FF, the hold repair after the tree stopped short, and the APB chain's last flop reaches `scan_out[35]` far ahead of the core clock's mean. Sign-off also finds four pins over the slew limit, one clock pin over the clock slew limit, 81 ports without a buffer and a lane LEF that differs from the routed lane. Each is listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -24,8 +24,10 @@ The top (run top-4, [record](runs/top_routing.rst)) is routed clean to GDS on th
 | lane setup and hold slack, SS and FF, both modes | 0 or better | +128.0 ps, +4.1 ps | lane-4 sign-off |
 | lane core clock insertion (its share) | 230 ps planned | 217.8 ps mean at SS at the port registers | lane-4 sign-off |
 | lane rclk insertion inside the lane | 350 ps, 80 ps skew | 278.0 ps mean at SS at the port registers | lane-4 sign-off |
-| top setup and hold slack, SS, TT and FF, both modes | 0 or better | setup +17.8 ps (`func`, SS); hold -81.7 ps in `func`, -228.5 ps in `shift`; `func` TT and `shift` SS not yet reported, open | top-4 sign-off run, unfinished |
-| flat timing across both levels, every lane copy | 0 or better | `func`: setup -13.3 ps at one endpoint, hold -81.7 ps (SS) and -68.1 ps (FF); `shift`: the script stops, open | `make flat-timing` on lane-4 and top-4 |
+| top setup and hold slack, SS, TT and FF, both modes | 0 or better | setup +17.8 ps (`func`, SS); hold -81.7 ps in `func` (SS), -260.1 ps in `shift` (`scan_out[35]`, SS), open | top-4 sign-off |
+| top slew, clock slew, port buffers | sign-off limits | 4 pins to 397.5 ps (320 ps), one clock pin at 76.1 ps (60 ps), 81 ports unbuffered, open | top-4 sign-off |
+| top DRC, LVS, IR drop, routing | sign-off rules | pass (DRC on 539 sampled windows) | top-4 sign-off |
+| flat timing across both levels, every lane copy | 0 or better | `func`: setup -13.3 ps at one endpoint, hold -81.7 ps (SS) and -68.1 ps (FF); `shift`: hold -276.4 ps (SS) and -222.5 ps (FF), open | `make flat-timing` on lane-4 and top-4 |
 | core clock insertion and skew across both levels | 600 ps, 100 ps | 987.6 ps and 172.0 ps at SS, 635.9 ps and 107.1 ps at FF, open | `make clock-tree` on lane-4 and top-4 |
 | each lane rclk, insertion and skew | 350 ps, 80 ps | 376.2 to 384.6 ps, 21.0 ps at SS, open | `make clock-tree` on lane-4 and top-4 |
 | each of the 16 Gray pointer buses, SS and FF | 1.0 ns, 200 ps bit-to-bit skew | at most 146.4 ps and 45.4 ps at SS, 78.7 ps and 27.4 ps at FF | `make gray-buses` on lane-4 and top-4 |
@@ -35,21 +37,24 @@ The top (run top-4, [record](runs/top_routing.rst)) is routed clean to GDS on th
 | SLVT share of instances | at most 28% | lane 14.23%, top 23.03%, overall 16.41% | `make vt-share` on lane-4 and top-4 |
 | partition utilization | 52% at the start | 52.0% at the floorplan, 57.0% routed, 81.5 x 200.6 um | `make lane-check`, lane-4 sign-off |
 | lane power, workload run at TT | none | 25.50 mW, idle run 0.28 mW (1.1%) | lane-4 sign-off and `signoff run --only power` on both runs |
+| top power, workload run at TT | none | 330.04 mW with the lanes and SRAMs, 31.32 mW of the top's own cells | top-4 sign-off |
+| idle-to-full standard-cell power, both levels | at most 15% | 4.61% (10.84 mW against 235.32 mW) | `make power-ratio-report` on lane-4 and top-4 |
 
-The lane figures come from the layout of run lane-4 (placement of run lane-3 on the RTL of `dd4b0ba`, which differs from the freeze commit `27f2475` only in assertions; flow of `8dd4858`), signed off at commit `23a659c`. The top figures come from run top-4 (the same RTL, placement of run top-3) on the lane-4 views, with the clock tree of `ada479e`. The bench and coverage figures are from commit `f33bb9a` and later, and the mutant figures from the lane-4 sign-off and commit `192a59b` for the top.
+The lane figures come from the layout of run lane-4 (placement of run lane-3 on the RTL of `dd4b0ba`, which differs from the freeze commit `27f2475` only in assertions; flow of `8dd4858`), signed off at commit `23a659c`. The top figures come from run top-4 (the same RTL, placement of run top-3) on the lane-4 views, with the clock tree of `ada479e`, signed off at commit `67fb002`; the flat timing figures in `shift` are from the script of this commit. The bench and coverage figures are from commit `f33bb9a` and later, and the mutant figures from the lane-4 sign-off and commit `192a59b` for the top.
 
-Closed: the specification, interface, design review and reference model; the RTL of both levels at full size, frozen; the testbench with its eight runs, passing at both levels and on both levels' netlists, and 100% coverage; constraints for both levels and modes; the flow through GDS at both levels; the lane's sign-off; scan stitching and the shift simulation of all 36 chains; the floorplan, SLVT, Gray bus, four-state and shift hold checks on the final databases; CI.
+Closed: the specification, interface, design review and reference model; the RTL of both levels at full size, frozen; the testbench with its eight runs, passing at both levels and on both levels' netlists, and 100% coverage; constraints for both levels and modes; the flow through GDS at both levels; the lane's sign-off; a full sign-off run of the top, recorded with every miss listed; scan stitching and the shift simulation of all 36 chains; the floorplan, SLVT, Gray bus, four-state, shift hold and idle-to-full power checks; CI.
 
 Open, each listed in `signoff/pending` with its figure and cause:
-- the top's sign-off: the results of its first full run are in the [record](runs/top_routing.rst);
+- the top's sign-off: hold in both modes, the output hold of `scan_out[35]` and a removal check in `shift`, four slew misses and one clock slew miss, 81 unbuffered ports, and the lane LEF's obstructions;
 - the top's clock insertion (988 ps at SS against 600 ps) and skew (172 ps at SS, 107 ps at FF, against 100 ps), and each lane rclk's insertion (376 to 385 ps against 350 ps);
-- the top's hold, which the SS-balanced tree leaves short at FF, and the global-route stage's hold repair, which ran too long at the top and is off there;
-- flat timing across both levels: hold misses in `func`, one setup path, and the script's `shift` mode, which finds no path out of the lanes;
+- the top's hold repair, which stops short after the tree and ran too long at global route, where it is off;
+- flat timing across both levels: hold misses in both modes and one setup path in `func`;
 - the scan pins at the north edge, whose long hops to two chains' ends cost setup on `scan_in[34]`;
-- the idle-to-full power ratio of the top, whose idle run has not been made (the lane idles at 1.1%);
 - the top's own cell count, three times the locked bar (R18), which needs shared back ends;
 - the alignment of a lane after a buffer restart, which needs a deskew recalibration (R16);
-- an ECO stage on the routed database, which was tried and dropped because its detailed route reran every net.
+- an ECO stage on the routed database: an earlier one on the lane reran every net in detailed routing and was dropped.
+
+`make signoff` has not yet run end to end from a clean checkout. The recorded layouts were built stage by stage with the same targets, holding finished stages with `make -o` where a stage's key changed on an input that does not alter its result (assertion-only RTL changes, a rewritten floorplan database).
 
 ## Tools
 
