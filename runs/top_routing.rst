@@ -117,7 +117,12 @@ In ``shift`` the flat timing script first counted 195,194 endpoints unconstraine
 
 The idle-to-full ratio takes the top's full-load report from its sign-off run below and the idle report from ``signoff run --only power -D workload=test=idle`` on the same GDS (266.75 mW, of which 258.12 mW is in the lanes, counted at their workload power, and the SRAMs). The lanes' own idle and full-load figures are those of run lane-4.
 
-The shift simulation of the top's 36 chains was started on the routed netlist and had not ended when these records were written. It passed on the stitched top of run top-3, whose chains the routed top keeps.
+``make scan-shift-top`` on the routed netlists of both levels (Icarus, 101,054 flops in 36 chains, the longest 7,167, 14,350 shift cycles):
+
+.. code-block:: none
+
+   compile 72.2 s, simulation 4991.1 s, in all 5065.3 s
+   scan shift: 36 chains pass
 
 Sign-off
 --------
@@ -152,4 +157,4 @@ Setup passes at every corner of both modes (+17.8 ps at SS in ``func``). Sign-of
 - ``scan_out[35]`` leaves the APB chain, whose registers hang on the short APB tree, several hundred ps ahead of the core clock's mean arrival from which the tester's hold budget counts.
 - The slew misses are long chain hops and one FIFO net that no repair saw after global route. The clock pin over 60 ps at TT sits at the end of a long leaf of its back end's tree.
 - The top's flow buffers none of its ports, and 81 of them reach logic or a partition pin directly.
-- The lane's LEF is written with ``write_abstract_lef -bloat_occupied_layers``, which blocks the whole outline on every layer that the lane uses, and sign-off finds it differs from the routed lane.
+- The top's database keeps the lane master that its floorplan read from the placed lane's LEF. Its obstructions start at x = 0.768 um on each of the 12 layers that they cover, against 0.757 um in the routed lane's LEF, and reading the routed views from the clock tree on did not replace the master. The pins agree.

@@ -12,7 +12,7 @@ The lane is signed off: run lane-4 passes every check of `signoff run` (`SIGNOFF
 
 The lane (run lane-4, [record](runs/lane_routing.rst)) was rebuilt from its scan stitching with a buffer before each scan output, routed clean and signed off: setup +128.0 ps, hold +4.1 ps, core clock 217.8 ps mean at SS, IR drop 0.25%, 25.50 mW in the workload run and 0.28 mW idle.
 
-The top (run top-4, [record](runs/top_routing.rst)) is routed clean to GDS on the lane-4 views, with the planned trunk from the west pin: a binary tree of buffers along the channel north of the partitions, a tree under each clock gate and each group of registers, and chains that bring every group, the lanes with their internal insertion, to one mean at SS. Across both levels the core clock spreads over 172 ps at SS (707 to 988 ps) and 107 ps at FF, against 936 ps of skew in run top-3, but its insertion misses the 600 ps of the plan: the trunk crosses 656 um of a die that the top's own cells, three times their planned count, widen to 760 um. Setup passes at every corner (+17.8 ps at SS). Hold misses by up to 81.7 ps in `func` and 260.1 ps in `shift`: the chains, balanced at SS, leave the wire-heavy back-end trees apart at FF, the hold repair after the tree stopped short, and the APB chain's last flop reaches `scan_out[35]` far ahead of the core clock's mean. Sign-off also finds four pins over the slew limit, one clock pin over the clock slew limit, 81 ports without a buffer and a lane LEF that differs from the routed lane. Each is listed in `signoff/pending`.
+The top (run top-4, [record](runs/top_routing.rst)) is routed clean to GDS on the lane-4 views, with the planned trunk from the west pin: a binary tree of buffers along the channel north of the partitions, a tree under each clock gate and each group of registers, and chains that bring every group, the lanes with their internal insertion, to one mean at SS. Across both levels the core clock spreads over 172 ps at SS (707 to 988 ps) and 107 ps at FF, against 936 ps of skew in run top-3, but its insertion misses the 600 ps of the plan: the trunk crosses 656 um of a die that the top's own cells, three times their planned count, widen to 760 um. Setup passes at every corner (+17.8 ps at SS). Hold misses by up to 81.7 ps in `func` and 260.1 ps in `shift`: the chains, balanced at SS, leave the wire-heavy back-end trees apart at FF, the hold repair after the tree stopped short, and the APB chain's last flop reaches `scan_out[35]` far ahead of the core clock's mean. Sign-off also finds four pins over the slew limit, one clock pin over the clock slew limit, 81 ports without a buffer, and a lane master in the top's database whose obstructions differ from the routed lane's LEF by 11 nm. Each is listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -45,7 +45,7 @@ The lane figures come from the layout of run lane-4 (placement of run lane-3 on 
 Closed: the specification, interface, design review and reference model; the RTL of both levels at full size, frozen; the testbench with its eight runs, passing at both levels and on both levels' netlists, and 100% coverage; constraints for both levels and modes; the flow through GDS at both levels; the lane's sign-off; a full sign-off run of the top, recorded with every miss listed; scan stitching and the shift simulation of all 36 chains; the floorplan, SLVT, Gray bus, four-state, shift hold and idle-to-full power checks; CI.
 
 Open, each listed in `signoff/pending` with its figure and cause:
-- the top's sign-off: hold in both modes, the output hold of `scan_out[35]` and a removal check in `shift`, four slew misses and one clock slew miss, 81 unbuffered ports, and the lane LEF's obstructions;
+- the top's sign-off: hold in both modes, the output hold of `scan_out[35]` and a removal check in `shift`, four slew misses and one clock slew miss, 81 unbuffered ports, and the lane master's obstructions, kept from the placed lane's LEF;
 - the top's clock insertion (988 ps at SS against 600 ps) and skew (172 ps at SS, 107 ps at FF, against 100 ps), and each lane rclk's insertion (376 to 385 ps against 350 ps);
 - the top's hold repair, which stops short after the tree and ran too long at global route, where it is off;
 - flat timing across both levels: hold misses in both modes and one setup path in `func`;
