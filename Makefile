@@ -33,7 +33,7 @@ lane-placed-views: $(PLACED_LANE_VIEWS)
 lane-abstract: $(LANE_VIEWS)
 
 .PHONY: top top-synth top-scan top-floorplan top-pdn top-gpl top-place top-check \
-  top-stitch top-cts top-grt top-route top-final top-gds
+  top-stitch top-cts top-grt top-route top-eco top-final top-gds
 top: top-gds top-check
 top-synth: $(BUILD)/acq_top/synth.odb
 top-scan: $(BUILD)/acq_top/scan.odb
@@ -46,6 +46,7 @@ top-stitch: $(BUILD)/acq_top/stitch.odb
 top-cts: $(BUILD)/acq_top/shift_hold.odb
 top-grt: $(BUILD)/acq_top/grt.odb
 top-route: $(BUILD)/acq_top/route.odb
+top-eco: $(BUILD)/acq_top/eco.odb
 top-final: $(BUILD)/acq_top/final.odb
 top-gds: $(BUILD)/acq_top/final.gds
 

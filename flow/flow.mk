@@ -224,12 +224,35 @@ $(BUILD)/%/route.key: FORCE $(BUILD)/%/grt.odb $(FLOW_DIR)/detail_route.tcl
 $(BUILD)/%/route.odb: $(BUILD)/%/route.key
 	$(call openroad_stage,$*,route,$(FLOW_DIR)/detail_route.tcl,grt.odb,routed_env)
 
+# port buffers, slew and hold repair on the routed top, in func and then in
+# shift, and routing of the changed nets
+# The detailed router still visits the whole die, so this takes about as
+# long as routing.
+$(BUILD)/acq_top/eco.key: FORCE $(BUILD)/acq_top/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl
+	@$(stamp) $(call level_sdc,acq_top) $(acq_top_SHIFT_SDC) $(call routed_stage_inputs,acq_top)
+
+eco_session = env $(call routed_env,acq_top) STAGE_INPUT=$(abspath $(BUILD)/acq_top/$(1).odb) \
+  STAGE_OUTPUT=$(abspath $(BUILD)/acq_top/$(2).odb) $(4) time -f 'elapsed %e s, peak %M KB' \
+  $(OPENROAD) -no_init -no_splash -exit $(3) > $(BUILD)/acq_top/$(subst .tmp,,$(2)).log 2>&1 \
+  || { tail -30 $(BUILD)/acq_top/$(subst .tmp,,$(2)).log; exit 1; }; \
+  tail -1 $(BUILD)/acq_top/$(subst .tmp,,$(2)).log
+
+$(BUILD)/acq_top/eco.odb: $(BUILD)/acq_top/eco.key
+	@echo "acq_top eco"
+	@$(call eco_session,route,eco_func,$(FLOW_DIR)/eco.tcl,ECO_MODE=func ECO_SDC=$(abspath $(acq_top_SDC)))
+	@$(call eco_session,eco_func,eco_shift,$(FLOW_DIR)/eco.tcl,ECO_MODE=shift ECO_SDC=$(abspath $(acq_top_SHIFT_SDC)))
+	@$(call eco_session,eco_shift,eco.tmp,$(FLOW_DIR)/eco_route.tcl)
+	@mv $(BUILD)/acq_top/eco.tmp.odb $@
+
 # filler, hand-off netlist, DEF and parasitics
-$(BUILD)/%/final.key: FORCE $(BUILD)/%/route.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl
+acq_lane_ROUTED = route.odb
+acq_top_ROUTED = eco.odb
+
+$(BUILD)/%/final.key: FORCE $(BUILD)/%/$$($$*_ROUTED) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl
 	@$(stamp) $(call level_sdc,$*) $(call routed_stage_inputs,$*)
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.key
-	$(call openroad_stage,$*,final,$(FLOW_DIR)/final.tcl,route.odb,routed_env)
+	$(call openroad_stage,$*,final,$(FLOW_DIR)/final.tcl,$($*_ROUTED),routed_env)
 
 $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb
 	@test -f $@

@@ -57,6 +57,7 @@ set clock_cluster_diameter 40
 # timing repair, in ps and percent
 set setup_margin 10
 set hold_margin 15
+set eco_hold_margin 10
 set max_utilization 75
 
 # routing
