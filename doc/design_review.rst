@@ -42,12 +42,12 @@ The plan was reviewed against the requirements by working concrete cases through
      - One timing view of the partition cannot serve both top modes while the rclk test mux sits inside it.
      - high
      - The rclk test muxes move into the top beside each pin, and the partition's ``shift`` SDC creates ``scan_clk`` on both clock pins.
-     - the top's ``signoff run`` timing in ``func`` and ``shift`` on the routed top of run top-4 (``runs/top_routing.rst``). The lane alone passes setup and hold in both modes on its one view (run lane-4, signed off).
+     - the top's ``signoff run`` timing in ``func`` and ``shift`` on the routed top of run top-4 (``runs/top_routing.rst``): with the lane's one view, setup passes in both modes at every corner, and the hold misses come from the top's own tree. The lane alone passes setup and hold in both modes on its one view (run lane-4, signed off).
    * - R7
      - Every fakeram input needs about 50 ps of hold, which would take thousands of hold buffers in the 26 um gap.
      - high
      - Each column's SRAM clock pins are clocked about 60 ps ahead of its back-end registers, and the top's estimate becomes about 25,000 instances.
-     - hold at FF in the top's ``signoff run`` of run top-4, with the hold-buffer count in ``runs/top_routing.rst``: the tree hangs each SRAM clock pin on a buffer of its back end's tree about 60 ps ahead of its registers, and hold repair after the tree inserted 18,543 buffers at the top, mostly on the chains' SI pins. Flat timing on the routed levels puts the SRAM clock pins 689 to 886 ps at SS against 707 to 988 ps for the top's registers.
+     - hold at FF in the top's ``signoff run`` of run top-4, with the hold-buffer count in ``runs/top_routing.rst``: the tree hangs each SRAM clock pin on a buffer of its back end's tree about 60 ps ahead of its registers, and hold repair after the tree inserted 18,543 buffers at the top, mostly on the chains' SI pins. Flat timing on the routed levels puts the SRAM clock pins 689 to 886 ps at SS against 707 to 988 ps for the top's registers. In the top's ``signoff run`` of run top-4 no SRAM input misses hold: the worst is +15.5 ps at SS and +1.3 ps at FF (``u_post7/u_ring_sram`` write data).
    * - R8
      - The first partition outline gave 68% utilization, not 52%, and pushed the trunk past its insertion share.
      - medium

@@ -3,14 +3,25 @@ source $::env(SETTINGS)
 read_db $::env(STAGE_INPUT)
 set_thread_count $::env(THREADS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
 
-# nets without wires
-# Global routing takes only the nets that the repairs left without wires,
-# and the detailed router keeps the wires of the others.
+# Every signal net is routed again. With only the changed nets stripped, the
+# router's first pass found 1.5 million violations and 14,236 nets with
+# unreached pins among the kept wires, and then crashed.
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr stripped
+  }
+}
+puts "eco route: $stripped nets lose their wires"
+
 foreach {layers adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -verbose
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $::env(STAGE_DIR)/eco_congestion.rpt
 detailed_route -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
   -output_drc $::env(STAGE_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $::env(STAGE_OUTPUT)

@@ -225,9 +225,7 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.key
 	$(call openroad_stage,$*,route,$(FLOW_DIR)/detail_route.tcl,grt.odb,routed_env)
 
 # port buffers, slew and hold repair on the routed top, in func and then in
-# shift, and routing of the changed nets
-# The detailed router still visits the whole die, so this takes about as
-# long as routing.
+# shift, and a new route of every signal net
 $(BUILD)/acq_top/eco.key: FORCE $(BUILD)/acq_top/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl
 	@$(stamp) $(call level_sdc,acq_top) $(acq_top_SHIFT_SDC) $(call routed_stage_inputs,acq_top)
 

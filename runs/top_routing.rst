@@ -158,3 +158,37 @@ Setup passes at every corner of both modes (+17.8 ps at SS in ``func``). Sign-of
 - The slew misses are long chain hops and one FIFO net that no repair saw after global route. The clock pin over 60 ps at TT sits at the end of a long leaf of its back end's tree.
 - The top's flow buffers none of its ports, and 81 of them reach logic or a partition pin directly.
 - The top's database keeps the lane master that its floorplan read from the placed lane's LEF. Its obstructions start at x = 0.768 um on each of the 12 layers that they cover, against 0.757 um in the routed lane's LEF, and reading the routed views from the clock tree on did not replace the master. The pins agree.
+
+ECO on the routed top: run top-5
+================================
+
+Run top-5 is run top-4 with the ECO stage (``make top-eco``, ``flow/eco.tcl`` and ``flow/eco_route.tcl``) between detailed routing and the final stage. The stage works on the routed database in three sessions. The first two each extract the routed wires, read the extraction for both corners over a placement estimate (which serves the nets without wires and those that the repair changes), and repair under one mode's constraints. The first, in ``func``, puts a buffer beside every data port, repairs slew and capacitance, and repairs hold to a 10 ps margin. The second does the same in ``shift`` without the port buffers. Each legalizes only the new and resized cells and strips the wires of every net on them. The third routes the top again.
+
+Read this way, the routed top gives the same slack as sign-off (setup +17.8 ps and hold -81.7 ps in ``func``). Without the placement estimate, the hold repair asked the global router about each changed net and had not ended its first pass after 25 minutes. With it, the ``func`` session took 10 minutes:
+
+.. code-block:: none
+
+   eco func: before repair        worst slack max 17.8   worst slack min -81.7   tns min -35704.9
+   RSZ-0027 Inserted 53 BUFx4_ASAP7_75t_L input buffers.   RSZ-0028 Inserted 131 BUFx4_ASAP7_75t_L output buffers.
+   RSZ-0034 Found 2 slew violations.   RSZ-0039 Resized 1 instances.   RSZ-0038 Inserted 1 buffers in 2 nets.
+   RSZ-0046 Found 3720 endpoints with hold violations.   RSZ-0032 Inserted 2537 hold buffers.
+   eco func: 7780 new or resized cells, 13368 nets lose their wires
+   eco func: after repair         worst slack max 3.5    worst slack min 10.0
+   eco shift: before repair       worst slack max 696.3  worst slack min -75.1  tns min -2631.7
+   RSZ-0046 Found 41 endpoints with hold violations.   RSZ-0032 Inserted 292 hold buffers.
+   eco shift: 292 new or resized cells, 576 nets lose their wires
+   eco shift: after repair        worst slack min 10.5
+
+The 2,537 hold insertions of the ``func`` session added 7,594 BUFx2 cells, since one insertion can be a chain; with the port buffers, one upsized flop and one slew buffer, 7,780 cells changed. Setup fell from +17.8 to +3.5 ps on the placement estimate of the new nets. The worst ``shift`` hold path before its repair was the ``apb_prdata[2]`` output: the port buffers and the ``func`` repair had already lengthened the path to ``scan_out[35]``.
+
+Routing the changed nets alone failed. Global routing took the 13,929 stripped nets (58,525 um, 16 s, no overflow), but the detailed router visits every region of the die whatever it has to route, and at the top it did not keep the other nets' wires:
+
+.. code-block:: none
+
+   Completing 40% with 1550814 violations.
+   Error: u_post0/u_magnitude/_0355_ 1 pin not visited #guides = 13      (14,236 such nets)
+   Error: checkConnectivity break, net lane2_data[24]
+   Command terminated by signal 11
+   elapsed 3619.74 s, peak 27819372 KB
+
+An ECO on run lane-4 with two hold buffers had shown the first half of this: pin access (8 minutes at four threads) and a first pass over the whole lane at 20 GB, after which it was stopped. ``flow/eco_route.tcl`` therefore strips every signal net of the repaired top and routes it again from a new global route, as the routing stages do. That run's global route took 176,474 nets with no overflow (1,104,831 um); its detailed route had not ended when these records were written, so run top-5 has no GDS or sign-off figures yet.

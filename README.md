@@ -52,7 +52,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - the scan pins at the north edge, whose long hops to two chains' ends cost setup on `scan_in[34]`;
 - the top's own cell count, three times the locked bar (R18), which needs shared back ends;
 - the alignment of a lane after a buffer restart, which needs a deskew recalibration (R16);
-- an ECO stage on the routed database: an earlier one on the lane reran every net in detailed routing and was dropped.
+- the top's ECO stage (run top-5): its repairs take hold to +10 ps in both modes on the routed wires of run top-4, but routing only the changed nets crashed, and the stage's full new route had not finished at this commit, so run top-5 has no GDS or sign-off yet.
 
 `make signoff` has not yet run end to end from a clean checkout. The recorded layouts were built stage by stage with the same targets, holding finished stages with `make -o` where a stage's key changed on an input that does not alter its result (assertion-only RTL changes, a rewritten floorplan database).
 
@@ -62,9 +62,9 @@ The project needs the `signoff` command, which is its sign-off: only `SIGNOFF PA
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing what is missing. It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and its failing case, `signoff run --early` on the placed lane and on the top's synthesized netlist, and the project's checks that need no routed database, each beside its failing case. A clean run of commit `23a659c` passed in 21 minutes on this machine type, beside the top's detailed routing.
+The test command is `make ci`, which `.ci/run` calls after installing what is missing. It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and its failing case, `signoff run --early` on the placed lane and on the top's synthesized netlist, and the project's checks that need no routed database, each beside its failing case. A clean run of commit `057fc81` passed in 18 minutes on this machine type, beside the top's ECO routing.
 
-Each stage of each level has its own target: `make lane-synth`, `lane-scan`, `lane-floorplan`, `lane-pdn`, `lane-gpl`, `lane-place`, `lane-check`, `lane-stitch`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-gds`, `lane-abstract`, and the same with `top-`. A stage is redone only when the content of its inputs or the thread count changes. `THREADS` sets the thread count (8 by default), and results repeat only at a fixed count. `make signoff` rebuilds both levels to GDS, runs `signoff run --record` on the lane and then on the top, and runs the project's own checks (`make own-checks`). It takes several hours. `make cases` regenerates the bench's expected results from the reference model, and `make session LEVEL=acq_lane STAGE=cts SCRIPT=file.tcl` runs a script on a stage's database with the flow's libraries.
+Each stage of each level has its own target: `make lane-synth`, `lane-scan`, `lane-floorplan`, `lane-pdn`, `lane-gpl`, `lane-place`, `lane-check`, `lane-stitch`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-gds`, `lane-abstract`, and the same with `top-`, where `top-eco` repairs the routed top (port buffers, slew, hold in both modes) and routes it again ahead of `top-final`. A stage is redone only when the content of its inputs or the thread count changes. `THREADS` sets the thread count (8 by default), and results repeat only at a fixed count. `make signoff` rebuilds both levels to GDS, runs `signoff run --record` on the lane and then on the top, and runs the project's own checks (`make own-checks`). It takes several hours. `make cases` regenerates the bench's expected results from the reference model, and `make session LEVEL=acq_lane STAGE=cts SCRIPT=file.tcl` runs a script on a stage's database with the flow's libraries.
 
 The project's own checks cover what `signoff` does not measure. Each lists its misses as `MISS key figure` and fails on a miss or when it cannot run.
 
