@@ -177,6 +177,18 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
      - 164,872
      - 21,391
      - `top_routing.rst <top_routing.rst>`_
+   * - top-5
+     - ``acq_top``
+     - ECO stage on the routed top-4
+     - ECO repair, routed wires and placement estimate; new route unfinished
+     - +3.5
+     -
+     - +10.0
+     - 0 (global)
+     - not routed
+     - 172,943
+     -
+     - `top_routing.rst <top_routing.rst>`_
 
 The lane's placed outline is 81.8 x 201.2 um at 52.2% utilization, with 16.4% SLVT instances. The top's own cells are 26.6% SLVT, and its design area of 184,529 um2 (70% of the core) includes the partitions and SRAMs, so its own cells take about 19,400 um2. The first synthesis of both levels, by unit, is in `sizing.rst <sizing.rst>`_.
 
