@@ -40,7 +40,7 @@ The top (run top-4, [record](runs/top_routing.rst)) is routed clean to GDS on th
 | top power, workload run at TT | none | 330.04 mW with the lanes and SRAMs, 31.32 mW of the top's own cells | top-4 sign-off |
 | idle-to-full standard-cell power, both levels | at most 15% | 4.61% (10.84 mW against 235.32 mW) | `make power-ratio-report` on lane-4 and top-4 |
 
-The lane figures come from the layout of run lane-4 (placement of run lane-3 on the RTL of `dd4b0ba`, which differs from the freeze commit `27f2475` only in assertions; flow of `8dd4858`), signed off at commit `23a659c`. The top figures come from run top-4 (the same RTL, placement of run top-3) on the lane-4 views, with the clock tree of `ada479e`, signed off at commit `67fb002`; the flat timing figures in `shift` are from the script of this commit. The bench and coverage figures are from commit `f33bb9a` and later, and the mutant figures from the lane-4 sign-off and commit `192a59b` for the top.
+The lane figures come from the layout of run lane-4 (placement of run lane-3 on the RTL of `dd4b0ba`, which differs from the freeze commit `27f2475` only in assertions; flow of `8dd4858`), signed off at commit `23a659c`. The top figures come from run top-4 (the same RTL, placement of run top-3) on the lane-4 views, with the clock tree of `ada479e`, signed off at commit `67fb002`; the flat timing figures in `shift` are from the script of commit `9fe9c6c`. The bench and coverage figures are from commit `f33bb9a` and later, and the mutant figures from the lane-4 sign-off and commit `192a59b` for the top.
 
 Closed: the specification, interface, design review and reference model; the RTL of both levels at full size, frozen; the testbench with its eight runs, passing at both levels and on both levels' netlists, and 100% coverage; constraints for both levels and modes; the flow through GDS at both levels; the lane's sign-off; a full sign-off run of the top, recorded with every miss listed; scan stitching and the shift simulation of all 36 chains; the floorplan, SLVT, Gray bus, four-state, shift hold and idle-to-full power checks; CI.
 
