@@ -132,21 +132,60 @@ session:
 	  $(OPENROAD) -no_init -no_splash $(if $(SCRIPT),-exit $(SCRIPT))
 
 # full sign-off
-# Both levels are rebuilt to GDS and signed off, the lane first because the
-# top reads its report, and their figures are recorded in runs/signoff.csv.
-# The project's own checks run beside them. A failing check stops none of
-# the others, and the target fails at the end if any did.
-.PHONY: signoff
-signoff: lane-gds lane-abstract top-gds
-	@mkdir -p $(BUILD)/signoff
-	@status=0; \
-	for level in acq_lane acq_top; do \
-	  echo "signoff $$level"; \
-	  $(SIGNOFF_RUN) --record signoff/$$level.toml > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
-	  tail -1 $(BUILD)/signoff/$$level.log; \
-	done; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+# Both levels are rebuilt to GDS and signed off, and their figures are
+# recorded in runs/signoff.csv. The project's own checks run beside them.
+# The steps run side by side as far as their inputs allow (the lane's
+# sign-off and checks while the top is built, the top's checks beside its
+# sign-off), at most SIGNOFF_JOBS at once. The check that runs its own power
+# sign-offs waits for the top's sign-off, so that two sign-offs of the top
+# never share the memory. A failing step stops none of the others: each
+# writes its exit status, and the target fails at the end if any step failed
+# or wrote none.
+SIGNOFF_JOBS ?= 2
+SIGNOFF_DIR = $(BUILD)/signoff
+SIGNOFF_CHECKS = lane-floorplan-check top-floorplan-check checks scan-shift-lane scan-shift-top test-scan-stitch \
+  test-scan-shift flat-timing clock-tree gray-buses
+SIGNOFF_STEPS = signoff-acq_lane signoff-acq_top $(addprefix check-,$(SIGNOFF_CHECKS))
+
+# $(call signoff_step,name,command) runs a step into its log and keeps its
+# exit status beside it.
+signoff_step = @mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/$(1).status; echo "start $(1)"; \
+  $(2) > $(SIGNOFF_DIR)/$(1).log 2>&1; status=$$?; echo $$status > $(SIGNOFF_DIR)/$(1).status; \
+  echo "end $(1): exit $$status"; tail -3 $(SIGNOFF_DIR)/$(1).log
+
+.PHONY: signoff signoff-steps $(SIGNOFF_STEPS)
+signoff:
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(SIGNOFF_DIR)/*.status
+	-@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-steps
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	  result=$$(cat $(SIGNOFF_DIR)/$$step.status 2>/dev/null || echo none); \
+	  echo "$$step: exit $$result"; [ "$$result" = 0 ] || status=1; \
+	done; exit $$status
+
+signoff-steps: $(SIGNOFF_STEPS)
+
+signoff-acq_lane: lane-gds lane-abstract
+	$(call signoff_step,$@,$(SIGNOFF_RUN) --record signoff/acq_lane.toml)
+
+# The top's power check counts its lanes by the lane's report.
+signoff-acq_top: top-gds | signoff-acq_lane
+	$(call signoff_step,$@,$(SIGNOFF_RUN) --record signoff/acq_top.toml)
+
+check-lane-floorplan-check: lane-gds
+	$(call signoff_step,$@,$(MAKE) --no-print-directory $(BUILD)/acq_lane/final_floorplan_check.rpt)
+
+check-top-floorplan-check: top-gds
+	$(call signoff_step,$@,$(MAKE) --no-print-directory $(BUILD)/acq_top/final_floorplan_check.rpt)
+
+check-checks: lane-gds top-gds | signoff-acq_top
+	$(call signoff_step,$@,$(MAKE) --no-print-directory checks)
+
+check-scan-shift-lane check-test-scan-stitch check-test-scan-shift: lane-gds
+	$(call signoff_step,$@,$(MAKE) --no-print-directory $(@:check-%=%))
+
+check-scan-shift-top check-flat-timing check-clock-tree check-gray-buses: lane-gds top-gds
+	$(call signoff_step,$@,$(MAKE) --no-print-directory $(@:check-%=%))
 
 # the project's own checks beside the sign-off
 # Each runs even when an earlier one fails, and the target fails at the end
