@@ -95,6 +95,11 @@ orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
 $(BUILD)/acq_top/elaborate.key: $(PLACED_LANE_VIEWS)
 
+# The top's stages from the clock tree on read the routed lane's views, so
+# those are made first. They are order-only here, because each key hashes
+# them already and its content must not change with this list.
+$(foreach stage,cts shift_hold grt route eco final,$(BUILD)/acq_top/$(stage).key): | $(LANE_VIEWS)
+
 $(BUILD)/%/elaborate.key: FORCE $(RTL_FILES) $(FLOW_DIR)/%/orfs.mk
 	@$(stamp) $(call place_macro_files,$*)
 
