@@ -21,6 +21,9 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/eco_$mode.spef
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
+if {$mode eq "shift"} {
+  open_clock_gates_in_shift $scan_enable_port
+}
 set_propagated_clock [all_clocks]
 # The placement estimate serves the nets without wires and those that the
 # repair changes. Without it the repair asked the global router about each
@@ -49,6 +52,13 @@ if {$mode eq "func"} {
 
 # slew and capacitance on the extracted wires
 repair_design
+
+# setup repair in func
+# On run top-5 the port buffers and the new route left 15 endpoints behind
+# res_ready 6.9 ps short of setup at SS, which no repair had looked at.
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+}
 
 # hold repair
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization

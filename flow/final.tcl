@@ -37,9 +37,15 @@ foreach inst [$block getInsts] {
 write_verilog -remove_cells [lsort -unique $physical] $::env(STAGE_DIR)/final.v
 
 # extracted timing
+# The extraction is read back for each corner before the constraints, so that
+# the summary is that of the routed wires and the port budgets count from the
+# register at the mean arrival with its wires.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(STAGE_DIR)/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(STAGE_DIR)/final.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(STAGE_DIR)/final.spef
 source $::env(FLOW_DIR)/report.tcl

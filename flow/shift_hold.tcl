@@ -14,6 +14,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # repaired for hold here, under the shift constraints.
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
+open_clock_gates_in_shift $scan_enable_port
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min -digits 1

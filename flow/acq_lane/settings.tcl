@@ -48,7 +48,9 @@ set clock_cluster_diameter 40
 
 # timing repair, in ps and percent
 set setup_margin 10
-set hold_margin 15
+# Hold is repaired before routing on estimated wires: with 15 ps, run lane-5
+# ended 1.2 ps short of removal at FF in shift once routed.
+set hold_margin 25
 set max_utilization 75
 
 # routing

@@ -57,7 +57,9 @@ set clock_cluster_diameter 40
 # timing repair, in ps and percent
 set setup_margin 10
 set hold_margin 15
-set eco_hold_margin 10
+# The ECO's hold margin covers the change that its full new route brings:
+# with 10 ps, run top-5 ended up to 16.5 ps short at FF after routing.
+set eco_hold_margin 25
 set max_utilization 75
 
 # routing
