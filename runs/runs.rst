@@ -189,6 +189,42 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
      - 172,943
      -
      - `top_routing.rst <top_routing.rst>`_
+   * - top-5
+     - ``acq_top``
+     - same, timing groups signed off at ``51866a5``
+     - GDS after the ECO's full new route; sign-off timing groups, FAIL
+     - -6.9
+     - -50.1
+     - -207.2
+     - 0
+     - 0 (router)
+     - 172,943
+     -
+     - `top_routing.rst <top_routing.rst>`_
+   * - lane-5
+     - ``acq_lane``
+     - ``make signoff`` from a clean checkout of ``51866a5``, resumed at ``44ab15a``
+     - sign-off, FAIL
+     - +154.3
+     - 0.0
+     - -1.2
+     - 0
+     - pass
+     - 62,633
+     - 8,920
+     - `make_signoff.rst <make_signoff.rst>`_
+   * - top-6
+     - ``acq_top``
+     - same run, on the lane-5 views
+     - detailed route (first), then ECO repair
+     - -5.3 (ECO, before repair)
+     -
+     - -78.1 before, +10.0 after the ECO's ``func`` repair
+     - 0
+     - 0 (router)
+     -
+     -
+     - `make_signoff.rst <make_signoff.rst>`_
 
 The lane's placed outline is 81.8 x 201.2 um at 52.2% utilization, with 16.4% SLVT instances. The top's own cells are 26.6% SLVT, and its design area of 184,529 um2 (70% of the core) includes the partitions and SRAMs, so its own cells take about 19,400 um2. The first synthesis of both levels, by unit, is in `sizing.rst <sizing.rst>`_.
 

@@ -70,7 +70,7 @@ Detailed routing took 2 hours 13 minutes and 21 GB at eight threads, from 31,438
    route:  elapsed 7998.12 s, peak 20995408 KB
    final:  summary: setup wns 87.0 ps, tns 0.0 ps, hold wns -159.7 ps, 164872 cells, 24 macros, 21582 scan flops, slvt 23.0%
 
-The routed layout is pictured in ``acq_top_routed.png`` (from ``final.gds`` by ``flow/gds_image.py``).
+The routed layout of run top-4 was pictured in ``acq_top_routed.png`` (from ``final.gds`` by ``flow/gds_image.py``); that picture now shows run top-5 (below), whose floorplan and placement are the same.
 
 Clock insertion and skew across both levels
 -------------------------------------------
@@ -191,4 +191,31 @@ Routing the changed nets alone failed. Global routing took the 13,929 stripped n
    Command terminated by signal 11
    elapsed 3619.74 s, peak 27819372 KB
 
-An ECO on run lane-4 with two hold buffers had shown the first half of this: pin access (8 minutes at four threads) and a first pass over the whole lane at 20 GB, after which it was stopped. ``flow/eco_route.tcl`` therefore strips every signal net of the repaired top and routes it again from a new global route, as the routing stages do. That run's global route took 176,474 nets with no overflow (1,104,831 um); its detailed route had not ended when these records were written, so run top-5 has no GDS or sign-off figures yet.
+An ECO on run lane-4 with two hold buffers had shown the first half of this: pin access (8 minutes at four threads) and a first pass over the whole lane at 20 GB, after which it was stopped. ``flow/eco_route.tcl`` therefore strips every signal net of the repaired top and routes it again from a new global route, as the routing stages do. That run's global route took 176,474 nets with no overflow (1,104,831 um). Its detailed route took 2 hours 50 minutes and 24.9 GB at eight threads, beside the clean ``make signoff`` run of ``runs/make_signoff.rst`` (up to 24 threads on the 15 cores for its first hour), and ended with no violation at 839,663 um of wire.
+
+Run top-5 was then signed off in the timing groups alone, ``signoff run --only parasitics,slack,electrical,clocks,macros`` at commit ``51866a5`` (44 minutes):
+
+.. code-block:: none
+
+   FAIL  electrical   11 of 14 items passed
+         fail pending/port_buffers: nothing fails under the pending row acq_top:electrical:port_buffers: remove the row
+         fail slew/func/SS: 4 pins over; worst u_column0/_1626_/Y 0.3797 ns (at most 0.32), u_column7/_1632_/Y 0.3546 ns
+   FAIL  slack        34 of 45 items passed
+         fail setup/func/SS: -0.006882 ns, res_ready to u_result_fifo/res_data[8]$_SDFFE_PN0P_/D; 15 of 47183 endpoints miss
+         fail hold/func/SS: -0.000166 ns, u_post0/u_ring_writer/beat_data[63] to even_beat[63]; 1 of 47130 endpoints miss
+         fail hold/func/TT: -0.00531 ns; 2 of 47130 endpoints miss
+         fail hold/func/FF: -0.012266 ns, u_result_fifo/entry[18][32] to entry[22][5] SI; 102 of 47130 endpoints miss
+         fail output_hold/shift/SS: -0.20724 ns, u_apb_slave/request_address[8] to scan_out[35]; 1 of 131 endpoints miss
+         fail hold/shift/FF: -0.016483 ns, scan_in[33] to u_post6/u_fft/u_stage3/delay_im[1][45] SI; 106 of 47130 endpoints miss
+         fail removal/shift/FF: -0.00521 ns, core_rst_n to u_core_reset_sync/sync_stage2; 2 of 4 endpoints miss
+   open  clocks       slew/func/TT and slew/shift/TT: 82.223 ps (at most 60), u_post7/u_accumulator/sram_write_enable CLK
+   open  macros       lef/acq_lane: 12 differences from the LEF that the layout was made with (the obstructions)
+   SIGNOFF FAIL acq_top (not signed off): 1 passed; failed: slack, electrical; open: macros, clocks
+
+Against run top-4, the ECO took hold from -81.7 ps over 1,160 endpoints to -12.3 ps over 102 in ``func`` and buffered every port. What is left has three causes:
+
+- The full new route moves every wire. The ECO repaired to a 10 ps margin on the old wires and a placement estimate of the new nets, and the new route took up to 22 ps of it at FF in ``func``. Commit ``fcedcb6`` raises the margin to 25 ps.
+- The ECO repaired no setup, and the port buffer on ``res_ready`` with the new route left 15 endpoints 6.9 ps short at SS. Commit ``fcedcb6`` repairs setup in ``func`` ahead of hold.
+- In ``shift`` the flow's repairs left the registers behind the kit's clock gates untimed: with ``scan_en`` held at 1 on its port, OpenSTA passes no rising edge through a gate whose SE is 1. A session on run top-5's final database with the ``shift`` constraints found no path at all to ``scan_out[35]``; with ``scan_en`` held on the scan flops' SE pins alone, as ``scripts/flat_timing.tcl`` does, it reported the sign-off miss (-225.9 ps at SS, against sign-off's -207.2 ps, the two reading the mean clock arrival from registers 18 ps apart) and the FF misses behind the back ends' gates. The ``scan_out[35]`` flop sits behind the APB slave's gate on the short APB tree, about 320 ps ahead of the core clock's mean, from which the tester's budget counts. Commit ``fcedcb6`` holds ``scan_en`` so in the ``shift`` repairs (``open_clock_gates_in_shift`` in ``flow/load.tcl``).
+
+The same session showed that reading the constraints before or after the extracted wires moves the mean-arrival register by about 4 ps at the top and 0.03 ps in the lane, so the flow keeps its order. The routed layout of run top-5 is pictured in ``acq_top_routed.png``.

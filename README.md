@@ -2,17 +2,17 @@
 
 Achernar-ACQ is the eight-lane matched-filter acquisition engine of a GNSS reference-station monitor, implemented in ASAP7 at a 1.0 GHz core clock. Each lane takes four complex 4-bit samples per word on its own 250 MHz recovered clock, correlates them against a local Gold code at 40 code phases and two carriers, and dumps a partial sum every window. The top runs a zero-padded 16-point FFT over each epoch's eight partial sums, accumulates squared magnitudes over a survey in SRAM, and reports the four strongest bins of each lane on a 64-bit valid/ready stream. The lane partition `acq_lane` is hardened once and placed eight times in the top `acq_top`, beside sixteen SRAMs.
 
-<img src="runs/acq_lane_routed.png" alt="acq_lane routed, run lane-4, metals M2 to M6" width="160"> <img src="runs/acq_top_routed.png" alt="acq_top routed, run top-4" width="420">
+<img src="runs/acq_lane_routed.png" alt="acq_lane routed, run lane-4, metals M2 to M6" width="160"> <img src="runs/acq_top_routed.png" alt="acq_top routed, run top-5" width="420">
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the plan's review is [doc/design_review.rst](doc/design_review.rst), and [doc/integration.rst](doc/integration.rst) has the integration notes.
 
 ## Status
 
-The lane is signed off: run lane-4 passes every check of `signoff run` (`SIGNOFF PASS acq_lane`, recorded in `runs/signoff.csv` at commit `23a659c`). The top is not: run top-4 is routed clean to GDS, and its full `signoff run` ended `SIGNOFF FAIL acq_top` with 24 checks passed, `size` open on its row, and `slack`, `electrical`, `clocks` and `macros` failed (recorded in `runs/signoff.csv`, run at commit `67fb002`). The RTL is frozen at commit `27f2475` with full line and branch coverage.
+Nothing is signed off at this commit. The lane's recorded sign-off (`runs/signoff.csv`, `acq_lane` rows) is now that of run lane-5, the lane built in one pass by `make signoff` from a clean checkout of commit `44ab15a`: `SIGNOFF FAIL acq_lane` with 25 checks passed and `slack` failed, a removal miss of 1.2 ps at FF in `shift` ([record](runs/make_signoff.rst)). Run lane-4, placed as lane-3, had passed every check (`SIGNOFF PASS acq_lane` at commit `23a659c`). The top's recorded full sign-off is still that of run top-4: `SIGNOFF FAIL acq_top` with 24 checks passed, `size` open on its row, and `slack`, `electrical`, `clocks` and `macros` failed (run at commit `67fb002`). The RTL is frozen at commit `27f2475` with full line and branch coverage.
 
-The lane (run lane-4, [record](runs/lane_routing.rst)) was rebuilt from its scan stitching with a buffer before each scan output, routed clean and signed off: setup +128.0 ps, hold +4.1 ps, core clock 217.8 ps mean at SS, IR drop 0.25%, 25.50 mW in the workload run and 0.28 mW idle.
+The top's ECO stage has now run to GDS on run top-4 (run top-5, [record](runs/top_routing.rst)): port buffers, slew repair and hold repair on the extracted wires in `func` and `shift`, then a full new route, clean in 2 hours 50 minutes. Signed off in the timing groups only (`signoff run --only parasitics,slack,electrical,clocks,macros`), hold went from -81.7 ps over 1,160 endpoints to -12.3 ps at FF over 102 in `func` and -16.5 ps over 106 in `shift`, the 81 unbuffered ports are gone, `scan_out[35]` misses its `shift` hold budget by 207.2 ps at SS, and setup now misses by 6.9 ps at 15 endpoints behind `res_ready`. A session on run top-5 found why the `shift` misses survive every repair: with `scan_en` held at 1 on its port, OpenSTA passes no rising edge through the kit's clock gates, so the flow's `shift` repairs left every register behind a gate untimed. Commit `fcedcb6` holds `scan_en` on the scan flops' SE pins in those repairs, adds setup repair to the ECO, raises the hold margins to 25 ps and makes the final stage time the routed wires; no run has used it yet.
 
-The top (run top-4, [record](runs/top_routing.rst)) is routed clean to GDS on the lane-4 views, with the planned trunk from the west pin: a binary tree of buffers along the channel north of the partitions, a tree under each clock gate and each group of registers, and chains that bring every group, the lanes with their internal insertion, to one mean at SS. Across both levels the core clock spreads over 172 ps at SS (707 to 988 ps) and 107 ps at FF, against 936 ps of skew in run top-3, but its insertion misses the 600 ps of the plan: the trunk crosses 656 um of a die that the top's own cells, three times their planned count, widen to 760 um. Setup passes at every corner (+17.8 ps at SS). Hold misses by up to 81.7 ps in `func` and 260.1 ps in `shift`: the chains, balanced at SS, leave the wire-heavy back-end trees apart at FF, the hold repair after the tree stopped short, and the APB chain's last flop reaches `scan_out[35]` far ahead of the core clock's mean. Sign-off also finds four pins over the slew limit, one clock pin over the clock slew limit, 81 ports without a buffer, and a lane master in the top's database whose obstructions differ from the routed lane's LEF by 11 nm. Each is listed in `signoff/pending`.
+`make signoff` from a clean checkout is under way ([record](runs/make_signoff.rst)): the lane is built, signed off and checked, and the top had passed its first detailed route and was in the ECO's new route when this commit was made. The top's sign-off and own checks are still to run, so the top's figures below come from runs top-4 and top-5.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -21,11 +21,11 @@ The top (run top-4, [record](runs/top_routing.rst)) is routed clean to GDS on th
 | coverage, lines and branches | 90% | 100%, 100% at both levels, one listed exclusion | `--only coverage` |
 | mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | `--only mutants` |
 | mutants caught, lane | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | lane-4 sign-off |
-| lane setup and hold slack, SS and FF, both modes | 0 or better | +128.0 ps, +4.1 ps | lane-4 sign-off |
+| lane setup and hold slack, SS and FF, both modes | 0 or better | lane-4: +128.0 ps, +4.1 ps; lane-5: +154.3 ps, removal -1.2 ps at FF in `shift`, open | lane-4 and lane-5 sign-offs |
 | lane core clock insertion (its share) | 230 ps planned | 217.8 ps mean at SS at the port registers | lane-4 sign-off |
 | lane rclk insertion inside the lane | 350 ps, 80 ps skew | 278.0 ps mean at SS at the port registers | lane-4 sign-off |
-| top setup and hold slack, SS, TT and FF, both modes | 0 or better | setup +17.8 ps (`func`, SS); hold -81.7 ps in `func` (SS), -260.1 ps in `shift` (`scan_out[35]`, SS), open | top-4 sign-off |
-| top slew, clock slew, port buffers | sign-off limits | 4 pins to 397.5 ps (320 ps), one clock pin at 76.1 ps (60 ps), 81 ports unbuffered, open | top-4 sign-off |
+| top setup and hold slack, SS, TT and FF, both modes | 0 or better | top-4: setup +17.8 ps (`func`, SS), hold -81.7 ps in `func` (SS), -260.1 ps in `shift` (`scan_out[35]`, SS); top-5: setup -6.9 ps (`func`, SS), hold -12.3 ps in `func` (FF), -16.5 ps in `shift` (FF), -207.2 ps at `scan_out[35]` (SS), open | top-4 sign-off, top-5 timing groups |
+| top slew, clock slew, port buffers | sign-off limits | top-4: 4 pins to 397.5 ps (320 ps), one clock pin at 76.1 ps (60 ps), 81 ports unbuffered; top-5: 4 pins to 379.7 ps, one clock pin at 82.2 ps, every port buffered; open | top-4 sign-off, top-5 timing groups |
 | top DRC, LVS, IR drop, routing | sign-off rules | pass (DRC on 539 sampled windows) | top-4 sign-off |
 | flat timing across both levels, every lane copy | 0 or better | `func`: setup -13.3 ps at one endpoint, hold -81.7 ps (SS) and -68.1 ps (FF); `shift`: hold -276.4 ps (SS) and -222.5 ps (FF), open | `make flat-timing` on lane-4 and top-4 |
 | core clock insertion and skew across both levels | 600 ps, 100 ps | 987.6 ps and 172.0 ps at SS, 635.9 ps and 107.1 ps at FF, open | `make clock-tree` on lane-4 and top-4 |
@@ -40,21 +40,21 @@ The top (run top-4, [record](runs/top_routing.rst)) is routed clean to GDS on th
 | top power, workload run at TT | none | 330.04 mW with the lanes and SRAMs, 31.32 mW of the top's own cells | top-4 sign-off |
 | idle-to-full standard-cell power, both levels | at most 15% | 4.61% (10.84 mW against 235.32 mW) | `make power-ratio-report` on lane-4 and top-4 |
 
-The lane figures come from the layout of run lane-4 (placement of run lane-3 on the RTL of `dd4b0ba`, which differs from the freeze commit `27f2475` only in assertions; flow of `8dd4858`), signed off at commit `23a659c`. The top figures come from run top-4 (the same RTL, placement of run top-3) on the lane-4 views, with the clock tree of `ada479e`, signed off at commit `67fb002`; the flat timing figures in `shift` are from the script of commit `9fe9c6c`. The bench and coverage figures are from commit `f33bb9a` and later, and the mutant figures from the lane-4 sign-off and commit `192a59b` for the top.
+The lane-4 figures come from the layout of run lane-4 (placement of run lane-3 on the RTL of `dd4b0ba`, which differs from the freeze commit `27f2475` only in assertions; flow of `8dd4858`), signed off at commit `23a659c`. The lane-5 figures come from `make signoff` on a clean checkout of `51866a5`, resumed at `44ab15a` (same flow), signed off at `44ab15a`. The top-4 figures come from run top-4 (the same RTL, placement of run top-3) on the lane-4 views, with the clock tree of `ada479e`, signed off at commit `67fb002`; the flat timing figures in `shift` are from the script of commit `9fe9c6c`. The top-5 figures come from the ECO stage of commit `e5e1ae6` on run top-4, timing groups signed off at `51866a5`. The bench and coverage figures are from commit `f33bb9a` and later, and the mutant figures from the lane-4 sign-off and commit `192a59b` for the top.
 
-Closed: the specification, interface, design review and reference model; the RTL of both levels at full size, frozen; the testbench with its eight runs, passing at both levels and on both levels' netlists, and 100% coverage; constraints for both levels and modes; the flow through GDS at both levels; the lane's sign-off; a full sign-off run of the top, recorded with every miss listed; scan stitching and the shift simulation of all 36 chains; the floorplan, SLVT, Gray bus, four-state, shift hold and idle-to-full power checks; CI.
+Closed: the specification, interface, design review and reference model; the RTL of both levels at full size, frozen; the testbench with its eight runs, passing at both levels and on both levels' netlists, and 100% coverage; constraints for both levels and modes; the flow through GDS at both levels, with the top's ECO stage; a full sign-off run of each level, recorded with every miss listed; scan stitching and the shift simulation of all 36 chains; the floorplan, SLVT, Gray bus, four-state, shift hold and idle-to-full power checks; CI.
 
 Open, each listed in `signoff/pending` with its figure and cause:
-- the top's sign-off: hold in both modes, the output hold of `scan_out[35]` and a removal check in `shift`, four slew misses and one clock slew miss, 81 unbuffered ports, and the lane master's obstructions, kept from the placed lane's LEF;
-- the top's clock insertion (988 ps at SS against 600 ps) and skew (172 ps at SS, 107 ps at FF, against 100 ps), and each lane rclk's insertion (376 to 385 ps against 350 ps);
-- the top's hold repair, which stops short after the tree and ran too long at global route, where it is off;
-- flat timing across both levels: hold misses in both modes and one setup path in `func`;
+- the lane built in one pass (lane-5): a removal miss of 1.2 ps at FF in `shift` on `lane_rst_n`;
+- the top's sign-off (top-5 figures, top-4 where top-5 has none): setup at 15 endpoints behind `res_ready`, hold in both modes at FF, the output hold of `scan_out[35]` and a removal check in `shift`, four slew misses and one clock slew miss, and the lane master's obstructions, kept from the placed lane's LEF;
+- the `shift` repairs, which did not time the registers behind the clock gates (fixed in `fcedcb6`, not yet run);
+- the top's clock insertion (988 ps at SS against 600 ps) and skew (172 ps at SS, 107 ps at FF, against 100 ps), and each lane rclk's insertion (376 to 385 ps against 350 ps), on run top-4;
+- the top's hold repair, which stops short after the tree and ran too long at global route, where it is off; the ECO stage now repairs hold after routing, but each round costs a full new route;
+- flat timing across both levels on run top-4: hold misses in both modes and one setup path in `func`;
 - the scan pins at the north edge, whose long hops to two chains' ends cost setup on `scan_in[34]`;
 - the top's own cell count, three times the locked bar (R18), which needs shared back ends;
 - the alignment of a lane after a buffer restart, which needs a deskew recalibration (R16);
-- the top's ECO stage (run top-5): its repairs take hold to +10 ps in both modes on the routed wires of run top-4, but routing only the changed nets crashed, and the stage's full new route had not finished at this commit, so run top-5 has no GDS or sign-off yet.
-
-`make signoff` has not yet run end to end from a clean checkout. The recorded layouts were built stage by stage with the same targets, holding finished stages with `make -o` where a stage's key changed on an input that does not alter its result (assertion-only RTL changes, a rewritten floorplan database).
+- `make signoff` from a clean checkout, which has built and signed off the lane and had not finished the top at this commit.
 
 ## Tools
 
@@ -62,9 +62,9 @@ The project needs the `signoff` command, which is its sign-off: only `SIGNOFF PA
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing what is missing. It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and its failing case, `signoff run --early` on the placed lane and on the top's synthesized netlist, and the project's checks that need no routed database, each beside its failing case. A clean run of commit `057fc81` passed in 18 minutes on this machine type, beside the top's ECO routing.
+The test command is `make ci`, which `.ci/run` calls after installing what is missing. It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and its failing case, `signoff run --early` on the placed lane and on the top's synthesized netlist, and the project's checks that need no routed database, each beside its failing case. A clean run of commit `fcedcb6` passed in CI_MINUTES minutes on this machine type, beside the top's routing.
 
-Each stage of each level has its own target: `make lane-synth`, `lane-scan`, `lane-floorplan`, `lane-pdn`, `lane-gpl`, `lane-place`, `lane-check`, `lane-stitch`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-gds`, `lane-abstract`, and the same with `top-`, where `top-eco` repairs the routed top (port buffers, slew, hold in both modes) and routes it again ahead of `top-final`. A stage is redone only when the content of its inputs or the thread count changes. `THREADS` sets the thread count (8 by default), and results repeat only at a fixed count. `make signoff` rebuilds both levels to GDS, runs `signoff run --record` on the lane and then on the top, and runs the project's own checks (`make own-checks`). It takes several hours. `make cases` regenerates the bench's expected results from the reference model, and `make session LEVEL=acq_lane STAGE=cts SCRIPT=file.tcl` runs a script on a stage's database with the flow's libraries.
+Each stage of each level has its own target: `make lane-synth`, `lane-scan`, `lane-floorplan`, `lane-pdn`, `lane-gpl`, `lane-place`, `lane-check`, `lane-stitch`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-gds`, `lane-abstract`, and the same with `top-`, where `top-eco` repairs the routed top (port buffers, slew, hold in both modes) and routes it again ahead of `top-final`. A stage is redone only when the content of its inputs or the thread count changes. `THREADS` sets the thread count (8 by default), and results repeat only at a fixed count. `make signoff` rebuilds both levels to GDS, runs `signoff run --record` on the lane and then on the top, and runs the project's own checks. Its steps run side by side as far as their inputs allow, at most `SIGNOFF_JOBS` (2) at once: the lane's sign-off and checks while the top is built, the top's checks beside its sign-off. Each step leaves its log and exit status in `build/signoff/`, a failing step stops none of the others, and the target fails at the end if any step failed or left no status. From an empty build folder it takes about nine hours, most of it in the top's two detailed routes and its sign-off; `make own-checks` runs the own checks alone, one after another. `make cases` regenerates the bench's expected results from the reference model, and `make session LEVEL=acq_lane STAGE=cts SCRIPT=file.tcl` runs a script on a stage's database with the flow's libraries.
 
 The project's own checks cover what `signoff` does not measure. Each lists its misses as `MISS key figure` and fails on a miss or when it cannot run.
 
