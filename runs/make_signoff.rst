@@ -43,7 +43,7 @@ Wall-clock times of the stages at eight threads (from each stage's log), with th
      - not reached at this commit
    * - ECO (repair in ``func`` and ``shift``, full new route)
      - none
-     - 8.9 and 4.5 min of repair; new route running at this commit
+     - 8.9 and 4.5 min of repair; new route killed for memory, rerun
    * - ``signoff run``
      - 28 min
      - not run yet
@@ -103,7 +103,7 @@ Top-6 is placed on the placed lane-5 views and timed on the routed lane-5 views 
    grt:   summary: setup wns -114.7 ps, tns -114.7 ps, hold wns -66.1 ps, 163286 cells, 21582 scan flops, slvt 23.3%
    route: 0 violations after four passes, 814,586 um, 142 minutes, 21.4 GB
 
-The one setup miss at global route is the ``scan_in[34]`` hop of ``signoff/pending`` (``scan_port_hops``), as in run top-4. On the routed wires the ECO stage of this commit read setup -5.3 ps and hold -78.1 ps over 3,676 endpoints in ``func``, put 334 buffers at the ports, and inserted 1,742 hold buffers (8,051 cells changed, hold +10.0 ps on its estimate, setup still -5.3 ps, since this commit's ECO repairs no setup). In ``shift`` it read -64.9 ps over 43 endpoints and inserted 195 buffers (+10.1 ps). Its full new route had passed global routing (175,049 nets, no overflow, 1,108,488 um) and was in its first detailed pass when this record was written.
+The one setup miss at global route is the ``scan_in[34]`` hop of ``signoff/pending`` (``scan_port_hops``), as in run top-4. On the routed wires the ECO stage of this commit read setup -5.3 ps and hold -78.1 ps over 3,676 endpoints in ``func``, put 334 buffers at the ports, and inserted 1,742 hold buffers (8,051 cells changed, hold +10.0 ps on its estimate, setup still -5.3 ps, since this commit's ECO repairs no setup). In ``shift`` it read -64.9 ps over 43 endpoints and inserted 195 buffers (+10.1 ps). Its full new route passed global routing (175,049 nets, no overflow, 1,108,488 um) and was killed by the kernel for want of memory 43 minutes in, 80% through its first detailed pass at 21 GB, when a CI run's mutant syntheses and a flat timing session of run top-5 took the rest of the 47 GB. The stage is rerun from its start.
 
 Still to run on this commit: the rest of the top's ECO route, its final stage and GDS, ``signoff run --record signoff/acq_top.toml``, and the own checks that read the top (final floorplan check, SLVT share, idle-to-full power, four-state and shift-hold proofs, scan shift through all 36 chains, flat timing, clock trees and Gray buses). A second ``make signoff`` in the same build folder runs them and reuses every finished stage.
 

@@ -27,7 +27,7 @@ The top's ECO stage has now run to GDS on run top-4 (run top-5, [record](runs/to
 | top setup and hold slack, SS, TT and FF, both modes | 0 or better | top-4: setup +17.8 ps (`func`, SS), hold -81.7 ps in `func` (SS), -260.1 ps in `shift` (`scan_out[35]`, SS); top-5: setup -6.9 ps (`func`, SS), hold -12.3 ps in `func` (FF), -16.5 ps in `shift` (FF), -207.2 ps at `scan_out[35]` (SS), open | top-4 sign-off, top-5 timing groups |
 | top slew, clock slew, port buffers | sign-off limits | top-4: 4 pins to 397.5 ps (320 ps), one clock pin at 76.1 ps (60 ps), 81 ports unbuffered; top-5: 4 pins to 379.7 ps, one clock pin at 82.2 ps, every port buffered; open | top-4 sign-off, top-5 timing groups |
 | top DRC, LVS, IR drop, routing | sign-off rules | pass (DRC on 539 sampled windows) | top-4 sign-off |
-| flat timing across both levels, every lane copy | 0 or better | `func`: setup -13.3 ps at one endpoint, hold -81.7 ps (SS) and -68.1 ps (FF); `shift`: hold -276.4 ps (SS) and -222.5 ps (FF), open | `make flat-timing` on lane-4 and top-4 |
+| flat timing across both levels, every lane copy | 0 or better | top-5: `func` setup -40.3 ps (73 endpoints, `res_ready`), hold -0.2 ps (SS) and -12.3 ps (FF); `shift` hold -224.8 ps (SS) and -184.6 ps (FF), open | `make flat-timing` on lane-4 and top-5 |
 | core clock insertion and skew across both levels | 600 ps, 100 ps | 987.6 ps and 172.0 ps at SS, 635.9 ps and 107.1 ps at FF, open | `make clock-tree` on lane-4 and top-4 |
 | each lane rclk, insertion and skew | 350 ps, 80 ps | 376.2 to 384.6 ps, 21.0 ps at SS, open | `make clock-tree` on lane-4 and top-4 |
 | each of the 16 Gray pointer buses, SS and FF | 1.0 ns, 200 ps bit-to-bit skew | at most 146.4 ps and 45.4 ps at SS, 78.7 ps and 27.4 ps at FF | `make gray-buses` on lane-4 and top-4 |
@@ -50,7 +50,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - the `shift` repairs, which did not time the registers behind the clock gates (fixed in `fcedcb6`, not yet run);
 - the top's clock insertion (988 ps at SS against 600 ps) and skew (172 ps at SS, 107 ps at FF, against 100 ps), and each lane rclk's insertion (376 to 385 ps against 350 ps), on run top-4;
 - the top's hold repair, which stops short after the tree and ran too long at global route, where it is off; the ECO stage now repairs hold after routing, but each round costs a full new route;
-- flat timing across both levels on run top-4: hold misses in both modes and one setup path in `func`;
+- flat timing across both levels on run top-5: hold misses in both modes and setup at 73 endpoints behind `res_ready` in `func`;
 - the scan pins at the north edge, whose long hops to two chains' ends cost setup on `scan_in[34]`;
 - the top's own cell count, three times the locked bar (R18), which needs shared back ends;
 - the alignment of a lane after a buffer restart, which needs a deskew recalibration (R16);
