@@ -219,3 +219,16 @@ Against run top-4, the ECO took hold from -81.7 ps over 1,160 endpoints to -12.3
 - In ``shift`` the flow's repairs left the registers behind the kit's clock gates untimed: with ``scan_en`` held at 1 on its port, OpenSTA passes no rising edge through a gate whose SE is 1. A session on run top-5's final database with the ``shift`` constraints found no path at all to ``scan_out[35]``; with ``scan_en`` held on the scan flops' SE pins alone, as ``scripts/flat_timing.tcl`` does, it reported the sign-off miss (-225.9 ps at SS, against sign-off's -207.2 ps, the two reading the mean clock arrival from registers 18 ps apart) and the FF misses behind the back ends' gates. The ``scan_out[35]`` flop sits behind the APB slave's gate on the short APB tree, about 320 ps ahead of the core clock's mean, from which the tester's budget counts. Commit ``fcedcb6`` holds ``scan_en`` so in the ``shift`` repairs (``open_clock_gates_in_shift`` in ``flow/load.tcl``).
 
 The same session showed that reading the constraints before or after the extracted wires moves the mean-arrival register by about 4 ps at the top and 0.03 ps in the lane, so the flow keeps its order. The routed layout of run top-5 is pictured in ``acq_top_routed.png``.
+
+The own checks on run top-5 that read its final database ran by their scripts alone, beside the clean run (their make targets would have rebuilt the lane on the newer flow):
+
+.. code-block:: none
+
+   vt share: slvt_share_acq_top: 21.96% SLVT, 37972 of 172943 cells; slvt_share_overall: 16.21% SLVT; passed
+   floorplan check: outline 760.21 x 348.30 um, 507 signal pins, 24 macros, 21582 scan flops; passed
+   flat timing func slow:  MISS -40.3ps setup WNS (73 endpoints, res_ready); -0.2ps hold; -22.9ps setup into lanes (scan_in[14])
+   flat timing func fast:  MISS -12.3ps hold WNS (121 endpoints); -2.3ps hold into lanes (lane1_data[4])
+   flat timing shift slow: MISS -224.8ps hold WNS (73 endpoints); -177.7ps hold into lanes (lane7_rst_n)
+   flat timing shift fast: MISS -184.6ps hold WNS (158 endpoints); -97.9ps hold into lanes (lane7_rst_n)
+
+Scan shift, clock trees, Gray buses and the idle-to-full power ratio were not run on run top-5.

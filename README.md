@@ -34,7 +34,7 @@ The top's ECO stage has now run to GDS on run top-4 (run top-5, [record](runs/to
 | lane static IR drop | 2.0% (of the 3% shared) | 0.25% | lane-4 sign-off |
 | lane cells at synthesis | 75,000 (1.5 x 50,000) | 55,638 | `make lane-synth` ([sizing](runs/sizing.rst)) |
 | top cells of its own at synthesis | 48,000 (1.5 x 32,000) | 143,714, open (R18) | `make top-synth` |
-| SLVT share of instances | at most 28% | lane 14.23%, top 23.03%, overall 16.41% | `make vt-share` on lane-4 and top-4 |
+| SLVT share of instances | at most 28% | top-4: lane 14.23%, top 23.03%, overall 16.41%; top-5: top 21.96%, overall 16.21% | `make vt-share` on lane-4 with top-4, and its script on top-5 |
 | partition utilization | 52% at the start | 52.0% at the floorplan, 57.0% routed, 81.5 x 200.6 um | `make lane-check`, lane-4 sign-off |
 | lane power, workload run at TT | none | 25.50 mW, idle run 0.28 mW (1.1%) | lane-4 sign-off and `signoff run --only power` on both runs |
 | top power, workload run at TT | none | 330.04 mW with the lanes and SRAMs, 31.32 mW of the top's own cells | top-4 sign-off |
