@@ -220,7 +220,7 @@ Against run top-4, the ECO took hold from -81.7 ps over 1,160 endpoints to -12.3
 
 The same session showed that reading the constraints before or after the extracted wires moves the mean-arrival register by about 4 ps at the top and 0.03 ps in the lane, so the flow keeps its order. The routed layout of run top-5 is pictured in ``acq_top_routed.png``.
 
-The own checks on run top-5 that read its final database ran by their scripts alone, beside the clean run (their make targets would have rebuilt the lane on the newer flow):
+Own checks on run top-5: flat timing by ``make flat-timing`` with the finished stages held, and the SLVT and floorplan checks by their scripts alone, since their make targets would have rebuilt the lane on the newer flow of ``fcedcb6``:
 
 .. code-block:: none
 
