@@ -15,6 +15,19 @@ close $sdc
 close $constraints
 set ::clock_tree_built [info exists ::env(SPEF_FILE)]
 read_sdc $::env(VIEW_DIR)/abstract.sdc
+
+# One view serves the top in every mode, so the mode pins are left free: the
+# arcs of func (the write-side reset through its synchronizer) and of test and
+# shift (the reset around it, every clock gate timed with its enables free)
+# are all in it, and the top's own case analysis picks them per mode. For the
+# same reason the view keeps the hold arcs of the pins whose hold the level
+# drops: the top drops it at its own ports in func and times it in shift.
+foreach port $::view_free_ports {
+  unset_case_analysis [get_ports $port]
+}
+foreach port $::view_hold_ports {
+  unset_path_exceptions -hold -from [get_ports $port]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(SPEF_FILE)]} {
   set_propagated_clock [all_clocks]
@@ -27,5 +40,33 @@ set corner $::env(LOAD_CORNERS)
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
   $::env(VIEW_DIR)/$::env(DESIGN)_$corner.lib
 if {$corner == "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN).lef
+  # The obstructions cover the whole outline on every layer that the lane
+  # uses, so that the placed and the routed view differ at most in their pins
+  # (checked when the routed views are written) and the master that the top's
+  # floorplan reads stays that of the routed lane.
+  set lef $::env(VIEW_DIR)/$::env(DESIGN).lef
+  write_abstract_lef -bloat_occupied_layers $lef.tmp
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDefUnits]
+  set outline [format "RECT  %g %g %g %g ;" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  set in [open $lef.tmp]
+  set out [open $lef w]
+  set obstruction 0
+  foreach line [split [string trimright [read $in] "\n"] "\n"] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set obstruction 1
+    } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
+      set obstruction 0
+    } elseif {$obstruction && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set line "$indent$outline"
+    } elseif {$obstruction && ![regexp {^\s*LAYER\s+\S+\s*;\s*$} $line]} {
+      error "unexpected line in the abstract's obstructions: $line"
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  file delete $lef.tmp
 }

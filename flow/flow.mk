@@ -283,8 +283,9 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def $(FLOW_DIR)/flow.mk
 # partition views for the top, one session a corner
 # The placed lane's views let the top start before the lane is routed. The
 # routed lane's views replace them from the top's clock tree on. The chains
-# are stitched first, so that the scan ports have their arcs. Obstructions
-# may differ at the edges, so the top blocks each lane's whole outline.
+# are stitched first, so that the scan ports have their arcs. Both LEFs
+# obstruct the lane's whole outline, so they must agree in full: the top's
+# database keeps the master that its floorplan read from the placed one.
 $(BUILD)/acq_lane/placed/abstract.key: FORCE $(BUILD)/acq_lane/stitch.odb $(FLOW_DIR)/abstract.tcl
 	@$(stamp) $(call level_sdc,acq_lane) $(call stage_inputs,acq_lane)
 
@@ -308,10 +309,8 @@ $(LANE_VIEWS) &: $(BUILD)/acq_lane/abstract.key $(PLACED_LANE_VIEWS)
 	    $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/abstract.tcl > $(BUILD)/acq_lane/abstract_$$corner.log 2>&1 \
 	    || { tail -30 $(BUILD)/acq_lane/abstract_$$corner.log; exit 1; }; \
 	done
-	@sed '/^ *OBS/,/^ *END/d' $(BUILD)/acq_lane/placed/acq_lane.lef > $(BUILD)/acq_lane/placed/acq_lane_pins.lef
-	@sed '/^ *OBS/,/^ *END/d' $(BUILD)/acq_lane/acq_lane.lef > $(BUILD)/acq_lane/acq_lane_pins.lef
-	@diff -q -I '^#' $(BUILD)/acq_lane/placed/acq_lane_pins.lef $(BUILD)/acq_lane/acq_lane_pins.lef \
-	  || { echo "the routed lane's size or pins differ from the placed lane's, on which the top was built"; exit 1; }
+	@diff -q -I '^#' $(BUILD)/acq_lane/placed/acq_lane.lef $(BUILD)/acq_lane/acq_lane.lef \
+	  || { echo "the routed lane's LEF differs from the placed lane's, on which the top was built"; exit 1; }
 
 # layout pictures
 acq_lane_IMAGE_SIZE = 320 800

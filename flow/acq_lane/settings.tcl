@@ -57,3 +57,9 @@ set max_utilization 75
 # Lower layers are reserved harder, which spreads the global routes over M4
 # to M6 and leaves the detailed router room for pin access.
 set routing_adjustments {M2 0.5 M3 0.4 M4-M6 0.2}
+
+# timing views for the top (flow/abstract.tcl)
+# mode pins left free, so that one view carries the arcs of every mode
+set view_free_ports {test_mode scan_en}
+# pins whose hold the lane's func constraints drop, kept in the view
+set view_hold_ports {lane_rst_n}
