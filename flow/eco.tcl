@@ -50,8 +50,9 @@ if {$mode eq "func"} {
   buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_[lindex $::env(VT_TAGS) 0]
 }
 
-# slew and capacitance on the extracted wires
-repair_design
+# slew and capacitance on the extracted wires, with a margin for the nets
+# that are routed again
+repair_design -slew_margin $eco_slew_margin
 
 # setup repair in func
 # On run top-5 the port buffers and the new route left 15 endpoints behind

@@ -60,6 +60,10 @@ set hold_margin 15
 # The ECO's hold margin covers the change that its full new route brings:
 # with 10 ps, run top-5 ended up to 16.5 ps short at FF after routing.
 set eco_hold_margin 25
+# The ECO repairs slew with a margin, in percent of the limit: run top-5 left
+# four pins up to 59.7 ps over the 320 ps limit at SS after the ECO's new
+# route (worst u_column0/_1626_/Y, an INVx1 driving lane 0's cfg_data[10]).
+set eco_slew_margin 20
 set max_utilization 75
 
 # routing
