@@ -262,7 +262,9 @@ $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.
 
 # GDS
 # The layer table takes its LEF paths relative to the DEF's folder, so it is
-# written beside the DEF.
+# written beside the DEF. KLayout would also read every other LEF in that
+# folder, among them the lane's own view from an earlier build, so the table
+# tells it to read only those listed.
 acq_lane_GDS_MACROS =
 acq_top_GDS_MACROS = $(BUILD)/acq_lane/final.gds
 CELL_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
@@ -272,6 +274,9 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def $(FLOW_DIR)/flow.mk
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD)/$*/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(abspath $($*_MACRO_LEFS)) \
 	  --reference-dir $(abspath $(BUILD)/$*) > $(BUILD)/$*/gds.log 2>&1 || { tail -30 $(BUILD)/$*/gds.log; exit 1; }
+	@sed -i 's|<lefdef>|<lefdef><read-lef-with-def>false</read-lef-with-def>|' $(BUILD)/$*/klayout.lyt
+	@grep -q '<read-lef-with-def>false</read-lef-with-def>' $(BUILD)/$*/klayout.lyt \
+	  || { echo "the layer table has no <lefdef> section to limit the LEFs read"; exit 1; }
 	@GDS_ALLOW_EMPTY='fakeram.*' time -f 'elapsed %e s, peak %M KB' klayout -zz -rd design_name=$* \
 	  -rd in_def=$(abspath $(BUILD)/$*/final.def) -rd in_files="$(CELL_GDS) $($*_GDS_MACROS)" \
 	  -rd seal_file="" -rd out_file=$(abspath $(BUILD)/$*/final.tmp.gds) \
