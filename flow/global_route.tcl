@@ -22,9 +22,12 @@ source $::env(FLOW_DIR)/report.tcl
 
 # repair on global-route parasitics
 # The placement estimate misses detours, so slack and slew are checked again
-# on the routed guides, and the changed nets are routed incrementally.
+# on the routed guides, and the changed nets are routed incrementally. Slew
+# keeps a margin of 10% of its limit for the detailed route: run lane-6 ended
+# with 20 pins up to 14.8 ps over the 320 ps limit, on a BUFx6f that drives 64
+# loads in u_config.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
 if {![info exists hold_repair] || $hold_repair} {
   repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
