@@ -109,3 +109,74 @@ Run lane-4 rebuilds the lane from its scan stitching on the same placement, so t
      - 30 of 30 over all modules, 18 of 20 in control logic
 
 The shift simulation (``make scan-shift-lane``) passed all four chains on this layout's netlist in 140 s. The lane's views for the top were written again from this layout, one corner a session, without driving cells; they give 186.2 ps of clock tree path at ``core_clk`` at SS, as the top's clock tree log reads it.
+
+Third pass: runs lane-6 and lane-7 on the flow fixes
+=====================================================
+
+Runs lane-6 and lane-7 rebuild the lane from synthesis in the main build folder with ``make lane-gds lane-abstract`` at eight threads, on the flow fixes that follow run lane-5: the 25 ps hold margin, the shift repairs with every clock gate timed (``open_clock_gates_in_shift`` in ``flow/load.tcl``), and the final stage on the extracted wires of each corner. Each was signed off with ``signoff run signoff/acq_lane.toml --out build/checks/laneN``, without ``--record``, so ``runs/signoff.csv`` keeps the lane-5 figures. Lane-6 is commit ``b804b5e``; lane-7 is commit ``9d03322``, which adds a 10% slew margin to the global-route stage's ``repair_design`` after lane-6 ended with 20 pins up to 14.8 ps over the 320 ps slew limit (a ``BUFx6f`` driving 64 loads in ``u_config``). Lane-7 repeats lane-6 up to global routing.
+
+.. code-block:: none
+
+   cts:        summary: setup wns 162.2 ps, tns 0.0 ps, hold wns -293.8 ps, 65365 cells, slvt 13.8%
+               10,455 endpoints within the margin, 10,297 hold buffers, RSZ-0064 (lane-5: 6,291 and 7,345)
+   shift_hold: 2,326 endpoints, 2,763 hold buffers (registers behind the gates now timed)
+   grt:        summary: setup wns 117.8 ps, tns 0.0 ps, hold wns 25.0 ps, 68623 cells, slvt 13.2%
+   route:      elapsed 2805.68 s, peak 21398060 KB (beside the top's ECO route)
+   final:      summary: setup wns 122.5 ps, tns 0.0 ps, hold wns 18.8 ps (own extraction)
+
+The worst hold miss after the tree, -323.7 ps in both runs, is ``u_fifo_write/valid_pin``, an input register timed against the rclk pin. The trees themselves are balanced to about 17 ps at SS on placement parasitics, read at every register of lane-6's clock tree stage (core clock 268.5 to 285.9 ps, rclk 304.9 to 321.2 ps); ``report_clock_skew`` in the stage's log reads 157.3 ps because it takes the earliest arrival from the fast corner and the latest from the slow one. The 10 ps of extra margin took 4,164 more endpoints into the repair after the tree, and the lane grows by about 6,000 cells and 4.9% of cell area against lane-5.
+
+``signoff`` on lane-7 (``build/checks/lane7``): every check passed but two. ``slack`` fails only on its pending row, under which nothing fails any more, and ``record`` compares these figures with lane-5's recorded ones:
+
+.. code-block:: none
+
+   FAIL  slack        39 of 40 items passed
+         fail pending/removal/shift/FF: nothing fails under the pending row acq_lane:slack:removal/shift/FF: remove the row
+   FAIL  record       16 of 20 items passed
+   SIGNOFF FAIL acq_lane (not signed off): 25 passed; failed: slack, record; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-7
+     - lane-6
+     - lane-5
+   * - setup slack, worst
+     - +122.2 ps (``cfg_data[7]``)
+     - +122.9 ps
+     - +154.3 ps
+   * - hold and removal slack, worst
+     - +18.8 ps (hold at FF); removal in ``shift`` at FF +20.8 ps
+     - +18.8 ps
+     - -1.2 ps
+   * - slew, worst of all corners
+     - 309.1 ps (at most 320)
+     - 334.8 ps, 20 pins over
+     - pass
+   * - cell area, cells
+     - 9,356.8 um2, 68,623
+     - 9,356.5 um2
+     - 8,919.9 um2, 62,633
+   * - utilization after routing
+     - 59.4%
+     -
+     -
+   * - wire length
+     - 1.760e5 um
+     - 1.760e5 um
+     - 172,529 um
+   * - power, workload run at TT
+     - 26.10 mW
+     - 26.10 mW
+     - 25.70 mW
+   * - core clock at the port registers, SS
+     - 226.5 ps mean, 6.6 ps port skew; clock slew 26.9 ps at TT
+     -
+     -
+   * - static IR drop
+     - 0.24% (VSS)
+     -
+     -
+
+The final floorplan check and the shift simulation of all four chains passed on lane-7 (``make build/acq_lane/final_floorplan_check.rpt scan-shift-lane``, 177 s). The views of lane-7 are written with the mode pins free and keep the hold arc of ``lane_rst_n`` (commit ``a844ca7``), and its placed and routed LEFs agree in full. No top has been built on them yet.

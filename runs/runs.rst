@@ -225,6 +225,30 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
      -
      -
      - `make_signoff.rst <make_signoff.rst>`_
+   * - lane-6
+     - ``acq_lane``
+     - ``b804b5e``, main build
+     - sign-off (not recorded), FAIL
+     - +122.9
+     - 0.0
+     - +18.8
+     - 0
+     - pass
+     - 68,623
+     - 9,357
+     - `lane_routing.rst <lane_routing.rst>`_
+   * - lane-7
+     - ``acq_lane``
+     - ``9d03322``, main build
+     - sign-off (not recorded), FAIL on the pending row and the record only
+     - +122.2
+     - 0.0
+     - +18.8
+     - 0
+     - pass
+     - 68,623
+     - 9,357
+     - `lane_routing.rst <lane_routing.rst>`_
 
 The lane's placed outline is 81.8 x 201.2 um at 52.2% utilization, with 16.4% SLVT instances. The top's own cells are 26.6% SLVT, and its design area of 184,529 um2 (70% of the core) includes the partitions and SRAMs, so its own cells take about 19,400 um2. The first synthesis of both levels, by unit, is in `sizing.rst <sizing.rst>`_.
 
