@@ -1,4 +1,6 @@
 THREADS ?= 8
+# the top's detailed route and ECO, which run alone in a full run
+TOP_ROUTE_THREADS ?= 14
 VT_LIST ?= LVT RVT SLVT
 RTL_DIR ?= rtl
 BUILD ?= build

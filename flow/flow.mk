@@ -64,11 +64,17 @@ routed_env = $(call level_env,$(1)) MACRO_LEFS="$(abspath $($(1)_MACRO_LEFS))" \
 stage_inputs = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(1)/settings.tcl $(call place_macro_files,$(1))
 routed_stage_inputs = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(1)/settings.tcl $(call macro_files,$(1))
 stamp = STAMP_SETTINGS="$(THREADS) $(VT_LIST)" $(STAMP) $@ $(filter-out FORCE,$^)
+# $(call stamp_threads,thread count) stamps a stage that runs at another count.
+stamp_threads = STAMP_SETTINGS="$(1) $(VT_LIST)" $(STAMP) $@ $(filter-out FORCE,$^)
 
-# $(call openroad_stage,level,stage,script,input database[,environment])
+# The top's detailed route and its ECO run with nothing else beside them in a
+# full run, so they take TOP_ROUTE_THREADS; every other stage takes THREADS.
+route_threads = $(if $(filter acq_top,$(1)),$(TOP_ROUTE_THREADS),$(THREADS))
+
+# $(call openroad_stage,level,stage,script,input database[,environment[,variables]])
 define openroad_stage
 	@echo "$(1) $(2)"
-	@env $(call $(or $(5),level_env),$(1)) STAGE_INPUT=$(abspath $(BUILD)/$(1)/$(4)) \
+	@env $(call $(or $(5),level_env),$(1)) $(6) STAGE_INPUT=$(abspath $(BUILD)/$(1)/$(4)) \
 	  STAGE_OUTPUT=$(abspath $(BUILD)/$(1)/$(2).tmp.odb) \
 	  time -f 'elapsed %e s, peak %M KB' \
 	  $(OPENROAD) -no_init -no_splash -exit $(3) > $(BUILD)/$(1)/$(2).log 2>&1 \
@@ -224,17 +230,18 @@ $(BUILD)/%/grt.odb: $(BUILD)/%/grt.key
 
 # detailed route
 $(BUILD)/%/route.key: FORCE $(BUILD)/%/grt.odb $(FLOW_DIR)/detail_route.tcl
-	@$(stamp) $(call routed_stage_inputs,$*)
+	@$(call stamp_threads,$(call route_threads,$*)) $(call routed_stage_inputs,$*)
 
 $(BUILD)/%/route.odb: $(BUILD)/%/route.key
-	$(call openroad_stage,$*,route,$(FLOW_DIR)/detail_route.tcl,grt.odb,routed_env)
+	$(call openroad_stage,$*,route,$(FLOW_DIR)/detail_route.tcl,grt.odb,routed_env,THREADS=$(call route_threads,$*))
 
 # port buffers, slew and hold repair on the routed top, in func and then in
 # shift, and a new route of every signal net
 $(BUILD)/acq_top/eco.key: FORCE $(BUILD)/acq_top/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl
-	@$(stamp) $(call level_sdc,acq_top) $(acq_top_SHIFT_SDC) $(call routed_stage_inputs,acq_top)
+	@$(call stamp_threads,$(TOP_ROUTE_THREADS)) $(call level_sdc,acq_top) $(acq_top_SHIFT_SDC) \
+	  $(call routed_stage_inputs,acq_top)
 
-eco_session = env $(call routed_env,acq_top) STAGE_INPUT=$(abspath $(BUILD)/acq_top/$(1).odb) \
+eco_session = env $(call routed_env,acq_top) THREADS=$(TOP_ROUTE_THREADS) STAGE_INPUT=$(abspath $(BUILD)/acq_top/$(1).odb) \
   STAGE_OUTPUT=$(abspath $(BUILD)/acq_top/$(2).odb) $(4) time -f 'elapsed %e s, peak %M KB' \
   $(OPENROAD) -no_init -no_splash -exit $(3) > $(BUILD)/acq_top/$(subst .tmp,,$(2)).log 2>&1 \
   || { tail -30 $(BUILD)/acq_top/$(subst .tmp,,$(2)).log; exit 1; }; \
