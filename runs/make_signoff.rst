@@ -4,7 +4,7 @@ Full sign-off from a clean checkout
 
 ``make signoff`` was started on a fresh clone of commit ``51866a5`` with an empty build folder, at the default eight threads and two steps side by side (``SIGNOFF_JOBS``). Nothing was held and nothing was copied in: every stage of both levels was rebuilt from the committed files. The lane of this run is run lane-5 and the top is run top-6 in ``runs.rst``.
 
-The run stopped the top at its first stage on the routed lane's views: the key of the top's clock tree stage hashes the routed lane's LEF and Liberty, which were not yet built, and nothing told make to build them first. Commit ``44ab15a`` makes them order-only prerequisites of the top's stages from the clock tree on, so that the keys' content does not change. The top was resumed with ``make top-gds`` on that commit as soon as the lane's views were written, and the lane's sign-off and checks went on in the first ``make signoff`` beside it. A second ``make signoff`` on the same commit then reuses every stage whose key is unchanged and runs what is left; it had not run when this record was written.
+The run stopped the top at its first stage on the routed lane's views: the key of the top's clock tree stage hashes the routed lane's LEF and Liberty, which were not yet built, and nothing told make to build them first. Commit ``44ab15a`` makes them order-only prerequisites of the top's stages from the clock tree on, so that the keys' content does not change. The top was resumed with ``make top-gds`` on that commit as soon as the lane's views were written, and the lane's sign-off and checks went on in the first ``make signoff`` beside it. A second ``make signoff`` on the same commit then reused every stage whose key was unchanged and ran what was left (below).
 
 Times
 =====
@@ -40,13 +40,13 @@ Wall-clock times of the stages at eight threads (from each stage's log), with th
      - 142.3 min, clean
    * - final stage, GDS, views
      - 3 min
-     - not reached at this commit
+     - 4.8 min final stage, 1.0 min GDS (at ``44ab15a``)
    * - ECO (repair in ``func`` and ``shift``, full new route)
      - none
-     - 8.9 and 4.5 min of repair; new route killed for memory, rerun
+     - 8.9 and 4.5 min of repair; new route killed for memory, rerun: 10.6 and 5.0 min of repair, 197 min of new route (at ``44ab15a``, beside two lane runs)
    * - ``signoff run``
      - 28 min
-     - not run yet
+     - cut off after 51 min when the machine was shut down
 
 The lane
 ========
@@ -105,6 +105,21 @@ Top-6 is placed on the placed lane-5 views and timed on the routed lane-5 views 
 
 The one setup miss at global route is the ``scan_in[34]`` hop of ``signoff/pending`` (``scan_port_hops``), as in run top-4. On the routed wires the ECO stage of this commit read setup -5.3 ps and hold -78.1 ps over 3,676 endpoints in ``func``, put 334 buffers at the ports, and inserted 1,742 hold buffers (8,051 cells changed, hold +10.0 ps on its estimate, setup still -5.3 ps, since this commit's ECO repairs no setup). In ``shift`` it read -64.9 ps over 43 endpoints and inserted 195 buffers (+10.1 ps). Its full new route passed global routing (175,049 nets, no overflow, 1,108,488 um) and was killed by the kernel for want of memory 43 minutes in, 80% through its first detailed pass at 21 GB, when a CI run's mutant syntheses and a flat timing session of run top-5 took the rest of the 47 GB. The stage is rerun from its start.
 
-Still to run on this commit: the rest of the top's ECO route, its final stage and GDS, ``signoff run --record signoff/acq_top.toml``, and the own checks that read the top (final floorplan check, SLVT share, idle-to-full power, four-state and shift-hold proofs, scan shift through all 36 chains, flat timing, clock trees and Gray buses). A second ``make signoff`` in the same build folder runs them and reuses every finished stage.
+The rest ran on commit ``44ab15a`` in the same build folder, with ``make signoff`` started again: the lane's sign-off steps ran again and gave the same figures, and the top's stages were reused up to the ECO, whose repair and new route ran again in full:
 
-Run top-5 on the same ECO stage shows what to expect of the top's sign-off here: hold misses of up to 16.5 ps at FF, the ``scan_out[35]`` output hold miss and a few ps of setup (``runs/top_routing.rst``). The fixes of commit ``fcedcb6`` are not in this run.
+.. code-block:: none
+
+   eco_func:  setup -5.3 ps, hold -78.1 ps (tns -33,625 ps) before; hold +10.0 ps after, 8,051 cells changed, 14,585 nets rewired, 635.6 s
+   eco_shift: hold -64.9 ps before, +10.1 ps after, 195 cells changed, 382 nets rewired, 299.1 s
+   eco route: global route 0 overflow (1,108,488 um), detailed route 0 violations after 8 passes, 843,830 um, 11,797 s, peak 25.6 GB
+   final:     summary: setup wns +87.5 ps, hold wns -182.2 ps (tns -28,751 ps), 171,532 cells, slvt 22.2%, 288 s
+   gds:       62 s; final floorplan check passed
+
+The final stage's hold figure is the flow's own report on the routed wires in ``func`` and ``shift`` together, with the ``shift`` repairs of this commit, which did not time the registers behind the clock gates (``shift_gated_registers`` in ``signoff/pending``).
+
+``signoff run --record signoff/acq_top.toml`` then ran for 51 minutes. Its first checks passed (lock, design, bench, structure, coverage, equiv, placement, gatesim, mutants, crossings, rtl, lvs) and ``size`` was open on its row, when the machine that held the run was shut down. Its build folder was lost with it, so the timing, electrical, clock, DRC and power checks of this top, the rest of its own checks and the record of ``runs/signoff.csv`` were never reached: no top figure of this run is recorded, and the top's recorded sign-off is still that of run top-4.
+
+Second full run
+===============
+
+``make signoff`` was started again from a clean checkout of commit ``2d9052c`` with an empty build folder. That commit carries the fixes of the top's flow since this run (``signoff/pending`` names each) and runs the top's detailed route and ECO at 14 threads, since nothing else runs beside them. Its record follows here once it has run.

@@ -215,14 +215,14 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
      - `make_signoff.rst <make_signoff.rst>`_
    * - top-6
      - ``acq_top``
-     - same run, on the lane-5 views
-     - detailed route (first), then ECO repair
-     - -5.3 (ECO, before repair)
+     - same run, on the lane-5 views, ECO and after at ``44ab15a``
+     - GDS; sign-off cut off after 51 minutes, when the machine was shut down
+     - +87.5 (final stage, flow's own report)
      -
-     - -78.1 before, +10.0 after the ECO's ``func`` repair
+     - -182.2 (final stage, flow's own report); -78.1 before and +10.0 after the ECO's ``func`` repair
      - 0
      - 0 (router)
-     -
+     - 171,532
      -
      - `make_signoff.rst <make_signoff.rst>`_
    * - lane-6

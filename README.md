@@ -10,9 +10,9 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 Nothing is signed off at this commit. The lane's recorded sign-off (`runs/signoff.csv`, `acq_lane` rows) is now that of run lane-5, the lane built in one pass by `make signoff` from a clean checkout of commit `51866a5` and signed off at `44ab15a`, which changes only the order of the top's stages: `SIGNOFF FAIL acq_lane` with 25 checks passed and `slack` failed, a removal miss of 1.2 ps at FF in `shift` ([record](runs/make_signoff.rst)). Run lane-4, placed as lane-3, had passed every check (`SIGNOFF PASS acq_lane` at commit `23a659c`). The top's recorded full sign-off is still that of run top-4: `SIGNOFF FAIL acq_top` with 24 checks passed, `size` open on its row, and `slack`, `electrical`, `clocks` and `macros` failed (run at commit `67fb002`). The RTL is frozen at commit `27f2475` with full line and branch coverage.
 
-The top's ECO stage has now run to GDS on run top-4 (run top-5, [record](runs/top_routing.rst)): port buffers, slew repair and hold repair on the extracted wires in `func` and `shift`, then a full new route, clean in 2 hours 50 minutes. Signed off in the timing groups only (`signoff run --only parasitics,slack,electrical,clocks,macros`), hold went from -81.7 ps over 1,160 endpoints to -12.3 ps at FF over 102 in `func` and -16.5 ps over 106 in `shift`, the 81 unbuffered ports are gone, `scan_out[35]` misses its `shift` hold budget by 207.2 ps at SS, and setup now misses by 6.9 ps at 15 endpoints behind `res_ready`. A session on run top-5 found why the `shift` misses survive every repair: with `scan_en` held at 1 on its port, OpenSTA passes no rising edge through the kit's clock gates, so the flow's `shift` repairs left every register behind a gate untimed. Commit `fcedcb6` holds `scan_en` on the scan flops' SE pins in those repairs, adds setup repair to the ECO, raises the hold margins to 25 ps and makes the final stage time the routed wires; no run has used it yet.
+The top's ECO stage has now run to GDS on run top-4 (run top-5, [record](runs/top_routing.rst)): port buffers, slew repair and hold repair on the extracted wires in `func` and `shift`, then a full new route, clean in 2 hours 50 minutes. Signed off in the timing groups only (`signoff run --only parasitics,slack,electrical,clocks,macros`), hold went from -81.7 ps over 1,160 endpoints to -12.3 ps at FF over 102 in `func` and -16.5 ps over 106 in `shift`, the 81 unbuffered ports are gone, `scan_out[35]` misses its `shift` hold budget by 207.2 ps at SS, and setup now misses by 6.9 ps at 15 endpoints behind `res_ready`. A session on run top-5 found why the `shift` misses survive every repair: with `scan_en` held at 1 on its port, OpenSTA passes no rising edge through the kit's clock gates, so the flow's `shift` repairs left every register behind a gate untimed. Commit `fcedcb6` holds `scan_en` on the scan flops' SE pins in those repairs, adds setup repair to the ECO, raises the hold margins to 25 ps and makes the final stage time the routed wires. Runs lane-6 and lane-7 used it (commits `b804b5e` and `9d03322`, not recorded, [record](runs/lane_routing.rst)): lane-7 passes every sign-off check but the removal row that the recorded lane-5 still needs and the record itself, with setup +122.2 ps, hold +18.8 ps and removal +20.8 ps. No top has used it yet; the second clean run below is the first.
 
-`make signoff` from a clean checkout is under way ([record](runs/make_signoff.rst)): the lane is built, signed off and checked, and the top had passed its first detailed route and was in the ECO's new route when this commit was made. The top's sign-off and own checks are still to run, so the top's figures below come from runs top-4 and top-5.
+`make signoff` from a clean checkout of `51866a5`, resumed at `44ab15a`, built both levels to GDS: the lane was signed off (lane-5 above), and the top (run top-6) passed its ECO and new route with no violations and streamed its GDS, but its sign-off was cut off after 51 minutes, with its first twelve checks passed, when the machine that held the run was shut down and its build folder lost ([record](runs/make_signoff.rst)). A second `make signoff` from a clean checkout of `2d9052c` is under way. The top's figures below therefore still come from runs top-4 and top-5.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -54,7 +54,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - the scan pins at the north edge, whose long hops to two chains' ends cost setup on `scan_in[34]`;
 - the top's own cell count, three times the locked bar (R18), which needs shared back ends;
 - the alignment of a lane after a buffer restart, which needs a deskew recalibration (R16);
-- `make signoff` from a clean checkout, which has built and signed off the lane and had not finished the top at this commit.
+- `make signoff` from a clean checkout: the first run built both levels to GDS and signed off the lane, and lost the top's sign-off with its machine; the second has not finished at this commit.
 
 ## Tools
 
