@@ -122,4 +122,59 @@ The final stage's hold figure is the flow's own report on the routed wires in ``
 Second full run
 ===============
 
-``make signoff`` was started again from a clean checkout of commit ``2d9052c`` with an empty build folder. That commit carries the fixes of the top's flow since this run (``signoff/pending`` names each) and runs the top's detailed route and ECO at 14 threads, since nothing else runs beside them. Its record follows here once it has run.
+``make signoff`` was started again from a clean checkout of commit ``2d9052c`` with an empty build folder, on a new machine of the same type, at 13:48. That commit carries the fixes of the top's flow since the first run (``signoff/pending`` names each) and runs the top's detailed route and ECO at 14 threads (``TOP_ROUTE_THREADS``), since nothing else runs beside them. The lane of this run is run lane-8 in ``runs.rst``.
+
+Times at eight threads, the lane and the top side by side:
+
+.. code-block:: none
+
+   acq_lane  synth 97 s, scan/floorplan/grid 63 s, gpl 250 s, place 33 s, stitch 19 s,
+             cts 228 s (with shift hold), grt 188 s, route 2,360 s (peak 21.3 GB), final 102 s, GDS and views 1 min
+   acq_top   synth 223 + 84 s, scan/floorplan/grid 80 s, gpl 1,635 s, place 52 s, stitch 21 s,
+             cts 1,335 s, shift hold 337 s, grt 565 s
+
+The lane's layout, cell for cell, is that of run lane-7 (same flow files, same thread count): every figure of its sign-off equals lane-7's. Its sign-off in this run:
+
+.. code-block:: none
+
+   FAIL  slack        39 of 40 items passed, 139 s
+         fail pending/removal/shift/FF: nothing fails under the pending row acq_lane:slack:removal/shift/FF: remove the row
+   SIGNOFF FAIL acq_lane (not signed off): 24 passed; failed: slack; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The only failure is the row that the lane of the first run needed. The clean checkout had no lock folder beside it, so ``lock`` did not apply. Commit ``dfb2129`` removes the row, and ``signoff run --record signoff/acq_lane.toml`` at that commit, on the same build folder and with the lock beside it, gave:
+
+.. code-block:: none
+
+   SIGNOFF PASS acq_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless named)
+     - lane-8 (this run)
+   * - setup slack, worst corner and mode
+     - +122.2 ps (``func``, SS)
+   * - hold slack, worst
+     - +18.8 ps (FF, both modes)
+   * - core clock mean arrival at the port registers, SS, TT, FF
+     - 226.5, 170.5, 140.8 ps (port skew 6.6 ps at SS)
+   * - rclk mean arrival at the port registers, SS, TT, FF
+     - 278.5, 198.0, 154.4 ps
+   * - clock slew, worst at TT
+     - 26.9 ps (60 ps)
+   * - cell area, placed cells, utilization
+     - 9,356.8 um2, 68,623 cells, 59.9%
+   * - wire length, vias
+     - 175,995 um, 515,994
+   * - power, workload run at TT
+     - 26.10 mW (clock 5.95 mW)
+   * - static IR drop
+     - 0.24% (VSS), 0.21% (VDD)
+   * - DRC
+     - 0 on 38 of 189 windows
+   * - coverage, mutants
+     - 100% lines and branches; 30 of 30 and 18 of 20 control mutants caught
+
+The lane's own checks in this run: final floorplan check passed, the scan shift through its four chains passed (159 s), and both failing cases failed as expected (``check-test-scan-stitch``, ``check-test-scan-shift``). ``runs/acq_lane_routed.png`` is this lane's GDS.
+
+The top's record follows here once it has run.

@@ -249,6 +249,18 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
      - 68,623
      - 9,357
      - `lane_routing.rst <lane_routing.rst>`_
+   * - lane-8
+     - ``acq_lane``
+     - ``make signoff`` from a clean checkout of ``2d9052c``; signed off again at ``dfb2129``
+     - sign-off, PASS (at ``dfb2129``)
+     - +122.2
+     - 0.0
+     - +18.8
+     - 0
+     - pass
+     - 68,623
+     - 9,357
+     - `make_signoff.rst <make_signoff.rst>`_
 
 The lane's placed outline is 81.8 x 201.2 um at 52.2% utilization, with 16.4% SLVT instances. The top's own cells are 26.6% SLVT, and its design area of 184,529 um2 (70% of the core) includes the partitions and SRAMs, so its own cells take about 19,400 um2. The first synthesis of both levels, by unit, is in `sizing.rst <sizing.rst>`_.
 

@@ -2,28 +2,28 @@
 
 Achernar-ACQ is the eight-lane matched-filter acquisition engine of a GNSS reference-station monitor, implemented in ASAP7 at a 1.0 GHz core clock. Each lane takes four complex 4-bit samples per word on its own 250 MHz recovered clock, correlates them against a local Gold code at 40 code phases and two carriers, and dumps a partial sum every window. The top runs a zero-padded 16-point FFT over each epoch's eight partial sums, accumulates squared magnitudes over a survey in SRAM, and reports the four strongest bins of each lane on a 64-bit valid/ready stream. The lane partition `acq_lane` is hardened once and placed eight times in the top `acq_top`, beside sixteen SRAMs.
 
-<img src="runs/acq_lane_routed.png" alt="acq_lane routed, run lane-4, metals M2 to M6" width="160"> <img src="runs/acq_top_routed.png" alt="acq_top routed, run top-5" width="420">
+<img src="runs/acq_lane_routed.png" alt="acq_lane routed, run lane-8, metals M2 to M6" width="160"> <img src="runs/acq_top_routed.png" alt="acq_top routed, run top-5" width="420">
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the plan's review is [doc/design_review.rst](doc/design_review.rst), and [doc/integration.rst](doc/integration.rst) has the integration notes.
 
 ## Status
 
-Nothing is signed off at this commit. The lane's recorded sign-off (`runs/signoff.csv`, `acq_lane` rows) is now that of run lane-5, the lane built in one pass by `make signoff` from a clean checkout of commit `51866a5` and signed off at `44ab15a`, which changes only the order of the top's stages: `SIGNOFF FAIL acq_lane` with 25 checks passed and `slack` failed, a removal miss of 1.2 ps at FF in `shift` ([record](runs/make_signoff.rst)). Run lane-4, placed as lane-3, had passed every check (`SIGNOFF PASS acq_lane` at commit `23a659c`). The top's recorded full sign-off is still that of run top-4: `SIGNOFF FAIL acq_top` with 24 checks passed, `size` open on its row, and `slack`, `electrical`, `clocks` and `macros` failed (run at commit `67fb002`). The RTL is frozen at commit `27f2475` with full line and branch coverage.
+The lane is signed off: `SIGNOFF PASS acq_lane` at commit `dfb2129` on run lane-8, the lane that `make signoff` rebuilt from a clean checkout of `2d9052c` (`runs/signoff.csv`, `acq_lane` rows, [record](runs/make_signoff.rst)). That run's own sign-off of the lane failed only on the pending row that the lane of the first clean run (lane-5, a removal miss of 1.2 ps at FF in `shift`) had needed; `dfb2129` removes the row and changes nothing else. The top is not signed off. Its recorded full sign-off is still that of run top-4: `SIGNOFF FAIL acq_top` with 24 checks passed, `size` open on its row, and `slack`, `electrical`, `clocks` and `macros` failed (run at commit `67fb002`). The RTL is frozen at commit `27f2475` with full line and branch coverage.
 
-The top's ECO stage has now run to GDS on run top-4 (run top-5, [record](runs/top_routing.rst)): port buffers, slew repair and hold repair on the extracted wires in `func` and `shift`, then a full new route, clean in 2 hours 50 minutes. Signed off in the timing groups only (`signoff run --only parasitics,slack,electrical,clocks,macros`), hold went from -81.7 ps over 1,160 endpoints to -12.3 ps at FF over 102 in `func` and -16.5 ps over 106 in `shift`, the 81 unbuffered ports are gone, `scan_out[35]` misses its `shift` hold budget by 207.2 ps at SS, and setup now misses by 6.9 ps at 15 endpoints behind `res_ready`. A session on run top-5 found why the `shift` misses survive every repair: with `scan_en` held at 1 on its port, OpenSTA passes no rising edge through the kit's clock gates, so the flow's `shift` repairs left every register behind a gate untimed. Commit `fcedcb6` holds `scan_en` on the scan flops' SE pins in those repairs, adds setup repair to the ECO, raises the hold margins to 25 ps and makes the final stage time the routed wires. Runs lane-6 and lane-7 used it (commits `b804b5e` and `9d03322`, not recorded, [record](runs/lane_routing.rst)): lane-7 passes every sign-off check but the removal row that the recorded lane-5 still needs and the record itself, with setup +122.2 ps, hold +18.8 ps and removal +20.8 ps. No top has used it yet; the second clean run below is the first.
+The top's ECO stage has now run to GDS on run top-4 (run top-5, [record](runs/top_routing.rst)): port buffers, slew repair and hold repair on the extracted wires in `func` and `shift`, then a full new route, clean in 2 hours 50 minutes. Signed off in the timing groups only (`signoff run --only parasitics,slack,electrical,clocks,macros`), hold went from -81.7 ps over 1,160 endpoints to -12.3 ps at FF over 102 in `func` and -16.5 ps over 106 in `shift`, the 81 unbuffered ports are gone, `scan_out[35]` misses its `shift` hold budget by 207.2 ps at SS, and setup now misses by 6.9 ps at 15 endpoints behind `res_ready`. A session on run top-5 found why the `shift` misses survive every repair: with `scan_en` held at 1 on its port, OpenSTA passes no rising edge through the kit's clock gates, so the flow's `shift` repairs left every register behind a gate untimed. Commit `fcedcb6` holds `scan_en` on the scan flops' SE pins in those repairs, adds setup repair to the ECO, raises the hold margins to 25 ps and makes the final stage time the routed wires. Runs lane-6 and lane-7 used it (commits `b804b5e` and `9d03322`, not recorded, [record](runs/lane_routing.rst)): lane-7 passed every sign-off check but the removal row that lane-5 needed and the record itself, with setup +122.2 ps, hold +18.8 ps and removal +20.8 ps, and lane-8 repeats it figure for figure. No top has used it yet; the second clean run below is the first.
 
-`make signoff` from a clean checkout of `51866a5`, resumed at `44ab15a`, built both levels to GDS: the lane was signed off (lane-5 above), and the top (run top-6) passed its ECO and new route with no violations and streamed its GDS, but its sign-off was cut off after 51 minutes, with its first twelve checks passed, when the machine that held the run was shut down and its build folder lost ([record](runs/make_signoff.rst)). A second `make signoff` from a clean checkout of `2d9052c` is under way. The top's figures below therefore still come from runs top-4 and top-5.
+`make signoff` from a clean checkout of `51866a5`, resumed at `44ab15a`, built both levels to GDS: the lane was signed off (lane-5 above), and the top (run top-6) passed its ECO and new route with no violations and streamed its GDS, but its sign-off was cut off after 51 minutes, with its first twelve checks passed, when the machine that held the run was shut down and its build folder lost ([record](runs/make_signoff.rst)). A second `make signoff` from a clean checkout of `2d9052c` is under way: it has built and signed off the lane (lane-8) and its lane checks, and was routing the top when this commit was made. The top's figures below therefore still come from runs top-4 and top-5.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | lane throughput, `bench_lane_bins_per_epoch` | at least 1,280 | 1,280 | `signoff run`, bench run `workload` |
-| bench on RTL and netlists, both levels | every run passes | 8 of 8 runs pass on RTL, 35 s in all; lane netlists pass `gatesim` | lane-4 sign-off |
+| bench on RTL and netlists, both levels | every run passes | 8 of 8 runs pass on RTL, 35 s in all; lane netlists pass `gatesim` | lane-8 sign-off |
 | coverage, lines and branches | 90% | 100%, 100% at both levels, one listed exclusion | `--only coverage` |
 | mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | `--only mutants` |
-| mutants caught, lane | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | lane-4 sign-off |
-| lane setup and hold slack, SS and FF, both modes | 0 or better | lane-4: +128.0 ps, +4.1 ps; lane-5: +154.3 ps, removal -1.2 ps at FF in `shift`, open | lane-4 and lane-5 sign-offs |
-| lane core clock insertion (its share) | 230 ps planned | 217.8 ps mean at SS at the port registers | lane-4 sign-off |
-| lane rclk insertion inside the lane | 350 ps, 80 ps skew | 278.0 ps mean at SS at the port registers | lane-4 sign-off |
+| mutants caught, lane | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | lane-8 sign-off |
+| lane setup and hold slack, SS and FF, both modes | 0 or better | +122.2 ps (`func`, SS), +18.8 ps (FF) | lane-8 sign-off |
+| lane core clock insertion (its share) | 230 ps planned | 226.5 ps mean at SS at the port registers | lane-8 sign-off |
+| lane rclk insertion inside the lane | 350 ps, 80 ps skew | 278.5 ps mean at SS at the port registers | lane-8 sign-off |
 | top setup and hold slack, SS, TT and FF, both modes | 0 or better | top-4: setup +17.8 ps (`func`, SS), hold -81.7 ps in `func` (SS), -260.1 ps in `shift` (`scan_out[35]`, SS); top-5: setup -6.9 ps (`func`, SS), hold -12.3 ps in `func` (FF), -16.5 ps in `shift` (FF), -207.2 ps at `scan_out[35]` (SS), open | top-4 sign-off, top-5 timing groups |
 | top slew, clock slew, port buffers | sign-off limits | top-4: 4 pins to 397.5 ps (320 ps), one clock pin at 76.1 ps (60 ps), 81 ports unbuffered; top-5: 4 pins to 379.7 ps, one clock pin at 82.2 ps, every port buffered; open | top-4 sign-off, top-5 timing groups |
 | top DRC, LVS, IR drop, routing | sign-off rules | pass (DRC on 539 sampled windows) | top-4 sign-off |
@@ -31,21 +31,20 @@ The top's ECO stage has now run to GDS on run top-4 (run top-5, [record](runs/to
 | core clock insertion and skew across both levels | 600 ps, 100 ps | 987.6 ps and 172.0 ps at SS, 635.9 ps and 107.1 ps at FF, open | `make clock-tree` on lane-4 and top-4 |
 | each lane rclk, insertion and skew | 350 ps, 80 ps | 376.2 to 384.6 ps, 21.0 ps at SS, open | `make clock-tree` on lane-4 and top-4 |
 | each of the 16 Gray pointer buses, SS and FF | 1.0 ns, 200 ps bit-to-bit skew | at most 146.4 ps and 45.4 ps at SS, 78.7 ps and 27.4 ps at FF | `make gray-buses` on lane-4 and top-4 |
-| lane static IR drop | 2.0% (of the 3% shared) | 0.25% | lane-4 sign-off |
+| lane static IR drop | 2.0% (of the 3% shared) | 0.24% | lane-8 sign-off |
 | lane cells at synthesis | 75,000 (1.5 x 50,000) | 55,638 | `make lane-synth` ([sizing](runs/sizing.rst)) |
 | top cells of its own at synthesis | 48,000 (1.5 x 32,000) | 143,714, open (R18) | `make top-synth` |
 | SLVT share of instances | at most 28% | top-4: lane 14.23%, top 23.03%, overall 16.41%; top-5: top 21.96%, overall 16.21% | `make vt-share` on lane-4 with top-4, and its script on top-5 |
-| partition utilization | 52% at the start | 52.0% at the floorplan, 57.0% routed, 81.5 x 200.6 um | `make lane-check`, lane-4 sign-off |
-| lane power, workload run at TT | none | 25.50 mW, idle run 0.28 mW (1.1%) | lane-4 sign-off and `signoff run --only power` on both runs |
+| partition utilization | 52% at the start | 52.0% at the floorplan, 59.9% routed, 81.5 x 200.6 um | `make lane-check`, lane-8 sign-off |
+| lane power, workload run at TT | none | lane-8: 26.10 mW; lane-4: 25.50 mW, idle run 0.28 mW (1.1%) | lane-8 sign-off; lane-4 sign-off and `signoff run --only power` on both runs |
 | top power, workload run at TT | none | 330.04 mW with the lanes and SRAMs, 31.32 mW of the top's own cells | top-4 sign-off |
 | idle-to-full standard-cell power, both levels | at most 15% | 4.61% (10.84 mW against 235.32 mW) | `make power-ratio-report` on lane-4 and top-4 |
 
-The lane-4 figures come from the layout of run lane-4 (placement of run lane-3 on the RTL of `dd4b0ba`, which differs from the freeze commit `27f2475` only in assertions; flow of `8dd4858`), signed off at commit `23a659c`. The lane-5 figures come from `make signoff` on a clean checkout of `51866a5`, resumed at `44ab15a` (same flow), signed off at `44ab15a`. The top-4 figures come from run top-4 (the same RTL, placement of run top-3) on the lane-4 views, with the clock tree of `ada479e`, signed off at commit `67fb002`; the flat timing figures in `shift` are from the script of commit `9fe9c6c`. The top-5 figures come from the ECO stage of commit `e5e1ae6` on run top-4, timing groups signed off at `51866a5`. The bench and coverage figures are from commit `f33bb9a` and later, and the mutant figures from the lane-4 sign-off and commit `192a59b` for the top.
+The lane-4 figures come from the layout of run lane-4 (placement of run lane-3 on the RTL of `dd4b0ba`, which differs from the freeze commit `27f2475` only in assertions; flow of `8dd4858`), signed off at commit `23a659c`. The lane-8 figures come from `make signoff` on a clean checkout of `2d9052c` (RTL of the freeze, flow of `9d03322`), signed off at `dfb2129`. The top-4 figures come from run top-4 (the same RTL, placement of run top-3) on the lane-4 views, with the clock tree of `ada479e`, signed off at commit `67fb002`; the flat timing figures in `shift` are from the script of commit `9fe9c6c`. The top-5 figures come from the ECO stage of commit `e5e1ae6` on run top-4, timing groups signed off at `51866a5`. The bench and coverage figures are from commit `f33bb9a` and later, and the mutant figures from the lane-4 sign-off and commit `192a59b` for the top.
 
-Closed: the specification, interface, design review and reference model; the RTL of both levels at full size, frozen; the testbench with its eight runs, passing at both levels and on both levels' netlists, and 100% coverage; constraints for both levels and modes; the flow through GDS at both levels, with the top's ECO stage; a full sign-off run of each level, recorded with every miss listed; scan stitching and the shift simulation of all 36 chains; the floorplan, SLVT, Gray bus, four-state, shift hold and idle-to-full power checks; CI.
+Closed: the lane's sign-off (`SIGNOFF PASS acq_lane` on run lane-8, the lane of a clean `make signoff`); the specification, interface, design review and reference model; the RTL of both levels at full size, frozen; the testbench with its eight runs, passing at both levels and on both levels' netlists, and 100% coverage; constraints for both levels and modes; the flow through GDS at both levels, with the top's ECO stage; a full sign-off run of each level, recorded with every miss listed; scan stitching and the shift simulation of all 36 chains; the floorplan, SLVT, Gray bus, four-state, shift hold and idle-to-full power checks; CI.
 
 Open, each listed in `signoff/pending` with its figure and cause:
-- the lane built in one pass (lane-5): a removal miss of 1.2 ps at FF in `shift` on `lane_rst_n`;
 - the top's sign-off (top-5 figures, top-4 where top-5 has none): setup at 15 endpoints behind `res_ready`, hold in both modes at FF, the output hold of `scan_out[35]` and a removal check in `shift`, four slew misses and one clock slew miss, and the lane master's obstructions, kept from the placed lane's LEF;
 - the `shift` repairs, which did not time the registers behind the clock gates (fixed in `fcedcb6`, not yet run);
 - the top's clock insertion (988 ps at SS against 600 ps) and skew (172 ps at SS, 107 ps at FF, against 100 ps), and each lane rclk's insertion (376 to 385 ps against 350 ps), on run top-4;
