@@ -177,4 +177,25 @@ The only failure is the row that the lane of the first run needed. The clean che
 
 The lane's own checks in this run: final floorplan check passed, the scan shift through its four chains passed (159 s), and both failing cases failed as expected (``check-test-scan-stitch``, ``check-test-scan-shift``). ``runs/acq_lane_routed.png`` is this lane's GDS.
 
-The top's record follows here once it has run.
+The top of this run is run top-8 in ``runs.rst``. Its stages, with the flow's own summaries (placement parasitics up to the tree, global-route parasitics after it):
+
+.. code-block:: none
+
+   synth 223 + 84 s, scan/floorplan/grid 80 s, gpl 1,635 s (setup +5.7 ps, ideal clocks), place 52 s, stitch 21 s
+   cts:        1,335 s  summary: setup wns -793.1 ps, tns -2636.8 ps, hold wns -66.5 ps, 162,277 cells, slvt 23.4%
+   shift hold:   337 s  4,653 endpoints at -242.3 ps, 9,499 hold buffers, +2.3 ps after
+   grt:          565 s  summary: setup wns -81.1 ps, tns -92.5 ps, hold wns -24.2 ps, 171,877 cells, slvt 22.2%; no overflow
+   route:      6,760 s  at 14 threads: 0 violations, 824,319 um, peak 26.0 GB
+   eco_func:   1,141 s  before: setup +5.5 ps, hold -56.1 ps (tns -5,479.7 ps over 18,986 endpoints within the 25 ps margin);
+                        332 port buffers, 21 slew repairs, 2 setup repairs, then 18,267 BUFx2 hold buffers, stopping at
+                        hold -23.5 ps on the placement estimate of the changed nets (RSZ-0064), setup +0.6 ps;
+                        18,622 cells changed, 37,043 nets to route again
+   eco_shift:    417 s  before: hold -42.5 ps over 690 endpoints; 205 hold insertions, +25.0 ps after; 930 cells changed
+
+The ``shift`` hold stage now times the registers behind the clock gates (``shift_gated_registers`` in ``signoff/pending``): it found 4,653 endpoints where run top-6 found 172, and its 9,499 buffers include chains of 22 on each ``laneN_rst_n``, whose hold arc the lane's views now keep. At global route the one setup miss is again the ``scan_in[34]`` hop (``scan_port_hops``). The ECO's ``func`` hold repair with its new 25 ps margin inserted ten times the buffers of run top-6 and stopped short, so this top is expected to miss hold in ``func`` after its new route.
+
+The run was stopped at the start of the ECO's new route, about two hours long, since the machine was not available long enough for it to end; a stopped ECO keeps nothing, since its three sessions form one stage. The route's time at 14 threads (113 minutes against 142 at eight beside other runs) fell less than the thread count rose: its last four passes each visited the whole die for four violations or fewer.
+
+A route that keeps the unchanged nets' wires was tried on the ECO's database instead, to save the full new route. Global routing took exactly the 38,313 nets without wires (2 minutes), and every other net kept its wires and guides; the detailed router's first pass then read 222,585 violations at 10% and 904,870 at 20%, against 891 and 4,495 in the full route of the same top, and was stopped. ``flow/eco_route.tcl`` keeps routing every signal net again.
+
+Still to run: the top's ECO with its new route, the final stage and GDS, ``signoff run --record signoff/acq_top.toml``, and the own checks that read the top.

@@ -12,7 +12,7 @@ The lane is signed off: `SIGNOFF PASS acq_lane` at commit `dfb2129` on run lane-
 
 The top's ECO stage has now run to GDS on run top-4 (run top-5, [record](runs/top_routing.rst)): port buffers, slew repair and hold repair on the extracted wires in `func` and `shift`, then a full new route, clean in 2 hours 50 minutes. Signed off in the timing groups only (`signoff run --only parasitics,slack,electrical,clocks,macros`), hold went from -81.7 ps over 1,160 endpoints to -12.3 ps at FF over 102 in `func` and -16.5 ps over 106 in `shift`, the 81 unbuffered ports are gone, `scan_out[35]` misses its `shift` hold budget by 207.2 ps at SS, and setup now misses by 6.9 ps at 15 endpoints behind `res_ready`. A session on run top-5 found why the `shift` misses survive every repair: with `scan_en` held at 1 on its port, OpenSTA passes no rising edge through the kit's clock gates, so the flow's `shift` repairs left every register behind a gate untimed. Commit `fcedcb6` holds `scan_en` on the scan flops' SE pins in those repairs, adds setup repair to the ECO, raises the hold margins to 25 ps and makes the final stage time the routed wires. Runs lane-6 and lane-7 used it (commits `b804b5e` and `9d03322`, not recorded, [record](runs/lane_routing.rst)): lane-7 passed every sign-off check but the removal row that lane-5 needed and the record itself, with setup +122.2 ps, hold +18.8 ps and removal +20.8 ps, and lane-8 repeats it figure for figure. No top has used it yet; the second clean run below is the first.
 
-`make signoff` from a clean checkout of `51866a5`, resumed at `44ab15a`, built both levels to GDS: the lane was signed off (lane-5 above), and the top (run top-6) passed its ECO and new route with no violations and streamed its GDS, but its sign-off was cut off after 51 minutes, with its first twelve checks passed, when the machine that held the run was shut down and its build folder lost ([record](runs/make_signoff.rst)). A second `make signoff` from a clean checkout of `2d9052c` is under way: it has built and signed off the lane (lane-8) and its lane checks, and was routing the top when this commit was made. The top's figures below therefore still come from runs top-4 and top-5.
+`make signoff` from a clean checkout of `51866a5`, resumed at `44ab15a`, built both levels to GDS: the lane was signed off (lane-5 above), and the top (run top-6) passed its ECO and new route with no violations and streamed its GDS, but its sign-off was cut off after 51 minutes, with its first twelve checks passed, when the machine that held the run was shut down and its build folder lost ([record](runs/make_signoff.rst)). A second `make signoff` from a clean checkout of `2d9052c` built and signed off the lane (lane-8) and its lane checks, and took the top (run top-8) through its first detailed route (no violations, 113 minutes at 14 threads) and the ECO's repairs; it was stopped at the start of the ECO's two-hour new route, for want of machine time, so the top's sign-off and own checks are still to run. The ECO's `func` hold repair on this top stopped 23.5 ps short of its 25 ps margin after 18,267 hold buffers, so its hold is expected to miss in `func`. The top's figures below therefore still come from runs top-4 and top-5.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -53,7 +53,8 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - the scan pins at the north edge, whose long hops to two chains' ends cost setup on `scan_in[34]`;
 - the top's own cell count, three times the locked bar (R18), which needs shared back ends;
 - the alignment of a lane after a buffer restart, which needs a deskew recalibration (R16);
-- `make signoff` from a clean checkout: the first run built both levels to GDS and signed off the lane, and lost the top's sign-off with its machine; the second has not finished at this commit.
+- `make signoff` from a clean checkout: the first run built both levels to GDS and signed off the lane, and lost the top's sign-off with its machine; the second signed off the lane and stopped at the top's ECO route, so no clean run has yet signed off the top;
+- the ECO's `func` hold repair, which on run top-8 stopped 23.5 ps short with 18,267 buffers, and its full new route of about two hours, which a route keeping the other wires could not replace.
 
 ## Tools
 
@@ -63,7 +64,7 @@ The project needs the `signoff` command, which is its sign-off: only `SIGNOFF PA
 
 The test command is `make ci`, which `.ci/run` calls after installing what is missing. It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and its failing case, `signoff run --early` on the placed lane and on the top's synthesized netlist, and the project's checks that need no routed database, each beside its failing case. A clean run of commit `0260417` passed in 16 minutes on this machine type, beside the top's ECO stage.
 
-Each stage of each level has its own target: `make lane-synth`, `lane-scan`, `lane-floorplan`, `lane-pdn`, `lane-gpl`, `lane-place`, `lane-check`, `lane-stitch`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-gds`, `lane-abstract`, and the same with `top-`, where `top-eco` repairs the routed top (port buffers, slew, hold in both modes) and routes it again ahead of `top-final`. A stage is redone only when the content of its inputs or the thread count changes. `THREADS` sets the thread count (8 by default) and `TOP_ROUTE_THREADS` that of the top's detailed route and ECO (14 by default), which run with nothing beside them in a full run; results repeat only at fixed counts. `make signoff` rebuilds both levels to GDS, runs `signoff run --record` on the lane and then on the top, and runs the project's own checks. Its steps run side by side as far as their inputs allow, at most `SIGNOFF_JOBS` (2) at once: the lane's sign-off and checks while the top is built, the top's checks beside its sign-off. Each step leaves its log and exit status in `build/signoff/`, a failing step stops none of the others, and the target fails at the end if any step failed or left no status. From an empty build folder it takes about nine hours, most of it in the top's two detailed routes and its sign-off; `make own-checks` runs the own checks alone, one after another. `make cases` regenerates the bench's expected results from the reference model, and `make session LEVEL=acq_lane STAGE=cts SCRIPT=file.tcl` runs a script on a stage's database with the flow's libraries.
+Each stage of each level has its own target: `make lane-synth`, `lane-scan`, `lane-floorplan`, `lane-pdn`, `lane-gpl`, `lane-place`, `lane-check`, `lane-stitch`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-gds`, `lane-abstract`, and the same with `top-`, where `top-eco` repairs the routed top (port buffers, slew, hold in both modes) and routes it again ahead of `top-final`. A stage is redone only when the content of its inputs or the thread count changes. `THREADS` sets the thread count (8 by default) and `TOP_ROUTE_THREADS` that of the top's detailed route and ECO (14 by default), which run with nothing beside them in a full run; results repeat only at fixed counts. `make signoff` rebuilds both levels to GDS, runs `signoff run --record` on the lane and then on the top, and runs the project's own checks. Its steps run side by side as far as their inputs allow, at most `SIGNOFF_JOBS` (2) at once: the lane's sign-off and checks while the top is built, the top's checks beside its sign-off. Each step leaves its log and exit status in `build/signoff/`, a failing step stops none of the others, and the target fails at the end if any step failed or left no status. From an empty build folder it takes about nine hours, most of it in the top's two detailed routes (about two hours each, at 14 threads) and its sign-off; `make own-checks` runs the own checks alone, one after another. `make cases` regenerates the bench's expected results from the reference model, and `make session LEVEL=acq_lane STAGE=cts SCRIPT=file.tcl` runs a script on a stage's database with the flow's libraries.
 
 The project's own checks cover what `signoff` does not measure. Each lists its misses as `MISS key figure` and fails on a miss or when it cannot run.
 
