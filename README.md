@@ -10,9 +10,9 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 The lane is signed off: `SIGNOFF PASS acq_lane` at commit `dfb2129` on run lane-8, the lane that `make signoff` rebuilt from a clean checkout of `2d9052c` (`runs/signoff.csv`, `acq_lane` rows, [record](runs/make_signoff.rst)). That run's own sign-off of the lane failed only on the pending row that the lane of the first clean run (lane-5, a removal miss of 1.2 ps at FF in `shift`) had needed; `dfb2129` removes the row and changes nothing else. The top is not signed off. Its recorded full sign-off is still that of run top-4: `SIGNOFF FAIL acq_top` with 24 checks passed, `size` open on its row, and `slack`, `electrical`, `clocks` and `macros` failed (run at commit `67fb002`). The RTL is frozen at commit `27f2475` with full line and branch coverage.
 
-The top's ECO stage has now run to GDS on run top-4 (run top-5, [record](runs/top_routing.rst)): port buffers, slew repair and hold repair on the extracted wires in `func` and `shift`, then a full new route, clean in 2 hours 50 minutes. Signed off in the timing groups only (`signoff run --only parasitics,slack,electrical,clocks,macros`), hold went from -81.7 ps over 1,160 endpoints to -12.3 ps at FF over 102 in `func` and -16.5 ps over 106 in `shift`, the 81 unbuffered ports are gone, `scan_out[35]` misses its `shift` hold budget by 207.2 ps at SS, and setup now misses by 6.9 ps at 15 endpoints behind `res_ready`. A session on run top-5 found why the `shift` misses survive every repair: with `scan_en` held at 1 on its port, OpenSTA passes no rising edge through the kit's clock gates, so the flow's `shift` repairs left every register behind a gate untimed. Commit `fcedcb6` holds `scan_en` on the scan flops' SE pins in those repairs, adds setup repair to the ECO, raises the hold margins to 25 ps and makes the final stage time the routed wires. Runs lane-6 and lane-7 used it (commits `b804b5e` and `9d03322`, not recorded, [record](runs/lane_routing.rst)): lane-7 passed every sign-off check but the removal row that lane-5 needed and the record itself, with setup +122.2 ps, hold +18.8 ps and removal +20.8 ps, and lane-8 repeats it figure for figure. No top has used it yet; the second clean run below is the first.
+The top's ECO stage has now run to GDS on run top-4 (run top-5, [record](runs/top_routing.rst)): port buffers, slew repair and hold repair on the extracted wires in `func` and `shift`, then a full new route, clean in 2 hours 50 minutes. Signed off in the timing groups only (`signoff run --only parasitics,slack,electrical,clocks,macros`), hold went from -81.7 ps over 1,160 endpoints to -12.3 ps at FF over 102 in `func` and -16.5 ps over 106 in `shift`, the 81 unbuffered ports are gone, `scan_out[35]` misses its `shift` hold budget by 207.2 ps at SS, and setup now misses by 6.9 ps at 15 endpoints behind `res_ready`. A session on run top-5 found why the `shift` misses survive every repair: with `scan_en` held at 1 on its port, OpenSTA passes no rising edge through the kit's clock gates, so the flow's `shift` repairs left every register behind a gate untimed. Commit `fcedcb6` holds `scan_en` on the scan flops' SE pins in those repairs, adds setup repair to the ECO, raises the hold margins to 25 ps and makes the final stage time the routed wires. Runs lane-6 and lane-7 used it (commits `b804b5e` and `9d03322`, not recorded, [record](runs/lane_routing.rst)): lane-7 passed every sign-off check but the removal row that lane-5 needed and the record itself, with setup +122.2 ps, hold +18.8 ps and removal +20.8 ps, and lane-8 repeats it figure for figure. Run top-8 of the second clean run below is the first top to use it, and it has not yet been routed after its ECO.
 
-`make signoff` from a clean checkout of `51866a5`, resumed at `44ab15a`, built both levels to GDS: the lane was signed off (lane-5 above), and the top (run top-6) passed its ECO and new route with no violations and streamed its GDS, but its sign-off was cut off after 51 minutes, with its first twelve checks passed, when the machine that held the run was shut down and its build folder lost ([record](runs/make_signoff.rst)). A second `make signoff` from a clean checkout of `2d9052c` built and signed off the lane (lane-8) and its lane checks, and took the top (run top-8) through its first detailed route (no violations, 113 minutes at 14 threads) and the ECO's repairs; it was stopped at the start of the ECO's two-hour new route, for want of machine time, so the top's sign-off and own checks are still to run. The ECO's `func` hold repair on this top stopped 23.5 ps short of its 25 ps margin after 18,267 hold buffers, so its hold is expected to miss in `func`. The top's figures below therefore still come from runs top-4 and top-5.
+`make signoff` from a clean checkout of `51866a5`, resumed at `44ab15a`, built both levels to GDS: the lane's sign-off (run lane-5) failed on one removal miss of 1.2 ps, and the top (run top-6) passed its ECO and new route with no violations and streamed its GDS, but its sign-off was cut off after 51 minutes, with its first twelve checks passed, when the machine that held the run was shut down and its build folder lost ([record](runs/make_signoff.rst)). A second `make signoff` from a clean checkout of `2d9052c` built and signed off the lane (lane-8) and its lane checks, and took the top (run top-8) through its first detailed route (no violations, 113 minutes at 14 threads) and the ECO's repairs; it was stopped at the start of the ECO's two-hour new route, for want of machine time, so the top's sign-off and own checks are still to run. The ECO's `func` hold repair on this top stopped at -23.5 ps, short of its 25 ps margin, after 18,267 hold buffers, so its hold is expected to miss in `func`. The top's figures below therefore still come from runs top-4 and top-5.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -54,7 +54,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - the top's own cell count, three times the locked bar (R18), which needs shared back ends;
 - the alignment of a lane after a buffer restart, which needs a deskew recalibration (R16);
 - `make signoff` from a clean checkout: the first run built both levels to GDS and signed off the lane, and lost the top's sign-off with its machine; the second signed off the lane and stopped at the top's ECO route, so no clean run has yet signed off the top;
-- the ECO's `func` hold repair, which on run top-8 stopped 23.5 ps short with 18,267 buffers, and its full new route of about two hours, which a route keeping the other wires could not replace.
+- the ECO's `func` hold repair, which on run top-8 stopped at -23.5 ps with 18,267 buffers, and its full new route of about two hours, which a route keeping the other wires could not replace.
 
 ## Tools
 
