@@ -62,7 +62,24 @@ if {$mode eq "func"} {
 }
 
 # hold repair
+# One call of the hold repair can stop well short of its margin: on run top-8
+# it ended at -23.5 ps in func after 18,267 buffers (RSZ-0064), and a second
+# call on its result took the worst hold from -36.5 to -1.2 ps in under a
+# minute. The repair is called again while the worst hold gains, at most
+# eco_hold_rounds times.
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+for {set round 2} {$round <= $eco_hold_rounds} {incr round} {
+  set before [sta::worst_slack -min]
+  if {$before >= $eco_hold_margin} {
+    break
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+  set after [sta::worst_slack -min]
+  puts [format "eco %s: hold repair round %d: worst hold %.1f ps to %.1f ps" $mode $round $before $after]
+  if {$after <= $before} {
+    break
+  }
+}
 
 # new and resized cells
 set changed [dict create]
