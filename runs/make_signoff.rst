@@ -198,7 +198,7 @@ The run was stopped at the start of the ECO's new route, about two hours long, s
 
 A route that keeps the unchanged nets' wires was tried on the ECO's database instead, to save the full new route. Global routing took exactly the 38,313 nets without wires (2 minutes), and every other net kept its wires and guides; the detailed router's first pass then read 222,585 violations at 10% and 904,870 at 20%, against 891 and 4,495 in the full route of the same top, and was stopped. ``flow/eco_route.tcl`` keeps routing every signal net again.
 
-The ECO's ``func`` session was run once more on the same routed top with the hold repair called again while it gains (``flow/eco.tcl``, ``eco_hold_rounds`` in ``flow/acq_top/settings.tcl``). The second call took the worst hold from -23.5 to -6.3 ps on the repair's own view, with 12 endpoints left below zero, and the third gained nothing; 19,372 cells changed, 37,894 nets to route again, setup +0.6 ps, 1,348 s in all:
+The ECO's ``func`` session of commit ``5c6909f`` was run on the same routed top, with the hold repair called again while it gains (``flow/eco.tcl``, ``eco_hold_rounds`` in ``flow/acq_top/settings.tcl``). The second call took the worst hold from -23.5 to -6.3 ps on the repair's own view, with 12 endpoints left below zero, and the third gained nothing; 19,372 cells changed, 37,894 nets to route again, setup +0.6 ps, 1,348 s in all:
 
 .. code-block:: none
 
@@ -211,6 +211,6 @@ The ECO's ``func`` session was run once more on the same routed top with the hol
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
    eco func: hold repair round 3: worst hold -6.3 ps to -6.3 ps
 
-The worst endpoints after one call were a ``scan_in`` chain hop inside column 7 (``u_post7/u_control`` into ``u_column7`` SI pins, whose clock arrives 90 ps later at FF) and ``epoch_strobe`` into ``u_epoch_distribution/pin_epoch`` (-36.5 ps in a session on the first call's database), whose capture clock arrives 128 ps after the mean arrival from which the port's budget counts. That commit's ECO stage has not yet been run through its new route.
+The worst endpoints after one call were scan chain hops from ``u_post7/u_control`` into the SI pins of ``u_column7``, whose clock arrives 90 ps later at FF, and ``epoch_strobe`` into ``u_epoch_distribution/pin_epoch`` (-36.5 ps in a session on the first call's database), whose capture clock arrives 128 ps after the mean arrival from which the port's budget counts. No ECO of commit ``5c6909f`` has yet been routed.
 
 Still to run: the top's ECO with its new route, the final stage and GDS, ``signoff run --record signoff/acq_top.toml``, and the own checks that read the top.

@@ -54,7 +54,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - the top's own cell count, three times the locked bar (R18), which needs shared back ends;
 - the alignment of a lane after a buffer restart, which needs a deskew recalibration (R16);
 - `make signoff` from a clean checkout: the first run built both levels to GDS and signed off the lane, and lost the top's sign-off with its machine; the second signed off the lane and stopped at the top's ECO route, so no clean run has yet signed off the top;
-- the ECO's `func` hold repair, which on run top-8 stopped at -23.5 ps with 18,267 buffers, and its full new route of about two hours, which a route keeping the other wires could not replace.
+- the ECO's `func` hold repair, which on run top-8 stopped at -23.5 ps with 18,267 buffers (called again while it gains since `5c6909f`: -6.3 ps before routing, short of its 25 ps margin), and its full new route of about two hours, which a route keeping the other wires could not replace.
 
 ## Tools
 
