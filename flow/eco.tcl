@@ -66,7 +66,9 @@ if {$mode eq "func"} {
 # it ended at -23.5 ps in func after 18,267 buffers (RSZ-0064), and a second
 # call on its result took the worst hold from -36.5 to -1.2 ps in under a
 # minute. The repair is called again while the worst hold gains, at most
-# eco_hold_rounds times.
+# eco_hold_rounds times. The count is set here, not in the level's settings,
+# which every stage of the level hashes.
+set eco_hold_rounds 4
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 for {set round 2} {$round <= $eco_hold_rounds} {incr round} {
   set before [sta::worst_slack -min]

@@ -198,7 +198,7 @@ The run was stopped at the start of the ECO's new route, about two hours long, s
 
 A route that keeps the unchanged nets' wires was tried on the ECO's database instead, to save the full new route. Global routing took exactly the 38,313 nets without wires (2 minutes), and every other net kept its wires and guides; the detailed router's first pass then read 222,585 violations at 10% and 904,870 at 20%, against 891 and 4,495 in the full route of the same top, and was stopped. ``flow/eco_route.tcl`` keeps routing every signal net again.
 
-The ECO's ``func`` session of commit ``5c6909f`` was run on the same routed top, with the hold repair called again while it gains (``flow/eco.tcl``, ``eco_hold_rounds`` in ``flow/acq_top/settings.tcl``). The second call took the worst hold from -23.5 to -6.3 ps on the repair's own view, with 12 endpoints left below zero, and the third gained nothing; 19,372 cells changed, 37,894 nets to route again, setup +0.6 ps, 1,348 s in all:
+The ECO's ``func`` session of commit ``5c6909f`` was run on the same routed top, with the hold repair called again while it gains (``eco_hold_rounds`` in ``flow/eco.tcl``). The second call took the worst hold from -23.5 to -6.3 ps on the repair's own view, with 12 endpoints left below zero, and the third gained nothing; 19,372 cells changed, 37,894 nets to route again, setup +0.6 ps, 1,348 s in all:
 
 .. code-block:: none
 

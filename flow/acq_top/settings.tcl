@@ -64,8 +64,6 @@ set eco_hold_margin 25
 # four pins up to 59.7 ps over the 320 ps limit at SS after the ECO's new
 # route (worst u_column0/_1626_/Y, an INVx1 driving lane 0's cfg_data[10]).
 set eco_slew_margin 20
-# calls of the ECO's hold repair at most, each while the last one gained
-set eco_hold_rounds 4
 set max_utilization 75
 
 # routing
