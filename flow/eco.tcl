@@ -64,8 +64,8 @@ if {$mode eq "func"} {
 # hold repair
 # One call of the hold repair can stop well short of its margin: on run top-8
 # it ended at -23.5 ps in func after 18,267 buffers (RSZ-0064), and a second
-# call on its result took the worst hold from -36.5 to -1.2 ps in under a
-# minute. The repair is called again while the worst hold gains, at most
+# call took it to -6.3 ps, where a third gained nothing (12 endpoints left
+# below zero). The repair is called again while the worst hold gains, at most
 # eco_hold_rounds times. The count is set here, not in the level's settings,
 # which every stage of the level hashes.
 set eco_hold_rounds 4
