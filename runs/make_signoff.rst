@@ -133,7 +133,7 @@ Times at eight threads, the lane and the top side by side:
    acq_top   synth 223 + 84 s, scan/floorplan/grid 80 s, gpl 1,635 s, place 52 s, stitch 21 s,
              cts 1,335 s, shift hold 337 s, grt 565 s
 
-The lane's layout, cell for cell, is that of run lane-7 (same flow files, same thread count): every figure of its sign-off equals lane-7's. Its sign-off in this run:
+The lane was built by the flow files of run lane-7 at the same thread count, and every figure of its sign-off equals lane-7's. Its sign-off in this run:
 
 .. code-block:: none
 
@@ -192,7 +192,7 @@ The top of this run is run top-8 in ``runs.rst``. Its stages, with the flow's ow
                         18,622 cells changed, 37,043 nets to route again
    eco_shift:    417 s  before: hold -42.5 ps over 690 endpoints; 205 hold insertions, +25.0 ps after; 930 cells changed
 
-The ``shift`` hold stage now times the registers behind the clock gates (``shift_gated_registers`` in ``signoff/pending``): it found 4,653 endpoints where run top-6 found 172, and its 9,499 buffers include chains of 22 on each ``laneN_rst_n``, whose hold arc the lane's views now keep. At global route the one setup miss is again the ``scan_in[34]`` hop (``scan_port_hops``). The ECO's ``func`` hold repair with its new 25 ps margin inserted ten times the buffers of run top-6 and stopped short, so this top is expected to miss hold in ``func`` after its new route.
+The ``shift`` hold stage now times the registers behind the clock gates (``shift_gated_registers`` in ``signoff/pending``): it found 4,653 endpoints where run top-6 found 172, and its 9,499 buffers include chains of 22 on each ``laneN_rst_n``, whose hold arc the lane's views now keep. At global route the one setup miss is again the ``scan_in[34]`` hop (``scan_port_hops``). The ECO's ``func`` hold repair with its new 25 ps margin changed 18,622 cells, where run top-6's changed 8,051, and stopped short, so this top is expected to miss hold in ``func`` after its new route.
 
 The run was stopped at the start of the ECO's new route, about two hours long, since the machine was not available long enough for it to end; a stopped ECO keeps nothing, since its three sessions form one stage. The route's time at 14 threads (113 minutes against 142 at eight beside other runs) fell less than the thread count rose: its last four passes each visited the whole die for four violations or fewer.
 
