@@ -61,71 +61,151 @@ if {$mode eq "func"} {
   repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 }
 
+# The cells that the repairs add or resize are legalized with every other
+# cell locked, and each net on them loses its wire, so that only it is
+# routed again. The legalizer moves no parasitics: on run top-8 the ECO read
+# setup +0.6 ps after legalizing, while a new estimate of the same database
+# read -200.5 ps at res_ready into u_result_fifo, whose later hold buffers
+# stood up to 20 um from their places in a full region, and the routed top
+# read -275.1 ps. After each legalization the routed nets are therefore
+# extracted again, the nets without wires estimated from placement, and the
+# repairs that follow read that.
+proc eco_changed {} {
+  set changed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::masters $name] || [dict get $::masters $name] ne [[$inst getMaster] getName]} {
+      dict set changed $name $inst
+    }
+  }
+  return $changed
+}
+
+proc eco_legalize {mode label} {
+  set changed [eco_changed]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] == "PLACED" && ![dict exists $changed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set unwired 0
+  dict for {name inst} $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unwired
+      }
+    }
+  }
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(STAGE_DIR)/eco_${mode}_legal.spef
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(STAGE_DIR)/eco_${mode}_legal.spef
+  }
+  file delete $::env(STAGE_DIR)/eco_${mode}_legal.spef
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "eco %s: %s: %d changed cells legalized, %d more nets without wires, worst setup %.1f ps, hold %.1f ps" \
+    $mode $label [dict size $changed] $unwired $setup $hold]
+  return [list $setup $hold]
+}
+
 # hold repair
 # One call of the hold repair can stop well short of its margin: on run top-8
 # it ended at -23.5 ps in func after 18,267 buffers (RSZ-0064), and a second
 # call took it to -6.3 ps, where a third gained nothing (12 endpoints left
-# below zero). The repair is called again while the worst hold gains, at most
-# eco_hold_rounds times. The count is set here, not in the level's settings,
-# which every stage of the level hashes.
-set eco_hold_rounds 4
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
-for {set round 2} {$round <= $eco_hold_rounds} {incr round} {
-  set before [sta::worst_slack -min]
-  if {$before >= $eco_hold_margin} {
-    break
-  }
+# below zero). Each round repairs hold, legalizes and times the result as
+# above, and in func repairs the setup that legalizing cost, keeping the hold
+# buffers. The rounds go on while the total negative hold slack shrinks, at
+# most eco_hold_rounds of them: the worst endpoint alone can stand still
+# while the rest gain, as epoch_strobe into u_epoch_distribution/pin_epoch
+# did. The count is set here, not in the level's settings, which every stage
+# of the level hashes.
+set eco_hold_rounds 3
+set hold_before [sta::worst_slack -min]
+set tns_before [sta::total_negative_slack -min]
+for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
-  set after [sta::worst_slack -min]
-  puts [format "eco %s: hold repair round %d: worst hold %.1f ps to %.1f ps" $mode $round $before $after]
-  if {$after <= $before} {
+  lassign [eco_legalize $mode "hold round $round"] setup hold
+  if {$mode eq "func" && $setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_buffer_removal
+    lassign [eco_legalize $mode "setup after hold round $round"] setup hold
+  }
+  set tns [sta::total_negative_slack -min]
+  puts [format "eco %s: hold repair round %d: worst hold %.1f ps to %.1f ps, total negative hold %.1f ps to %.1f ps, setup %.1f ps" \
+    $mode $round $hold_before $hold $tns_before $tns $setup]
+  if {$hold >= $eco_hold_margin || $tns >= 0 || $tns <= $tns_before} {
     break
   }
+  set hold_before $hold
+  set tns_before $tns
 }
 
-# new and resized cells
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    dict set changed $name $inst
+# The endpoints that the repair leaves short of its margin get a chain of
+# BUFx2 at the pin itself (about 11 ps each at FF), as many as their setup
+# slack leaves room for at about 35 ps each at SS, and the result is
+# legalized and timed again.
+proc eco_hold_mopup {mode margin setup_margin} {
+  set cell BUFx2_ASAP7_75t_R
+  # The paths are read in full before the first insertion, which ends them.
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$margin - 0.001}]] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {![llength [get_ports -quiet $name]]} {
+      lappend ends $name [get_property $path slack]
+    }
   }
+  set count 0
+  set endpoints 0
+  foreach {name hold} $ends {
+    set setup [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $name]] 0] slack]
+    set wanted [expr {int(ceil(($margin - $hold) / 11.0))}]
+    set room [expr {int(floor(($setup - $setup_margin) / 35.0))}]
+    set k [expr {max(0, min($wanted, $room))}]
+    puts [format "eco %s: hold %.1f ps, setup %.1f ps at %s: %d buffers" $mode $hold $setup $name $k]
+    for {set i 0} {$i < $k} {incr i} {
+      insert_buffer -buffer_cell $cell -load_pins [list $name] \
+        -buffer_name eco_hold_${mode}_$count -net_name eco_hold_${mode}_net_$count
+      incr count
+    }
+    if {$k > 0} {
+      incr endpoints
+    }
+  }
+  return [list $endpoints $count]
 }
-puts "eco $mode: [dict size $changed] new or resized cells"
 
-# legalize the changed cells alone
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] == "PLACED" && ![dict exists $changed [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+lassign [eco_hold_mopup $mode $eco_hold_margin $setup_margin] endpoints buffers
+puts "eco $mode: hold chains: $buffers buffers at $endpoints endpoints"
+if {$buffers > 0} {
+  lassign [eco_legalize $mode "hold chains"] setup hold
+  if {$mode eq "func" && $setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_buffer_removal
+    eco_legalize $mode "setup after hold chains"
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+puts "eco $mode: [dict size [eco_changed]] new or resized cells"
 check_placement -verbose
 global_connect
 
-# Each net on a changed cell loses its wire, so that only it is routed again.
-set rewired [dict create]
-dict for {name inst} $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set rewired [$net getName] $net
-    }
+# Every net that has lost its wire is routed again.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unwired
   }
 }
-dict for {name net} $rewired {
-  if {[$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco $mode: [dict size $rewired] nets lose their wires"
+puts "eco $mode: $unwired nets without wires"
 
-puts "eco $mode: after repair, changed nets estimated from placement"
+puts "eco $mode: after repair, routed nets extracted, nets without wires estimated from placement"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
