@@ -211,6 +211,122 @@ The ECO's ``func`` session of commit ``5c6909f`` was run on the same routed top,
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
    eco func: hold repair round 3: worst hold -6.3 ps to -6.3 ps
 
-The worst endpoints after one call were scan chain hops from ``u_post7/u_control`` into the SI pins of ``u_column7``, whose clock arrives 90 ps later at FF, and ``epoch_strobe`` into ``u_epoch_distribution/pin_epoch`` (-36.5 ps in a session on the first call's database), whose capture clock arrives 128 ps after the mean arrival from which the port's budget counts. No ECO of commit ``5c6909f`` has yet been routed.
+The worst endpoints after one call were scan chain hops from ``u_post7/u_control`` into the SI pins of ``u_column7``, whose clock arrives 90 ps later at FF, and ``epoch_strobe`` into ``u_epoch_distribution/pin_epoch`` (-36.5 ps in a session on the first call's database), whose capture clock arrives 128 ps after the mean arrival from which the port's budget counts.
 
-Still to run: the top's ECO with its new route, the final stage and GDS, ``signoff run --record signoff/acq_top.toml``, and the own checks that read the top.
+The top: ECO, new route and sign-off
+------------------------------------
+
+The machine of the second run stayed up, so the same build folder was resumed at commit ``e3f9cc9`` with ``make signoff``. From ``2d9052c`` that commit changes among the flow files only ``flow/eco.tcl`` (the hold repair called again while it gains, of ``5c6909f``), so make kept every stage of both levels up to the top's first detailed route and ran the ECO, its new route, the final stage, the GDS, both sign-offs and the own checks. The lane's sign-off ran again at ``e3f9cc9`` (about 26 minutes, beside the ECO) with every figure of the table above: ``SIGNOFF PASS acq_lane``. The top's stages:
+
+.. code-block:: none
+
+   eco_func:   1,231 s  before: setup +5.5 ps, hold -56.1 ps (18,986 endpoints within the 25 ps margin); three hold calls,
+                        -23.5 then -6.3 ps on the repair's own estimate; 19,372 cells changed, 37,894 nets to route again
+   eco_shift:    325 s  before: hold -37.3 ps over 246 endpoints; 108 hold buffers, +25.0 ps after; 366 cells changed
+   eco route:  8,120 s  at 14 threads: global route 195,122 nets, no overflow, 1,184,118 um; detailed route 0 violations
+                        after ten passes, 901,495 um, peak 32.7 GB
+   final:        298 s  summary: setup wns -275.1 ps, tns -9,238.0 ps, hold wns -3.4 ps, 191,605 cells, slvt 19.9%
+   gds:           39 s  final floorplan check passed
+
+``signoff run --record signoff/acq_top.toml`` took 104 minutes (6,254 s), DRC on 539 of 2,695 windows included:
+
+.. code-block:: none
+
+   OPEN  size         1 of 2 items passed
+         fail cells: 1.3721e+05 cells (at most 48000), buffers and ties aside; 32000 planned [open: ...]
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 2 pins over; worst u_column0/_1601_/Y 0.3577 ns (at most 0.32), u_column7/_1622_/Y 0.3481 ns (at most 0.32) [open: ...]
+         fail slew/shift/SS: the same two pins [open: ...]
+   FAIL  slack        40 of 46 items passed
+         fail pending/output_hold/*: nothing fails under the pending row acq_top:slack:output_hold/*: remove the row
+         fail setup/func/SS: -0.27544 ns (at least 0), res_ready to u_result_fifo/res_data[60]$_SDFFE_PN0P_/D; 84 of 47183 endpoints miss, by 9.264 ns in all [open: ...]
+         fail setup/func/TT: -0.020949 ns (at least 0), res_ready to u_result_fifo/res_data[60]$_SDFFE_PN0P_/D; 9 of 47183 endpoints miss, by 0.07167 ns in all [open: ...]
+         fail hold/func/FF: -0.003442 ns (at least 0), u_column1/status_seen[3]$_DFF_P_/QN to u_column1/read_data[3]$_SDFF_PN0_/D; 3 of 47130 endpoints miss, by 0.006961 ns in all [open: ...]
+         fail removal/shift/FF: -0.002992 ns (at least 0), core_rst_n to u_core_reset_sync/sync_stage1$_DFF_PN0_/RESETN; 2 of 4 endpoints miss, by 0.00586 ns in all [open: ...]
+         fail hold/shift/FF: -0.003442 ns (at least 0), the same path; 3 of 47138 endpoints miss, by 0.00696 ns in all [open: ...]
+   FAIL  clocks       10 of 13 items passed
+         fail port_skew/func/SS/core_clk: 0.061304 ns (at most 0.05), u_epoch_distribution/pin_epoch$_DFF_P_/CLK at 0.8808, mean 0.8195; 1 of 78 port registers over
+         fail slew/func/TT: 74.452 ps (at most 60), u_register_file/access_data[18]$_DFFE_PP_/CLK; 8 of 21586 pins over [open: ...]
+         fail slew/shift/TT: the same pin; 8 of 21586 pins over [open: ...]
+   FAIL  macros       15 of 16 items passed
+         fail pending/lef/acq_lane: nothing fails under the pending row acq_top:macros:lef/acq_lane: remove the row
+   SIGNOFF FAIL acq_top (not signed off): 24 passed; failed: macros, slack, clocks; open: size, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed: lock, bench, design, structure, coverage, equiv, crossings, placement, gatesim, mutants, rtl, power, grid, parasitics, corners, lvs, ir, constrained, exceptions, sdc, drc, routing, levels and goals. Against run top-5 the ECO now closes hold but for 3 endpoints at 3.4 ps, ``scan_out[35]`` meets its ``shift`` hold budget (the ``shift`` repairs time the registers behind the clock gates), the lane master's outline obstructions agree with the routed lane, and two slew misses are left of four. Setup broke: 84 endpoints behind ``res_ready`` miss by up to 275.4 ps at SS. The two rows that nothing fails under go, and ``signoff/pending`` carries the rest with these figures, with a new row for the port skew of ``pin_epoch``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off of run top-8)
+     - top-8
+     - top-4 (last recorded top)
+   * - setup slack, worst
+     - -275.4 ps (``func``, SS), 84 endpoints
+     - +17.8 ps
+   * - hold slack, worst
+     - -3.4 ps (FF, both modes), 3 endpoints
+     - -81.7 ps (``func``), -260.1 ps (``shift``)
+   * - cell area of the top's own cells
+     - 23,351.8 um2
+     - 21,390.8 um2
+   * - wire length
+     - 901,495 um
+     - 817,253 um
+   * - power, workload run at TT, with the lanes and SRAMs
+     - 334.96 mW
+     - 330.04 mW
+   * - SLVT share of the top's cells
+     - 19.9%
+     - 23.0%
+
+Why setup broke
+---------------
+
+The worst path runs from ``res_ready`` through 16 cells, 10 of them hold buffers, into ``u_result_fifo/res_data[60]``. Four of the buffers (``hold39367`` and ``hold39370`` to ``hold39372``) stand about 20 um west of the logic that they serve, at x = 355 to 359 um against 377 um, so that the path runs there and back four times. The ECO legalized its new cells with every other cell locked and then read setup +0.6 ps, but the legalizer moves no parasitics: a session that estimated every net of the same database (``eco_func.odb``) from placement read -200.5 ps at the same endpoint, and the routed top -275.1 ps in the final stage and -275.4 ps in sign-off.
+
+Commit ``7d6efe2`` makes each hold round legalize its cells, extract the routed nets again and estimate the rest from placement, so that the next repair reads where the cells now stand; in ``func`` a setup repair that keeps the hold buffers follows each round, and the endpoints left short of the margin get chains of BUFx2 at the pin, as many as their setup slack allows. Run as a session on run top-8's routed database at four threads (not part of this run, and not yet routed):
+
+.. code-block:: none
+
+   eco func: hold repair round 1: worst hold -56.1 ps to -58.4 ps, total negative hold -5486.6 ps to -1102.6 ps, setup 16.5 ps
+   eco func: hold repair round 2: worst hold -58.4 ps to -47.3 ps, total negative hold -1102.6 ps to -414.5 ps, setup 10.1 ps
+   eco func: hold repair round 3: worst hold -47.3 ps to -47.3 ps, total negative hold -414.5 ps to -299.8 ps, setup 10.1 ps
+   eco func: hold chains: 1274 buffers at 1045 endpoints
+   eco func: setup after hold chains: 23094 changed cells legalized, 1 more nets without wires, worst setup 10.3 ps, hold -29.3 ps
+   eco func: 42871 nets without wires                                          (1,891 s)
+   eco shift: hold repair round 2: worst hold -35.6 ps to -35.6 ps, total negative hold -114.1 ps to -114.1 ps, setup 734.0 ps
+   eco shift: hold chains: 316 buffers at 290 endpoints
+   eco shift: hold chains: 527 changed cells legalized, 47 more nets without wires, worst setup 734.0 ps, hold 0.9 ps   (595 s)
+
+On that timing the worst hold is ``epoch_strobe`` into ``u_epoch_distribution/pin_epoch``, whose setup slack (147.7 ps) left room for three chain buffers of the seven wanted; sign-off of run top-8 reads this endpoint within its hold and finds its clock 61.3 ps late against the other port registers (``acq_top:clocks:port_skew/*``). The estimate of the nets without wires is what the ECO repairs against, and the full new route has taken 20 to 30 ps from it before, so these figures are no promise of the routed result.
+
+The own checks
+--------------
+
+Each ran in ``make signoff`` on lane-8 and top-8:
+
+.. code-block:: none
+
+   check-lane-floorplan-check   floorplan check: passed
+   check-top-floorplan-check    floorplan check: passed
+   check-scan-shift-lane        scan shift: 4 chains pass (146.5 s)
+   check-scan-shift-top         scan shift: 36 chains pass (3,835.3 s)
+   check-test-scan-stitch       scan stitching stopped on the damaged lane as expected
+   check-test-scan-shift        shift simulation failed on the cut chains as expected
+   check-flat-timing            exit 2: MISS flat_timing -296.8ps setup WNS in func at slow, TNS -11497.2 ps over 97 endpoints
+                                        MISS flat_timing -66.2ps setup into lanes in func at slow, scan_in[6] to u_lane1/u_fifo_read/word[3]$_DFFE_PP_/SI
+                                        MISS flat_timing -3.4ps hold WNS in func at fast, TNS -7.0 ps over 3 endpoints
+                                        MISS flat_timing -3.4ps hold WNS in shift at fast, TNS -7.0 ps over 3 endpoints
+                                        flat timing shift slow: PASS
+   check-clock-tree             exit 2: MISS clock_tree 967.9ps core_clk insertion at slow, above 600 ps, at u_result_fifo/entry[12][5]$_DFFE_PP_/CLK
+                                        MISS clock_tree 171.2ps core_clk skew at slow, above 100 ps
+                                        MISS clock_tree 382.6ps to 391.8ps lane0_rclk to lane7_rclk insertion at slow, above 350 ps
+                                        MISS clock_tree 667.1ps core_clk insertion at fast, above 600 ps
+                                        MISS clock_tree 152.2ps core_clk skew at fast, above 100 ps
+   check-gray-buses             gray_buses: PASS, at most 147.1 ps and 44.6 ps of skew at SS, 78.6 ps and 25.9 ps at FF
+   check-checks                 vt share: passed, lane 13.15%, top 19.88%, overall 14.89% SLVT
+                                xprop: passed, 30 outputs known in 8376 samples
+                                shift hold proof and shift hold endpoints: passed
+                                idle-to-full power ratio: its four power runs had not ended when this record was written
+
+The flat timing misses are those of sign-off, read across the lane copies: the same ``res_ready`` paths and the same three hold endpoints, and one scan input hop into ``u_lane1`` that the top's sign-off, timed on the lane's view, passes. Flat ``shift`` hold, which missed by 224.8 ps at SS on run top-5, passes.

@@ -263,15 +263,15 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
      - `make_signoff.rst <make_signoff.rst>`_
    * - top-8
      - ``acq_top``
-     - same run, on the lane-8 views
-     - ECO repair; its new route not run
-     - -81.1 (global route); +0.6 after the ECO's repair, estimated
-     - -92.5
-     - -24.2 (global route); -23.5 after the ECO's ``func`` repair, estimated
+     - same run, on the lane-8 views; ECO and later at ``e3f9cc9``
+     - sign-off, FAIL (setup, hold, removal, clock slew and port skew, two slew pins, size)
+     - -275.4
+     - -9,264
+     - -3.4
      - 0
-     - 0 (router)
-     - 171,877
-     -
+     - pass (539 windows)
+     - 191,605
+     - 23,352
      - `make_signoff.rst <make_signoff.rst>`_
 
 The lane's placed outline is 81.8 x 201.2 um at 52.2% utilization, with 16.4% SLVT instances. The top's own cells are 26.6% SLVT, and its design area of 184,529 um2 (70% of the core) includes the partitions and SRAMs, so its own cells take about 19,400 um2. The first synthesis of both levels, by unit, is in `sizing.rst <sizing.rst>`_.
