@@ -327,6 +327,8 @@ Each ran in ``make signoff`` on lane-8 and top-8:
    check-checks                 vt share: passed, lane 13.15%, top 19.88%, overall 14.89% SLVT
                                 xprop: passed, 30 outputs known in 8376 samples
                                 shift hold proof and shift hold endpoints: passed
-                                idle-to-full power ratio: its four power runs had not ended when this record was written
+                                power ratio: passed, 4.52% (idle 10.866 mW against full load 240.241 mW, the top's own cells and 8 lanes)
+
+``make signoff`` ended at 00:44 the next day with exit status 2: the top's sign-off failed and the flat timing and clock tree checks listed their misses; every other step passed.
 
 The flat timing misses are those of sign-off, read across the lane copies: the same ``res_ready`` paths and the same three hold endpoints, and one scan input hop into ``u_lane1`` that the top's sign-off, timed on the lane's view, passes. Flat ``shift`` hold, which missed by 224.8 ps at SS on run top-5, passes.

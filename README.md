@@ -33,12 +33,12 @@ Both levels have been rebuilt from a clean checkout to GDS and signed off in one
 | SLVT share of instances | at most 28% | lane 13.15%, top 19.88%, overall 14.89% | `make checks` in `make signoff`, lane-8 and top-8 |
 | partition utilization | 52% at the start | 52.0% at the floorplan, 59.9% routed, 81.5 x 200.6 um | `make lane-check`, lane-8 sign-off |
 | lane power, workload run at TT | none | lane-8: 26.10 mW; lane-4: 25.50 mW, idle run 0.28 mW (1.1%) | lane-8 sign-off; lane-4 sign-off and `signoff run --only power` on both runs |
-| top power, workload run at TT | none | 334.96 mW with the lanes and SRAMs (top-4: 330.04 mW) | top-8 sign-off |
-| idle-to-full standard-cell power, both levels | at most 15% | 4.61% (10.84 mW against 235.32 mW) | `make power-ratio-report` on lane-4 and top-4 |
+| top power, workload run at TT | none | 334.96 mW with the lanes and SRAMs, 31.46 mW of the top's own cells (top-4: 330.04 mW) | top-8 sign-off, `make checks` |
+| idle-to-full standard-cell power, both levels | at most 15% | 4.52% (10.87 mW against 240.24 mW) | `make checks` in `make signoff`, lane-8 and top-8 |
 
-The lane-4 figures come from the layout of run lane-4 (placement of run lane-3 on the RTL of `dd4b0ba`, which differs from the freeze commit `27f2475` only in assertions; flow of `8dd4858`), signed off at commit `23a659c`. The lane-8 and top-8 figures come from `make signoff` on a clean checkout of `2d9052c`, resumed at `e3f9cc9` for the top's ECO and everything after it (RTL of the freeze); the lane was signed off at `dfb2129` and `e3f9cc9`, the top at `e3f9cc9`, and the own checks ran in the same `make signoff` at `e3f9cc9`. The top-4 figures come from run top-4 on the lane-4 views, signed off at commit `67fb002`. The idle-to-full power figure is from lane-4 and top-4. The bench and coverage figures are from commit `f33bb9a` and later, and the mutant figures from the lane-4 sign-off and commit `192a59b` for the top.
+The lane-4 figures come from the layout of run lane-4 (placement of run lane-3 on the RTL of `dd4b0ba`, which differs from the freeze commit `27f2475` only in assertions; flow of `8dd4858`), signed off at commit `23a659c`. The lane-8 and top-8 figures come from `make signoff` on a clean checkout of `2d9052c`, resumed at `e3f9cc9` for the top's ECO and everything after it (RTL of the freeze); the lane was signed off at `dfb2129` and `e3f9cc9`, the top at `e3f9cc9`, and the own checks ran in the same `make signoff` at `e3f9cc9`. The top-4 figures come from run top-4 on the lane-4 views, signed off at commit `67fb002`. The bench and coverage figures are from commit `f33bb9a` and later, and the mutant figures from the lane-4 sign-off and commit `192a59b` for the top.
 
-Closed: the lane's sign-off (`SIGNOFF PASS acq_lane` on run lane-8, the lane of a clean `make signoff`); `make signoff` from a clean checkout through GDS and sign-off at both levels and the own checks (runs lane-8 and top-8, with the top's ECO resumed at `e3f9cc9`; the idle-to-full power runs of `make checks` had not ended when this was written); the specification, interface, design review and reference model; the RTL of both levels at full size, frozen; the testbench with its eight runs, passing at both levels and on both levels' netlists, and 100% coverage; constraints for both levels and modes; the flow through GDS at both levels, with the top's ECO stage; a full sign-off run of each level, recorded with every miss listed; scan stitching and the shift simulation of all 36 chains; the `shift` repairs of the registers behind the clock gates (`scan_out[35]` meets its hold budget on run top-8); the lane master's outline obstructions; the floorplan, SLVT, Gray bus, four-state, shift hold and idle-to-full power checks; CI.
+Closed: the lane's sign-off (`SIGNOFF PASS acq_lane` on run lane-8, the lane of a clean `make signoff`); `make signoff` from a clean checkout through GDS and sign-off at both levels and every own check (runs lane-8 and top-8, with the top's ECO resumed at `e3f9cc9`); the specification, interface, design review and reference model; the RTL of both levels at full size, frozen; the testbench with its eight runs, passing at both levels and on both levels' netlists, and 100% coverage; constraints for both levels and modes; the flow through GDS at both levels, with the top's ECO stage; a full sign-off run of each level, recorded with every miss listed; scan stitching and the shift simulation of all 36 chains; the `shift` repairs of the registers behind the clock gates (`scan_out[35]` meets its hold budget on run top-8); the lane master's outline obstructions; the floorplan, SLVT, Gray bus, four-state, shift hold and idle-to-full power checks; CI.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 - the top's sign-off on run top-8: setup at 84 endpoints behind `res_ready` (-275.4 ps at SS), from the ECO's hold buffers that were legalized away from their logic and not timed there (commit `7d6efe2` times and repairs after each legalization, not yet routed); hold at 3 endpoints (-3.4 ps at FF) in both modes; removal on `core_rst_n` in `shift` (-3.0 ps); two slew misses; eight clock slew misses at TT; the clock port skew of `pin_epoch`;
@@ -56,7 +56,7 @@ The project needs the `signoff` command, which is its sign-off: only `SIGNOFF PA
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing what is missing. It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and its failing case, `signoff run --early` on the placed lane and on the top's synthesized netlist, and the project's checks that need no routed database, each beside its failing case. A clean run of commit `64eef3d` passed in 18 minutes on this machine type, beside timing sessions on the top.
+The test command is `make ci`, which `.ci/run` calls after installing what is missing. It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and its failing case, `signoff run --early` on the placed lane and on the top's synthesized netlist, and the project's checks that need no routed database, each beside its failing case. A clean run of commit `ca26a77` passed in 12 minutes on this machine type.
 
 Each stage of each level has its own target: `make lane-synth`, `lane-scan`, `lane-floorplan`, `lane-pdn`, `lane-gpl`, `lane-place`, `lane-check`, `lane-stitch`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-gds`, `lane-abstract`, and the same with `top-`, where `top-eco` repairs the routed top (port buffers, slew, hold in both modes) and routes it again ahead of `top-final`. A stage is redone only when the content of its inputs or the thread count changes. `THREADS` sets the thread count (8 by default) and `TOP_ROUTE_THREADS` that of the top's detailed route and ECO (14 by default), which run with nothing beside them in a full run; results repeat only at fixed counts. `make signoff` rebuilds both levels to GDS, runs `signoff run --record` on the lane and then on the top, and runs the project's own checks. Its steps run side by side as far as their inputs allow, at most `SIGNOFF_JOBS` (2) at once: the lane's sign-off and checks while the top is built, the top's checks beside its sign-off. Each step leaves its log and exit status in `build/signoff/`, a failing step stops none of the others, and the target fails at the end if any step failed or left no status. From an empty build folder it takes about nine hours, most of it in the top's two detailed routes (about two hours each, at 14 threads) and its sign-off (104 minutes on run top-8); `make own-checks` runs the own checks alone, one after another. `make cases` regenerates the bench's expected results from the reference model, and `make session LEVEL=acq_lane STAGE=cts SCRIPT=file.tcl` runs a script on a stage's database with the flow's libraries.
 
@@ -68,7 +68,7 @@ The project's own checks cover what `signoff` does not measure. Each lists its m
 | shift through every scan chain (Icarus, gate level) | `make scan-shift-lane scan-shift-top` | `make test-scan-shift`, `make test-scan-stitch` |
 | four-state simulation of the top, no unknown control output after reset | `make xprop` | `make test-xprop` |
 | SLVT share per level and overall | `make vt-share` | `make test-vt-share` |
-| idle-to-full standard-cell power | `make power-ratio` | `make test-power-ratio` |
+| idle-to-full standard-cell power, both levels | at most 15% | 4.52% (10.87 mW against 240.24 mW) | `make checks` in `make signoff`, lane-8 and top-8 |
 | proof that a scan flop ignores D in shift, and that the shift hold exceptions end only on such D pins | `make proof-shift-hold` | `make test-proof-shift-hold` |
 | flat timing across both levels, clock insertion and skew, Gray pointer buses | `make flat-timing clock-tree gray-buses` | `make test-timing-scripts` |
 
