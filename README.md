@@ -8,7 +8,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-Both levels have been rebuilt from a clean checkout to GDS and signed off in one `make signoff` (runs lane-8 and top-8, [record](runs/make_signoff.rst)): started on commit `2d9052c`, it was resumed on the same build folder at `e3f9cc9`, which changes among the flow files only the top's ECO, so every stage before the ECO was kept. The lane is signed off: `SIGNOFF PASS acq_lane` at `dfb2129` and again at `e3f9cc9` in that run (`runs/signoff.csv`, `acq_lane` rows). The top is not signed off: `SIGNOFF FAIL acq_top` at `e3f9cc9` on run top-8, with 24 checks passed (DRC, LVS, IR drop, power, routing and the bench among them), `size` and `electrical` open on their rows, and `slack`, `clocks` and `macros` failed (`runs/signoff.csv`, `acq_top` rows). Against run top-4, the last top recorded before it, hold went from -81.7 ps (`func`) and -260.1 ps (`shift`) to -3.4 ps at 3 endpoints at FF, the output hold of `scan_out[35]` and the lane master's obstructions pass, and two slew misses are left of four; setup broke, with 84 endpoints behind `res_ready` missing by up to 275.4 ps at SS, since the ECO's later hold buffers were legalized up to 20 um from their places and the ECO did not time them there. `macros` and part of `slack` failed only on two pending rows that nothing fails under any more; this commit removes them. A new miss is the clock of `u_epoch_distribution/pin_epoch`, 61.3 ps later than the other core-clock port registers at SS (50 ps allowed). Commit `7d6efe2` times and repairs the ECO after each legalization; run as a session on top-8's routed database it reads setup +10.3 ps and hold -29.3 ps in `func` and +0.9 ps in `shift`, but it has not been routed or signed off. The RTL is frozen at commit `27f2475` with full line and branch coverage.
+Both levels have been rebuilt from a clean checkout to GDS and run through `signoff` in one `make signoff` (runs lane-8 and top-8, [record](runs/make_signoff.rst)): started on commit `2d9052c`, it was resumed on the same build folder at `e3f9cc9`, which changes among the flow files only the top's ECO, so every stage before the ECO was kept. The lane is signed off: `SIGNOFF PASS acq_lane` at `dfb2129` and again at `e3f9cc9` in that run (`runs/signoff.csv`, `acq_lane` rows). The top is not signed off: `SIGNOFF FAIL acq_top` at `e3f9cc9` on run top-8, with 24 checks passed (DRC, LVS, IR drop, power, routing and the bench among them), `size` and `electrical` open on their rows, and `slack`, `clocks` and `macros` failed (`runs/signoff.csv`, `acq_top` rows). Against run top-4, the last top recorded before it, hold went from -81.7 ps (`func`) and -260.1 ps (`shift`) to -3.4 ps at 3 endpoints at FF, the output hold of `scan_out[35]` and the lane master's obstructions pass, and two slew misses are left of four; setup broke, with 84 endpoints behind `res_ready` missing by up to 275.4 ps at SS, since the ECO's later hold buffers were legalized up to 20 um from their places and the ECO did not time them there. `macros` and part of `slack` failed only on two pending rows that nothing fails under any more; commit `ca26a77` removes them. A new miss is the clock of `u_epoch_distribution/pin_epoch`, 61.3 ps later than the other core-clock port registers at SS (50 ps allowed). Commit `7d6efe2` times and repairs the ECO after each legalization; run as a session on top-8's routed database it reads setup +10.3 ps and hold -29.3 ps in `func` and +0.9 ps in `shift`, but it has not been routed or signed off. The RTL is frozen at commit `27f2475` with full line and branch coverage.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
