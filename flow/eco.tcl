@@ -153,8 +153,34 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
 # BUFx2 at the pin itself (about 11 ps each at FF), as many as their setup
 # slack leaves room for at about 35 ps each at SS, and the result is
 # legalized and timed again.
+#
+# The shift session times only shift, whose setup slack at a register's D
+# pin is hundreds of ns; on run top-9 its chains put a BUFx2 behind res_ready
+# into u_result_fifo/res_data[39], which missed setup in func by 426.4 ps
+# after the new route. The func session therefore writes the func setup
+# slack of every endpoint within eco_func_setup_bound (eco_func_setup.txt in
+# the stage folder), and the shift session's room at a pin is the smaller of
+# its shift slack and that func slack, or the bound for a pin not listed.
+set eco_func_setup_bound 300.0
+
 proc eco_hold_mopup {mode margin setup_margin} {
+  global eco_func_setup_bound
   set cell BUFx2_ASAP7_75t_R
+  set func_setup [dict create]
+  if {$mode eq "shift"} {
+    set file [open $::env(STAGE_DIR)/eco_func_setup.txt]
+    foreach line [split [read $file] "\n"] {
+      if {$line eq ""} {
+        continue
+      }
+      if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+        error "eco_func_setup.txt: unreadable line: $line"
+      }
+      dict set func_setup [lindex $line 0] [lindex $line 1]
+    }
+    close $file
+    puts "eco $mode: func setup slack of [dict size $func_setup] endpoints read"
+  }
   # The paths are read in full before the first insertion, which ends them.
   set ends {}
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$margin - 0.001}]] {
@@ -167,6 +193,13 @@ proc eco_hold_mopup {mode margin setup_margin} {
   set endpoints 0
   foreach {name hold} $ends {
     set setup [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $name]] 0] slack]
+    if {$mode eq "shift"} {
+      set func $eco_func_setup_bound
+      if {[dict exists $func_setup $name]} {
+        set func [dict get $func_setup $name]
+      }
+      set setup [expr {min($setup, $func)}]
+    }
     set wanted [expr {int(ceil(($margin - $hold) / 11.0))}]
     set room [expr {int(floor(($setup - $setup_margin) / 35.0))}]
     set k [expr {max(0, min($wanted, $room))}]
@@ -208,5 +241,18 @@ puts "eco $mode: $unwired nets without wires"
 puts "eco $mode: after repair, routed nets extracted, nets without wires estimated from placement"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# the func setup slack near the bound, for the shift session's chains
+if {$mode eq "func"} {
+  set file [open $::env(STAGE_DIR)/eco_func_setup.txt w]
+  set listed 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $eco_func_setup_bound] {
+    puts $file [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    incr listed
+  }
+  close $file
+  puts "eco $mode: func setup slack of $listed endpoints within $eco_func_setup_bound ps written"
+}
 
 write_db $::env(STAGE_OUTPUT)

@@ -2,6 +2,16 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(SETTINGS)
 read_db $::env(STAGE_INPUT)
 set_thread_count $::env(THREADS)
+# The global router finds the clock nets through the timer, so the
+# constraints are read: without them it found no clock net, routed every
+# clock net as a signal from M2 up, and on run top-9 the net of the result
+# FIFO's 32 clock gates took about 190 ps of wire at FF (641 ps of slew at
+# SS), which cost 134.2 ps of hold and 426.4 ps of setup. The first route
+# found 2,431 clock nets and kept them on the clock layers.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
