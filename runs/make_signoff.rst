@@ -332,3 +332,112 @@ Each ran in ``make signoff`` on lane-8 and top-8:
 ``make signoff`` ended at 00:44 the next day with exit status 2: the top's sign-off failed and the flat timing and clock tree checks listed their misses; every other step passed.
 
 The flat timing misses are those of sign-off, read across the lane copies: the same ``res_ready`` paths and the same three hold endpoints, and one scan input hop into ``u_lane1`` that the top's sign-off, timed on the lane's view, passes. Flat ``shift`` hold, which missed by 224.8 ps at SS on run top-5, passes.
+
+Third pass of the top: the ECO of ``7d6efe2`` (run top-9)
+=========================================================
+
+The same build folder was resumed at commit ``47676ba`` with ``make signoff``. From ``e3f9cc9`` that commit changes among the flow files only ``flow/eco.tcl`` (``7d6efe2``: each hold round legalized, extracted and estimated again, setup repaired after it, BUFx2 chains at the endpoints left short), so make kept every stage of both levels up to the top's first detailed route (run top-8's) and ran the ECO, its new route, the final stage, the GDS, both sign-offs and the own checks. The lane's sign-off ran again beside the ECO with every figure of lane-8: ``SIGNOFF PASS acq_lane``. The top's stages, at 14 threads for the ECO and its route:
+
+.. code-block:: none
+
+   eco_func:   1,805 s  before: setup +5.5 ps, hold -56.1 ps; three hold rounds (-58.4, -47.3, -47.3 ps, total -1,102.6,
+                        -414.5, -299.8 ps), then 1,274 BUFx2 at 1,045 endpoints: setup +10.3 ps, hold -29.3 ps on its own
+                        timing, 23,094 cells changed, 42,871 nets to route again (the same figures as the session of 7d6efe2
+                        on run top-8's database at four threads)
+   eco_shift:    572 s  before: hold -37.0 ps; 316 BUFx2 at 290 endpoints, hold +0.9 ps; 527 cells changed
+   eco route:  8,838 s  global route 198,998 nets, no overflow, 1,233,166 um, 0 clock nets found; detailed route
+                        0 violations after 12 passes, 938,741 um, peak 33.0 GB
+   final:        278 s  summary: setup wns -426.4 ps, tns -12,633.8 ps, hold wns -134.2 ps, 195,481 cells, slvt 19.5%
+   gds:           38 s  final floorplan check passed
+
+The routed top is far from what the ECO read before its route: setup -426.4 ps against +10.3 ps, and hold -134.2 ps over 1,597 endpoints against -29.3 ps.
+
+Why hold broke
+--------------
+
+1,308 of the 1,597 hold misses at FF lie in ``u_result_fifo``, behind its 32 clock gates (``ICGx1``), which hang together on one net below the group buffer ``clock_group_north_3`` (BUFx16f, about 30 um west of them). On the routed top that net carries 36.9 fF of wire and 6.3 kOhm, and the gates' clock arrives 181.4 ps after the buffer's output at FF with 547 ps of slew at FF (sign-off reads 586.5 ps at SS and 641.5 ps at FF at the worst gate, u_result_fifo/_6631_, among 35 slew misses), so every register behind the gates is clocked over 100 ps late against the registers that feed it. The ECO's new route (``flow/eco_route.tcl``) loaded no constraints, so its global router found no clock nets (the first route found 2,431) and routed them as signals from M2 up; M2 and M3 have about twice the resistance per um of M4 and M5. A session that extracted the first route (``route.odb``, clock nets on the clock layers M4 to M7) reads 16.1 fF on the same net and 66.8 ps to the same gate at FF, and the ECO timed against those wires. Commit ``c8ff0f5`` makes the new route read the constraints, as the first route does. A global route of the ECO database with the constraints still estimates 162.7 ps on that net, so the flat net of 32 gates may need a tree of its own as well.
+
+Why setup broke further
+-----------------------
+
+The worst path runs from ``res_ready`` into ``u_result_fifo/res_data[39]`` (-424.6 ps in sign-off). Its last stage, ``_6537_`` (AOI21x1), drives 20.8 fF with 231 ps of slew into the hold buffer ``hold39384``, followed by the func chain buffer ``eco_hold_func_29863602`` and the shift chain buffer ``eco_hold_shift_14165214``. The shift session timed only ``shift``, where that pin has 6.4 ns of setup slack, and put its buffer there although the pin had no func setup room. Commit ``c8ff0f5`` makes the func session write the func setup slack of every endpoint within 300 ps (4,160 endpoints on run top-9's ``eco_func`` database) and keeps the shift session's chains within it: on the same database the shift session then adds no buffer at ``res_data[39]`` and 312 buffers at 288 endpoints in all (577 s at four threads).
+
+Sign-off of run top-9
+---------------------
+
+``signoff run --record signoff/acq_top.toml`` at ``47676ba`` (the longest check, routing, ended after 5,692 s; DRC on 539 of 2,695 windows):
+
+.. code-block:: none
+
+   OPEN  size         1 of 2 items passed
+         fail cells: 1.3721e+05 cells (at most 48000), buffers and ties aside; 32000 planned [open: ...]
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 35 pins over; worst u_result_fifo/_6631_/CLK 0.5865 ns (at most 0.32), u_result_fifo/_6628_/CLK 0.5864 ns [open: ...]
+         fail slew/func/TT: 32 pins over; worst u_result_fifo/_6631_/CLK 0.6044 ns (at most 0.32) [open: ...]
+         fail slew/func/FF: 32 pins over; worst u_result_fifo/_6631_/CLK 0.6415 ns (at most 0.32) [open: ...]
+         fail slew/shift/SS, TT, FF: the same pins [open: ...]
+   FAIL  slack        37 of 46 items passed
+         fail pending/removal/*: nothing fails under the pending row acq_top:slack:removal/*: remove the row
+         fail setup/func/SS: -0.42457 ns (at least 0), res_ready to u_result_fifo/res_data[39]$_SDFFE_PN0P_/D; 114 of 47183 endpoints miss, by 12.48 ns in all [open: ...]
+         fail setup/func/TT: -0.14163 ns (at least 0), the same path; 18 of 47183 endpoints miss, by 1.046 ns in all [open: ...]
+         fail hold/func/SS: -0.065931 ns (at least 0), u_result_merger/push_word[12]$_DFF_P_/QN to u_result_fifo/entry[6][12]$_DFFE_PP_/D; 309 of 47130 endpoints miss [open: ...]
+         fail hold/func/TT: -0.10545 ns (at least 0), u_column2/list_word[31]$_DFF_P_/QN to u_result_fifo/entry[16][31]$_DFFE_PP_/SI; 665 of 47130 endpoints miss [open: ...]
+         fail hold/func/FF: -0.13424 ns (at least 0), u_result_merger/push_word[12]$_DFF_P_/QN to u_result_fifo/entry[6][12]$_DFFE_PP_/D; 1597 of 47130 endpoints miss, by 67.18 ns in all [open: ...]
+         fail hold/shift/SS, TT, FF: the same figures [open: ...]
+   FAIL  clocks       11 of 14 items passed
+         fail pending/port_skew/*: nothing fails under the pending row acq_top:clocks:port_skew/*: remove the row
+         fail slew/func/TT: 78.034 ps (at most 60), u_register_file/access_data[18]$_DFFE_PP_/CLK; 17 of 21586 pins over [open: ...]
+         fail slew/shift/TT: the same pin; 17 of 21586 pins over [open: ...]
+   SIGNOFF FAIL acq_top (not signed off): 25 passed; failed: slack, clocks; open: size, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed, among them DRC, LVS, IR drop, routing, power (335.1 mW at TT on the workload run) and the bench. ``runs/acq_top_routed.png`` is this top's GDS (``flow/gds_image.py`` on ``final.gds``). Against run top-8, removal in ``shift`` passes (the shift session's chains put six buffers on ``core_rst_n`` into ``u_core_reset_sync``) and so does the port skew of ``pin_epoch``, whose routed clock moved within the 50 ps; the two rows that nothing fails under go. Setup, hold, slew and clock slew are worse, for the causes above; ``signoff/pending`` carries the top-9 figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - top-9
+     - top-8
+   * - setup slack, worst
+     - -424.6 ps (``func``, SS), 114 endpoints
+     - -275.4 ps, 84 endpoints
+   * - hold slack, worst
+     - -134.2 ps (FF, both modes), 1,597 endpoints
+     - -3.4 ps, 3 endpoints
+   * - cell area of the top's own cells
+     - 23,634.9 um2
+     - 23,351.8 um2
+   * - wire length
+     - 938,741 um
+     - 901,495 um
+   * - power, workload run at TT, with the lanes and SRAMs
+     - 335.06 mW
+     - 334.96 mW
+
+Own checks of run top-9
+-----------------------
+
+Each ran in the same ``make signoff`` on lane-8 and top-9:
+
+.. code-block:: none
+
+   check-lane-floorplan-check   floorplan check: passed
+   check-top-floorplan-check    floorplan check: passed
+   check-scan-shift-lane        scan shift: 4 chains pass
+   check-scan-shift-top         scan shift: 36 chains pass (3,309.3 s)
+   check-test-scan-stitch       scan stitching stopped on the damaged lane as expected
+   check-test-scan-shift        shift simulation failed on the cut chains as expected
+   check-flat-timing            exit 2: MISS flat_timing -440.5ps setup WNS in func at slow, TNS -14157.9 ps over 123 endpoints
+                                        MISS flat_timing -65.9ps hold WNS in func at slow, TNS -9447.4 ps over 309 endpoints
+                                        MISS flat_timing -85.4ps setup into lanes in func at slow, scan_in[13] to u_lane3/u_unpack_deskew/line[21][2]$_DFF_P_/SI
+                                        MISS flat_timing -134.2ps hold WNS in func at fast, TNS -67179.0 ps over 1597 endpoints
+                                        MISS flat_timing -65.9ps hold WNS in shift at slow, TNS -9447.4 ps over 309 endpoints
+                                        MISS flat_timing -134.2ps hold WNS in shift at fast, TNS -67179.1 ps over 1597 endpoints
+   check-clock-tree             exit 2: MISS clock_tree 1082.2ps core_clk insertion at slow, above 600 ps, at u_result_fifo/entry[15][14]$_DFFE_PP_/CLK
+                                        MISS clock_tree 292.2ps core_clk skew at slow, above 100 ps
+                                        MISS clock_tree 382.6ps to 391.8ps lane0_rclk to lane7_rclk insertion at slow, above 350 ps
+                                        MISS clock_tree 777.9ps core_clk insertion at fast, above 600 ps
+                                        MISS clock_tree 269.1ps core_clk skew at fast, above 100 ps
+   check-gray-buses             gray_buses: PASS, at most 147.1 ps and 44.6 ps of skew at SS, 78.6 ps and 25.9 ps at FF
+
+The flat timing and clock tree misses are those of the result FIFO's clock gates and of ``res_ready`` above, read across the lane copies. The step ``check-checks`` (SLVT share, four-state simulation, shift hold proof, idle-to-full power) runs after the top's sign-off and was still running when this record was written.

@@ -273,6 +273,18 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
      - 191,605
      - 23,352
      - `make_signoff.rst <make_signoff.rst>`_
+   * - top-9
+     - ``acq_top``
+     - top-8's first route on the lane-8 views; ECO and later at ``47676ba``
+     - sign-off, FAIL (setup, hold, clock slew, slew pins, size)
+     - -424.6
+     - -12,480
+     - -134.2
+     - 0
+     - pass (539 windows)
+     - 195,481
+     - 23,635
+     - `make_signoff.rst <make_signoff.rst>`_
 
 The lane's placed outline is 81.8 x 201.2 um at 52.2% utilization, with 16.4% SLVT instances. The top's own cells are 26.6% SLVT, and its design area of 184,529 um2 (70% of the core) includes the partitions and SRAMs, so its own cells take about 19,400 um2. The first synthesis of both levels, by unit, is in `sizing.rst <sizing.rst>`_.
 

@@ -218,7 +218,7 @@ Against run top-4, the ECO took hold from -81.7 ps over 1,160 endpoints to -12.3
 - The ECO repaired no setup, and the port buffer on ``res_ready`` with the new route left 15 endpoints 6.9 ps short at SS. Commit ``fcedcb6`` repairs setup in ``func`` ahead of hold.
 - In ``shift`` the flow's repairs left the registers behind the kit's clock gates untimed: with ``scan_en`` held at 1 on its port, OpenSTA passes no rising edge through a gate whose SE is 1. A session on run top-5's final database with the ``shift`` constraints found no path at all to ``scan_out[35]``; with ``scan_en`` held on the scan flops' SE pins alone, as ``scripts/flat_timing.tcl`` does, it reported the sign-off miss (-225.9 ps at SS, against sign-off's -207.2 ps, the two reading the mean clock arrival from registers 18 ps apart) and the FF misses behind the back ends' gates. The ``scan_out[35]`` flop sits behind the APB slave's gate on the short APB tree, about 320 ps ahead of the core clock's mean, from which the tester's budget counts. Commit ``fcedcb6`` holds ``scan_en`` so in the ``shift`` repairs (``open_clock_gates_in_shift`` in ``flow/load.tcl``).
 
-The same session showed that reading the constraints before or after the extracted wires moves the mean-arrival register by about 4 ps at the top and 0.03 ps in the lane, so the flow keeps its order. The routed layout of run top-5 is pictured in ``acq_top_routed.png``.
+The same session showed that reading the constraints before or after the extracted wires moves the mean-arrival register by about 4 ps at the top and 0.03 ps in the lane, so the flow keeps its order. The routed layout of run top-5 was pictured in ``acq_top_routed.png``; that picture now shows run top-9 (``make_signoff.rst``), whose floorplan and placement are the same.
 
 Own checks on run top-5: flat timing by ``make flat-timing`` with the finished stages held, and the SLVT and floorplan checks by their scripts alone, since their make targets would have rebuilt the lane on the newer flow of ``fcedcb6``:
 
