@@ -440,4 +440,13 @@ Each ran in the same ``make signoff`` on lane-8 and top-9:
                                         MISS clock_tree 269.1ps core_clk skew at fast, above 100 ps
    check-gray-buses             gray_buses: PASS, at most 147.1 ps and 44.6 ps of skew at SS, 78.6 ps and 25.9 ps at FF
 
-The flat timing and clock tree misses are those of the result FIFO's clock gates and of ``res_ready`` above, read across the lane copies. The step ``check-checks`` (SLVT share, four-state simulation, shift hold proof, idle-to-full power) runs after the top's sign-off and was still running when this record was written.
+The flat timing and clock tree misses are those of the result FIFO's clock gates and of ``res_ready`` above, read across the lane copies. The step ``check-checks`` ran after the top's sign-off:
+
+.. code-block:: none
+
+   check-checks                 vt share: passed, lane 13.15%, top 19.50%, overall 14.82% SLVT
+                                xprop: passed, 30 outputs known in 8376 samples
+                                shift hold proof and shift hold endpoints: passed
+                                power ratio: passed, 4.54% (idle 10.905 mW against full load 240.334 mW, the top's own cells and 8 lanes)
+
+``make signoff`` ended at 06:39 with exit status 2: the top's sign-off failed and the flat timing and clock tree checks listed their misses; every other step passed. The top's own cells drew 31.55 mW of the 335.06 mW on the workload run.

@@ -30,11 +30,11 @@ Both levels have been rebuilt from a clean checkout to GDS and run through `sign
 | lane static IR drop | 2.0% (of the 3% shared) | 0.24% | lane-8 sign-off |
 | lane cells at synthesis | 75,000 (1.5 x 50,000) | 55,638 | `make lane-synth` ([sizing](runs/sizing.rst)) |
 | top cells of its own at synthesis | 48,000 (1.5 x 32,000) | 143,714, open (R18) | `make top-synth` |
-| SLVT share of instances | at most 28% | lane 13.15%, top 19.88%, overall 14.89% | `make checks` in `make signoff`, lane-8 and top-8 |
+| SLVT share of instances | at most 28% | lane 13.15%, top 19.50%, overall 14.82% (top-8: 19.88%, 14.89%) | `make checks` in `make signoff`, lane-8 with top-9 and top-8 |
 | partition utilization | 52% at the start | 52.0% at the floorplan, 59.9% routed, 81.5 x 200.6 um | `make lane-check`, lane-8 sign-off |
 | lane power, workload run at TT | none | lane-8: 26.10 mW; lane-4: 25.50 mW, idle run 0.28 mW (1.1%) | lane-8 sign-off; lane-4 sign-off and `signoff run --only power` on both runs |
-| top power, workload run at TT | none | top-9: 335.06 mW with the lanes and SRAMs; top-8: 334.96 mW, 31.46 mW of the top's own cells | top-9 and top-8 sign-off, `make checks` on top-8 |
-| idle-to-full standard-cell power, both levels | at most 15% | 4.52% (10.87 mW against 240.24 mW) | `make checks` in `make signoff`, lane-8 and top-8 |
+| top power, workload run at TT | none | top-9: 335.06 mW with the lanes and SRAMs, 31.55 mW of the top's own cells; top-8: 334.96 mW, 31.46 mW | top-9 and top-8 sign-off, `make checks` |
+| idle-to-full standard-cell power, both levels | at most 15% | 4.54% (10.91 mW against 240.33 mW; top-8: 4.52%) | `make checks` in `make signoff`, lane-8 with top-9 and top-8 |
 
 The lane-4 figures come from the layout of run lane-4 (placement of run lane-3 on the RTL of `dd4b0ba`, which differs from the freeze commit `27f2475` only in assertions; flow of `8dd4858`), signed off at commit `23a659c`. The lane-8 and top-8 figures come from `make signoff` on a clean checkout of `2d9052c`, resumed at `e3f9cc9` for the top's ECO and everything after it (RTL of the freeze); the lane was signed off at `dfb2129` and `e3f9cc9`, the top at `e3f9cc9`, and the own checks ran in the same `make signoff` at `e3f9cc9`. The top-9 figures come from the same build folder resumed at `47676ba` with `make signoff`, which kept every stage up to top-8's first detailed route and ran the ECO of `7d6efe2`, its new route, the final stage, the GDS, both sign-offs and the own checks, all at `47676ba`; the lane's sign-off there again gave every lane-8 figure. The top-4 figures come from run top-4 on the lane-4 views, signed off at commit `67fb002`. The bench and coverage figures are from commit `f33bb9a` and later, and the mutant figures from the lane-4 sign-off and commit `192a59b` for the top.
 
