@@ -29,3 +29,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.25]
+
+# outline: 52% starting utilization of the partition's cells, with 2% of room
+[[goal]]
+figure = "die_area_um2"
+max = 16700

@@ -77,3 +77,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_lane_bins_per_epoch"
 min = 1280
+
+# outline: eight partitions in a row with 12 um channels, their SRAM pairs and the north band, with 2% of room
+[[goal]]
+figure = "die_area_um2"
+max = 270000
