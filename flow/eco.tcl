@@ -255,4 +255,5 @@ if {$mode eq "func"} {
   puts "eco $mode: func setup slack of $listed endpoints within $eco_func_setup_bound ps written"
 }
 
+source $::env(FLOW_DIR)/hold_census.tcl
 write_db $::env(STAGE_OUTPUT)

@@ -151,7 +151,7 @@ $(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.key
 	$(call openroad_stage,$*,pdn,$(FLOW_DIR)/$*/pdn.tcl,floorplan.odb)
 
 # global placement and electrical repair
-$(BUILD)/%/gpl.key: FORCE $(BUILD)/%/pdn.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/report.tcl
+$(BUILD)/%/gpl.key: FORCE $(BUILD)/%/pdn.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/hold_census.tcl
 	@$(stamp) $(call level_sdc,$*) $(call stage_inputs,$*)
 
 $(BUILD)/%/gpl.odb: $(BUILD)/%/gpl.key
@@ -169,7 +169,7 @@ $(BUILD)/%/checks.rpt: $(BUILD)/%/checks.key
 	@cp $(BUILD)/$*/checks.log $@
 
 # detailed placement
-$(BUILD)/%/place.key: FORCE $(BUILD)/%/gpl.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/report.tcl
+$(BUILD)/%/place.key: FORCE $(BUILD)/%/gpl.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/hold_census.tcl
 	@$(stamp) $(call level_sdc,$*) $(call stage_inputs,$*)
 
 $(BUILD)/%/place.odb: $(BUILD)/%/place.key
@@ -207,21 +207,21 @@ $(BUILD)/%/scan_chains.txt $(BUILD)/%/scan_partitions.txt $(BUILD)/%/stitch.v: $
 
 # clock tree and timing repair, then hold repair of the chains in shift
 .SECONDEXPANSION:
-$(BUILD)/%/cts.key: FORCE $(BUILD)/%/stitch.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report.tcl $$(wildcard $(FLOW_DIR)/$$*/clock_tree.tcl) \
+$(BUILD)/%/cts.key: FORCE $(BUILD)/%/stitch.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/hold_census.tcl $$(wildcard $(FLOW_DIR)/$$*/clock_tree.tcl) \
   $$(wildcard $(FLOW_DIR)/$$*/repair.tcl)
 	@$(stamp) $(call level_sdc,$*) $(call routed_stage_inputs,$*)
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.key
 	$(call openroad_stage,$*,cts,$(FLOW_DIR)/cts.tcl,stitch.odb,routed_env)
 
-$(BUILD)/%/shift_hold.key: FORCE $(BUILD)/%/cts.odb $(FLOW_DIR)/shift_hold.tcl $$(wildcard $(FLOW_DIR)/$$*/repair.tcl)
+$(BUILD)/%/shift_hold.key: FORCE $(BUILD)/%/cts.odb $(FLOW_DIR)/shift_hold.tcl $(FLOW_DIR)/hold_census.tcl $$(wildcard $(FLOW_DIR)/$$*/repair.tcl)
 	@$(stamp) $(call level_sdc,$*) $($*_SHIFT_SDC) $(call routed_stage_inputs,$*)
 
 $(BUILD)/%/shift_hold.odb: $(BUILD)/%/shift_hold.key
 	$(call openroad_stage,$*,shift_hold,$(FLOW_DIR)/shift_hold.tcl,cts.odb,routed_env)
 
 # global route with repair on its parasitics
-$(BUILD)/%/grt.key: FORCE $(BUILD)/%/shift_hold.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/report.tcl \
+$(BUILD)/%/grt.key: FORCE $(BUILD)/%/shift_hold.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/hold_census.tcl \
   $$(wildcard $(FLOW_DIR)/$$*/repair.tcl)
 	@$(stamp) $(call level_sdc,$*) $(call routed_stage_inputs,$*)
 
@@ -237,7 +237,7 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.key
 
 # port buffers, slew and hold repair on the routed top, in func and then in
 # shift, and a new route of every signal net
-$(BUILD)/acq_top/eco.key: FORCE $(BUILD)/acq_top/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl
+$(BUILD)/acq_top/eco.key: FORCE $(BUILD)/acq_top/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/hold_census.tcl
 	@$(call stamp_threads,$(TOP_ROUTE_THREADS)) $(call level_sdc,acq_top) $(acq_top_SHIFT_SDC) \
 	  $(call routed_stage_inputs,acq_top)
 
@@ -258,7 +258,7 @@ $(BUILD)/acq_top/eco.odb: $(BUILD)/acq_top/eco.key
 acq_lane_ROUTED = route.odb
 acq_top_ROUTED = eco.odb
 
-$(BUILD)/%/final.key: FORCE $(BUILD)/%/$$($$*_ROUTED) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl
+$(BUILD)/%/final.key: FORCE $(BUILD)/%/$$($$*_ROUTED) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/hold_census.tcl
 	@$(stamp) $(call level_sdc,$*) $(call routed_stage_inputs,$*)
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.key

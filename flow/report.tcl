@@ -35,3 +35,4 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1
 puts [format "summary: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, %d cells, %d taps, %d macros, %d scan flops, slvt %.1f%%" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
   $logic_cells $physical_cells $macros $flops [expr {100.0 * $slvt_cells / $logic_cells}]]
+source $::env(FLOW_DIR)/hold_census.tcl

@@ -28,4 +28,5 @@ global_connect
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+source $::env(FLOW_DIR)/hold_census.tcl
 write_db $::env(STAGE_OUTPUT)
