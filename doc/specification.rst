@@ -269,7 +269,7 @@ At the strobe that ends the survey, lanes whose ``off_at_end`` bit is set have t
 Result stream
 -------------
 
-The merger takes the lists in lane order into a 32-word FIFO. The FIFO drives ``res_valid`` and ``res_data`` from registers. A word is transferred in a cycle in which both ``res_valid`` and ``res_ready`` are high. If the FIFO still holds any word when a new survey's lists are ready, the new lists are dropped and the sticky overrun flag is set, because the lanes cannot stall.
+The merger takes the lists in lane order into a 32-word FIFO. An output stage beside the pins drives ``res_valid`` and ``res_data`` from registers. ``res_ready`` drives only the selects of those registers and a register that records each transfer, which refills the stage's two spare entries from the FIFO in the next cycle. A word can be shown two cycles after the merger pushes it, and a word moves in every cycle while ``res_ready`` is held high. A word is transferred in a cycle in which both ``res_valid`` and ``res_ready`` are high. If the FIFO still holds any word when a new survey's lists are ready, the new lists are dropped and the sticky overrun flag is set, because the lanes cannot stall.
 
 Registers
 ---------
