@@ -8,6 +8,7 @@ module acq_lane
   input  logic                    core_clk,
   input  logic                    core_rst_n,
   input  logic                    epoch,
+  input  logic [6:0]              core_count,
   input  logic                    cfg_valid,
   input  logic [3:0]              cfg_addr,
   input  logic [31:0]             cfg_data,
@@ -32,6 +33,7 @@ module acq_lane
   // core input pins
   logic        rst_n;
   logic        epoch_pin;
+  logic [6:0]  core_count_pin;
   logic        cfg_valid_pin;
   logic [3:0]  cfg_addr_pin;
   logic [31:0] cfg_data_pin;
@@ -40,6 +42,7 @@ module acq_lane
   always_ff @(posedge core_clk) begin
     rst_n <= core_rst_n;
     epoch_pin <= epoch;
+    core_count_pin <= core_count;
     cfg_valid_pin <= cfg_valid;
     cfg_addr_pin <= cfg_addr;
     cfg_data_pin <= cfg_data;
@@ -56,6 +59,7 @@ module acq_lane
   logic [LFSR_WIDTH-1:0]   g2_init;
   logic [LFSR_WIDTH-1:0]   code_last;
   logic [DESKEW_WIDTH-1:0] deskew;
+  logic                    deskew_written;
   logic [WINDOW_WIDTH-1:0] window_last;
   logic [SHIFT_WIDTH-1:0]  dump_shift;
 
@@ -75,17 +79,22 @@ module acq_lane
     .g2_init(g2_init),
     .code_last(code_last),
     .deskew(deskew),
+    .deskew_written(deskew_written),
     .window_last(window_last),
     .dump_shift(dump_shift)
   );
 
   // elastic buffer
   logic                                   run_request;
+  logic                                   clear_toggle;
   logic [POINTER_WIDTH-1:0]               read_gray;
   logic [POINTER_WIDTH-1:0]               write_gray;
   logic                                   write_active;
   logic                                   write_overflow;
+  logic                                   write_refilled;
   logic                                   write_reset;
+  logic                                   count_lost;
+  logic                                   clear_done;
   logic [FIFO_DEPTH-1:0][ENTRY_WIDTH-1:0] entries;
 
   acq_lane_fifo_write u_fifo_write (
@@ -96,11 +105,15 @@ module acq_lane
     .test_mode(test_mode),
     .scan_en(scan_en),
     .run_request(run_request),
+    .clear_toggle(clear_toggle),
     .read_gray(read_gray),
     .write_gray(write_gray),
     .write_active(write_active),
     .write_overflow(write_overflow),
+    .write_refilled(write_refilled),
     .write_reset(write_reset),
+    .count_lost(count_lost),
+    .clear_done(clear_done),
     .entries(entries)
   );
 
@@ -110,7 +123,7 @@ module acq_lane
   logic [1:0]               sample_phase;
   logic                     reading;
   logic                     fault;
-  logic                     buffer_empty;
+  logic                     uncalibrated;
   logic                     write_active_sync;
   logic                     write_reset_sync;
   logic [POINTER_WIDTH-1:0] fill_snapshot;
@@ -121,19 +134,25 @@ module acq_lane
     .rst_n(rst_n),
     .want_run(want_run),
     .epoch(epoch_pin),
+    .core_count(core_count_pin),
+    .calibrate(deskew_written),
     .write_gray(write_gray),
     .write_active(write_active),
     .write_overflow(write_overflow),
+    .write_refilled(write_refilled),
     .write_reset(write_reset),
+    .count_lost(count_lost),
+    .clear_done(clear_done),
     .entries(entries),
     .run_request(run_request),
+    .clear_toggle(clear_toggle),
     .read_gray(read_gray),
     .word(word),
     .word_gap(word_gap),
     .sample_phase(sample_phase),
     .reading(reading),
     .fault(fault),
-    .buffer_empty(buffer_empty),
+    .uncalibrated(uncalibrated),
     .write_active_sync(write_active_sync),
     .write_reset_sync(write_reset_sync),
     .fill_snapshot(fill_snapshot),
@@ -288,8 +307,8 @@ module acq_lane
       dump_valid <= 1'b0;
       dump_sat <= 1'b0;
     end else begin
-      lane_status <= {1'b0, phase_snapshot, fill_snapshot, 1'b0, run_enable, dump_busy, reading, write_reset_sync, gap, error, running};
-      lane_idle <= !run_enable && !running && !run_request && !write_active_sync && buffer_empty && !dump_busy;
+      lane_status <= {1'b0, phase_snapshot, fill_snapshot, uncalibrated, run_enable, dump_busy, reading, write_reset_sync, gap, error, running};
+      lane_idle <= !run_enable && !running && !run_request && !write_active_sync && !dump_busy;
       dump_valid <= beat_valid;
       dump_sat <= beat_sat;
     end

@@ -16,6 +16,7 @@ module acq_lane_config
   output logic [LFSR_WIDTH-1:0]   g2_init,
   output logic [LFSR_WIDTH-1:0]   code_last,
   output logic [DESKEW_WIDTH-1:0] deskew,
+  output logic                    deskew_written,
   output logic [WINDOW_WIDTH-1:0] window_last,
   output logic [SHIFT_WIDTH-1:0]  dump_shift
 );
@@ -51,6 +52,15 @@ module acq_lane_config
         CFG_DUMP_SHIFT: dump_shift <= cfg_data[SHIFT_WIDTH-1:0];
         default: ;
       endcase
+    end
+  end
+
+  // a deskew write arms the buffer's calibration
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deskew_written <= 1'b0;
+    end else begin
+      deskew_written <= cfg_valid && cfg_addr == CFG_DESKEW;
     end
   end
 

@@ -8,11 +8,15 @@ module acq_lane_fifo_write
   input  logic                                 test_mode,
   input  logic                                 scan_en,
   input  logic                                 run_request,
+  input  logic                                 clear_toggle,
   input  logic [POINTER_WIDTH-1:0]             read_gray,
   output logic [POINTER_WIDTH-1:0]             write_gray,
   output logic                                 write_active,
   output logic                                 write_overflow,
+  output logic                                 write_refilled,
   output logic                                 write_reset,
+  output logic                                 count_lost,
+  output logic                                 clear_done,
   output logic [FIFO_DEPTH-1:0][ENTRY_WIDTH-1:0] entries
 );
 
@@ -79,11 +83,14 @@ module acq_lane_fifo_write
   logic [POINTER_WIDTH-1:0] write_fill;
   logic                     full;
   logic                     write_enable;
+  logic                     active_next;
+  logic [3:0]               refill_count;
 
   assign write_fill = write_pointer - read_binary;
   assign full = write_fill[POINTER_WIDTH-1];
   assign write_enable = write_active && !full;
   assign write_next = write_pointer + 1'b1;
+  assign active_next = run_sync && write_awake && !write_overflow && !(write_active && full);
 
   // write_awake holds back the first write until the read pointer synchronizer has a fresh value,
   // and keeps the clock gate open for the edge that clears the write side after the request falls
@@ -94,7 +101,7 @@ module acq_lane_fifo_write
       write_overflow <= 1'b0;
     end else begin
       write_awake <= run_sync;
-      write_active <= run_sync && write_awake && !write_overflow && !(write_active && full);
+      write_active <= active_next;
       if (!run_sync) begin
         write_overflow <= 1'b0;
       end else if (write_active && full) begin
@@ -103,25 +110,66 @@ module acq_lane_fifo_write
     end
   end
 
+  // every entry written since the write side started
   always_ff @(posedge gated_rclk) begin
+    if (!write_rst_n || !active_next) begin
+      refill_count <= '0;
+      write_refilled <= 1'b0;
+    end else if (write_enable) begin
+      refill_count <= refill_count + 1'b1;
+      if (refill_count == '1) begin
+        write_refilled <= 1'b1;
+      end
+    end
+  end
+
+  // the write pointer counts every lane_rclk cycle, writing or not, so the words keep
+  // their places against core time while the lane is off
+  always_ff @(posedge lane_rclk) begin
     if (!write_rst_n) begin
       write_pointer <= '0;
       write_gray <= '0;
-    end else if (write_enable) begin
+    end else begin
       write_pointer <= write_next;
       write_gray <= write_next ^ (write_next >> 1);
+    end
+  end
+
+  // count lost since the last calibration
+  logic clear_sync;
+  logic clear_seen;
+
+  // the toggle synchronizer and its edge register have no reset, so that a reset
+  // in the middle of a calibration cannot pass for its clear
+  acq_sync u_clear_sync (
+    .clk(lane_rclk),
+    .rst_n(1'b1),
+    .async_in(clear_toggle),
+    .sync_out(clear_sync)
+  );
+
+  always_ff @(posedge lane_rclk) begin
+    clear_seen <= clear_sync;
+    clear_done <= clear_seen;
+  end
+
+  always_ff @(posedge lane_rclk) begin
+    if (!write_rst_n) begin
+      count_lost <= 1'b1;
+    end else if (clear_sync != clear_seen) begin
+      count_lost <= 1'b0;
     end
   end
 
   // the checks start once a reset has been seen, because gate-level runs
   // start from random register values and the reset arrives registered
   logic reset_seen = 1'b0;
-  always_ff @(posedge gated_rclk) begin
+  always_ff @(posedge lane_rclk) begin
     if (!write_rst_n)
       reset_seen <= 1'b1;
   end
 
-  assert property (@(posedge gated_rclk) disable iff (!write_rst_n || !reset_seen) $countones(write_gray ^ $past(write_gray)) <= 1);
+  assert property (@(posedge lane_rclk) disable iff (!write_rst_n || !reset_seen) $countones(write_gray ^ $past(write_gray)) <= 1);
 
   // storage, a zero word with the gap bit where lane_valid was low
   always_ff @(posedge gated_rclk) begin
