@@ -33,9 +33,16 @@ proc constrain_lane_crossings {path} {
   # asynchronous clocks in func and D not selected in shift, so no hold check applies
   set_false_path -hold -from $run_source -to $run_stage1
 
+  set clear_stage1 [get_cells ${path}u_fifo_write/u_clear_sync/sync_stage1*]
+  set clear_source [crossing_sources $clear_stage1 ${path}u_fifo_read/*]
+  # count-lost clear toggle into lane_rclk, bounded to one core period
+  set_max_delay 1000 -ignore_clock_latency -from $clear_source -to $clear_stage1
+  # asynchronous clocks in func and D not selected in shift, so no hold check applies
+  set_false_path -hold -from $clear_source -to $clear_stage1
+
   set status_stage1 [get_cells ${path}u_fifo_read/u_write_status_sync/sync_stage1*]
   set status_source [crossing_sources $status_stage1 ${path}u_fifo_write/*]
-  # write-side active, overflow and reset levels into core_clk, bounded to one core period
+  # write-side status levels and the returned clear toggle into core_clk, bounded to one core period
   set_max_delay 1000 -ignore_clock_latency -from $status_source -to $status_stage1
   # asynchronous clocks in func and D not selected in shift, so no hold check applies
   set_false_path -hold -from $status_source -to $status_stage1

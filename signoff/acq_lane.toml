@@ -29,7 +29,7 @@ input_ns = [0.0, 1.9]
 against = "pin"
 
 [[timing.port]]
-name = ["core_rst_n", "epoch", "cfg_*"]
+name = ["core_rst_n", "epoch", "core_count*", "cfg_*"]
 modes = ["func"]
 input_ns = [0.0, 0.6]
 
@@ -82,9 +82,16 @@ reason = "run request, a level into lane_rclk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo_write.write_active", "u_fifo_write.write_overflow", "u_fifo_write.u_lane_reset_sync.sync_stage2"]
+from = ["u_fifo_write.write_active", "u_fifo_write.write_overflow", "u_fifo_write.write_refilled",
+        "u_fifo_write.u_lane_reset_sync.sync_stage2", "u_fifo_write.count_lost", "u_fifo_write.clear_done"]
 to = ["u_fifo_read.u_write_status_sync.sync_stage1"]
-reason = "write-side active, overflow and reset levels into core_clk"
+reason = "write-side active, overflow, refilled, reset and count-lost levels and the returned clear toggle into core_clk; the toggle changes a lane_rclk cycle after count lost, so the two are read together"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_read.clear_toggle"]
+to = ["u_fifo_write.u_clear_sync.sync_stage1"]
+reason = "count-lost clear, a toggle into lane_rclk, which the write side returns as clear_done"
 
 [[crossing]]
 scheme = "qualified"
@@ -108,5 +115,5 @@ reason = "scan flops, chains and clock-gate test enables are added after synthes
 # structure
 [[allow]]
 what = "constant_output"
-names = ["lane_status[7]", "lane_status[15]"]
-reason = "reserved status bits, driven low as the interface specifies"
+names = ["lane_status[15]"]
+reason = "reserved status bit, driven low as the interface specifies"

@@ -22,7 +22,7 @@ set_load 10 [all_outputs]
 # core interface
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {core_rst_n epoch cfg_valid cfg_addr[*] cfg_data[*]}]
+set core_inputs [get_ports {core_rst_n epoch core_count[*] cfg_valid cfg_addr[*] cfg_data[*]}]
 set core_outputs [get_ports {lane_status[*] lane_idle dump_*}]
 set_input_delay {*}$core_outside -max 600 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs

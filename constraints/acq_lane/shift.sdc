@@ -21,7 +21,7 @@ set_load 10 [all_outputs]
 # tester interface
 source /opt/signoff/sdc.tcl
 set tester [at_mean_arrival scan_clk]
-set data_inputs [get_ports {lane_rst_n lane_valid lane_data[*] core_rst_n epoch cfg_* scan_in[*]}]
+set data_inputs [get_ports {lane_rst_n lane_valid lane_data[*] core_rst_n epoch core_count[*] cfg_* scan_in[*]}]
 set_input_delay {*}$tester -max 3000 $data_inputs
 set_input_delay {*}$tester -min 0 $data_inputs
 set_output_delay {*}$tester -max 3000 [all_outputs]
