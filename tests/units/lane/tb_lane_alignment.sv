@@ -133,6 +133,23 @@ module tb_lane_alignment;
     failures += passed ? 0 : 1;
   endtask
 
+  // core cycles from a deskew write leaving the bench to the fall of uncalibrated
+  task automatic calibrate_time(output int delay);
+    hold_open = 1'b1;
+    cycles(4);
+    cfg_valid <= 1'b1;
+    cfg_addr <= CFG_DESKEW;
+    cfg_data <= '0;
+    cycles(1);
+    cfg_valid <= 1'b0;
+    delay = 1;
+    while (lane_status[7] && delay < 1000) begin
+      cycles(1);
+      delay++;
+    end
+    hold_open = 1'b0;
+  endtask
+
   // the gate is held open around the write, as the top does for a lane that is off
   task automatic cfg_write(input logic [3:0] address, input logic [31:0] value);
     hold_open = 1'b1;
@@ -203,6 +220,7 @@ module tb_lane_alignment;
     bit         lined_up;
     logic [4:0] pointer_offset;
     int         errors_before;
+    int         delay;
 
     // resets
     cycles(10);
@@ -217,12 +235,12 @@ module tb_lane_alignment;
     wait_reading(started);
     measure(200, centred, steady);
     flagged = flagged && lane_status[7];
-    cfg_write(CFG_DESKEW, 0);
+    calibrate_time(delay);
     cycles(100);
     measure(200, calibrated, steady);
-    report("calibrate", started && steady && flagged && !lane_status[7] && calibrated == centred,
-           $sformatf("alignment %0d, uncalibrated after reset %0d, after the deskew write %0d",
-                     calibrated, flagged, lane_status[7]));
+    report("calibrate", started && steady && flagged && !lane_status[7] && calibrated == centred && delay <= 40,
+           $sformatf("alignment %0d, uncalibrated after reset %0d, after the deskew write %0d, %0d cycles after it",
+                     calibrated, flagged, lane_status[7], delay));
 
     // off, wander 3 ns, on
     lane_off();
