@@ -360,6 +360,12 @@ Every partition port is registered inside the partition next to its pin, so the 
      - ``core_clk``
      - north
      - epoch pulse from the balanced pipeline
+   * - ``core_count``
+     - in
+     - 7
+     - ``core_clk``
+     - north
+     - free-running count of core cycles modulo 128, equal at every lane in every cycle
    * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``
      - in
      - 1, 4, 32
@@ -432,9 +438,9 @@ The partition's ``lane_status`` widens the plan's eight bits to sixteen, to carr
      - level
      - the lane's run setting
    * - 7
-     - reserved
-     -
-     - 0
+     - uncalibrated
+     - level
+     - the buffer's read schedule is not calibrated, after a core reset, a write-side reset or a restart outside the tolerance, until a deskew write calibrates it
    * - 12:8
      - fill
      - level
@@ -448,9 +454,11 @@ The partition's ``lane_status`` widens the plan's eight bits to sixteen, to carr
      -
      - 0
 
-``lane_idle`` is high when the run setting is off, the run request to the write side is low, the lane is in no epoch, the write side has stopped, the buffer is empty and the dump chain is empty. For one or two cycles after a core reset it can be high while the status synchronizers refill, which is harmless because the top holds the gates open during and after reset.
+``lane_idle`` is high when the run setting is off, the run request to the write side is low, the lane is in no epoch, the write side has stopped and the dump chain is empty. For one or two cycles after a core reset it can be high while the status synchronizers refill, which is harmless because the top holds the gates open during and after reset.
 
-After a buffer error the run request to the write side rises again only after 16 core cycles in which the write side has been seen stopped, so every synchronizer has settled before the restart.
+After a buffer error the run request to the write side rises again only after 16 core cycles in which the write side has been seen stopped and the read pointer has moved by at most one word a cycle, so every synchronizer has settled before the restart. The buffer starts reading once all 16 entries have been written since.
+
+Core reset leaves the lane uncalibrated. A deskew write (``cfg_addr`` 9) calibrates the buffer where it reads, or at its next start if it is not reading, and clears ``uncalibrated`` once the write side has returned the count-lost handshake. For a lane that reads and whose ``lane_rclk`` runs, ``lane_status[7]`` falls within 40 core cycles of the write leaving the top. A calibrated lane restarts at its calibrated alignment, sample for sample, while the fill level of its calibrated word stays within 1 to 12 words. Otherwise it restarts centred at eight words with ``uncalibrated`` set.
 
 Configuration port
 ------------------
@@ -515,8 +523,12 @@ Where requests meet
    * - a configuration write to a lane that is off
      - its clock gates open for eight cycles around the write, so the lane keeps the setting
    * - ``core_rst_n`` against traffic
-     - every core-side transfer stops at once. ``res_valid`` falls, queued results are lost, lanes leave their epochs, and back ends drop their work. An APB access in flight completes with ``apb_pslverr``, and accesses keep erroring until the APB side has seen the reset end and returned its acknowledgement, which takes up to six ``apb_pclk`` cycles after ``core_rst_n`` rises plus two ``core_clk`` cycles
+     - every core-side transfer stops at once. ``res_valid`` falls, queued results are lost, lanes leave their epochs, and back ends drop their work. Every lane becomes uncalibrated. An APB access in flight completes with ``apb_pslverr``, and accesses keep erroring until the APB side has seen the reset end and returned its acknowledgement, which takes up to six ``apb_pclk`` cycles after ``core_rst_n`` rises plus two ``core_clk`` cycles
    * - ``lane<i>_rst_n`` against traffic
-     - lane i's write side stops and clears its write pointer. Within three core cycles the lane flags an error and leaves its epoch. After the reset ends the buffer restarts and the lane rejoins at the first epoch after it refills. Other lanes are not affected
+     - lane i's write side stops, clears its write pointer and sets its count-lost bit. Within three core cycles the lane flags an error, leaves its epoch and becomes uncalibrated. After the reset ends the buffer restarts centred and the lane rejoins at the first epoch after it refills. Other lanes are not affected
+   * - ``lane<i>_rst_n`` while lane i's core clock is stopped
+     - the count-lost bit holds the reset in the ``lane_rclk`` domain, and the lane becomes uncalibrated within four core cycles after its clock runs again
+   * - a deskew write and a buffer restart
+     - a calibration that finds the buffer not reading waits for its next start. A restart during the count-lost handshake starts on the new calibration, and ``uncalibrated`` falls when the handshake completes
    * - ``apb_presetn`` against traffic
      - the APB side drops its request. A core-side access already taken completes there and its acknowledgement is absorbed. The APB side takes no new access until the core side has dropped its acknowledgement, so an access in the first cycle after the reset waits and then completes normally

@@ -205,13 +205,24 @@ Elastic buffer
 
 The elastic buffer is a 16-word FIFO of 33-bit entries, a 32-bit word and a gap bit. Its write side runs on ``lane_rclk``. The pointers are 5-bit Gray codes, and each crosses through a two-flop synchronizer per bit. The read side runs on ``core_clk``.
 
-While the lane runs, the write side writes one entry in every ``lane_rclk`` cycle, taken from the ``lane_valid`` and ``lane_data`` pins as registered one cycle earlier. A cycle with ``lane_valid`` low writes a zero word with the gap bit set, so the samples keep their timing. A gap word that reaches the array flags a gap in the lane's status.
+The write pointer advances in every ``lane_rclk`` cycle, whether the lane runs or not, so the address of a word is fixed by its place in the recovered clock's count. While the lane runs, the write side writes one entry in every cycle, taken from the ``lane_valid`` and ``lane_data`` pins as registered one cycle earlier. A cycle with ``lane_valid`` low writes a zero word with the gap bit set, so the samples keep their timing. A gap word that reaches the array flags a gap in the lane's status. While the lane is off, the pointer keeps counting and no entry is written.
 
-The read side starts once it sees eight words, whatever the epoch, and then takes one word every four core cycles. The lane joins at the next epoch. The fill level then only moves with the recovered clock's phase wander. The write side sees the read pointer two or three reads late, and the read side sees the write pointer up to one write late. The write side flags overflow when its view of the fill level reaches 16, and the read side flags underflow when it finds no word to read. Starting at eight words this leaves at least five words of tolerance each way.
+The read side is tied to core time. The top drives ``core_count``, a free-running count of core cycles modulo 128 that every lane sees with the same value in the same cycle, and the lane registers it at its pin. While the buffer reads, the sample entering the delay line is sample S = ``core_count`` + O modulo 128 of the buffer's pointer space, where bits 6:2 of S are the word's pointer and bits 1:0 the sample within it. O is the lane's read offset. The read side takes one word every four core cycles, so S and ``core_count`` advance together, and the fill level only moves with the recovered clock's phase wander. The write side sees the read pointer two or three reads late, and the read side sees the write pointer up to one write late. The write side flags overflow when its view of the fill level reaches 16, and the read side flags underflow when it finds no word to read. Starting at eight words this leaves at least five words of tolerance each way.
 
-Overflow, underflow and a lane reset set the lane's error, take the lane out of its epoch, and restart the buffer. The core side drops the run request, the write side stops and acknowledges, the read side empties the buffer by taking the synchronized write pointer, and the run request rises again. The lane rejoins at the first epoch after the buffer refills. Neither pointer is reset by a restart.
+The run request to the write side rises after 16 core cycles in which the write side has been seen stopped and the read pointer has moved by at most one word a cycle. The write side then writes, and the read side starts once every entry has been written since the request rose. A calibrated lane starts on its schedule. It loads the word that S reaches in the next cycle and takes the read phase from bits 1:0 of S. An uncalibrated lane starts centred. It reads eight words behind the synchronized write pointer, one core cycle after a new word becomes visible, so the start follows that word's write edge by a fixed time whatever the recovered clock's phase. The lane joins at the next epoch.
 
-A restart starts reading after eight words again, so the lane's alignment after a restart can differ from the calibrated one by up to one word. Software must recalibrate the deskew after every restart and after the lane is turned on. The status register gives the fill level and read phase seen at each epoch for that purpose.
+Overflow, underflow and a lane reset set the lane's error, take the lane out of its epoch, and restart the buffer. The core side drops the run request, the write side stops and acknowledges, and the buffer starts again as above. A lane turned off and on starts in the same way. Neither pointer is reset by a restart.
+
+Calibration
+-----------
+
+Software calibrates a lane from the fill level and read phase that the status captures at each epoch, and then writes the lane's deskew. The write also calibrates the buffer. The lane stores O, the offset of the read schedule from ``core_count``, at once if its buffer is reading, or else at its next buffer start. It then clears the write side's count-lost bit by a handshake. It toggles a request into ``lane_rclk``, the write side clears the bit and returns the toggle one ``lane_rclk`` cycle later, and the lane drops ``uncalibrated`` when it sees the returned toggle with the bit clear. Writing the same deskew again, 0 included, calibrates the lane where it reads without moving it.
+
+A calibrated lane that is turned off and on, or restarted after a buffer error, returns to its calibrated alignment sample for sample, as long as the recovered clock's wander since the calibration stays within the tolerance below. Its samples then enter the array in the same cycles as the other lanes' samples of the same epoch.
+
+A lane is uncalibrated after a core reset, after a write-side reset, and after a restart whose calibrated word lies outside the buffer. The count-lost bit is kept in the ``lane_rclk`` domain. It is set by ``lane_rst_n`` and cleared only by the handshake, so a write-side reset while the lane's core clock is stopped is seen as soon as the clock runs again. An uncalibrated lane still runs its buffer, joins epochs and reports its status. The top keeps it out of every survey until its deskew is written again.
+
+At each restart of a calibrated lane, the read side checks the calibrated word before it raises the run request. The fill level that the word gives, as the read side sees it, must be 1 to 12 words. The read side then finds the word written, and the write side, which sees the read pointer up to three reads late, sees at most 15 words. From a calibration at eight words this allows 7 words of wander one way and 4 the other. Outside that range, the lane is marked uncalibrated and the buffer restarts centred at eight words. A start on schedule that finds its word outside the range after the refill flags an error and restarts, and the check then restarts it centred.
 
 Unpack and deskew
 -----------------
@@ -234,7 +245,7 @@ Lane control
 
 An enabled lane joins an epoch at the epoch cycle if its buffer is reading. It then counts W samples a window and dumps at the end of each window. After the eighth dump it waits for the next epoch. A strobe that comes before the eighth dump abandons the epoch's sums (no further dump of that epoch) and flags an error, and the lane starts the new epoch at once.
 
-Clearing the lane's enable stops it at the next epoch. A lane that is in an epoch finishes it, including the eighth dump. The lane then drops its run request, and reports idle once its write side has stopped, its buffer is empty and its dump chain is empty.
+Clearing the lane's enable stops it at the next epoch. A lane that is in an epoch finishes it, including the eighth dump. The lane then drops its run request, and reports idle once its write side has stopped and its dump chain is empty.
 
 Top
 ===
@@ -300,7 +311,7 @@ Clocks and resets
    * - ``lane<i>_rclk``
      - south pin under partition i, test mux with ``scan_clk`` beside the pin
      - 4.0 ns
-     - the lane's buffer write side, through a clock gate at the partition's rclk root
+     - the lane's buffer write side. The write pointer and the count-lost bit run on it directly, the rest through a clock gate at the partition's rclk root
    * - ``apb_pclk``
      - north pin, test mux with ``scan_clk``
      - 10 ns
@@ -322,10 +333,10 @@ Resets are asynchronous at the pins and synchronized in their own domain. Every 
      - Alone, it does
    * - ``core_rst_n``
      - core, in the top and every lane
-     - clears all core-side state. ``res_valid`` is low and APB accesses complete with ``apb_pslverr`` until the APB side has seen the reset end
+     - clears all core-side state and marks every lane uncalibrated. ``res_valid`` is low and APB accesses complete with ``apb_pslverr`` until the APB side has seen the reset end
    * - ``lane<i>_rst_n``
      - lane i write side
-     - clears the write pointer. The core side sees it through a synchronized status, flags an error, leaves the current epoch and rejoins at the first epoch after the buffer refills
+     - clears the write pointer and sets the count-lost bit. The core side sees it through synchronized status, flags an error if the lane runs, marks the lane uncalibrated, leaves the current epoch and rejoins, centred, at the first epoch after the buffer refills
    * - ``apb_presetn``
      - APB front end
      - drops a request in flight. The four-phase handshake lets the core side finish, and register contents are kept
@@ -361,10 +372,18 @@ Crossings
      - ``core_clk``
      - ``lane_rclk``
      - two-flop synchronizer, level
-   * - write-side active, overflow and reset status
+   * - write-side active, overflow, refilled, reset and count-lost status
      - ``lane_rclk``
      - ``core_clk``
      - two-flop synchronizers, levels
+   * - count-lost clear request
+     - ``core_clk``
+     - ``lane_rclk``
+     - two-flop synchronizer, toggle
+   * - count-lost clear acknowledgement
+     - ``lane_rclk``
+     - ``core_clk``
+     - two-flop synchronizer, toggle, a ``lane_rclk`` cycle after the bit is cleared
    * - buffer entries
      - ``lane_rclk``
      - ``core_clk``
