@@ -280,41 +280,180 @@ class LaneRun:
     saturated: bool
     partial_sums: list
     epochs: int
+    error: bool = False
 
 
-def epoch_table_samples(table_i, table_q, epoch, window):
-    length = WINDOWS * window
-    indices = (epoch * length + np.arange(length)) % len(table_i)
+def epoch_table_samples(table_i, table_q, start, window):
+    indices = (start + np.arange(WINDOWS * window)) % len(table_i)
     return table_i[indices], table_q[indices]
 
 
-def run_lane(settings, table_i, table_q, survey, epochs=None):
+# ring and shared back end
+
+RING_SLOTS = 12
+POST_START = 50
+POST_LANE_CYCLES = 32 * CODE_PHASES + 30
+DUMP_LATENCY = CODE_PHASES + 16
+
+
+@dataclass
+class Epoch:
+    start: int
+    dumps: int
+    ring_epoch: int = 0
+
+    @property
+    def complete(self):
+        return self.dumps == WINDOWS
+
+
+def regular_strobes(survey, epochs=None):
     epochs = survey.epochs if epochs is None else epochs
+    return [k * WINDOWS * survey.window for k in range(epochs + 1)]
+
+
+# A strobe abandons the epoch before its eighth dump, and a strobe on a window's
+# last cycle is refused here because whether that dump is taken depends on the pipeline.
+def lane_epochs(strobes, window, advance="eighth dump"):
+    if any(later <= earlier for earlier, later in zip(strobes, strobes[1:])):
+        raise ValueError("strobes must increase")
+    epochs = [Epoch(strobes[0] - WINDOWS * window, WINDOWS)]
+    for start, end in zip(strobes, strobes[1:]):
+        length = end - start
+        if length < WINDOWS * window and length % window == 0:
+            raise ValueError(f"strobe {end} falls on the end of a window")
+        epochs.append(Epoch(start, min(WINDOWS, length // window)))
+    ring_epoch = 0
+    for index, epoch in enumerate(epochs):
+        if advance == "eighth dump":
+            epoch.ring_epoch = ring_epoch
+            ring_epoch += epoch.complete
+        elif advance == "strobe":
+            epoch.ring_epoch = index
+        else:
+            raise ValueError(advance)
+    return epochs
+
+
+def ring_slot(ring_epoch, dump):
+    return (WINDOWS * ring_epoch + dump) % RING_SLOTS
+
+
+# For each survey epoch that completes, the (epoch, dump) held by each of its slots once
+# the back end has read them. The back end takes the lanes in order after the strobe that
+# ends the epoch, and a slot counts as read only at the end of the lane's turn.
+def ring_reads(epochs, window, position):
+    writes = []
+    for index, epoch in enumerate(epochs):
+        for dump in range(epoch.dumps):
+            time = epoch.start + (dump + 1) * window + DUMP_LATENCY
+            writes.append((time, ring_slot(epoch.ring_epoch, dump), index, dump))
+    writes.sort()
+    reads = {}
+    for index, epoch in enumerate(epochs[1:], 1):
+        if not epoch.complete:
+            continue
+        done = epoch.start + WINDOWS * window + POST_START + (position + 1) * POST_LANE_CYCLES
+        held = {}
+        for time, slot, writer, dump in writes:
+            if time <= done:
+                held[slot] = (writer, dump)
+        reads[index] = [held[ring_slot(epoch.ring_epoch, dump)] for dump in range(WINDOWS)]
+    return reads
+
+
+def run_lane(settings, table_i, table_q, survey, epochs=None, strobes=None, position=LANES - 1,
+             advance="eighth dump"):
+    strobes = regular_strobes(survey, epochs) if strobes is None else strobes
+    timeline = lane_epochs(strobes, survey.window, advance)
+    reads = ring_reads(timeline, survey.window, position)
     chips = gold_chips(settings)
     cache = {}
+
+    def sums_of(index):
+        start = timeline[index].start % len(table_i)
+        if start not in cache:
+            sample_i, sample_q = epoch_table_samples(table_i, table_q, start, survey.window)
+            cache[start] = epoch_partial_sums(settings, chips, sample_i, sample_q, survey.window)
+        return cache[start]
+
     power = None
     saturated = False
     partial_sums = []
-    for epoch in range(epochs):
-        start = epoch * WINDOWS * survey.window % len(table_i)
-        if start not in cache:
-            sample_i, sample_q = epoch_table_samples(table_i, table_q, epoch, survey.window)
-            sums = epoch_partial_sums(settings, chips, sample_i, sample_q, survey.window)
-            beats, beat_saturated = dump_round(sums, survey.dump_shift)
-            real, imag = doppler_spectrum(beats)
-            cache[start] = (sums, magnitude(real, imag, survey.mag_shift), bool(beat_saturated.any()))
-        sums, epoch_power, epoch_saturated = cache[start]
+    for index, held in reads.items():
+        if advance == "eighth dump" and held != [(index, dump) for dump in range(WINDOWS)]:
+            raise ValueError(f"epoch at {timeline[index].start} overwritten in the ring before it was read")
+        sums = np.stack([sums_of(writer)[dump] for writer, dump in held])
         partial_sums.append(sums)
-        saturated |= epoch_saturated
+        beats, beat_saturated = dump_round(sums, survey.dump_shift)
+        saturated |= bool(beat_saturated.any())
+        real, imag = doppler_spectrum(beats)
+        epoch_power = magnitude(real, imag, survey.mag_shift)
 
         if power is None:
             power = epoch_power.copy()
         else:
             power = np.minimum(power + epoch_power, POWER_MAX)
-    return LaneRun(power, saturated, partial_sums, epochs)
+    error = not all(epoch.complete for epoch in timeline[1:])
+    return LaneRun(power, saturated, partial_sums, len(partial_sums), error)
 
 
-def lane_words(lane, run, error=False):
+# calibration
+
+BUFFER_WORDS = 16
+START_FILL = 8
+SYNC_LAG = 3
+
+
+# A lane takes part in a survey only while it is calibrated. A core reset or a write-side
+# reset leaves it uncalibrated, and so does a restart whose calibrated word lies outside the
+# buffer once the synchronizer lag is counted. A deskew write calibrates it at its next buffer
+# start, or at once when the buffer is reading.
+@dataclass
+class LaneCalibration:
+    calibrated: bool = False
+    armed: bool = False
+    reading: bool = False
+    wander: int = 0
+
+    def core_reset(self):
+        self.calibrated = False
+        self.armed = False
+        self.reading = False
+        self.wander = 0
+
+    def write_reset(self):
+        self.calibrated = False
+
+    def write_deskew(self):
+        self.armed = True
+        if self.reading:
+            self.buffer_start()
+
+    def buffer_start(self):
+        self.reading = True
+        if self.armed:
+            self.calibrated = True
+            self.armed = False
+            self.wander = 0
+
+    def stop(self):
+        self.reading = False
+
+    def restart(self, wander):
+        self.wander = wander
+        if not SYNC_LAG <= START_FILL + wander <= BUFFER_WORDS - SYNC_LAG:
+            self.calibrated = False
+        self.buffer_start()
+        return self.calibrated
+
+
+def taking_part(enabled, calibrated, already=0):
+    return already | (enabled & calibrated & 0xFF)
+
+
+def lane_words(lane, run, error=None):
+    error = run.error if error is None else error
     if run.epochs == 0:
         return [result_word(lane, rank, error=error, saturation=run.saturated, no_data=True) for rank in range(RANKS)]
     return [result_word(lane, rank, phase, doppler, power, error=error, saturation=run.saturated)
@@ -338,6 +477,7 @@ class Case:
     survey: SurveySettings
     registers: list
     results: int
+    strobes: list = None
 
     def lane_list(self):
         return [lane for lane in range(LANES) if self.lanes >> lane & 1]
@@ -357,6 +497,7 @@ class Case:
 def read_case(folder):
     fields = {}
     registers = []
+    strobes = []
     ended = False
     for number, line in enumerate((Path(folder) / "case.txt").read_text().splitlines(), 1):
         tokens = line.split()
@@ -367,6 +508,8 @@ def read_case(folder):
             ended = True
         elif key == "reg" and len(tokens) == 3:
             registers.append((int(tokens[1], 16), int(tokens[2], 16)))
+        elif key == "strobe" and len(tokens) == 2:
+            strobes.append(int(tokens[1]))
         elif key == "lanes" and len(tokens) == 2:
             fields[key] = int(tokens[1], 16)
         elif key in ("words", "epochs", "window", "dump_shift", "mag_shift", "results") and len(tokens) == 2:
@@ -381,7 +524,9 @@ def read_case(folder):
         name = GLOBAL_REGISTERS.get(address)
         if name and getattr(survey, name) != data:
             raise ValueError(f"register {address:#05x} disagrees with {name} {getattr(survey, name)}")
-    return Case(fields["words"], fields["lanes"], survey, registers, fields["results"])
+    if strobes and (len(strobes) != survey.epochs + 1 or strobes[0] != 0):
+        raise ValueError(f"case.txt gives {len(strobes)} strobes for {survey.epochs} epochs")
+    return Case(fields["words"], fields["lanes"], survey, registers, fields["results"], strobes or None)
 
 
 def case_files(case, tables, expected):
@@ -389,6 +534,7 @@ def case_files(case, tables, expected):
              f"window {case.survey.window}", f"dump_shift {case.survey.dump_shift}",
              f"mag_shift {case.survey.mag_shift}"]
     lines += [f"reg {address:03x} {data:08x}" for address, data in case.registers]
+    lines += [f"strobe {cycle}" for cycle in case.strobes or []]
     lines += [f"results {len(expected)}", "end"]
     files = {"case.txt": "\n".join(lines) + "\n"}
     for lane, words in tables.items():
@@ -417,7 +563,8 @@ def check_case(folder):
         if len(words) != case.words:
             raise ValueError(f"stim{lane}.hex has {len(words)} words, case.txt says {case.words}")
         table_i, table_q = unpack_words(words)
-        runs[lane] = run_lane(case.lane_settings(lane), table_i, table_q, case.survey)
+        runs[lane] = run_lane(case.lane_settings(lane), table_i, table_q, case.survey, strobes=case.strobes,
+                              position=lane)
     model = survey_words(runs)
     expected = read_hex(folder / "expected.hex", 16)
 

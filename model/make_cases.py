@@ -46,6 +46,7 @@ class CaseSpec:
     lanes: dict
     words: int = EPOCH_WORDS
     code_period: int = None
+    strobes: list = None
     settings: dict = field(default_factory=dict)
     runs: dict = field(default_factory=dict)
     expected: list = field(default_factory=list)
@@ -118,10 +119,11 @@ def build(spec):
         table_i, table_q = model.unpack_words(words)
         spec.settings[lane] = settings
         spec.tables[lane] = words
-        spec.runs[lane] = model.run_lane(settings, table_i, table_q, spec.survey)
+        spec.runs[lane] = model.run_lane(settings, table_i, table_q, spec.survey, strobes=spec.strobes,
+                                         position=lane)
     spec.expected = model.survey_words(spec.runs)
     lanes = sum(1 << lane for lane in spec.lanes)
-    spec.case = model.Case(spec.words, lanes, spec.survey, registers, len(spec.expected))
+    spec.case = model.Case(spec.words, lanes, spec.survey, registers, len(spec.expected), spec.strobes)
     return spec
 
 
@@ -212,7 +214,23 @@ def wide_window():
                     code_period=4 * EPOCH_WORDS)
 
 
-CASES = [workload, saturation, late_saturation, doppler_centre, doppler_minus8k, weak_bin0, deskew, ties, wide_window]
+# Strobe 2 comes 3,000 cycles after strobe 1 and abandons epoch 1 after its dump 0, while the
+# back end still reads epoch 0 of lanes 4 to 7. Epoch 2 starts 3,000 samples into the table.
+EARLY_STROBES = [0, 8 * WINDOW, 8 * WINDOW + 3000, 16 * WINDOW + 3000]
+
+
+def early_strobe():
+    placements = [(3, 7), (36, 25), (11, 13), (24, 4), (30, 21), (8, 29), (17, 10), (39, 19)]
+    centres = [-1.2e6, 0.3e6, 2.8e6, -3.6e6, 5.1e6, -0.9e6, 1.7e6, -6.4e6]
+    lanes = {}
+    for lane, ((phase, doppler), centre) in enumerate(zip(placements, centres)):
+        signal = Signal(phase, doppler, amplitude=2.5, carrier_phase=25.0 * lane)
+        lanes[lane] = LaneStimulus(centre, [signal], noise=2.0, seed=700 + lane, g2_init=G2_INITS[7 - lane])
+    return CaseSpec("early_strobe", survey(epochs=3, dump_shift=3, mag_shift=6), lanes, strobes=EARLY_STROBES)
+
+
+CASES = [workload, saturation, late_saturation, doppler_centre, doppler_minus8k, weak_bin0, deskew, ties, wide_window,
+         early_strobe]
 
 
 # intent of each case
@@ -244,19 +262,22 @@ def check_intent(spec):
         if unsaturated:
             require(not run.saturated, f"{spec.name} lane {lane}: a dump saturated")
             require(run.power.max() < model.POWER_MAX, f"{spec.name} lane {lane}: power saturated")
+    abandoned = spec.strobes is not None and any(later - earlier < model.WINDOWS * spec.survey.window
+                                                 for earlier, later in zip(spec.strobes, spec.strobes[1:]))
     for word in spec.expected:
-        require(not model.decode_word(word)["error"], f"{spec.name}: lane error in a result word")
+        require(model.decode_word(word)["error"] == abandoned,
+                f"{spec.name}: lane error flag {'clear' if abandoned else 'set'} in a result word")
     globals()[f"intent_{spec.name}"](spec)
 
 
 # the bench checks its alignment and deskew by these lists, so a stream that is one
 # sample early or late must give a different list on every lane.
 
-def require_alignment_sensitive(spec, lanes):
+def require_alignment_sensitive(spec, lanes, shifts=(-1, 1)):
     for lane in lanes:
         table_i, table_q = model.unpack_words(spec.tables[lane])
         aligned = model.lane_words(lane, spec.runs[lane])
-        for shift in (-1, 1):
+        for shift in shifts:
             run = model.run_lane(spec.settings[lane], np.roll(table_i, -shift), np.roll(table_q, -shift), spec.survey)
             require(model.lane_words(lane, run) != aligned,
                     f"{spec.name} lane {lane}: a shift of {shift} samples leaves the list unchanged")
@@ -333,7 +354,10 @@ def intent_deskew(spec):
     lists = [[word & ~(0x7 << 61 | 1 << 39) for word in spec.expected[lane * 4:lane * 4 + 4]]
              for lane in range(model.LANES)]
     require(all(entry == lists[0] for entry in lists), "deskew: lanes differ")
-    require_alignment_sensitive(spec, [0])
+
+    # the restart runs compare lanes that moved by up to three words with lanes that did not
+    require_alignment_sensitive(spec, [0], shifts=[shift for words in range(1, 4) for shift in
+                                                   (-4 * words, 4 * words)] + [-3, -2, -1, 1, 2, 3])
 
 
 def intent_ties(spec):
@@ -342,6 +366,19 @@ def intent_ties(spec):
             == [(0, 1, 0), (0, 2, 0), (0, 3, 0), (0, 4, 0)], "ties lane 0: wrong tie order at zero power")
     loud = peaks(spec.expected, 1)
     require(all(word["power"] == model.POWER_MAX for word in loud), "ties lane 1: fewer than four saturated bins")
+
+
+# the lists of the lanes that the back end reads late must show the overwrite of R23
+def intent_early_strobe(spec):
+    require(len(spec.lanes) == model.LANES, "early_strobe must use every lane")
+    for lane, run in spec.runs.items():
+        require(run.epochs == 2 and run.error, f"early_strobe lane {lane}: {run.epochs} epochs, error {run.error}")
+        table_i, table_q = model.unpack_words(spec.tables[lane])
+        strobe_rule = model.run_lane(spec.settings[lane], table_i, table_q, spec.survey, strobes=spec.strobes,
+                                     position=lane, advance="strobe")
+        differs = model.lane_words(lane, strobe_rule) != model.lane_words(lane, spec.runs[lane])
+        require(differs == (lane >= 4), f"early_strobe lane {lane}: a ring epoch advanced at every strobe "
+                f"{'changes' if differs else 'leaves'} the list")
 
 
 def intent_wide_window(spec):

@@ -189,6 +189,82 @@ class PeakFinder(unittest.TestCase):
         self.assertEqual(words, [0xC000001000000000, 0xC800001000000000, 0xD000001000000000, 0xD800009000000000])
 
 
+class Ring(unittest.TestCase):
+    window = make_cases.WINDOW
+
+    def test_slots(self):
+        self.assertEqual([model.ring_slot(1, dump) for dump in range(8)], [8, 9, 10, 11, 0, 1, 2, 3])
+        self.assertEqual(model.ring_slot(3, 0), 0)
+        self.assertLessEqual(model.RING_SLOTS * model.CODE_PHASES // 2, 256)
+
+    def test_epoch_survives_five_windows(self):
+        epochs = model.lane_epochs(model.regular_strobes(make_cases.survey(3, 3, 6)), self.window)
+        for position in range(model.LANES):
+            reads = model.ring_reads(epochs, self.window, position)
+            for index, held in reads.items():
+                self.assertEqual(held, [(index, dump) for dump in range(8)])
+        self.assertLess(model.POST_START + model.LANES * model.POST_LANE_CYCLES + model.DUMP_LATENCY,
+                        5 * self.window)
+
+    def test_abandoned_epoch(self):
+        epochs = model.lane_epochs(make_cases.EARLY_STROBES, self.window)
+        self.assertEqual([epoch.dumps for epoch in epochs], [8, 8, 1, 8])
+        self.assertEqual([epoch.ring_epoch for epoch in epochs], [0, 1, 2, 2])
+        epochs = model.lane_epochs(make_cases.EARLY_STROBES, self.window, advance="strobe")
+        self.assertEqual([epoch.ring_epoch for epoch in epochs], [0, 1, 2, 3])
+
+    # the case of R23: with the ring epoch advanced at every strobe, epoch 2's dumps 0 and 1
+    # land on epoch 0's slots 4 and 5 before lanes 4 to 7 have read them
+    def test_overwrite_with_strobe_rule(self):
+        for advance in ("eighth dump", "strobe"):
+            epochs = model.lane_epochs(make_cases.EARLY_STROBES, self.window, advance)
+            for position in range(model.LANES):
+                held = model.ring_reads(epochs, self.window, position)[1]
+                overwritten = [dump for dump, (writer, _) in enumerate(held) if writer != 1]
+                if advance == "strobe" and position >= 6:
+                    self.assertEqual(overwritten, [4, 5])
+                elif advance == "strobe" and position >= 4:
+                    self.assertEqual(overwritten, [4])
+                else:
+                    self.assertEqual(overwritten, [])
+
+    def test_strobe_on_window_end(self):
+        with self.assertRaises(ValueError):
+            model.lane_epochs([0, 5000, 25000], self.window)
+
+
+class Calibration(unittest.TestCase):
+
+    def test_reset_and_deskew(self):
+        lane = model.LaneCalibration()
+        lane.core_reset()
+        self.assertFalse(lane.calibrated)
+        lane.write_deskew()
+        self.assertFalse(lane.calibrated)
+        lane.buffer_start()
+        self.assertTrue(lane.calibrated)
+
+    def test_write_reset_while_off(self):
+        lane = model.LaneCalibration(calibrated=True, reading=True)
+        lane.stop()
+        lane.write_reset()
+        lane.restart(0)
+        self.assertFalse(lane.calibrated)
+        self.assertEqual(model.taking_part(0xFF, 0xFF & ~(1 << 3)), 0xF7)
+        lane.write_deskew()
+        self.assertTrue(lane.calibrated)
+
+    def test_wander_at_restart(self):
+        for wander, kept in ((3, True), (-3, True), (5, True), (-5, True), (6, False), (9, False), (-9, False)):
+            lane = model.LaneCalibration(calibrated=True, reading=True)
+            lane.stop()
+            self.assertEqual(lane.restart(wander), kept, wander)
+
+    def test_taking_part(self):
+        self.assertEqual(model.taking_part(0x0F, 0x05), 0x05)
+        self.assertEqual(model.taking_part(0x0F, 0x05, already=0x02), 0x07)
+
+
 class FloatReference(unittest.TestCase):
 
     def test_clean_peaks(self):
