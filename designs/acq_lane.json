@@ -87,6 +87,8 @@
       "+test=lanes",
       "+test=deskew",
       "+test=cases",
+      "+test=restarts",
+      "+test=backend",
       "+test=test_mode"
     ]
   },

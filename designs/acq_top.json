@@ -171,6 +171,8 @@
       "+test=lanes",
       "+test=deskew",
       "+test=cases",
+      "+test=restarts",
+      "+test=backend",
       "+test=test_mode"
     ]
   },

@@ -234,6 +234,7 @@ module acq_tb;
   longint gap_word [LANES];
   int wander_cycles [LANES];
   real wander_step [LANES];
+  real jump_half [LANES][$];
   logic [31:0] table_words [LANES][MAX_WORDS];
 
   function automatic logic [31:0] noise_word(input int lane, input longint index);
@@ -302,7 +303,9 @@ module acq_tb;
         lane_rclk[lane] = 1'b1;
         lane_edge(lane);
         half = 2.0 * period_ns;
-        if (wander_cycles[lane] > 0) begin
+        if (jump_half[lane].size() > 0) begin
+          half = jump_half[lane].pop_front() * period_ns;
+        end else if (wander_cycles[lane] > 0) begin
           half = half + wander_step[lane];
           wander_cycles[lane]--;
         end
@@ -319,6 +322,21 @@ module acq_tb;
   task automatic wander(input int lane, input int words);
     wander_step[lane] = (words > 0) ? -0.020 : 0.020;
     wander_cycles[lane] = 100 * ((words > 0) ? words : -words);
+  endtask
+
+  // moves the lane's phase by a number of 40 ps steps, ahead for positive counts
+  task automatic wander_steps(input int lane, input int steps);
+    wander_step[lane] = (steps > 0) ? -0.020 : 0.020;
+    wander_cycles[lane] = (steps > 0) ? steps : -steps;
+  endtask
+
+  // The recovered clock runs at twice its rate for 16 cycles, 32 ns or eight words ahead, so
+  // the buffer overflows, and then returns in 48 ns. Its half periods stay a whole number of ns,
+  // so its edges keep their place against the core edges.
+  task automatic jump_and_return(input int lane);
+    repeat (16) jump_half[lane].push_back(1.0);
+    repeat (2) jump_half[lane].push_back(8.0);
+    repeat (2) jump_half[lane].push_back(4.0);
   endtask
 
   task automatic insert_gap(input int lane);
@@ -401,6 +419,15 @@ module acq_tb;
   bit ready_request = 1'b0;
   int ready_limit = -1;
 
+  // res_ready follows ready_request, or toggles in every cycle, or comes in random bursts
+  localparam int READY_LEVEL = 0;
+  localparam int READY_TOGGLE = 1;
+  localparam int READY_BURSTS = 2;
+
+  int ready_pattern = READY_LEVEL;
+  logic [31:0] ready_seed = 32'h5EED_0019;
+  int ready_run = 0;
+
   always @(posedge core_clk) begin
     reset_at_edge = !core_rst_n;
   end
@@ -412,7 +439,20 @@ module acq_tb;
       ready_request = 1'b0;
       ready_limit = -1;
     end
-    res_ready = ready_request;
+    if (ready_pattern == READY_TOGGLE) begin
+      res_ready = !res_ready;
+    end else if (ready_pattern == READY_BURSTS) begin
+      if (ready_run == 0) begin
+        ready_seed = ready_seed ^ (ready_seed << 13);
+        ready_seed = ready_seed ^ (ready_seed >> 17);
+        ready_seed = ready_seed ^ (ready_seed << 5);
+        res_ready = ready_seed[0];
+        ready_run = 1 + int'(ready_seed[4:1] % 7);
+      end
+      ready_run--;
+    end else begin
+      res_ready = ready_request;
+    end
     if (judging && reset_at_edge && res_valid) begin
       fail("res_valid is high during core reset");
     end
@@ -604,9 +644,11 @@ module acq_tb;
   logic [63:0] plan_list [LANES][4];
   logic [11:0] plan_address [$];
   logic [31:0] plan_data [$];
+  longint plan_strobes [$];
 
   function automatic void clear_plan();
     plan_set = 0;
+    plan_strobes.delete();
     for (int lane = 0; lane < lane_count; lane++) begin
       plan_lane[lane] = 0;
       plan_scalable[lane] = 0;
@@ -684,6 +726,8 @@ module acq_tb;
     int results;
     logic [11:0] addresses [$];
     logic [31:0] data [$];
+    longint strobes [$];
+    longint strobe_value;
     int map [LANES];
     int physical;
     int position;
@@ -726,6 +770,10 @@ module acq_tb;
         "dump_shift": count = $sscanf(line, "%s %d", key, dump_shift);
         "mag_shift": count = $sscanf(line, "%s %d", key, mag_shift);
         "results": count = $sscanf(line, "%s %d", key, results);
+        "strobe": begin
+          count = $sscanf(line, "%s %d", key, strobe_value);
+          strobes.push_back(strobe_value);
+        end
         "reg": begin
           expected_count = 3;
           count = $sscanf(line, "%s %h %h", key, first_value, second_value);
@@ -751,19 +799,28 @@ module acq_tb;
         results != 4 * $countones(lanes)) begin
       fail($sformatf("%s has missing or out-of-range settings", path));
     end
+    if (strobes.size() > 0 && (strobes.size() != epochs + 1 || strobes[0] != 0)) begin
+      fail($sformatf("%s gives %0d strobes for %0d epochs", path, strobes.size(), epochs));
+    end
+    foreach (strobes[k]) begin
+      if (k > 0 && strobes[k] - strobes[k - 1] < 500) begin
+        fail($sformatf("%s has strobes closer than 500 cycles", path));
+      end
+    end
 
     read_hex_file({"tests/cases/", name, "/expected.hex"}, results, 1, values);
 
     // a table of one epoch repeats every epoch, so the lists scale with the epoch count
-    scalable = 4 * words == 8 * window;
+    scalable = 4 * words == 8 * window && strobes.size() == 0;
     foreach (values[k]) begin
       if (values[k][31:0] % epochs != 0 || values[k][31:0] == 32'hFFFF_FFFF) begin
         scalable = 0;
       end
     end
 
+    // a case with its own strobes has a survey to itself
     if (plan_set && (window != plan_window || dump_shift != plan_dump_shift || mag_shift != plan_mag_shift ||
-                     (scalable ? 1 : epochs) != plan_epochs)) begin
+                     (scalable ? 1 : epochs) != plan_epochs || strobes.size() > 0 || plan_strobes.size() > 0)) begin
       return;
     end
     physical = first;
@@ -779,6 +836,7 @@ module acq_tb;
     end
 
     plan_set = 1;
+    plan_strobes = strobes;
     plan_epochs = scalable ? 1 : epochs;
     plan_window = window;
     plan_dump_shift = dump_shift;
@@ -851,6 +909,18 @@ module acq_tb;
     strobe_period = 8 * plan_window;
   endtask
 
+  // the plan's own strobes, counted from the survey's first; the period holds after the last
+  task automatic follow_schedule(input longint first);
+    fork
+      begin
+        for (int k = 1; k < plan_strobes.size(); k++) begin
+          wait_edge(first + plan_strobes[k - 1] + 1);
+          strobe_next = first + plan_strobes[k];
+        end
+      end
+    join_none
+  endtask
+
   // alignment from the epoch snapshot
 
   int lane_deskew [LANES];
@@ -864,8 +934,9 @@ module acq_tb;
   endtask
 
   // sample P of the word F words before the newest visible word enters the delay line
-  // in the epoch cycle
-  task automatic calibrate(input int lane);
+  // in the epoch cycle. A lane that starts its buffer at eight words takes its words as long
+  // after they are written as every other lane that did so.
+  task automatic calibrate(input int lane, input bit from_start);
     logic [31:0] status;
     int count;
     int fill;
@@ -877,7 +948,7 @@ module acq_tb;
     if (strobe_count != count || snapshot_strobe != strobe_last) begin
       fail($sformatf("lane %0d status read crossed an epoch", lane));
     end
-    if (!status[0] || !status[4]) begin
+    if (!status[4] || (from_start && !status[0])) begin
       fail($sformatf("lane %0d is not running at calibration (STATUS 0x%05h)", lane, status));
     end
     fill = status[12:8];
@@ -893,7 +964,9 @@ module acq_tb;
       fail($sformatf("lane %0d fill %0d reaches beyond the edge history", lane, fill));
     end
     latency = snapshot_strobe + 4 - phase - longint'($floor(snapshot_time[lane][write_edge % RING] / period_ns));
-    if (read_latency < 0) begin
+    if (!from_start) begin
+      latency = read_latency;
+    end else if (read_latency < 0) begin
       read_latency = latency;
     end else if (latency != read_latency) begin
       fail($sformatf("lane %0d takes its words %0d core edges after they are written, another lane %0d",
@@ -901,6 +974,47 @@ module acq_tb;
     end
     $display("lane %0d: fill %0d, phase %0d, newest word %0d, sample %0d at strobe edge %0d, read latency %0d",
              lane, fill, phase, snapshot_newest[lane], calib_sample[lane], snapshot_strobe, latency);
+  endtask
+
+  // The sample in the delay line at the epoch cycle, from the status of this epoch, must be the
+  // calibrated one moved on by the core cycles since, whatever the lane went through.
+  task automatic check_alignment(input int lane);
+    logic [31:0] status;
+    int count;
+    longint sample;
+    longint expected;
+    count = strobe_count;
+    apb_read(lane_reg(lane, LANE_STATUS), status);
+    if (strobe_count != count || snapshot_strobe != strobe_last) begin
+      fail($sformatf("lane %0d status read crossed an epoch", lane));
+    end
+    if (!status[4]) begin
+      fail($sformatf("lane %0d is not reading at its alignment check (STATUS 0x%05h)", lane, status));
+      return;
+    end
+    if (snapshot_count[lane] - (snapshot_newest[lane] - status[12:8] + 1) >= RING) begin
+      fail($sformatf("lane %0d fill %0d reaches beyond the edge history", lane, status[12:8]));
+    end
+    sample = 4 * (snapshot_newest[lane] - status[12:8]) + status[14:13];
+    expected = calib_sample[lane] + (snapshot_strobe - calib_strobe[lane]);
+    if (sample != expected) begin
+      fail($sformatf("lane %0d has moved by %0d samples from its calibrated alignment (fill %0d, phase %0d)", lane,
+                     sample - expected, status[12:8], status[14:13]));
+    end
+  endtask
+
+  // LANE_STATUS bit 7 of every lane in lanes against the calibrated mask
+  task automatic check_calibrated(input logic [7:0] lanes, input logic [7:0] calibrated);
+    logic [31:0] status;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (lanes[lane]) begin
+        apb_read(lane_reg(lane, LANE_STATUS), status);
+        if (status[7] !== !calibrated[lane]) begin
+          fail($sformatf("lane %0d reads %0s (LANE_STATUS 0x%05h)", lane,
+                         status[7] ? "uncalibrated" : "calibrated", status));
+        end
+      end
+    end
   endtask
 
   // table sample 0 becomes epoch sample 0 of the epoch that starts at strobe edge first
@@ -1039,7 +1153,7 @@ module acq_tb;
     wait_cycles(300);
     for (int lane = 0; lane < lane_count; lane++) begin
       if (lanes[lane]) begin
-        calibrate(lane);
+        calibrate(lane, 1);
       end
     end
   endtask
@@ -1119,21 +1233,23 @@ module acq_tb;
     wait_cycles(300);
     check_register(ADDR_LANE_STATE, 32'h0000_FF00);
     for (int lane = 0; lane < lane_count; lane++) begin
-      calibrate(lane);
+      calibrate(lane, 1);
     end
+    check_calibrated(8'hFF, 8'hFF);
 
     next_survey_edge(first);
     align_lanes(first);
     start_survey(first);
     $display("FIGURE survey_start_ns %0d", longint'(first * period_ns));
 
-    // progress in steady state, one epoch apart
-    wait_edge(first + strobe_period + 4000);
+    // progress in steady state, one epoch apart. The back end takes the lanes in order and ends
+    // an epoch about 10,500 cycles after its strobe, within the five windows the ring allows.
+    wait_edge(first + strobe_period + 5 * plan_window + 1000);
     for (int lane = 0; lane < lane_count; lane++) begin
       apb_read(lane_reg(lane, PROGRESS), progress[lane]);
       check_value($sformatf("lane %0d PROGRESS after one epoch", lane), progress[lane], BINS_PER_EPOCH);
     end
-    wait_edge(first + 2 * strobe_period + 4000);
+    wait_edge(first + 2 * strobe_period + 5 * plan_window + 1000);
     smallest = -1;
     for (int lane = 0; lane < lane_count; lane++) begin
       apb_read(lane_reg(lane, PROGRESS), value);
@@ -1223,7 +1339,8 @@ module acq_tb;
     // no-data lists come straight after the strobe; sixteen words are taken, the rest stay queued
     ready_limit = received_total + 16;
 
-    // each lane reset alone: the lane flags an error and leaves its epoch, the others run on
+    // each lane reset alone: the lane flags an error, leaves its epoch and is uncalibrated until its
+    // deskew is written again, and the others run on
     for (int lane = 0; lane < lane_count; lane++) begin
       wait_edge(first + 1000 + 2000 * lane);
       #((0.37 + 0.11 * lane) * period_ns) lane_rst_n[lane] = 1'b0;
@@ -1234,6 +1351,8 @@ module acq_tb;
       check_value($sformatf("running lanes after lane %0d reset", lane), value[15:8], 8'(8'hFF << (lane + 1)));
       apb_write(ADDR_LANE_FLAGS, 32'(1) << lane);
       check_register(ADDR_LANE_FLAGS, 32'h0000_0000);
+      check_calibrated(8'(1) << lane, 8'h00);
+      set_deskew(lane, deskew[lane]);
     end
 
     // every lane rejoins at the next epoch; the survey's lists say no data with the error flag
@@ -1241,6 +1360,7 @@ module acq_tb;
     apb_read(ADDR_LANE_STATE, value);
     check_value("running lanes after rejoin", value[15:8], 8'hFF);
     check_register(ADDR_LANE_FLAGS, 32'h0000_0000);
+    check_calibrated(8'hFF, 8'hFF);
     for (int lane = 0; lane < lane_count; lane++) begin
       expect_no_data_lane(lane, 1);
     end
@@ -1349,6 +1469,7 @@ module acq_tb;
     release_time = $realtime;
     access_after_core_reset(release_time);
     wait_cycles(200);
+    check_calibrated(8'hFF, 8'h00);
     for (int lane = 0; lane < lane_count; lane++) begin
       set_deskew(lane, deskew[7 - lane]);
     end
@@ -1360,6 +1481,8 @@ module acq_tb;
     start_survey(first);
 
     // apb_presetn alone during a write, with the survey running
+    wait_edge(first + 2000);
+    check_calibrated(8'hFF, 8'hFF);
     wait_edge(first + 3000);
     fork
       begin
@@ -1477,6 +1600,14 @@ module acq_tb;
     check_value("LANE_FLAGS after wander", value[15:0], 16'h00C0);
     apb_write(ADDR_LANE_FLAGS, 32'h0000_00C0);
 
+    // nine words put the calibrated word outside the buffer, so lanes 6 and 7 restart centred and
+    // uncalibrated until their deskew is written, while five words leave lanes 2 and 5 calibrated
+    check_calibrated(8'hE4, 8'h24);
+    set_deskew(6, deskew[6]);
+    set_deskew(7, deskew[7]);
+    wait_cycles(200);
+    check_calibrated(8'hC0, 8'hC0);
+
     // lanes 6 and 7 rejoin, lane 3 has stopped
     wait_edge(first + strobe_period + 1000);
     check_register(ADDR_LANE_STATE, 32'h0000_E718);
@@ -1550,6 +1681,201 @@ module acq_tb;
     check_register(ADDR_STATUS, {16'h0, survey_number, 8'h00});
   endtask
 
+  // Every lane takes the same stimulus, so a lane that keeps its calibrated alignment gives the
+  // same list as lanes 0, 6 and 7, which are left alone. The lists change with a shift of one
+  // to three samples or of one to three words.
+  task automatic test_restarts();
+    int deskew [LANES];
+    bit added;
+    longint first;
+    longint ended;
+    longint strobe;
+    logic [31:0] value;
+    deskew = '{7, 0, 32, 15, 26, 3, 19, 11};
+    clear_plan();
+    add_case("deskew", 0, added);
+    if (!added) begin
+      fail("the deskew case does not fit an empty plan");
+    end
+    apply_plan();
+
+    // the core reset has left every lane uncalibrated, and a deskew write calibrates it at its buffer start
+    check_calibrated(8'hFF, 8'h00);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      set_deskew(lane, deskew[lane]);
+    end
+    check_calibrated(8'hFF, 8'h00);
+    apb_write(ADDR_LANE_ENABLE, 32'h0000_00FF);
+    start_strobes(edge_now() + 3000);
+    calibrate_lanes(8'hFF);
+    check_calibrated(8'hFF, 8'hFF);
+
+    // lanes 1, 2, 3 and 5 stop at the next strobe
+    apb_write(ADDR_LANE_ENABLE, 32'h0000_00D1);
+    wait_strobe(strobe);
+    wait_cycles(1000);
+    apb_read(ADDR_LANE_STATE, value);
+    check_value("idle lanes after lanes 1, 2, 3 and 5 are turned off", value[7:0], 8'h2E);
+
+    // while they are off, lane 2's clock falls three words behind, lane 3's runs 3 ns ahead and
+    // lane 5's write side is reset for 1 us
+    wander(2, -3);
+    wander_steps(3, 75);
+    #(0.37 * period_ns) lane_rst_n[5] = 1'b0;
+    #(1000.0 * period_ns) lane_rst_n[5] = 1'b1;
+
+    // lane 4 stays on and overflows while its clock runs eight words ahead, and the clock is back
+    // in place before the restart takes its read position
+    wait_edge(strobe + 3000);
+    jump_and_return(4);
+    wait_cycles(1000);
+    apb_read(ADDR_LANE_FLAGS, value);
+    check_value("LANE_FLAGS after lane 4 ran ahead", {value[15:8], value[7:0] & 8'hDF}, 16'h0010);
+    wait_edge(strobe + 6000);
+    apb_write(ADDR_LANE_ENABLE, 32'h0000_00FF);
+
+    // lane 5 is uncalibrated and takes no part in the survey, the lists come with res_ready toggling
+    // in every cycle
+    next_survey_edge(first);
+    align_lanes(first);
+    apb_write(ADDR_LANE_FLAGS, 32'h00FF_FFFF);
+    start_survey(first);
+    ready_pattern = READY_TOGGLE;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (lane != 5) begin
+        expect_plan_lane(lane, plan_epochs);
+      end
+    end
+
+    // every other lane is back at its calibrated alignment, sample for sample
+    wait_edge(first + 300);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (lane != 5) begin
+        check_alignment(lane);
+      end
+    end
+    check_calibrated(8'hFF, 8'hDF);
+
+    // the status snapshot that software reads to write the deskew
+    wait_edge(first + strobe_period + 300);
+    calibrate(5, 0);
+    check_results(first + 2 * strobe_period, -1);
+    wait_not_busy(edge_now() + 5000);
+    apb_read(ADDR_LANE_FLAGS, value);
+    check_value("LANE_FLAGS error and gap after the first survey", {value[15:8], value[7:0] & 8'hDF}, 16'h0000);
+    check_register(ADDR_STATUS, {16'h0, survey_number, 8'h00});
+
+    // its deskew write calibrates lane 5 at once, since its buffer is reading, and the next survey
+    // starts at the first strobe after the busy flag falls. Every lane takes part. Lane 7 is turned
+    // off in the survey's last epoch and still sends its list, and the lists come in random bursts
+    // of res_ready.
+    set_deskew(5, deskew[5]);
+    wait_cycles(200);
+    check_calibrated(8'h20, 8'h20);
+    ended = first + strobe_period;
+    next_survey_edge(first);
+    if (first != ended + strobe_period) begin
+      fail($sformatf("survey %0d could not start at the first strobe after survey %0d ended", survey_number + 1,
+                     survey_number));
+    end
+    align_lanes(first);
+    apb_write(ADDR_LANE_FLAGS, 32'h00FF_FFFF);
+    start_survey(first);
+    ready_pattern = READY_BURSTS;
+    wait_edge(first + 4000);
+    apb_write(ADDR_LANE_ENABLE, 32'h0000_007F);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      expect_plan_lane(lane, plan_epochs);
+    end
+    check_results(first + 2 * strobe_period, -1);
+    wait_not_busy(edge_now() + 5000);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      check_register(lane_reg(lane, EPOCHS_DONE), 1);
+    end
+
+    // back to back again, and lane 7, turned on during the survey's only epoch, completes none
+    ended = first + strobe_period;
+    next_survey_edge(first);
+    if (first != ended + strobe_period) begin
+      fail($sformatf("survey %0d could not start at the first strobe after survey %0d ended", survey_number + 1,
+                     survey_number));
+    end
+    align_lanes(first);
+    apb_write(ADDR_LANE_FLAGS, 32'h00FF_FFFF);
+    start_survey(first);
+    ready_pattern = READY_TOGGLE;
+    wait_edge(first + 5000);
+    apb_write(ADDR_LANE_ENABLE, 32'h0000_00FF);
+    for (int lane = 0; lane < lane_count - 1; lane++) begin
+      expect_plan_lane(lane, plan_epochs);
+    end
+    expect_no_data_lane(7, 0);
+
+    // lane 7 resumed at its calibrated alignment
+    wait_edge(first + strobe_period + 300);
+    check_alignment(7);
+    check_results(first + 2 * strobe_period, -1);
+    apb_read(ADDR_LANE_FLAGS, value);
+    check_value("LANE_FLAGS error and gap after the last survey", value[15:0], 16'h0000);
+    wait_not_busy(edge_now() + 5000);
+    check_register(ADDR_STATUS, {16'h0, survey_number, 8'h00});
+    check_register(lane_reg(7, EPOCHS_DONE), 0);
+    check_calibrated(8'hFF, 8'hFF);
+    ready_pattern = READY_LEVEL;
+  endtask
+
+  // A strobe 3,000 cycles after the one that ends epoch 0 abandons epoch 1 while the back end reads
+  // epoch 0 of every lane in turn. Epoch 2's first dumps must not reach epoch 0's slots, so every
+  // list is the model's, with the lane error flag. The lists come with res_ready toggling.
+  task automatic test_backend();
+    int deskew [LANES];
+    bit added;
+    longint first;
+    longint last;
+    logic [31:0] value;
+    deskew = '{18, 5, 29, 0, 12, 32, 9, 23};
+    clear_plan();
+    add_case("early_strobe", 0, added);
+    if (!added || plan_strobes.size() != plan_epochs + 1) begin
+      fail("the early_strobe case does not fit an empty plan with its strobes");
+    end
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (!plan_lane[lane]) begin
+        fail("the early_strobe case must hold every lane");
+      end
+    end
+    apply_plan();
+    for (int lane = 0; lane < lane_count; lane++) begin
+      set_deskew(lane, deskew[lane]);
+    end
+    apb_write(ADDR_LANE_ENABLE, 32'h0000_00FF);
+    start_strobes(edge_now() + 3100);
+    calibrate_lanes(8'hFF);
+
+    next_survey_edge(first);
+    align_lanes(first);
+    apb_write(ADDR_LANE_FLAGS, 32'h00FF_FFFF);
+    start_survey(first);
+    follow_schedule(first);
+    ready_pattern = READY_TOGGLE;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      expect_plan_lane(lane, plan_epochs);
+    end
+    last = first + plan_strobes[plan_strobes.size() - 1];
+    check_results(last + strobe_period, -1);
+    if (strobe_last < last) begin
+      fail("the survey's last strobe has not come");
+    end
+    wait_not_busy(edge_now() + 5000);
+    check_register(ADDR_STATUS, {16'h0, survey_number, 8'h00});
+    apb_read(ADDR_LANE_FLAGS, value);
+    check_value("LANE_FLAGS error and gap after the early strobe", value[15:0], 16'h00FF);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      check_register(lane_reg(lane, EPOCHS_DONE), 2);
+    end
+    ready_pattern = READY_LEVEL;
+  endtask
+
   // register tables, run by one loop each
 
   logic [11:0] table_address [$];
@@ -1602,9 +1928,10 @@ module acq_tb;
     add_entry(ADDR_LANE_ENABLE, 0, 0);
     add_entry(ADDR_LANE_FLAGS, 0, 0);
     add_entry(ADDR_LANE_STATE, 0, 32'h0000_00FF);
+    // a core reset leaves every lane idle and uncalibrated
     for (int lane = 0; lane < lane_count; lane++) begin
       for (int offset = 0; offset <= EPOCHS_DONE; offset += 4) begin
-        add_entry(lane_reg(lane, offset), 0, (offset == CODE_LENGTH) ? 1 : (offset == LANE_STATUS) ? 32'h0001_0000 : 0);
+        add_entry(lane_reg(lane, offset), 0, (offset == CODE_LENGTH) ? 1 : (offset == LANE_STATUS) ? 32'h0001_0080 : 0);
       end
     end
   endfunction
@@ -1717,10 +2044,11 @@ module acq_tb;
     add_entry(ADDR_MAG_SHIFT, 0, 38);
     add_entry(ADDR_LANE_ENABLE, 0, 32'h0000_A500);
     add_entry(ADDR_LANE_FLAGS, 0, 0);
+    // a deskew written while the lane is off calibrates it only once its buffer starts
     for (int lane = 0; lane < LANES; lane += 3) begin
       for (int offset = 0; offset <= EPOCHS_DONE; offset += 4) begin
         if (offset == LANE_STATUS) begin
-          add_entry(lane_reg(lane, offset), 0, 32'h0001_0000);
+          add_entry(lane_reg(lane, offset), 0, 32'h0001_0080);
         end else if (offset == PROGRESS || offset == EPOCHS_DONE) begin
           add_entry(lane_reg(lane, offset), 0, 0);
         end else if (lane != 2 && lane != 4 && lane != 6 && lane != 7) begin
@@ -2028,6 +2356,22 @@ module acq_tb;
     end
   end
 
+  initial begin : restarts_run
+    wait (test_go);
+    if (test_name == "restarts") begin
+      test_restarts();
+      test_done = 1;
+    end
+  end
+
+  initial begin : backend_run
+    wait (test_go);
+    if (test_name == "backend") begin
+      test_backend();
+      test_done = 1;
+    end
+  end
+
   initial begin : test_mode_run
     wait (test_go);
     if (test_name == "test_mode") begin
@@ -2056,7 +2400,8 @@ module acq_tb;
     end
     clocks_run = 1;
     $display("test %s, core period %0.3f ns", test_name, period_ns);
-    if (!(test_name inside {"workload", "idle", "resets", "lanes", "registers", "deskew", "cases", "test_mode"})) begin
+    if (!(test_name inside {"workload", "idle", "resets", "lanes", "registers", "deskew", "cases", "restarts", "backend",
+                            "test_mode"})) begin
       fail({"unknown test ", test_name});
     end
 
