@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it: sizes against the floorplan, budgets across the boundary and the corners, the clock and power plans, and the design's own hazards. Each finding below was shown by a failing case, and the plan was changed before design work. R12 to R17 came from a second reading of the plan and were settled in the specification. A test or run is named for each. Runs are bench runs (``+test=NAME``) unless stated.
+The plan was reviewed against the requirements by working concrete cases through it: sizes against the floorplan, budgets across the boundary and the corners, the clock and power plans, and the design's own hazards. Each finding below was shown by a failing case, and the plan was changed before design work. R12 to R17 came from a second reading of the plan and were settled in the specification. R18 came from the first synthesis. R19 to R23 came from the same kind of review of the revision that followed the first full build (one shared back end, result ready at the pin, alignment across restarts, clock budget), and the revision also settles R16 and R18. A test or run is named for each. Runs are bench runs (``+test=NAME``) unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +91,8 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R16
      - Every buffer restart can move the lane's alignment by a word, and the status register cannot tell a shift of 3 samples from one of -1.
      - medium
-     - Open. The specification requires a deskew recalibration after each restart. A restart that keeps a running word count is not yet designed.
-     - listed in ``signoff/pending``
+     - The read schedule is tied to core time. Every resume and restart sets the read pointer and phase from a count of core cycles shared by all lanes and an offset stored at calibration (R20). A lane whose calibrated word no longer lies inside the buffer is marked uncalibrated (R22).
+     - ``restarts`` (lanes turned off and on, moved while off and restarted after an overflow, each compared sample for sample with its calibration through the epoch snapshot, and by its list with lanes left alone)
    * - R17
      - A lane with no complete epoch in a survey reports the previous survey's sums, or uninitialized SRAM after power-up, as new peaks.
      - medium
@@ -101,5 +101,30 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R18
      - At one bin a cycle for each lane, which the 2,500-cycle minimum window forces, a back end takes about 15,300 cells. The top then holds about 144,000 cells of its own against the plan's 16,000 and the locked bar of 48,000 at synthesis.
      - high
-     - Open. Back ends shared between lanes would meet the bar, but need a ring that holds more than one epoch or a longer minimum window, which is an architecture change not yet designed.
-     - the first-synthesis counts in ``runs/sizing.rst``, ``signoff/pending`` (``acq_top:size``)
+     - One back end serves all eight lanes and takes them in order, about 10,480 cycles an epoch at 40 code phases. Each lane's ring holds 12 slots, so an epoch stays intact for five windows (12,500 cycles at the shortest window) after its strobe.
+     - the synthesis counts in ``runs/sizing.rst`` and ``signoff/pending`` (``acq_top:size``), ``workload`` (every lane at the 2,500-cycle window, 1,280 bins per lane per epoch counted after the back end's pass, no overrun), ``backend``
+   * - R19
+     - With ``res_ready`` captured in a register, the output register learns that a word was taken only at the edge that ends the transfer cycle. It then either presents the word again, so 32 words arrive as 64, or moves on without ready and loses a word when the host drops ready.
+     - high
+     - ``res_ready`` drives only the load selects of an output stage beside the pins, about 70 registers behind one buffer tree and no clock-gate enable. The stage holds two spare entries, which a registered copy of ready refills from the result FIFO.
+     - ``restarts`` and ``backend`` (lists taken with ``res_ready`` toggling in every cycle and in random bursts, each word once and in order), setup from ``res_ready`` in the top's ``signoff run``
+   * - R20
+     - A calibrated lane is turned off, and while its core clock is gated its recovered clock moves three words (12 ns) later, within the buffer's tolerance. A resume that takes its read position from the synchronized write pointer starts three words off, so its array takes samples 12 cycles away from the other lanes with no flag.
+     - high
+     - The write pointer advances in every ``lane_rclk`` cycle, the lane off included. A free-running count of core cycles on the ungated clock reaches every lane in the same cycle. Calibration stores the read pointer's offset from it, and every resume and restart sets the read pointer and phase from the count and that offset.
+     - ``restarts`` (one lane moved three words and one moved 3 ns while off, each compared with its calibration through the epoch snapshot and by its list with the lanes left alone)
+   * - R21
+     - A lane is off with its core clock gated when its ``lane_rst_n`` pulses for 1 us. The status synchronizers on the gated clock never see the pulse, so the lane resumes against a restarted write count, up to 124 samples off, with no flag.
+     - high
+     - The write side keeps a sticky count-lost bit in its own domain, set by its reset and cleared only by a handshake after a deskew write. The core side reads it whenever its clock runs. A core reset also marks the lane uncalibrated. An uncalibrated lane shows it in ``LANE_STATUS`` bit 7 and takes part in no survey.
+     - ``restarts`` (a write-side reset while the lane is off: uncalibrated, no list in the next survey, calibrated by its deskew write and listed in the survey after), ``resets`` (uncalibrated after each lane reset in mid-traffic and after a core reset with every lane off), ``registers`` (``LANE_STATUS`` after reset)
+   * - R22
+     - A wander of nine words (36 ns) from a calibrated fill of eight needs a fill of 17 in 16 entries. A restart at the calibrated word then overflows again at every epoch, and the lane never rejoins.
+     - medium
+     - At a restart the calibrated word must lie inside the buffer with the synchronizer lag counted. Otherwise the buffer restarts centred at eight words and the lane stays uncalibrated until its deskew is written.
+     - ``lanes`` (nine words each way: uncalibrated, then a rejoin after the deskew write), ``restarts`` (an excursion of eight words that is over before the restart keeps the calibration)
+   * - R23
+     - At the shortest window the strobe that ends an epoch starts that epoch's processing, which lasts about 10,500 cycles. An early strobe 3,000 cycles later abandons the next epoch after its dump 0. With the ring's epoch number advanced at every strobe, the epoch after it writes its dumps 0 and 1 into slots 4 and 5 of the epoch being processed before the back end has read them for lanes 4 to 7, so wrong sums are accumulated and counted.
+     - high
+     - Each lane's ring epoch advances only at an eighth dump and goes to the back end with the epoch. An abandoned epoch's slots are then reused, and a new epoch reaches the last complete epoch's slots only at its dump 4, five windows after its strobe.
+     - ``backend`` (the ``early_strobe`` case, lists of all eight lanes from the model, in which lanes 4 to 7 differ if the ring epoch advanced at every strobe)
