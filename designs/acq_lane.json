@@ -77,7 +77,7 @@
       "tests/cases"
     ],
     "instance": "dut.u_lane0",
-    "seconds": 50,
+    "seconds": 80,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

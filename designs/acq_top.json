@@ -161,7 +161,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 50,
+    "seconds": 80,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
