@@ -77,7 +77,7 @@
       "tests/cases"
     ],
     "instance": "dut.u_lane0",
-    "seconds": 50,
+    "seconds": 80,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -87,6 +87,8 @@
       "+test=lanes",
       "+test=deskew",
       "+test=cases",
+      "+test=restarts",
+      "+test=backend",
       "+test=test_mode"
     ]
   },

@@ -161,7 +161,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 50,
+    "seconds": 80,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -171,6 +171,8 @@
       "+test=lanes",
       "+test=deskew",
       "+test=cases",
+      "+test=restarts",
+      "+test=backend",
       "+test=test_mode"
     ]
   },
