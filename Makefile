@@ -202,3 +202,36 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "MISS $$check"; }; \
 	done; \
 	exit $$status
+
+# clock trunk probe
+# Repeater chains on one layer each, and the test mux candidates, placed,
+# routed and extracted on a bare die and timed at SS and FF.
+PROBE_DIR ?= $(BUILD)/trunk_probe
+PROBE_THREADS ?= 1
+PROBE_PARTS ?= trunk_M5 trunk_M6 trunk_M7 mux
+.PHONY: trunk-probe test-trunk-probe
+trunk-probe: $(foreach part,$(PROBE_PARTS),$(PROBE_DIR)/$(part).csv)
+
+$(PROBE_DIR)/%.csv: $(FLOW_DIR)/trunk_probe.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/acq_top/settings.tcl
+	@mkdir -p $(PROBE_DIR)
+	@echo "trunk probe $*"
+	@env THREADS=$(PROBE_THREADS) MACRO_SLOW_LIBS= MACRO_FAST_LIBS= PROBE_DIR=$(abspath $(PROBE_DIR)) \
+	  PROBE_PART=$(firstword $(subst _, ,$*)) PROBE_LAYER=$(word 2,$(subst _, ,$*)) \
+	  time -f 'elapsed %e s, peak %M KB' \
+	  $(OPENROAD) -no_init -no_splash -exit $< > $(PROBE_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(PROBE_DIR)/$*.log; exit 1; }
+	@tail -1 $(PROBE_DIR)/$*.log
+
+# The probe must stop on a layer or a cell that the kit lacks, before it
+# writes any figure.
+test-trunk-probe:
+	@mkdir -p $(PROBE_DIR)/bad
+	@! env THREADS=1 MACRO_SLOW_LIBS= MACRO_FAST_LIBS= PROBE_DIR=$(abspath $(PROBE_DIR))/bad PROBE_PART=trunk \
+	  PROBE_LAYER=M12 $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/trunk_probe.tcl > $(PROBE_DIR)/bad/layer.log 2>&1
+	@grep -q 'probe: no routing layer M12' $(PROBE_DIR)/bad/layer.log
+	@! env THREADS=1 MACRO_SLOW_LIBS= MACRO_FAST_LIBS= PROBE_DIR=$(abspath $(PROBE_DIR))/bad PROBE_PART=trunk \
+	  PROBE_LAYER=M6 PROBE_CELLS=BUFx16_ASAP7_75t_L $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/trunk_probe.tcl \
+	  > $(PROBE_DIR)/bad/cell.log 2>&1
+	@grep -q 'probe: no cell BUFx16_ASAP7_75t_L' $(PROBE_DIR)/bad/cell.log
+	@! ls $(PROBE_DIR)/bad/*.csv 2>/dev/null
+	@echo "trunk probe stopped on the missing layer and cell as expected"
