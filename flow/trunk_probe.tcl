@@ -430,7 +430,7 @@ proc measure {parasitics} {
   }
 }
 
-set csv [open $out_dir/$run.csv.tmp w]
+set csv [open $out_dir/$run.csv w]
 puts $csv "# written by flow/trunk_probe.tcl"
 if {$part == "trunk"} {
   puts $csv "parasitics,layer,cell,spacing_um,stages,corner,stage_ps,worst_stage_ps,ps_per_um,worst_slew_ps"
@@ -457,4 +457,3 @@ foreach corner {slow fast} {
 }
 measure extracted
 close $csv
-file rename -force $out_dir/$run.csv.tmp $out_dir/$run.csv
