@@ -7,6 +7,9 @@ module acq_lane
   input  logic [WORD_WIDTH-1:0]   lane_data,
   input  logic                    core_clk,
   input  logic                    core_rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [6:0]              core_count,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                    epoch,
   input  logic                    cfg_valid,
   input  logic [3:0]              cfg_addr,
