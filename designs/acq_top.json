@@ -30,6 +30,7 @@
     "rtl/acq_post_control.sv",
     "rtl/acq_ring_sram.sv",
     "rtl/acq_ring_writer.sv",
+    "rtl/acq_column_post.sv",
     "rtl/acq_post.sv",
     "rtl/acq_column.sv",
     "rtl/acq_epoch_distribution.sv",

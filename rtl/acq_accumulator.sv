@@ -5,155 +5,145 @@ module acq_accumulator
   input  logic         rst_n,
   input  logic         start,
   input  logic         write_mode,
+  input  logic         in_early,
   input  logic         in_ahead,
   input  logic [31:0]  in_power,
-  input  logic         scan_start,
-  input  logic         scan_step,
-  output logic         scan_valid,
-  output logic [31:0]  scan_power,
-  output logic [5:0]   scan_phase,
-  output logic [4:0]   scan_bin,
-  output logic         sram_enable,
-  output logic         sram_write_enable,
-  output logic [7:0]   sram_address,
-  output logic [255:0] sram_write_data,
-  input  logic [255:0] sram_read_data,
+  input  logic [31:0]  bin_data,
+  output logic         command_valid,
+  output logic         command_write,
+  output logic [7:0]   command_address,
+  output logic         bin_valid,
+  output logic [31:0]  bin_out,
   output logic         busy,
-  output logic         epoch_done,
-  output logic [31:0]  progress
+  output logic         done,
+  output logic [42:0]  total
 );
 
   localparam int WORDS = 4 * CODE_PHASES;
 
-  logic         scanning;
-  logic         trigger;
-  logic [2:0]   lane;
-  logic [7:0]   word;
-  logic         read_now;
-  logic [7:0]   read_address;
+  logic [2:0]  read_bin;
+  logic [7:0]  read_word;
+  logic        read_now;
 
-  logic         advance;
-  logic         advance_load;
-  logic         advance_last_lane;
-  logic [7:0]   advance_word;
-  logic [5:0]   advance_phase;
-  logic [4:0]   advance_bin;
+  logic [2:0]  add_bin;
+  logic [7:0]  add_word;
+  logic        adding;
+  logic        add_last_bin;
+  logic [7:0]  add_address;
+  logic [31:0] base;
+  logic [32:0] sum;
+  logic [31:0] updated;
 
-  logic [255:0] word_data;
-  logic [255:0] source;
-  logic [31:0]  head;
-  logic [31:0]  base;
-  logic [32:0]  total;
-  logic [31:0]  updated;
+  logic        write_due;
+  logic [7:0]  write_address;
+  logic        last_write;
 
-  logic         write_pending;
-  logic [7:0]   write_word;
-
-  // a bin is announced a cycle ahead, so that its word is read in time; scan steps likewise
-  assign trigger = scanning ? scan_step : in_ahead;
-
-  // the stream brings each transform's upper half first, so word 2t + 1 comes before 2t;
-  // the scan takes word_data 16 to 31 of a code phase before word_data 0 to 15
-  assign read_address = scanning ? (word ^ 8'd2) : (word ^ 8'd1);
-  assign read_now = trigger && lane == 3'd0 && (scanning || !write_mode);
+  // reads run ahead of the bins by the column round trip, so that bin 0 of a
+  // word is back from the column in the cycle in which its power arrives;
+  // the stream brings each transform's upper half first, so word 2t + 1 comes before 2t
+  assign read_now = in_early && read_bin == 3'd0 && !write_mode;
 
   always_ff @(posedge clk) begin
+    if (start) begin
+      read_bin <= 3'd0;
+      read_word <= 8'd0;
+    end else if (in_early) begin
+      read_bin <= read_bin + 3'd1;
+      if (read_bin == 3'd7)
+        read_word <= read_word + 8'd1;
+    end
+  end
+
+  // bin counting, one cycle ahead of the power
+  always_ff @(posedge clk) begin
     if (!rst_n)
-      scanning <= 1'b0;
-    else if (scan_start)
-      scanning <= 1'b1;
-    else if (start)
-      scanning <= 1'b0;
+      adding <= 1'b0;
+    else
+      adding <= in_ahead;
   end
 
   always_ff @(posedge clk) begin
-    if (start || scan_start) begin
-      lane <= 3'd0;
-      word <= 8'd0;
-    end else if (trigger) begin
-      lane <= lane + 3'd1;
-      if (lane == 3'd7)
-        word <= word + 8'd1;
+    if (start) begin
+      add_bin <= 3'd0;
+      add_word <= 8'd0;
+    end else if (adding) begin
+      add_bin <= add_bin + 3'd1;
+      if (add_bin == 3'd7)
+        add_word <= add_word + 8'd1;
+    end
+  end
+
+  assign add_last_bin = adding && add_bin == 3'd7;
+  assign add_address = add_word ^ 8'd1;
+
+  // saturating add, or the power alone in the survey's first epoch
+  assign base = write_mode ? 32'd0 : bin_data;
+  assign sum = 33'(base) + 33'(in_power);
+  assign updated = sum[32] ? 32'hffff_ffff : sum[31:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      bin_valid <= 1'b0;
+    else
+      bin_valid <= adding;
+  end
+
+  always_ff @(posedge clk) begin
+    if (adding)
+      bin_out <= updated;
+  end
+
+  // a word is written in the cycle after its eighth bin has left, so that the
+  // column has shifted all eight in when the write reaches it
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_due <= 1'b0;
+    else
+      write_due <= add_last_bin;
+  end
+
+  always_ff @(posedge clk) begin
+    if (add_last_bin)
+      write_address <= add_address;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+      command_write <= 1'b0;
+    end else begin
+      command_valid <= read_now || write_due;
+      command_write <= write_due;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      advance <= 1'b0;
-    else
-      advance <= trigger;
+    if (write_due)
+      command_address <= write_address;
+    else if (read_now)
+      command_address <= read_word ^ 8'd1;
   end
 
+  // sum of the written bins, which after the last epoch of a survey is the lane's total
   always_ff @(posedge clk) begin
-    if (trigger) begin
-      advance_load <= read_now;
-      advance_last_lane <= lane == 3'd7;
-      advance_word <= read_address;
-      advance_phase <= word[7:2];
-      advance_bin <= {~word[1], word[0], lane};
-    end
+    if (start)
+      total <= 43'd0;
+    else if (adding)
+      total <= total + 43'(updated);
   end
 
-  // the word turns one bin a cycle, so after eight advances every bin is back in place
-  assign source = advance_load ? sram_read_data : word_data;
-  assign head = source[31:0];
-  assign base = write_mode ? 32'd0 : head;
-  assign total = 33'(base) + 33'(in_power);
-  assign updated = total[32] ? 32'hffff_ffff : total[31:0];
+  assign last_write = write_due && write_address == 8'(WORDS - 2);
 
-  always_ff @(posedge clk) begin
-    if (advance)
-      word_data <= {scanning ? head : updated, source[255:32]};
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance && scanning)
-      scan_power <= head;
-    if (advance) begin
-      scan_phase <= advance_phase;
-      scan_bin <= advance_bin;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      scan_valid <= 1'b0;
-    else
-      scan_valid <= advance && scanning;
-  end
-
-  // write back in the cycle after the eighth bin
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      write_pending <= 1'b0;
-    else
-      write_pending <= advance && advance_last_lane && !scanning;
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance && advance_last_lane)
-      write_word <= advance_word;
-  end
-
-  assign sram_enable = write_pending || read_now;
-  assign sram_write_enable = write_pending;
-  assign sram_address = write_pending ? write_word : read_address;
-  assign sram_write_data = word_data;
-
-  // epoch progress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      epoch_done <= 1'b0;
-      progress <= 32'd0;
+      done <= 1'b0;
     end else begin
-      epoch_done <= write_pending && write_word == 8'(WORDS - 2);
+      done <= last_write;
       if (start)
         busy <= 1'b1;
-      else if (write_pending && write_word == 8'(WORDS - 2))
+      else if (last_write)
         busy <= 1'b0;
-      if (write_pending)
-        progress <= progress + 32'd8;
     end
   end
 
@@ -165,7 +155,7 @@ module acq_accumulator
       reset_seen <= 1'b1;
   end
 
-  // a write back never meets a read
-  write_apart_from_read: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_pending && read_now));
+  // a write never meets a read on the command bus
+  write_apart_from_read: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_due && read_now));
 
 endmodule

@@ -8,22 +8,19 @@ module acq_column
   output logic         lane_reset_n,
 
   input  logic         epoch,
+  input  logic [6:0]   core_count,
   output logic         lane_epoch,
+  output logic [6:0]   lane_core_count,
   output logic         post_epoch,
 
   input  logic         survey_begin,
   input  logic         survey_end,
   input  logic         epoch_in_survey,
   input  logic         take_part,
-  input  logic         list_ack,
-  input  logic [1:0]   list_rank,
-  input  logic [5:0]   mag_shift,
   output logic         post_survey_begin,
   output logic         post_survey_end,
   output logic         post_epoch_in_survey,
   output logic         post_take_part,
-  output logic         post_list_ack,
-  output logic [5:0]   post_mag_shift,
 
   input  logic         enabled,
   input  logic         hold,
@@ -48,19 +45,11 @@ module acq_column
   output logic         saturation,
   output logic         idle,
   output logic         running,
+  output logic         uncalibrated,
 
   input  logic         post_busy,
-  input  logic         list_valid,
-  input  logic         list_no_data,
-  input  logic         list_error,
-  input  logic         list_saturation,
-  input  logic [23:0]  list_phase,
-  input  logic [19:0]  list_bin,
-  input  logic [127:0] list_power,
   input  logic [31:0]  progress,
   input  logic [8:0]   epochs_done,
-  output logic         list_ready,
-  output logic [45:0]  list_word,
 
   output logic         lane_gate_enable,
   output logic         post_gate_enable
@@ -74,7 +63,6 @@ module acq_column
   logic        enabled_received;
   logic        hold_received;
   logic [3:0]  read_offset_received;
-  logic [1:0]  rank_received;
   logic [15:0] status_seen;
   logic        busy_seen;
   logic [31:0] read_value;
@@ -95,9 +83,10 @@ module acq_column
   (* keep *) always_ff @(posedge clk) column_reset_n <= reset_n;
   (* keep *) always_ff @(posedge clk) lane_reset_n <= column_reset_n;
 
-  // epoch stages 3 and 4
+  // epoch stages 3 and 4, and the core count's stage 3
   (* keep *) always_ff @(posedge clk) lane_epoch <= epoch;
   (* keep *) always_ff @(posedge clk) post_epoch <= lane_epoch;
+  (* keep *) always_ff @(posedge clk) lane_core_count <= core_count;
 
   // survey controls to the back end
   always_ff @(posedge clk) begin
@@ -110,7 +99,6 @@ module acq_column
       post_survey_end <= 1'b0;
       post_epoch_in_survey <= 1'b0;
       post_take_part <= 1'b0;
-      post_list_ack <= 1'b0;
     end else begin
       begin_received <= survey_begin;
       end_received <= survey_end;
@@ -120,12 +108,7 @@ module acq_column
       post_survey_end <= end_received;
       post_epoch_in_survey <= in_survey_received;
       post_take_part <= take_part_received;
-      post_list_ack <= list_ack;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    post_mag_shift <= mag_shift;
   end
 
   // configuration port
@@ -204,8 +187,8 @@ module acq_column
 
   // lane status
   always_ff @(posedge clk) begin
-    // bits 7 and 15 are reserved and read as zero, so they take no register
-    status_seen <= lane_status & 16'h7f7f;
+    // bit 15 is reserved and reads as zero, so it takes no register
+    status_seen <= lane_status & 16'h7fff;
     idle <= lane_idle;
     saturation <= dump_valid && dump_sat;
     busy_seen <= post_busy;
@@ -217,25 +200,19 @@ module acq_column
   assign post_lane_error = status_seen[1];
   assign post_lane_gap = status_seen[2];
   assign post_lane_dump_busy = status_seen[5];
-
-  // list word of the rank asked for
-  always_ff @(posedge clk) begin
-    list_ready <= list_valid;
-    rank_received <= list_rank;
-    list_word <= {list_no_data, list_error, list_saturation, list_phase[6 * rank_received +: 6],
-                  list_bin[5 * rank_received +: 5], list_power[32 * rank_received +: 32]};
-  end
+  assign uncalibrated = status_seen[7];
 
   // clock gate enables
-  // every back end is clocked at the first and the last strobe of a survey,
-  // so that a lane which joins later starts from the survey's own state
+  // the column's back-end share is clocked at the first and the last strobe
+  // of a survey, so that a lane which joins later starts from the survey's
+  // own state, and whenever the lane runs, so that it sees every dump
   always_ff @(posedge clk) begin
     if (!column_reset_n) begin
       lane_gate_enable <= 1'b1;
       post_gate_enable <= 1'b1;
     end else begin
       lane_gate_enable <= enabled_received || !idle || hold_received;
-      post_gate_enable <= enabled_received || take_part_received || busy_seen || hold_received
+      post_gate_enable <= enabled_received || !idle || take_part_received || busy_seen || hold_received
                        || begin_received || end_received;
     end
   end

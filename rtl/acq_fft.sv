@@ -1,14 +1,20 @@
 module acq_fft
   import acq_pkg::CODE_PHASES;
-(
+#(
+  parameter int SLOTS = 12,
+  parameter int READ_LATENCY = 4,
+  parameter int LEAD = 3
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               start,
+  input  logic [3:0]         base,
   output logic               busy,
-  output logic               read_request,
+  output logic               read_valid,
   output logic [7:0]         read_address,
-  input  logic               read_grant,
-  input  logic [127:0]       read_data,
+  output logic [1:0]         read_part,
+  input  logic [31:0]        read_data,
+  output logic               out_early,
   output logic               out_valid,
   output logic signed [19:0] out_re,
   output logic signed [19:0] out_im
@@ -19,6 +25,10 @@ module acq_fft
   localparam int ITEMS = 32 * CODE_PHASES;
   localparam int TIME_WIDTH = $clog2(ITEMS + 64);
 
+  // a read leaves its register one cycle after it is issued, and the
+  // stream takes sample k in stream cycles 2k and 2k + 1
+  localparam int STREAM_DELAY = READ_LATENCY + 1;
+
   // stream time at which each stage input holds item 0
   localparam int STAGE1_OFFSET = 3;
   localparam int OCTANT_OFFSET = 6;
@@ -26,24 +36,19 @@ module acq_fft
   localparam int STAGE3_OFFSET = 13;
   localparam int OUTPUT_OFFSET = 22;
 
+  logic                  active;
   logic                  reading;
+  logic                  issue;
+  logic [2:0]            read_delay;
   logic [2:0]            read_sample;
   logic [1:0]            read_transform;
   logic [PAIR_WIDTH-1:0] read_pair;
   logic [2:0]            read_slot;
+  logic [4:0]            slot_sum;
+  logic [3:0]            ring_slot;
   logic                  read_last;
-  logic                  in_flight;
-  logic [1:0]            in_flight_transform;
+  logic                  read_turn;
 
-  logic [31:0]           fifo_head;
-  logic [31:0]           fifo_next;
-  logic [1:0]            fifo_count;
-  logic [31:0]           push_data;
-  logic                  push;
-  logic                  pop;
-  logic [1:0]            room_used;
-
-  logic                  waiting;
   logic                  streaming;
   logic [TIME_WIDTH-1:0] stream_time;
   logic [3:0]            position;
@@ -66,21 +71,30 @@ module acq_fft
 
   // ring reads, bit-reversed slot order so that the transform comes out in natural order
   assign read_slot = {read_sample[0], read_sample[1], read_sample[2]};
-  assign read_address = 8'(read_slot * PAIRS) + 8'(read_pair);
+  assign slot_sum = 5'(base) + 5'(read_slot);
+  assign ring_slot = slot_sum >= 5'(SLOTS) ? 4'(slot_sum - 5'(SLOTS)) : 4'(slot_sum);
   assign read_last = read_sample == 3'd7 && read_transform == 2'd3 && read_pair == PAIR_WIDTH'(PAIRS - 1);
-  assign room_used = fifo_count + 2'(in_flight) - 2'(pop);
-  assign read_request = reading && room_used < 2'd2;
+
+  // one read every second cycle, so that a dump write always finds the ring port free in between
+  assign issue = reading && read_turn;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      active <= 1'b0;
       reading <= 1'b0;
-      in_flight <= 1'b0;
+      read_turn <= 1'b0;
+      read_valid <= 1'b0;
     end else begin
       if (start)
+        active <= 1'b1;
+      else if (streaming && stream_time == TIME_WIDTH'(OUTPUT_OFFSET + ITEMS - 1))
+        active <= 1'b0;
+      if (start)
         reading <= 1'b1;
-      else if (read_grant && read_last)
+      else if (issue && read_last)
         reading <= 1'b0;
-      in_flight <= read_grant;
+      read_turn <= start || (reading && !read_turn);
+      read_valid <= issue;
     end
   end
 
@@ -89,7 +103,7 @@ module acq_fft
       read_sample <= 3'd0;
       read_transform <= 2'd0;
       read_pair <= '0;
-    end else if (read_grant) begin
+    end else if (issue) begin
       read_sample <= read_sample + 3'd1;
       if (read_sample == 3'd7) begin
         read_transform <= read_transform + 2'd1;
@@ -100,58 +114,27 @@ module acq_fft
   end
 
   always_ff @(posedge clk) begin
-    if (read_grant)
-      in_flight_transform <= read_transform;
-  end
-
-  // two-entry queue, so that a read held back by a ring write still arrives in time
-  assign push = in_flight;
-  assign push_data = read_data[32*in_flight_transform +: 32];
-  assign pop = streaming && stream_time < TIME_WIDTH'(ITEMS) && stream_time[0];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      fifo_count <= 2'd0;
-    else
-      fifo_count <= fifo_count + 2'(push) - 2'(pop);
-  end
-
-  always_ff @(posedge clk) begin
-    if (push && (fifo_count == 2'd0 || (fifo_count == 2'd1 && pop)))
-      fifo_head <= push_data;
-    else if (pop)
-      fifo_head <= fifo_next;
-    if (push)
-      fifo_next <= push_data;
-  end
-
-  // the checks start once a reset has been seen, because gate-level runs
-  // start from random register values and the reset arrives registered
-  logic reset_seen = 1'b0;
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
-  end
-
-  // the queue is never read empty nor written full
-  queue_not_empty: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !pop || fifo_count != 2'd0);
-  queue_not_full: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !push || pop || fifo_count != 2'd2);
-
-  // stream timing, from the first item at the queue head to the last output
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      waiting <= 1'b0;
-      streaming <= 1'b0;
-    end else begin
-      if (start)
-        waiting <= 1'b1;
-      else if (fifo_count != 2'd0)
-        waiting <= 1'b0;
-      if (waiting && fifo_count != 2'd0)
-        streaming <= 1'b1;
-      else if (stream_time == TIME_WIDTH'(OUTPUT_OFFSET + ITEMS - 1))
-        streaming <= 1'b0;
+    if (issue) begin
+      read_address <= 8'(ring_slot * PAIRS) + 8'(read_pair);
+      read_part <= read_transform;
     end
+  end
+
+  // stream timing, from the first sample at the input register to the last output
+  always_ff @(posedge clk) begin
+    if (start)
+      read_delay <= 3'd0;
+    else if (read_delay != 3'(STREAM_DELAY))
+      read_delay <= read_delay + 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      streaming <= 1'b0;
+    else if (active && !streaming && read_delay == 3'(STREAM_DELAY - 1))
+      streaming <= 1'b1;
+    else if (stream_time == TIME_WIDTH'(OUTPUT_OFFSET + ITEMS - 1))
+      streaming <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -162,15 +145,22 @@ module acq_fft
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       out_valid <= 1'b0;
-    else if (streaming && stream_time == TIME_WIDTH'(OUTPUT_OFFSET - 1))
-      out_valid <= 1'b1;
-    else if (streaming && stream_time == TIME_WIDTH'(OUTPUT_OFFSET + ITEMS - 1))
-      out_valid <= 1'b0;
+      out_early <= 1'b0;
+    end else begin
+      if (streaming && stream_time == TIME_WIDTH'(OUTPUT_OFFSET - 1))
+        out_valid <= 1'b1;
+      else if (streaming && stream_time == TIME_WIDTH'(OUTPUT_OFFSET + ITEMS - 1))
+        out_valid <= 1'b0;
+      if (streaming && stream_time == TIME_WIDTH'(OUTPUT_OFFSET - LEAD - 1))
+        out_early <= 1'b1;
+      else if (streaming && stream_time == TIME_WIDTH'(OUTPUT_OFFSET - LEAD + ITEMS - 1))
+        out_early <= 1'b0;
+    end
   end
 
-  assign busy = reading || waiting || streaming;
+  assign busy = active;
 
   // positions of the items at each stage input
   assign position = stream_time[3:0];
@@ -187,8 +177,8 @@ module acq_fft
     .clk(clk),
     .next_second_cycle(next_position[0]),
     .next_index(next_twiddle_index),
-    .x_re(fifo_head[15:0]),
-    .x_im(fifo_head[31:16]),
+    .x_re(read_data[15:0]),
+    .x_im(read_data[31:16]),
     .item_re(stage0_re),
     .item_im(stage0_im)
   );

@@ -1,145 +1,141 @@
-module acq_post (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         epoch,
-  input  logic         epoch_in_survey,
-  input  logic         survey_begin,
-  input  logic         survey_end,
-  input  logic         take_part,
-  input  logic [5:0]   mag_shift,
-  input  logic         dump_valid,
-  input  logic [2:0]   dump_slot,
-  input  logic [5:0]   dump_phase,
-  input  logic [63:0]  dump_data,
-  input  logic         dump_sat,
-  input  logic         lane_error,
-  input  logic         lane_gap,
-  input  logic         lane_dump_busy,
-  output logic         list_valid,
-  output logic         list_no_data,
-  output logic         list_error,
-  output logic         list_saturation,
-  output logic [23:0]  list_phase,
-  output logic [19:0]  list_bin,
-  output logic [127:0] list_power,
-  input  logic         list_ack,
-  output logic         busy,
-  output logic [31:0]  progress,
-  output logic [8:0]   epochs_done
+module acq_post #(
+  parameter int SLOTS = 12
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [5:0]       mag_shift,
+
+  input  logic [7:0]       epoch_request,
+  input  logic [7:0][3:0]  epoch_base,
+  input  logic [7:0]       epoch_write_mode,
+  input  logic [7:0]       scan_request,
+  input  logic [7:0]       scan_no_data,
+  input  logic [7:0]       list_error,
+  input  logic [7:0]       list_saturation,
+  input  logic [7:0]       take_part,
+  input  logic [7:0][31:0] ring_data,
+  input  logic [7:0][31:0] acc_data,
+
+  output logic [2:0]       pass_lane,
+  output logic             ring_read,
+  output logic [7:0]       ring_address,
+  output logic [1:0]       ring_part,
+  output logic             acc_command,
+  output logic             acc_write,
+  output logic [7:0]       acc_address,
+  output logic             acc_bin_valid,
+  output logic [31:0]      acc_bin,
+  output logic [2:0]       scan_lane,
+  output logic             scan_read,
+  output logic [7:0]       scan_address,
+  output logic [7:0]       epoch_ack,
+  output logic [7:0]       scan_ack,
+  output logic [7:0]       pass_busy,
+
+  input  logic [7:0]       list_ack,
+  input  logic [2:0]       list_lane,
+  input  logic [1:0]       list_rank,
+  output logic [7:0]       list_ready,
+  output logic [45:0]      list_word,
+  output logic             busy
 );
 
-  logic               beat_valid;
-  logic [2:0]         beat_slot;
-  logic [5:0]         beat_phase;
-  logic               beat_sat;
-  logic               ring_write;
-  logic [7:0]         ring_write_address;
-  logic [127:0]       ring_write_data;
-  logic               ring_read_request;
-  logic [7:0]         ring_read_address;
-  logic               ring_read_grant;
-  logic [127:0]       ring_read_data;
+  // cycles from a read leaving the back end to its data in the back end's
+  // input register: column entry, SRAM, column output and back-end input,
+  // and for the accumulation SRAM the column's word register as well
+  localparam int RING_LATENCY = 4;
+  localparam int ACC_LATENCY = 5;
+
+  // the magnitude takes three cycles, and the accumulator reads a cycle ahead of its read register
+  localparam int MAGNITUDE_LATENCY = 3;
+  localparam int LEAD = ACC_LATENCY + 1 - MAGNITUDE_LATENCY;
 
   logic               fft_start;
+  logic [3:0]         fft_base;
   logic               fft_busy;
   logic               write_mode;
+  logic               spectrum_early;
   logic               spectrum_valid;
   logic signed [19:0] spectrum_re;
   logic signed [19:0] spectrum_im;
   logic [5:0]         shift;
   logic               power_ahead;
   logic [31:0]        power;
+  logic [31:0]        ring_in;
+  logic [31:0]        acc_in;
+  logic [31:0]        scan_in;
 
   logic               accumulator_busy;
-  logic               epoch_accumulated;
-  logic               scan_start;
-  logic               scan_step;
-  logic               scan_valid;
-  logic [31:0]        scan_power;
-  logic [5:0]         scan_phase;
-  logic [4:0]         scan_bin;
-  logic               acc_sram_enable;
-  logic               acc_sram_write_enable;
-  logic [7:0]         acc_sram_address;
-  logic [255:0]       acc_sram_write_data;
-  logic [255:0]       acc_sram_read_data;
-
+  logic               accumulator_done;
+  logic [42:0]        accumulator_total;
   logic               peak_start;
-  logic               peak_clear;
+  logic [42:0]        peak_total;
   logic               peak_busy;
   logic               peak_done;
-
-  acq_ring_writer u_ring_writer (
-    .clk(clk),
-    .rst_n(rst_n),
-    .dump_valid(dump_valid),
-    .dump_slot(dump_slot),
-    .dump_phase(dump_phase),
-    .dump_data(dump_data),
-    .dump_sat(dump_sat),
-    .beat_valid(beat_valid),
-    .beat_slot(beat_slot),
-    .beat_phase(beat_phase),
-    .beat_sat(beat_sat),
-    .write_request(ring_write),
-    .write_address(ring_write_address),
-    .write_data(ring_write_data)
-  );
-
-  // ring port: a dump write goes first and the transform read waits
-  assign ring_read_grant = ring_read_request && !ring_write;
-
-  acq_ring_sram u_ring_sram (
-    .clk(clk),
-    .enable(ring_write || ring_read_request),
-    .write_enable(ring_write),
-    .address(ring_write ? ring_write_address : ring_read_address),
-    .write_data(ring_write_data),
-    .read_data(ring_read_data)
-  );
+  logic [23:0]        peak_phase;
+  logic [19:0]        peak_bin;
+  logic [127:0]       peak_power;
 
   acq_post_control u_control (
     .clk(clk),
     .rst_n(rst_n),
-    .epoch(epoch),
-    .epoch_in_survey(epoch_in_survey),
-    .survey_begin(survey_begin),
-    .survey_end(survey_end),
+    .epoch_request(epoch_request),
+    .epoch_base(epoch_base),
+    .epoch_write_mode(epoch_write_mode),
+    .scan_request(scan_request),
+    .scan_no_data(scan_no_data),
+    .lane_list_error(list_error),
+    .lane_list_saturation(list_saturation),
     .take_part(take_part),
-    .beat_valid(beat_valid),
-    .beat_slot(beat_slot),
-    .beat_phase(beat_phase),
-    .beat_sat(beat_sat),
-    .lane_error(lane_error),
-    .lane_gap(lane_gap),
-    .lane_dump_busy(lane_dump_busy),
     .fft_busy(fft_busy),
     .accumulator_busy(accumulator_busy),
-    .epoch_accumulated(epoch_accumulated),
+    .accumulator_done(accumulator_done),
+    .accumulator_total(accumulator_total),
     .peak_busy(peak_busy),
     .peak_done(peak_done),
-    .list_ack(list_ack),
+    .peak_phase(peak_phase),
+    .peak_bin(peak_bin),
+    .peak_power(peak_power),
     .fft_start(fft_start),
+    .fft_base(fft_base),
     .write_mode(write_mode),
+    .pass_lane(pass_lane),
     .peak_start(peak_start),
-    .peak_clear(peak_clear),
-    .list_valid(list_valid),
-    .list_no_data(list_no_data),
-    .list_error(list_error),
-    .list_saturation(list_saturation),
-    .busy(busy),
-    .epochs_done(epochs_done)
+    .peak_total(peak_total),
+    .scan_lane(scan_lane),
+    .epoch_ack(epoch_ack),
+    .scan_ack(scan_ack),
+    .pass_busy(pass_busy),
+    .list_ack(list_ack),
+    .list_lane(list_lane),
+    .list_rank(list_rank),
+    .list_ready(list_ready),
+    .list_word(list_word),
+    .busy(busy)
   );
 
-  acq_fft u_fft (
+  // column data, registered on arrival
+  always_ff @(posedge clk) begin
+    ring_in <= ring_data[pass_lane];
+    acc_in <= acc_data[pass_lane];
+    scan_in <= acc_data[scan_lane];
+  end
+
+  acq_fft #(
+    .SLOTS(SLOTS),
+    .READ_LATENCY(RING_LATENCY),
+    .LEAD(LEAD)
+  ) u_fft (
     .clk(clk),
     .rst_n(rst_n),
     .start(fft_start),
+    .base(fft_base),
     .busy(fft_busy),
-    .read_request(ring_read_request),
-    .read_address(ring_read_address),
-    .read_grant(ring_read_grant),
-    .read_data(ring_read_data),
+    .read_valid(ring_read),
+    .read_address(ring_address),
+    .read_part(ring_part),
+    .read_data(ring_in),
+    .out_early(spectrum_early),
     .out_valid(spectrum_valid),
     .out_re(spectrum_re),
     .out_im(spectrum_im)
@@ -166,49 +162,35 @@ module acq_post (
     .rst_n(rst_n),
     .start(fft_start),
     .write_mode(write_mode),
+    .in_early(spectrum_early),
     .in_ahead(power_ahead),
     .in_power(power),
-    .scan_start(scan_start),
-    .scan_step(scan_step),
-    .scan_valid(scan_valid),
-    .scan_power(scan_power),
-    .scan_phase(scan_phase),
-    .scan_bin(scan_bin),
-    .sram_enable(acc_sram_enable),
-    .sram_write_enable(acc_sram_write_enable),
-    .sram_address(acc_sram_address),
-    .sram_write_data(acc_sram_write_data),
-    .sram_read_data(acc_sram_read_data),
+    .bin_data(acc_in),
+    .command_valid(acc_command),
+    .command_write(acc_write),
+    .command_address(acc_address),
+    .bin_valid(acc_bin_valid),
+    .bin_out(acc_bin),
     .busy(accumulator_busy),
-    .epoch_done(epoch_accumulated),
-    .progress(progress)
+    .done(accumulator_done),
+    .total(accumulator_total)
   );
 
-  acq_accumulation_sram u_accumulation_sram (
-    .clk(clk),
-    .enable(acc_sram_enable),
-    .write_enable(acc_sram_write_enable),
-    .address(acc_sram_address),
-    .write_data(acc_sram_write_data),
-    .read_data(acc_sram_read_data)
-  );
-
-  acq_peak_finder u_peak_finder (
+  acq_peak_finder #(
+    .READ_LATENCY(ACC_LATENCY)
+  ) u_peak_finder (
     .clk(clk),
     .rst_n(rst_n),
     .start(peak_start),
-    .clear(peak_clear),
+    .start_total(peak_total),
     .busy(peak_busy),
     .done(peak_done),
-    .scan_start(scan_start),
-    .scan_step(scan_step),
-    .scan_valid(scan_valid),
-    .scan_power(scan_power),
-    .scan_phase(scan_phase),
-    .scan_bin(scan_bin),
-    .list_phase(list_phase),
-    .list_bin(list_bin),
-    .list_power(list_power)
+    .read_valid(scan_read),
+    .read_address(scan_address),
+    .bin_data(scan_in),
+    .list_phase(peak_phase),
+    .list_bin(peak_bin),
+    .list_power(peak_power)
   );
 
 endmodule

@@ -1,120 +1,236 @@
-module acq_post_control
-  import acq_pkg::CODE_PHASES;
-(
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       epoch,
-  input  logic       epoch_in_survey,
-  input  logic       survey_begin,
-  input  logic       survey_end,
-  input  logic       take_part,
-  input  logic       beat_valid,
-  input  logic [2:0] beat_slot,
-  input  logic [5:0] beat_phase,
-  input  logic       beat_sat,
-  input  logic       lane_error,
-  input  logic       lane_gap,
-  input  logic       lane_dump_busy,
-  input  logic       fft_busy,
-  input  logic       accumulator_busy,
-  input  logic       epoch_accumulated,
-  input  logic       peak_busy,
-  input  logic       peak_done,
-  input  logic       list_ack,
-  output logic       fft_start,
-  output logic       write_mode,
-  output logic       peak_start,
-  output logic       peak_clear,
-  output logic       list_valid,
-  output logic       list_no_data,
-  output logic       list_error,
-  output logic       list_saturation,
-  output logic       busy,
-  output logic [8:0] epochs_done
+module acq_post_control (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [7:0]       epoch_request,
+  input  logic [7:0][3:0]  epoch_base,
+  input  logic [7:0]       epoch_write_mode,
+  input  logic [7:0]       scan_request,
+  input  logic [7:0]       scan_no_data,
+  input  logic [7:0]       lane_list_error,
+  input  logic [7:0]       lane_list_saturation,
+  input  logic [7:0]       take_part,
+
+  input  logic             fft_busy,
+  input  logic             accumulator_busy,
+  input  logic             accumulator_done,
+  input  logic [42:0]      accumulator_total,
+  input  logic             peak_busy,
+  input  logic             peak_done,
+  input  logic [23:0]      peak_phase,
+  input  logic [19:0]      peak_bin,
+  input  logic [127:0]     peak_power,
+
+  output logic             fft_start,
+  output logic [3:0]       fft_base,
+  output logic             write_mode,
+  output logic [2:0]       pass_lane,
+  output logic             peak_start,
+  output logic [42:0]      peak_total,
+  output logic [2:0]       scan_lane,
+  output logic [7:0]       epoch_ack,
+  output logic [7:0]       scan_ack,
+  output logic [7:0]       pass_busy,
+
+  input  logic [7:0]       list_ack,
+  input  logic [2:0]       list_lane,
+  input  logic [1:0]       list_rank,
+  output logic [7:0]       list_ready,
+  output logic [45:0]      list_word,
+  output logic             busy
 );
 
-  localparam logic [5:0] LAST_PHASE = 6'(CODE_PHASES - 1);
-  localparam int SETTLE_CYCLES = 16;
-  localparam int QUIET_CYCLES = 4;
+  localparam int TAIL_CYCLES = 8;
 
-  logic       begin_strobe;
-  logic       end_strobe;
-  logic       pending_tag;
-  logic       epoch_tag;
-  logic       tracking;
-  logic [2:0] expected_slot;
-  logic [5:0] expected_phase;
-  logic       first_beat;
-  logic       in_order;
-  logic       beat_in_survey;
-  logic       epoch_complete;
-  logic       start_now;
-  logic       has_data;
-  logic       survey_active;
-  logic       finishing;
-  logic [4:0] settle_count;
-  logic [2:0] quiet_count;
-  logic       ready;
+  logic [7:0]       request_seen;
+  logic [7:0][3:0]  base_seen;
+  logic [7:0]       mode_seen;
+  logic [7:0]       scan_seen;
+  logic [7:0]       no_data_seen;
+  logic [7:0]       error_seen;
+  logic [7:0]       saturation_seen;
+  logic [7:0]       take_part_seen;
+  logic [7:0]       epoch_served;
+  logic [7:0]       scan_served;
+  logic [7:0]       epoch_pending;
+  logic [7:0]       scan_pending;
+  logic [2:0]       next_pass_lane;
+  logic [2:0]       next_scan_lane;
 
-  assign begin_strobe = epoch && survey_begin;
-  assign end_strobe = epoch && survey_end;
+  logic             pass_active;
+  logic [3:0]       tail_count;
+  logic             pass_free;
+  logic             start_pass;
+  logic             scan_active;
+  logic             take_scan;
+  logic             no_data_now;
 
-  // epoch tagging
-  assign first_beat = beat_valid && beat_slot == 3'd0 && beat_phase == 6'd0;
-  assign in_order = tracking && beat_slot == expected_slot && beat_phase == expected_phase;
-  assign beat_in_survey = first_beat ? pending_tag : epoch_tag;
-  assign epoch_complete = beat_valid && in_order && beat_slot == 3'd7 && beat_phase == LAST_PHASE;
-  assign start_now = epoch_complete && epoch_tag;
+  logic [42:0]      lane_total [8];
+  logic [7:0]       list_valid;
+  logic [7:0]       list_no_data;
+  logic [23:0]      list_phase [8];
+  logic [19:0]      list_bin [8];
+  logic [127:0]     list_power [8];
+  logic [2:0]       word_lane;
+  logic [1:0]       word_rank;
 
+  // column requests, registered again on arrival
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_tag <= 1'b0;
-      epoch_tag <= 1'b0;
+      request_seen <= 8'd0;
+      scan_seen <= 8'd0;
+      take_part_seen <= 8'd0;
     end else begin
-      if (epoch)
-        pending_tag <= epoch_in_survey;
-      if (first_beat)
-        epoch_tag <= pending_tag;
+      request_seen <= epoch_request;
+      scan_seen <= scan_request;
+      take_part_seen <= take_part;
     end
   end
 
-  // slot tracking, every beat of slots 0 to 7 in order
+  always_ff @(posedge clk) begin
+    base_seen <= epoch_base;
+    mode_seen <= epoch_write_mode;
+    no_data_seen <= scan_no_data;
+    error_seen <= lane_list_error;
+    saturation_seen <= lane_list_saturation;
+  end
+
+  // A request is served once and stays marked until the column has dropped
+  // it, which its acknowledge does within four cycles.
+  assign epoch_pending = request_seen & ~epoch_served;
+  assign scan_pending = scan_seen & ~scan_served;
+
+  always_comb begin
+    next_pass_lane = 3'd0;
+    next_scan_lane = 3'd0;
+    for (int lane = 7; lane >= 0; lane--) begin
+      if (epoch_pending[lane])
+        next_pass_lane = 3'(lane);
+      if (scan_pending[lane])
+        next_scan_lane = 3'(lane);
+    end
+  end
+
+  // epoch passes, lowest lane first, one at a time
+  assign pass_free = !pass_active && tail_count == 4'd0 && !fft_busy && !accumulator_busy;
+  assign start_pass = pass_free && epoch_pending != 8'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tracking <= 1'b0;
-    end else if (beat_valid) begin
-      tracking <= (first_beat || in_order) && !epoch_complete;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      if (beat_phase == LAST_PHASE) begin
-        expected_slot <= beat_slot + 3'd1;
-        expected_phase <= 6'd0;
-      end else begin
-        expected_slot <= beat_slot;
-        expected_phase <= beat_phase + 6'd1;
+      pass_active <= 1'b0;
+      tail_count <= 4'd0;
+      fft_start <= 1'b0;
+      epoch_served <= 8'd0;
+      epoch_ack <= 8'd0;
+      pass_busy <= 8'd0;
+    end else begin
+      fft_start <= start_pass;
+      epoch_ack <= 8'd0;
+      epoch_served <= epoch_served & request_seen;
+      if (start_pass) begin
+        pass_active <= 1'b1;
+        epoch_served[next_pass_lane] <= 1'b1;
+        epoch_ack[next_pass_lane] <= 1'b1;
+        pass_busy <= 8'd1 << next_pass_lane;
+      end else if (accumulator_done) begin
+        pass_active <= 1'b0;
+        tail_count <= 4'(TAIL_CYCLES);
+      end else if (tail_count != 4'd0) begin
+        tail_count <= tail_count - 4'd1;
+        if (tail_count == 4'd1)
+          pass_busy <= 8'd0;
       end
     end
   end
 
-  // epoch start
+  // the lane stays on the bus until the pass's last write has reached its column
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fft_start <= 1'b0;
-      write_mode <= 1'b0;
-      has_data <= 1'b0;
-    end else begin
-      fft_start <= start_now;
-      if (start_now)
-        write_mode <= !has_data;
-      if (begin_strobe)
-        has_data <= 1'b0;
-      if (start_now)
-        has_data <= 1'b1;
+    if (start_pass) begin
+      pass_lane <= next_pass_lane;
+      fft_base <= base_seen[next_pass_lane];
+      write_mode <= mode_seen[next_pass_lane];
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (accumulator_done)
+      lane_total[pass_lane] <= accumulator_total;
+  end
+
+  // peak scans, and lists without data, which need no scan
+  assign no_data_now = scan_pending != 8'd0 && no_data_seen[next_scan_lane];
+  assign take_scan = scan_pending != 8'd0 && (no_data_now || !scan_active);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_active <= 1'b0;
+      peak_start <= 1'b0;
+      scan_served <= 8'd0;
+      scan_ack <= 8'd0;
+    end else begin
+      peak_start <= take_scan && !no_data_now;
+      scan_ack <= 8'd0;
+      scan_served <= scan_served & scan_seen;
+      if (take_scan) begin
+        scan_served[next_scan_lane] <= 1'b1;
+        scan_ack[next_scan_lane] <= 1'b1;
+      end
+      if (take_scan && !no_data_now)
+        scan_active <= 1'b1;
+      else if (peak_done)
+        scan_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_scan && !no_data_now) begin
+      scan_lane <= next_scan_lane;
+      peak_total <= lane_total[next_scan_lane];
+    end
+  end
+
+  // lists, held until the merger takes them or the lane leaves the survey
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_valid <= 8'd0;
+    end else begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (list_ack[lane] || !take_part_seen[lane])
+          list_valid[lane] <= 1'b0;
+        else if ((take_scan && no_data_now && next_scan_lane == 3'(lane)) || (peak_done && scan_lane == 3'(lane)))
+          list_valid[lane] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (take_scan && no_data_now && next_scan_lane == 3'(lane)) begin
+        list_no_data[lane] <= 1'b1;
+        list_phase[lane] <= 24'd0;
+        list_bin[lane] <= 20'd0;
+        list_power[lane] <= 128'd0;
+      end else if (peak_done && scan_lane == 3'(lane)) begin
+        list_no_data[lane] <= 1'b0;
+        list_phase[lane] <= peak_phase;
+        list_bin[lane] <= peak_bin;
+        list_power[lane] <= peak_power;
+      end
+    end
+  end
+
+  // list word of the lane and rank asked for, two cycles after the ask
+  always_ff @(posedge clk) begin
+    list_ready <= list_valid;
+    word_lane <= list_lane;
+    word_rank <= list_rank;
+    list_word <= {list_no_data[word_lane], error_seen[word_lane], saturation_seen[word_lane],
+                  list_phase[word_lane][6 * word_rank +: 6], list_bin[word_lane][5 * word_rank +: 5],
+                  list_power[word_lane][32 * word_rank +: 32]};
+  end
+
+  assign busy = pass_active || tail_count != 4'd0 || scan_active || list_valid != 8'd0
+             || request_seen != 8'd0 || scan_seen != 8'd0;
 
   // the checks start once a reset has been seen, because gate-level runs
   // start from random register values and the reset arrives registered
@@ -124,83 +240,8 @@ module acq_post_control
       reset_seen <= 1'b1;
   end
 
-  // an epoch completes at least a window after the last one started, which outlasts its transform
-  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !start_now || !(fft_start || fft_busy || accumulator_busy));
-
-  // survey flags and epoch count
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      survey_active <= 1'b0;
-      list_error <= 1'b0;
-      list_saturation <= 1'b0;
-      epochs_done <= 9'd0;
-    end else begin
-      if (begin_strobe)
-        survey_active <= 1'b1;
-      else if (end_strobe)
-        survey_active <= 1'b0;
-      if (begin_strobe)
-        list_error <= lane_error || lane_gap;
-      else if (survey_active && (lane_error || lane_gap))
-        list_error <= 1'b1;
-      if (begin_strobe)
-        list_saturation <= 1'b0;
-      else if (beat_valid && beat_sat && beat_in_survey)
-        list_saturation <= 1'b1;
-      if (begin_strobe)
-        epochs_done <= 9'd0;
-      else if (epoch_accumulated)
-        epochs_done <= epochs_done + 9'd1;
-    end
-  end
-
-  // end of survey, once the last dump has been processed
-  assign ready = finishing
-              && settle_count == 5'(SETTLE_CYCLES)
-              && quiet_count == 3'(QUIET_CYCLES)
-              && !beat_valid
-              && !fft_start
-              && !fft_busy
-              && !accumulator_busy;
-  assign peak_start = ready && has_data;
-  assign peak_clear = ready && !has_data;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      finishing <= 1'b0;
-      settle_count <= 5'd0;
-      quiet_count <= 3'd0;
-    end else begin
-      if (end_strobe && take_part)
-        finishing <= 1'b1;
-      else if (ready)
-        finishing <= 1'b0;
-      if (end_strobe)
-        settle_count <= 5'd0;
-      else if (settle_count != 5'(SETTLE_CYCLES))
-        settle_count <= settle_count + 5'd1;
-      if (lane_dump_busy)
-        quiet_count <= 3'd0;
-      else if (quiet_count != 3'(QUIET_CYCLES))
-        quiet_count <= quiet_count + 3'd1;
-    end
-  end
-
-  // list handshake
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      list_valid <= 1'b0;
-      list_no_data <= 1'b0;
-    end else begin
-      if (peak_clear || peak_done)
-        list_valid <= 1'b1;
-      else if (list_ack)
-        list_valid <= 1'b0;
-      if (ready)
-        list_no_data <= !has_data;
-    end
-  end
-
-  assign busy = beat_valid || fft_start || fft_busy || accumulator_busy || finishing || peak_busy || list_valid;
+  // a lane is never scanned while its own pass runs
+  scan_apart_from_pass: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(peak_start && pass_busy[scan_lane]));
 
 endmodule

@@ -5,12 +5,13 @@ module acq_result_merger (
   input  logic             lists_due,
   input  logic [7:0]       take_part,
   input  logic [7:0]       list_valid,
-  input  logic [7:0][45:0] list_word,
+  input  logic [45:0]      list_word,
   input  logic             fifo_empty,
 
   output logic             merge_done,
   output logic             overrun,
   output logic [7:0]       list_ack,
+  output logic [2:0]       list_lane,
   output logic [1:0]       list_rank,
 
   output logic             push,
@@ -83,7 +84,7 @@ module acq_result_merger (
   end
 
   // read of the lane lists, one word a cycle
-  // the rank goes to every column, which returns the word two cycles later
+  // the lane and rank go to the back end, which returns the word two cycles later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
@@ -108,8 +109,10 @@ module acq_result_merger (
     word_last <= read_last;
   end
 
+  assign list_lane = select_lane;
+
   always_ff @(posedge clk) begin
-    push_word <= list_word[word_lane];
+    push_word <= list_word;
     push_lane <= word_lane;
     push_last <= word_last;
   end

@@ -6,6 +6,7 @@ module acq_survey_control (
   input  logic       start,
   input  logic [8:0] epochs,
   input  logic [7:0] lane_enable,
+  input  logic [7:0] lane_uncalibrated,
   input  logic [7:0] list_ack,
   input  logic       merge_done,
 
@@ -97,7 +98,8 @@ module acq_survey_control (
 
   // taking part
   // a lane joins when it is enabled at the first strobe or at any time
-  // before the last one, and stays in until its list is taken
+  // before the last one, and stays in until its list is taken; an
+  // uncalibrated lane is out of the survey while its bit is set
   assign joining = (survey_state == SURVEY_ARMED && epoch)
                 || (survey_state == SURVEY_RUNNING && !last_strobe);
 
@@ -105,9 +107,9 @@ module acq_survey_control (
     if (!rst_n) begin
       take_part <= 8'd0;
     end else if (joining) begin
-      take_part <= (take_part | lane_enable) & ~list_ack;
+      take_part <= (take_part | lane_enable) & ~list_ack & ~lane_uncalibrated;
     end else begin
-      take_part <= take_part & ~list_ack;
+      take_part <= take_part & ~list_ack & ~lane_uncalibrated;
     end
   end
 

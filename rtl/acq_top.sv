@@ -69,6 +69,7 @@ module acq_top (
   logic             apb_clock;
   logic             core_reset_n;
   logic             north_reset_n;
+  logic             back_end_reset_n;
   logic             apb_reset_n;
 
   logic             request;
@@ -83,6 +84,7 @@ module acq_top (
 
   logic             survey_epoch;
   logic [3:0]       pair_epoch;
+  logic [3:0][6:0]  pair_count;
   logic             survey_start;
   logic             survey_busy;
   logic [7:0]       survey_number;
@@ -103,7 +105,10 @@ module acq_top (
   logic             merge_done;
   logic             overrun;
   logic [7:0]       list_ack;
+  logic [2:0]       list_lane;
   logic [1:0]       list_rank;
+  logic [7:0]       list_ready;
+  logic [45:0]      list_word;
   logic             push;
   logic [2:0]       push_lane;
   logic             push_last;
@@ -117,6 +122,7 @@ module acq_top (
   logic [7:0]       post_gate_enable;
   logic [7:0]       lane_reset_n;
   logic [7:0]       lane_epoch;
+  logic [7:0][6:0]  lane_core_count;
   logic [7:0]       lane_cfg_valid;
   logic [7:0][3:0]  lane_cfg_address;
   logic [7:0][31:0] lane_cfg_data;
@@ -133,19 +139,10 @@ module acq_top (
   logic [7:0]       post_survey_end;
   logic [7:0]       post_epoch_in_survey;
   logic [7:0]       post_take_part;
-  logic [7:0]       post_list_ack;
-  logic [7:0][5:0]  post_mag_shift;
   logic [7:0]       post_lane_error;
   logic [7:0]       post_lane_gap;
   logic [7:0]       post_lane_dump_busy;
   logic [7:0]       post_busy;
-  logic [7:0]       list_valid;
-  logic [7:0]       list_no_data;
-  logic [7:0]       list_error;
-  logic [7:0]       list_saturation;
-  logic [7:0][23:0] list_phase;
-  logic [7:0][19:0] list_bin;
-  logic [7:0][127:0] list_power;
   logic [7:0][31:0] progress;
   logic [7:0][8:0]  epochs_done;
 
@@ -155,8 +152,35 @@ module acq_top (
   logic [7:0]       column_saturation;
   logic [7:0]       column_idle;
   logic [7:0]       column_running;
-  logic [7:0]       list_ready;
-  logic [7:0][45:0] list_word;
+  logic [7:0]       column_uncalibrated;
+
+  logic             back_end_clock;
+  logic             back_end_gate_enable;
+  logic             back_end_busy;
+  logic [7:0]       epoch_request;
+  logic [7:0][3:0]  epoch_base;
+  logic [7:0]       epoch_write_mode;
+  logic [7:0]       scan_request;
+  logic [7:0]       scan_no_data;
+  logic [7:0]       list_error;
+  logic [7:0]       list_saturation;
+  logic [7:0][31:0] ring_data;
+  logic [7:0][31:0] acc_data;
+  logic [2:0]       pass_lane;
+  logic             ring_read;
+  logic [7:0]       ring_address;
+  logic [1:0]       ring_part;
+  logic             acc_command;
+  logic             acc_write;
+  logic [7:0]       acc_address;
+  logic             acc_bin_valid;
+  logic [31:0]      acc_bin;
+  logic [2:0]       scan_lane;
+  logic             scan_read;
+  logic [7:0]       scan_address;
+  logic [7:0]       epoch_ack;
+  logic [7:0]       scan_ack;
+  logic [7:0]       pass_busy;
   logic [3:0]       unused_top_scan_in;
 
   // clock roots
@@ -194,14 +218,17 @@ module acq_top (
   // it reaches the far columns in time with the same depth for every lane
   always_ff @(posedge core_clock) begin
     north_reset_n <= core_reset_n;
+    back_end_reset_n <= north_reset_n;
   end
 
   // epoch strobe
   acq_epoch_distribution u_epoch_distribution (
     .clk(core_clock),
+    .rst_n(core_reset_n),
     .epoch_strobe(epoch_strobe),
     .survey_epoch(survey_epoch),
-    .pair_epoch(pair_epoch)
+    .pair_epoch(pair_epoch),
+    .pair_count(pair_count)
   );
 
   // registers
@@ -268,6 +295,7 @@ module acq_top (
     .start(survey_start),
     .epochs(epochs),
     .lane_enable(lane_enable),
+    .lane_uncalibrated(column_uncalibrated),
     .list_ack(list_ack),
     .merge_done(merge_done),
     .busy(survey_busy),
@@ -290,6 +318,7 @@ module acq_top (
     .merge_done(merge_done),
     .overrun(overrun),
     .list_ack(list_ack),
+    .list_lane(list_lane),
     .list_rank(list_rank),
     .push(push),
     .push_lane(push_lane),
@@ -317,6 +346,61 @@ module acq_top (
   assign scan_out[35:32] = 4'd0;
   assign unused_top_scan_in = scan_in[35:32];
 
+  // shared back end
+  // its gate stays open while any lane has an epoch to process or a list not
+  // yet taken, and opens a cycle before its reset reaches it
+  always_ff @(posedge core_clock) begin
+    if (!north_reset_n)
+      back_end_gate_enable <= 1'b1;
+    else
+      back_end_gate_enable <= take_part != 8'd0 || back_end_busy || epoch_request != 8'd0 || scan_request != 8'd0
+                           || survey_begin || survey_end;
+  end
+
+  acq_clock_gate u_post_gate (
+    .clk(core_clock),
+    .enable(back_end_gate_enable),
+    .test_enable(scan_en),
+    .gated_clk(back_end_clock)
+  );
+
+  acq_post u_post (
+    .clk(back_end_clock),
+    .rst_n(back_end_reset_n),
+    .mag_shift(mag_shift),
+    .epoch_request(epoch_request),
+    .epoch_base(epoch_base),
+    .epoch_write_mode(epoch_write_mode),
+    .scan_request(scan_request),
+    .scan_no_data(scan_no_data),
+    .list_error(list_error),
+    .list_saturation(list_saturation),
+    .take_part(take_part),
+    .ring_data(ring_data),
+    .acc_data(acc_data),
+    .pass_lane(pass_lane),
+    .ring_read(ring_read),
+    .ring_address(ring_address),
+    .ring_part(ring_part),
+    .acc_command(acc_command),
+    .acc_write(acc_write),
+    .acc_address(acc_address),
+    .acc_bin_valid(acc_bin_valid),
+    .acc_bin(acc_bin),
+    .scan_lane(scan_lane),
+    .scan_read(scan_read),
+    .scan_address(scan_address),
+    .epoch_ack(epoch_ack),
+    .scan_ack(scan_ack),
+    .pass_busy(pass_busy),
+    .list_ack(list_ack),
+    .list_lane(list_lane),
+    .list_rank(list_rank),
+    .list_ready(list_ready),
+    .list_word(list_word),
+    .busy(back_end_busy)
+  );
+
   // lane 0
   acq_clock_mux u_rclk_mux0 (
     .clk_func(lane0_rclk),
@@ -332,21 +416,18 @@ module acq_top (
     .reset_n(core_reset_n),
     .lane_reset_n(lane_reset_n[0]),
     .epoch(pair_epoch[0]),
+    .core_count(pair_count[0]),
     .lane_epoch(lane_epoch[0]),
+    .lane_core_count(lane_core_count[0]),
     .post_epoch(post_epoch[0]),
     .survey_begin(survey_begin),
     .survey_end(survey_end),
     .epoch_in_survey(epoch_in_survey),
     .take_part(take_part[0]),
-    .list_ack(list_ack[0]),
-    .list_rank(list_rank),
-    .mag_shift(mag_shift),
     .post_survey_begin(post_survey_begin[0]),
     .post_survey_end(post_survey_end[0]),
     .post_epoch_in_survey(post_epoch_in_survey[0]),
     .post_take_part(post_take_part[0]),
-    .post_list_ack(post_list_ack[0]),
-    .post_mag_shift(post_mag_shift[0]),
     .enabled(lane_enable[0]),
     .hold(hold[0]),
     .cfg_valid(cfg_valid[0]),
@@ -369,18 +450,10 @@ module acq_top (
     .saturation(column_saturation[0]),
     .idle(column_idle[0]),
     .running(column_running[0]),
+    .uncalibrated(column_uncalibrated[0]),
     .post_busy(post_busy[0]),
-    .list_valid(list_valid[0]),
-    .list_no_data(list_no_data[0]),
-    .list_error(list_error[0]),
-    .list_saturation(list_saturation[0]),
-    .list_phase(list_phase[0]),
-    .list_bin(list_bin[0]),
-    .list_power(list_power[0]),
     .progress(progress[0]),
     .epochs_done(epochs_done[0]),
-    .list_ready(list_ready[0]),
-    .list_word(list_word[0]),
     .lane_gate_enable(lane_gate_enable[0]),
     .post_gate_enable(post_gate_enable[0])
   );
@@ -406,6 +479,7 @@ module acq_top (
     .lane_data(lane0_data),
     .core_clk(lane_clock[0]),
     .core_rst_n(lane_reset_n[0]),
+    .core_count(lane_core_count[0]),
     .epoch(lane_epoch[0]),
     .cfg_valid(lane_cfg_valid[0]),
     .cfg_addr(lane_cfg_address[0]),
@@ -423,7 +497,9 @@ module acq_top (
     .scan_out(scan_out[3:0])
   );
 
-  acq_post u_post0 (
+  acq_column_post #(
+    .LANE(0)
+  ) u_post0 (
     .clk(post_clock[0]),
     .rst_n(lane_reset_n[0]),
     .epoch(post_epoch[0]),
@@ -431,7 +507,6 @@ module acq_top (
     .survey_begin(post_survey_begin[0]),
     .survey_end(post_survey_end[0]),
     .take_part(post_take_part[0]),
-    .mag_shift(post_mag_shift[0]),
     .dump_valid(dump_valid[0]),
     .dump_slot(dump_slot[0]),
     .dump_phase(dump_phase[0]),
@@ -440,14 +515,30 @@ module acq_top (
     .lane_error(post_lane_error[0]),
     .lane_gap(post_lane_gap[0]),
     .lane_dump_busy(post_lane_dump_busy[0]),
-    .list_valid(list_valid[0]),
-    .list_no_data(list_no_data[0]),
+    .pass_lane(pass_lane),
+    .ring_read(ring_read),
+    .ring_address(ring_address),
+    .ring_part(ring_part),
+    .acc_command(acc_command),
+    .acc_write(acc_write),
+    .acc_address(acc_address),
+    .acc_bin_valid(acc_bin_valid),
+    .acc_bin(acc_bin),
+    .scan_lane(scan_lane),
+    .scan_read(scan_read),
+    .scan_address(scan_address),
+    .epoch_ack(epoch_ack[0]),
+    .scan_ack(scan_ack[0]),
+    .pass_busy(pass_busy[0]),
+    .ring_data(ring_data[0]),
+    .acc_data(acc_data[0]),
+    .epoch_request(epoch_request[0]),
+    .epoch_base(epoch_base[0]),
+    .epoch_write_mode(epoch_write_mode[0]),
+    .scan_request(scan_request[0]),
+    .scan_no_data(scan_no_data[0]),
     .list_error(list_error[0]),
     .list_saturation(list_saturation[0]),
-    .list_phase(list_phase[0]),
-    .list_bin(list_bin[0]),
-    .list_power(list_power[0]),
-    .list_ack(post_list_ack[0]),
     .busy(post_busy[0]),
     .progress(progress[0]),
     .epochs_done(epochs_done[0])
@@ -468,21 +559,18 @@ module acq_top (
     .reset_n(core_reset_n),
     .lane_reset_n(lane_reset_n[1]),
     .epoch(pair_epoch[0]),
+    .core_count(pair_count[0]),
     .lane_epoch(lane_epoch[1]),
+    .lane_core_count(lane_core_count[1]),
     .post_epoch(post_epoch[1]),
     .survey_begin(survey_begin),
     .survey_end(survey_end),
     .epoch_in_survey(epoch_in_survey),
     .take_part(take_part[1]),
-    .list_ack(list_ack[1]),
-    .list_rank(list_rank),
-    .mag_shift(mag_shift),
     .post_survey_begin(post_survey_begin[1]),
     .post_survey_end(post_survey_end[1]),
     .post_epoch_in_survey(post_epoch_in_survey[1]),
     .post_take_part(post_take_part[1]),
-    .post_list_ack(post_list_ack[1]),
-    .post_mag_shift(post_mag_shift[1]),
     .enabled(lane_enable[1]),
     .hold(hold[1]),
     .cfg_valid(cfg_valid[1]),
@@ -505,18 +593,10 @@ module acq_top (
     .saturation(column_saturation[1]),
     .idle(column_idle[1]),
     .running(column_running[1]),
+    .uncalibrated(column_uncalibrated[1]),
     .post_busy(post_busy[1]),
-    .list_valid(list_valid[1]),
-    .list_no_data(list_no_data[1]),
-    .list_error(list_error[1]),
-    .list_saturation(list_saturation[1]),
-    .list_phase(list_phase[1]),
-    .list_bin(list_bin[1]),
-    .list_power(list_power[1]),
     .progress(progress[1]),
     .epochs_done(epochs_done[1]),
-    .list_ready(list_ready[1]),
-    .list_word(list_word[1]),
     .lane_gate_enable(lane_gate_enable[1]),
     .post_gate_enable(post_gate_enable[1])
   );
@@ -542,6 +622,7 @@ module acq_top (
     .lane_data(lane1_data),
     .core_clk(lane_clock[1]),
     .core_rst_n(lane_reset_n[1]),
+    .core_count(lane_core_count[1]),
     .epoch(lane_epoch[1]),
     .cfg_valid(lane_cfg_valid[1]),
     .cfg_addr(lane_cfg_address[1]),
@@ -559,7 +640,9 @@ module acq_top (
     .scan_out(scan_out[7:4])
   );
 
-  acq_post u_post1 (
+  acq_column_post #(
+    .LANE(1)
+  ) u_post1 (
     .clk(post_clock[1]),
     .rst_n(lane_reset_n[1]),
     .epoch(post_epoch[1]),
@@ -567,7 +650,6 @@ module acq_top (
     .survey_begin(post_survey_begin[1]),
     .survey_end(post_survey_end[1]),
     .take_part(post_take_part[1]),
-    .mag_shift(post_mag_shift[1]),
     .dump_valid(dump_valid[1]),
     .dump_slot(dump_slot[1]),
     .dump_phase(dump_phase[1]),
@@ -576,14 +658,30 @@ module acq_top (
     .lane_error(post_lane_error[1]),
     .lane_gap(post_lane_gap[1]),
     .lane_dump_busy(post_lane_dump_busy[1]),
-    .list_valid(list_valid[1]),
-    .list_no_data(list_no_data[1]),
+    .pass_lane(pass_lane),
+    .ring_read(ring_read),
+    .ring_address(ring_address),
+    .ring_part(ring_part),
+    .acc_command(acc_command),
+    .acc_write(acc_write),
+    .acc_address(acc_address),
+    .acc_bin_valid(acc_bin_valid),
+    .acc_bin(acc_bin),
+    .scan_lane(scan_lane),
+    .scan_read(scan_read),
+    .scan_address(scan_address),
+    .epoch_ack(epoch_ack[1]),
+    .scan_ack(scan_ack[1]),
+    .pass_busy(pass_busy[1]),
+    .ring_data(ring_data[1]),
+    .acc_data(acc_data[1]),
+    .epoch_request(epoch_request[1]),
+    .epoch_base(epoch_base[1]),
+    .epoch_write_mode(epoch_write_mode[1]),
+    .scan_request(scan_request[1]),
+    .scan_no_data(scan_no_data[1]),
     .list_error(list_error[1]),
     .list_saturation(list_saturation[1]),
-    .list_phase(list_phase[1]),
-    .list_bin(list_bin[1]),
-    .list_power(list_power[1]),
-    .list_ack(post_list_ack[1]),
     .busy(post_busy[1]),
     .progress(progress[1]),
     .epochs_done(epochs_done[1])
@@ -604,21 +702,18 @@ module acq_top (
     .reset_n(core_reset_n),
     .lane_reset_n(lane_reset_n[2]),
     .epoch(pair_epoch[1]),
+    .core_count(pair_count[1]),
     .lane_epoch(lane_epoch[2]),
+    .lane_core_count(lane_core_count[2]),
     .post_epoch(post_epoch[2]),
     .survey_begin(survey_begin),
     .survey_end(survey_end),
     .epoch_in_survey(epoch_in_survey),
     .take_part(take_part[2]),
-    .list_ack(list_ack[2]),
-    .list_rank(list_rank),
-    .mag_shift(mag_shift),
     .post_survey_begin(post_survey_begin[2]),
     .post_survey_end(post_survey_end[2]),
     .post_epoch_in_survey(post_epoch_in_survey[2]),
     .post_take_part(post_take_part[2]),
-    .post_list_ack(post_list_ack[2]),
-    .post_mag_shift(post_mag_shift[2]),
     .enabled(lane_enable[2]),
     .hold(hold[2]),
     .cfg_valid(cfg_valid[2]),
@@ -641,18 +736,10 @@ module acq_top (
     .saturation(column_saturation[2]),
     .idle(column_idle[2]),
     .running(column_running[2]),
+    .uncalibrated(column_uncalibrated[2]),
     .post_busy(post_busy[2]),
-    .list_valid(list_valid[2]),
-    .list_no_data(list_no_data[2]),
-    .list_error(list_error[2]),
-    .list_saturation(list_saturation[2]),
-    .list_phase(list_phase[2]),
-    .list_bin(list_bin[2]),
-    .list_power(list_power[2]),
     .progress(progress[2]),
     .epochs_done(epochs_done[2]),
-    .list_ready(list_ready[2]),
-    .list_word(list_word[2]),
     .lane_gate_enable(lane_gate_enable[2]),
     .post_gate_enable(post_gate_enable[2])
   );
@@ -678,6 +765,7 @@ module acq_top (
     .lane_data(lane2_data),
     .core_clk(lane_clock[2]),
     .core_rst_n(lane_reset_n[2]),
+    .core_count(lane_core_count[2]),
     .epoch(lane_epoch[2]),
     .cfg_valid(lane_cfg_valid[2]),
     .cfg_addr(lane_cfg_address[2]),
@@ -695,7 +783,9 @@ module acq_top (
     .scan_out(scan_out[11:8])
   );
 
-  acq_post u_post2 (
+  acq_column_post #(
+    .LANE(2)
+  ) u_post2 (
     .clk(post_clock[2]),
     .rst_n(lane_reset_n[2]),
     .epoch(post_epoch[2]),
@@ -703,7 +793,6 @@ module acq_top (
     .survey_begin(post_survey_begin[2]),
     .survey_end(post_survey_end[2]),
     .take_part(post_take_part[2]),
-    .mag_shift(post_mag_shift[2]),
     .dump_valid(dump_valid[2]),
     .dump_slot(dump_slot[2]),
     .dump_phase(dump_phase[2]),
@@ -712,14 +801,30 @@ module acq_top (
     .lane_error(post_lane_error[2]),
     .lane_gap(post_lane_gap[2]),
     .lane_dump_busy(post_lane_dump_busy[2]),
-    .list_valid(list_valid[2]),
-    .list_no_data(list_no_data[2]),
+    .pass_lane(pass_lane),
+    .ring_read(ring_read),
+    .ring_address(ring_address),
+    .ring_part(ring_part),
+    .acc_command(acc_command),
+    .acc_write(acc_write),
+    .acc_address(acc_address),
+    .acc_bin_valid(acc_bin_valid),
+    .acc_bin(acc_bin),
+    .scan_lane(scan_lane),
+    .scan_read(scan_read),
+    .scan_address(scan_address),
+    .epoch_ack(epoch_ack[2]),
+    .scan_ack(scan_ack[2]),
+    .pass_busy(pass_busy[2]),
+    .ring_data(ring_data[2]),
+    .acc_data(acc_data[2]),
+    .epoch_request(epoch_request[2]),
+    .epoch_base(epoch_base[2]),
+    .epoch_write_mode(epoch_write_mode[2]),
+    .scan_request(scan_request[2]),
+    .scan_no_data(scan_no_data[2]),
     .list_error(list_error[2]),
     .list_saturation(list_saturation[2]),
-    .list_phase(list_phase[2]),
-    .list_bin(list_bin[2]),
-    .list_power(list_power[2]),
-    .list_ack(post_list_ack[2]),
     .busy(post_busy[2]),
     .progress(progress[2]),
     .epochs_done(epochs_done[2])
@@ -740,21 +845,18 @@ module acq_top (
     .reset_n(core_reset_n),
     .lane_reset_n(lane_reset_n[3]),
     .epoch(pair_epoch[1]),
+    .core_count(pair_count[1]),
     .lane_epoch(lane_epoch[3]),
+    .lane_core_count(lane_core_count[3]),
     .post_epoch(post_epoch[3]),
     .survey_begin(survey_begin),
     .survey_end(survey_end),
     .epoch_in_survey(epoch_in_survey),
     .take_part(take_part[3]),
-    .list_ack(list_ack[3]),
-    .list_rank(list_rank),
-    .mag_shift(mag_shift),
     .post_survey_begin(post_survey_begin[3]),
     .post_survey_end(post_survey_end[3]),
     .post_epoch_in_survey(post_epoch_in_survey[3]),
     .post_take_part(post_take_part[3]),
-    .post_list_ack(post_list_ack[3]),
-    .post_mag_shift(post_mag_shift[3]),
     .enabled(lane_enable[3]),
     .hold(hold[3]),
     .cfg_valid(cfg_valid[3]),
@@ -777,18 +879,10 @@ module acq_top (
     .saturation(column_saturation[3]),
     .idle(column_idle[3]),
     .running(column_running[3]),
+    .uncalibrated(column_uncalibrated[3]),
     .post_busy(post_busy[3]),
-    .list_valid(list_valid[3]),
-    .list_no_data(list_no_data[3]),
-    .list_error(list_error[3]),
-    .list_saturation(list_saturation[3]),
-    .list_phase(list_phase[3]),
-    .list_bin(list_bin[3]),
-    .list_power(list_power[3]),
     .progress(progress[3]),
     .epochs_done(epochs_done[3]),
-    .list_ready(list_ready[3]),
-    .list_word(list_word[3]),
     .lane_gate_enable(lane_gate_enable[3]),
     .post_gate_enable(post_gate_enable[3])
   );
@@ -814,6 +908,7 @@ module acq_top (
     .lane_data(lane3_data),
     .core_clk(lane_clock[3]),
     .core_rst_n(lane_reset_n[3]),
+    .core_count(lane_core_count[3]),
     .epoch(lane_epoch[3]),
     .cfg_valid(lane_cfg_valid[3]),
     .cfg_addr(lane_cfg_address[3]),
@@ -831,7 +926,9 @@ module acq_top (
     .scan_out(scan_out[15:12])
   );
 
-  acq_post u_post3 (
+  acq_column_post #(
+    .LANE(3)
+  ) u_post3 (
     .clk(post_clock[3]),
     .rst_n(lane_reset_n[3]),
     .epoch(post_epoch[3]),
@@ -839,7 +936,6 @@ module acq_top (
     .survey_begin(post_survey_begin[3]),
     .survey_end(post_survey_end[3]),
     .take_part(post_take_part[3]),
-    .mag_shift(post_mag_shift[3]),
     .dump_valid(dump_valid[3]),
     .dump_slot(dump_slot[3]),
     .dump_phase(dump_phase[3]),
@@ -848,14 +944,30 @@ module acq_top (
     .lane_error(post_lane_error[3]),
     .lane_gap(post_lane_gap[3]),
     .lane_dump_busy(post_lane_dump_busy[3]),
-    .list_valid(list_valid[3]),
-    .list_no_data(list_no_data[3]),
+    .pass_lane(pass_lane),
+    .ring_read(ring_read),
+    .ring_address(ring_address),
+    .ring_part(ring_part),
+    .acc_command(acc_command),
+    .acc_write(acc_write),
+    .acc_address(acc_address),
+    .acc_bin_valid(acc_bin_valid),
+    .acc_bin(acc_bin),
+    .scan_lane(scan_lane),
+    .scan_read(scan_read),
+    .scan_address(scan_address),
+    .epoch_ack(epoch_ack[3]),
+    .scan_ack(scan_ack[3]),
+    .pass_busy(pass_busy[3]),
+    .ring_data(ring_data[3]),
+    .acc_data(acc_data[3]),
+    .epoch_request(epoch_request[3]),
+    .epoch_base(epoch_base[3]),
+    .epoch_write_mode(epoch_write_mode[3]),
+    .scan_request(scan_request[3]),
+    .scan_no_data(scan_no_data[3]),
     .list_error(list_error[3]),
     .list_saturation(list_saturation[3]),
-    .list_phase(list_phase[3]),
-    .list_bin(list_bin[3]),
-    .list_power(list_power[3]),
-    .list_ack(post_list_ack[3]),
     .busy(post_busy[3]),
     .progress(progress[3]),
     .epochs_done(epochs_done[3])
@@ -876,21 +988,18 @@ module acq_top (
     .reset_n(core_reset_n),
     .lane_reset_n(lane_reset_n[4]),
     .epoch(pair_epoch[2]),
+    .core_count(pair_count[2]),
     .lane_epoch(lane_epoch[4]),
+    .lane_core_count(lane_core_count[4]),
     .post_epoch(post_epoch[4]),
     .survey_begin(survey_begin),
     .survey_end(survey_end),
     .epoch_in_survey(epoch_in_survey),
     .take_part(take_part[4]),
-    .list_ack(list_ack[4]),
-    .list_rank(list_rank),
-    .mag_shift(mag_shift),
     .post_survey_begin(post_survey_begin[4]),
     .post_survey_end(post_survey_end[4]),
     .post_epoch_in_survey(post_epoch_in_survey[4]),
     .post_take_part(post_take_part[4]),
-    .post_list_ack(post_list_ack[4]),
-    .post_mag_shift(post_mag_shift[4]),
     .enabled(lane_enable[4]),
     .hold(hold[4]),
     .cfg_valid(cfg_valid[4]),
@@ -913,18 +1022,10 @@ module acq_top (
     .saturation(column_saturation[4]),
     .idle(column_idle[4]),
     .running(column_running[4]),
+    .uncalibrated(column_uncalibrated[4]),
     .post_busy(post_busy[4]),
-    .list_valid(list_valid[4]),
-    .list_no_data(list_no_data[4]),
-    .list_error(list_error[4]),
-    .list_saturation(list_saturation[4]),
-    .list_phase(list_phase[4]),
-    .list_bin(list_bin[4]),
-    .list_power(list_power[4]),
     .progress(progress[4]),
     .epochs_done(epochs_done[4]),
-    .list_ready(list_ready[4]),
-    .list_word(list_word[4]),
     .lane_gate_enable(lane_gate_enable[4]),
     .post_gate_enable(post_gate_enable[4])
   );
@@ -950,6 +1051,7 @@ module acq_top (
     .lane_data(lane4_data),
     .core_clk(lane_clock[4]),
     .core_rst_n(lane_reset_n[4]),
+    .core_count(lane_core_count[4]),
     .epoch(lane_epoch[4]),
     .cfg_valid(lane_cfg_valid[4]),
     .cfg_addr(lane_cfg_address[4]),
@@ -967,7 +1069,9 @@ module acq_top (
     .scan_out(scan_out[19:16])
   );
 
-  acq_post u_post4 (
+  acq_column_post #(
+    .LANE(4)
+  ) u_post4 (
     .clk(post_clock[4]),
     .rst_n(lane_reset_n[4]),
     .epoch(post_epoch[4]),
@@ -975,7 +1079,6 @@ module acq_top (
     .survey_begin(post_survey_begin[4]),
     .survey_end(post_survey_end[4]),
     .take_part(post_take_part[4]),
-    .mag_shift(post_mag_shift[4]),
     .dump_valid(dump_valid[4]),
     .dump_slot(dump_slot[4]),
     .dump_phase(dump_phase[4]),
@@ -984,14 +1087,30 @@ module acq_top (
     .lane_error(post_lane_error[4]),
     .lane_gap(post_lane_gap[4]),
     .lane_dump_busy(post_lane_dump_busy[4]),
-    .list_valid(list_valid[4]),
-    .list_no_data(list_no_data[4]),
+    .pass_lane(pass_lane),
+    .ring_read(ring_read),
+    .ring_address(ring_address),
+    .ring_part(ring_part),
+    .acc_command(acc_command),
+    .acc_write(acc_write),
+    .acc_address(acc_address),
+    .acc_bin_valid(acc_bin_valid),
+    .acc_bin(acc_bin),
+    .scan_lane(scan_lane),
+    .scan_read(scan_read),
+    .scan_address(scan_address),
+    .epoch_ack(epoch_ack[4]),
+    .scan_ack(scan_ack[4]),
+    .pass_busy(pass_busy[4]),
+    .ring_data(ring_data[4]),
+    .acc_data(acc_data[4]),
+    .epoch_request(epoch_request[4]),
+    .epoch_base(epoch_base[4]),
+    .epoch_write_mode(epoch_write_mode[4]),
+    .scan_request(scan_request[4]),
+    .scan_no_data(scan_no_data[4]),
     .list_error(list_error[4]),
     .list_saturation(list_saturation[4]),
-    .list_phase(list_phase[4]),
-    .list_bin(list_bin[4]),
-    .list_power(list_power[4]),
-    .list_ack(post_list_ack[4]),
     .busy(post_busy[4]),
     .progress(progress[4]),
     .epochs_done(epochs_done[4])
@@ -1012,21 +1131,18 @@ module acq_top (
     .reset_n(core_reset_n),
     .lane_reset_n(lane_reset_n[5]),
     .epoch(pair_epoch[2]),
+    .core_count(pair_count[2]),
     .lane_epoch(lane_epoch[5]),
+    .lane_core_count(lane_core_count[5]),
     .post_epoch(post_epoch[5]),
     .survey_begin(survey_begin),
     .survey_end(survey_end),
     .epoch_in_survey(epoch_in_survey),
     .take_part(take_part[5]),
-    .list_ack(list_ack[5]),
-    .list_rank(list_rank),
-    .mag_shift(mag_shift),
     .post_survey_begin(post_survey_begin[5]),
     .post_survey_end(post_survey_end[5]),
     .post_epoch_in_survey(post_epoch_in_survey[5]),
     .post_take_part(post_take_part[5]),
-    .post_list_ack(post_list_ack[5]),
-    .post_mag_shift(post_mag_shift[5]),
     .enabled(lane_enable[5]),
     .hold(hold[5]),
     .cfg_valid(cfg_valid[5]),
@@ -1049,18 +1165,10 @@ module acq_top (
     .saturation(column_saturation[5]),
     .idle(column_idle[5]),
     .running(column_running[5]),
+    .uncalibrated(column_uncalibrated[5]),
     .post_busy(post_busy[5]),
-    .list_valid(list_valid[5]),
-    .list_no_data(list_no_data[5]),
-    .list_error(list_error[5]),
-    .list_saturation(list_saturation[5]),
-    .list_phase(list_phase[5]),
-    .list_bin(list_bin[5]),
-    .list_power(list_power[5]),
     .progress(progress[5]),
     .epochs_done(epochs_done[5]),
-    .list_ready(list_ready[5]),
-    .list_word(list_word[5]),
     .lane_gate_enable(lane_gate_enable[5]),
     .post_gate_enable(post_gate_enable[5])
   );
@@ -1086,6 +1194,7 @@ module acq_top (
     .lane_data(lane5_data),
     .core_clk(lane_clock[5]),
     .core_rst_n(lane_reset_n[5]),
+    .core_count(lane_core_count[5]),
     .epoch(lane_epoch[5]),
     .cfg_valid(lane_cfg_valid[5]),
     .cfg_addr(lane_cfg_address[5]),
@@ -1103,7 +1212,9 @@ module acq_top (
     .scan_out(scan_out[23:20])
   );
 
-  acq_post u_post5 (
+  acq_column_post #(
+    .LANE(5)
+  ) u_post5 (
     .clk(post_clock[5]),
     .rst_n(lane_reset_n[5]),
     .epoch(post_epoch[5]),
@@ -1111,7 +1222,6 @@ module acq_top (
     .survey_begin(post_survey_begin[5]),
     .survey_end(post_survey_end[5]),
     .take_part(post_take_part[5]),
-    .mag_shift(post_mag_shift[5]),
     .dump_valid(dump_valid[5]),
     .dump_slot(dump_slot[5]),
     .dump_phase(dump_phase[5]),
@@ -1120,14 +1230,30 @@ module acq_top (
     .lane_error(post_lane_error[5]),
     .lane_gap(post_lane_gap[5]),
     .lane_dump_busy(post_lane_dump_busy[5]),
-    .list_valid(list_valid[5]),
-    .list_no_data(list_no_data[5]),
+    .pass_lane(pass_lane),
+    .ring_read(ring_read),
+    .ring_address(ring_address),
+    .ring_part(ring_part),
+    .acc_command(acc_command),
+    .acc_write(acc_write),
+    .acc_address(acc_address),
+    .acc_bin_valid(acc_bin_valid),
+    .acc_bin(acc_bin),
+    .scan_lane(scan_lane),
+    .scan_read(scan_read),
+    .scan_address(scan_address),
+    .epoch_ack(epoch_ack[5]),
+    .scan_ack(scan_ack[5]),
+    .pass_busy(pass_busy[5]),
+    .ring_data(ring_data[5]),
+    .acc_data(acc_data[5]),
+    .epoch_request(epoch_request[5]),
+    .epoch_base(epoch_base[5]),
+    .epoch_write_mode(epoch_write_mode[5]),
+    .scan_request(scan_request[5]),
+    .scan_no_data(scan_no_data[5]),
     .list_error(list_error[5]),
     .list_saturation(list_saturation[5]),
-    .list_phase(list_phase[5]),
-    .list_bin(list_bin[5]),
-    .list_power(list_power[5]),
-    .list_ack(post_list_ack[5]),
     .busy(post_busy[5]),
     .progress(progress[5]),
     .epochs_done(epochs_done[5])
@@ -1148,21 +1274,18 @@ module acq_top (
     .reset_n(core_reset_n),
     .lane_reset_n(lane_reset_n[6]),
     .epoch(pair_epoch[3]),
+    .core_count(pair_count[3]),
     .lane_epoch(lane_epoch[6]),
+    .lane_core_count(lane_core_count[6]),
     .post_epoch(post_epoch[6]),
     .survey_begin(survey_begin),
     .survey_end(survey_end),
     .epoch_in_survey(epoch_in_survey),
     .take_part(take_part[6]),
-    .list_ack(list_ack[6]),
-    .list_rank(list_rank),
-    .mag_shift(mag_shift),
     .post_survey_begin(post_survey_begin[6]),
     .post_survey_end(post_survey_end[6]),
     .post_epoch_in_survey(post_epoch_in_survey[6]),
     .post_take_part(post_take_part[6]),
-    .post_list_ack(post_list_ack[6]),
-    .post_mag_shift(post_mag_shift[6]),
     .enabled(lane_enable[6]),
     .hold(hold[6]),
     .cfg_valid(cfg_valid[6]),
@@ -1185,18 +1308,10 @@ module acq_top (
     .saturation(column_saturation[6]),
     .idle(column_idle[6]),
     .running(column_running[6]),
+    .uncalibrated(column_uncalibrated[6]),
     .post_busy(post_busy[6]),
-    .list_valid(list_valid[6]),
-    .list_no_data(list_no_data[6]),
-    .list_error(list_error[6]),
-    .list_saturation(list_saturation[6]),
-    .list_phase(list_phase[6]),
-    .list_bin(list_bin[6]),
-    .list_power(list_power[6]),
     .progress(progress[6]),
     .epochs_done(epochs_done[6]),
-    .list_ready(list_ready[6]),
-    .list_word(list_word[6]),
     .lane_gate_enable(lane_gate_enable[6]),
     .post_gate_enable(post_gate_enable[6])
   );
@@ -1222,6 +1337,7 @@ module acq_top (
     .lane_data(lane6_data),
     .core_clk(lane_clock[6]),
     .core_rst_n(lane_reset_n[6]),
+    .core_count(lane_core_count[6]),
     .epoch(lane_epoch[6]),
     .cfg_valid(lane_cfg_valid[6]),
     .cfg_addr(lane_cfg_address[6]),
@@ -1239,7 +1355,9 @@ module acq_top (
     .scan_out(scan_out[27:24])
   );
 
-  acq_post u_post6 (
+  acq_column_post #(
+    .LANE(6)
+  ) u_post6 (
     .clk(post_clock[6]),
     .rst_n(lane_reset_n[6]),
     .epoch(post_epoch[6]),
@@ -1247,7 +1365,6 @@ module acq_top (
     .survey_begin(post_survey_begin[6]),
     .survey_end(post_survey_end[6]),
     .take_part(post_take_part[6]),
-    .mag_shift(post_mag_shift[6]),
     .dump_valid(dump_valid[6]),
     .dump_slot(dump_slot[6]),
     .dump_phase(dump_phase[6]),
@@ -1256,14 +1373,30 @@ module acq_top (
     .lane_error(post_lane_error[6]),
     .lane_gap(post_lane_gap[6]),
     .lane_dump_busy(post_lane_dump_busy[6]),
-    .list_valid(list_valid[6]),
-    .list_no_data(list_no_data[6]),
+    .pass_lane(pass_lane),
+    .ring_read(ring_read),
+    .ring_address(ring_address),
+    .ring_part(ring_part),
+    .acc_command(acc_command),
+    .acc_write(acc_write),
+    .acc_address(acc_address),
+    .acc_bin_valid(acc_bin_valid),
+    .acc_bin(acc_bin),
+    .scan_lane(scan_lane),
+    .scan_read(scan_read),
+    .scan_address(scan_address),
+    .epoch_ack(epoch_ack[6]),
+    .scan_ack(scan_ack[6]),
+    .pass_busy(pass_busy[6]),
+    .ring_data(ring_data[6]),
+    .acc_data(acc_data[6]),
+    .epoch_request(epoch_request[6]),
+    .epoch_base(epoch_base[6]),
+    .epoch_write_mode(epoch_write_mode[6]),
+    .scan_request(scan_request[6]),
+    .scan_no_data(scan_no_data[6]),
     .list_error(list_error[6]),
     .list_saturation(list_saturation[6]),
-    .list_phase(list_phase[6]),
-    .list_bin(list_bin[6]),
-    .list_power(list_power[6]),
-    .list_ack(post_list_ack[6]),
     .busy(post_busy[6]),
     .progress(progress[6]),
     .epochs_done(epochs_done[6])
@@ -1284,21 +1417,18 @@ module acq_top (
     .reset_n(core_reset_n),
     .lane_reset_n(lane_reset_n[7]),
     .epoch(pair_epoch[3]),
+    .core_count(pair_count[3]),
     .lane_epoch(lane_epoch[7]),
+    .lane_core_count(lane_core_count[7]),
     .post_epoch(post_epoch[7]),
     .survey_begin(survey_begin),
     .survey_end(survey_end),
     .epoch_in_survey(epoch_in_survey),
     .take_part(take_part[7]),
-    .list_ack(list_ack[7]),
-    .list_rank(list_rank),
-    .mag_shift(mag_shift),
     .post_survey_begin(post_survey_begin[7]),
     .post_survey_end(post_survey_end[7]),
     .post_epoch_in_survey(post_epoch_in_survey[7]),
     .post_take_part(post_take_part[7]),
-    .post_list_ack(post_list_ack[7]),
-    .post_mag_shift(post_mag_shift[7]),
     .enabled(lane_enable[7]),
     .hold(hold[7]),
     .cfg_valid(cfg_valid[7]),
@@ -1321,18 +1451,10 @@ module acq_top (
     .saturation(column_saturation[7]),
     .idle(column_idle[7]),
     .running(column_running[7]),
+    .uncalibrated(column_uncalibrated[7]),
     .post_busy(post_busy[7]),
-    .list_valid(list_valid[7]),
-    .list_no_data(list_no_data[7]),
-    .list_error(list_error[7]),
-    .list_saturation(list_saturation[7]),
-    .list_phase(list_phase[7]),
-    .list_bin(list_bin[7]),
-    .list_power(list_power[7]),
     .progress(progress[7]),
     .epochs_done(epochs_done[7]),
-    .list_ready(list_ready[7]),
-    .list_word(list_word[7]),
     .lane_gate_enable(lane_gate_enable[7]),
     .post_gate_enable(post_gate_enable[7])
   );
@@ -1358,6 +1480,7 @@ module acq_top (
     .lane_data(lane7_data),
     .core_clk(lane_clock[7]),
     .core_rst_n(lane_reset_n[7]),
+    .core_count(lane_core_count[7]),
     .epoch(lane_epoch[7]),
     .cfg_valid(lane_cfg_valid[7]),
     .cfg_addr(lane_cfg_address[7]),
@@ -1375,7 +1498,9 @@ module acq_top (
     .scan_out(scan_out[31:28])
   );
 
-  acq_post u_post7 (
+  acq_column_post #(
+    .LANE(7)
+  ) u_post7 (
     .clk(post_clock[7]),
     .rst_n(lane_reset_n[7]),
     .epoch(post_epoch[7]),
@@ -1383,7 +1508,6 @@ module acq_top (
     .survey_begin(post_survey_begin[7]),
     .survey_end(post_survey_end[7]),
     .take_part(post_take_part[7]),
-    .mag_shift(post_mag_shift[7]),
     .dump_valid(dump_valid[7]),
     .dump_slot(dump_slot[7]),
     .dump_phase(dump_phase[7]),
@@ -1392,14 +1516,30 @@ module acq_top (
     .lane_error(post_lane_error[7]),
     .lane_gap(post_lane_gap[7]),
     .lane_dump_busy(post_lane_dump_busy[7]),
-    .list_valid(list_valid[7]),
-    .list_no_data(list_no_data[7]),
+    .pass_lane(pass_lane),
+    .ring_read(ring_read),
+    .ring_address(ring_address),
+    .ring_part(ring_part),
+    .acc_command(acc_command),
+    .acc_write(acc_write),
+    .acc_address(acc_address),
+    .acc_bin_valid(acc_bin_valid),
+    .acc_bin(acc_bin),
+    .scan_lane(scan_lane),
+    .scan_read(scan_read),
+    .scan_address(scan_address),
+    .epoch_ack(epoch_ack[7]),
+    .scan_ack(scan_ack[7]),
+    .pass_busy(pass_busy[7]),
+    .ring_data(ring_data[7]),
+    .acc_data(acc_data[7]),
+    .epoch_request(epoch_request[7]),
+    .epoch_base(epoch_base[7]),
+    .epoch_write_mode(epoch_write_mode[7]),
+    .scan_request(scan_request[7]),
+    .scan_no_data(scan_no_data[7]),
     .list_error(list_error[7]),
     .list_saturation(list_saturation[7]),
-    .list_phase(list_phase[7]),
-    .list_bin(list_bin[7]),
-    .list_power(list_power[7]),
-    .list_ack(post_list_ack[7]),
     .busy(post_busy[7]),
     .progress(progress[7]),
     .epochs_done(epochs_done[7])

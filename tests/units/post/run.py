@@ -16,8 +16,8 @@ BINS = 32 * CP
 HERE = Path(__file__).resolve().parent
 SOURCES = {
     "tb_fft": ["acq_pkg.sv", "acq_fft_twiddle.sv", "acq_fft_stage.sv", "acq_fft_octant_twiddle.sv", "acq_fft.sv"],
-    "tb_peak": ["acq_pkg.sv", "models/fakeram7_256x256.sv", "acq_accumulation_sram.sv", "acq_accumulator.sv",
-                "acq_peak_finder.sv"],
+    "tb_peak": ["acq_pkg.sv", "models/fakeram7_256x256.sv", "models/fakeram_256x128.sv", "acq_accumulation_sram.sv",
+                "acq_ring_sram.sv", "acq_ring_writer.sv", "acq_column_post.sv", "acq_peak_finder.sv"],
 }
 
 
@@ -112,8 +112,8 @@ def main():
         folder = out / f"fft_{seed}"
         folder.mkdir(exist_ok=True)
         fft_case(folder, seed, extreme)
-        for pattern in range(4):
-            passed, lines = run("tb_fft", out, folder, f"+pattern={pattern}")
+        for base in (0, 4, 8, 11):
+            passed, lines = run("tb_fft", out, folder, f"+base={base}")
             print(f"fft seed {seed}: " + " ".join(lines[-2:]))
             failures += not passed
 
