@@ -40,7 +40,7 @@ module acq_post_control (
   output logic             busy
 );
 
-  localparam int TAIL_CYCLES = 8;
+  localparam int TAIL_CYCLES = 4;
 
   logic [7:0]       request_seen;
   logic [7:0][3:0]  base_seen;
@@ -59,6 +59,7 @@ module acq_post_control (
 
   logic             pass_active;
   logic [3:0]       tail_count;
+  logic [2:0]       tail_lane;
   logic             pass_free;
   logic             start_pass;
   logic             scan_active;
@@ -112,7 +113,7 @@ module acq_post_control (
   end
 
   // epoch passes, lowest lane first, one at a time
-  assign pass_free = !pass_active && tail_count == 4'd0 && !fft_busy && !accumulator_busy;
+  assign pass_free = !pass_active && !fft_busy && !accumulator_busy;
   assign start_pass = pass_free && epoch_pending != 8'd0;
 
   always_ff @(posedge clk) begin
@@ -131,19 +132,28 @@ module acq_post_control (
         pass_active <= 1'b1;
         epoch_served[next_pass_lane] <= 1'b1;
         epoch_ack[next_pass_lane] <= 1'b1;
-        pass_busy <= 8'd1 << next_pass_lane;
       end else if (accumulator_done) begin
         pass_active <= 1'b0;
+      end
+      if (accumulator_done)
         tail_count <= 4'(TAIL_CYCLES);
-      end else if (tail_count != 4'd0) begin
+      else if (tail_count != 4'd0)
         tail_count <= tail_count - 4'd1;
-        if (tail_count == 4'd1)
-          pass_busy <= 8'd0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (start_pass && next_pass_lane == 3'(lane))
+          pass_busy[lane] <= 1'b1;
+        else if (tail_count == 4'd1 && tail_lane == 3'(lane))
+          pass_busy[lane] <= 1'b0;
       end
     end
   end
 
-  // the lane stays on the bus until the pass's last write has reached its column
+  // a lane's pass counts as busy until its last write has reached the column
+  always_ff @(posedge clk) begin
+    if (accumulator_done)
+      tail_lane <= pass_lane;
+  end
+
   always_ff @(posedge clk) begin
     if (start_pass) begin
       pass_lane <= next_pass_lane;
