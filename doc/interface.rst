@@ -290,7 +290,7 @@ The block of lane i starts at ``0x100 + 0x40 x i``.
      - ``STATUS``
      - RO
      - 0x10000
-     - [15:0] the lane's ``lane_status`` as last seen, [16] ``lane_idle``
+     - [15:0] the lane's ``lane_status`` as last seen, bit 7 being ``uncalibrated`` and bit 15 reading 0, [16] ``lane_idle``
    * - 0x28
      - ``PROGRESS``
      - RO
@@ -499,9 +499,17 @@ Where requests meet
    * - Requests
      - Outcome
    * - ring SRAM write by the ring writer and read by the FFT in the same cycle
-     - the write goes first and the read waits a cycle. In normal operation they never meet, because the FFT finishes within one window of the eighth dump and the next dump comes a window after the strobe
+     - the read goes first and the write is made in the next cycle. The FFT reads a lane's ring every second cycle and pairs of dump beats come every second cycle, so that cycle is always free
+   * - a dump of a lane's next epoch and the back end's reads of its last complete epoch
+     - they never meet in normal operation. The next epoch's dumps 0 to 3 go to the four slots that the last epoch left free, and its dump 4 overwrites the last epoch's dump 0 five windows after the strobe, after the back end has finished every lane (see the specification's minimum window)
+   * - an early strobe while the back end processes the lane's last complete epoch
+     - the ring epoch advances only at an eighth dump, so the abandoned epoch's dumps and those of the epoch after it go to the same slots, and the epoch being processed keeps its five windows
+   * - epoch requests of several lanes
+     - the back end takes the lowest pending lane first, one lane at a time. A lane's request stays open until the back end takes it, and a lane never has a second request open in normal operation
    * - accumulation read-modify-write and the peak scan
-     - the scan starts only after the survey's last accumulation has completed, so they never meet
+     - the scan of a lane starts only after that lane's last pass of the survey has written its last word, so they never meet on one SRAM. The scan of one lane may run beside the pass of another
+   * - a lane's list and the lane leaving the survey
+     - a list is dropped when the lane no longer takes part, so a lane that becomes uncalibrated after asking for its list sends no words
    * - result FIFO push and pop in one cycle
      - both take effect
    * - a new survey's lists and a FIFO that still holds words
@@ -515,7 +523,7 @@ Where requests meet
    * - a configuration write to a lane that is off
      - its clock gates open for eight cycles around the write, so the lane keeps the setting
    * - ``core_rst_n`` against traffic
-     - every core-side transfer stops at once. ``res_valid`` falls, queued results are lost, lanes leave their epochs, and back ends drop their work. An APB access in flight completes with ``apb_pslverr``, and accesses keep erroring until the APB side has seen the reset end and returned its acknowledgement, which takes up to six ``apb_pclk`` cycles after ``core_rst_n`` rises plus two ``core_clk`` cycles
+     - every core-side transfer stops at once. ``res_valid`` falls, queued results are lost, lanes leave their epochs, and the back end and the columns drop their work. An APB access in flight completes with ``apb_pslverr``, and accesses keep erroring until the APB side has seen the reset end and returned its acknowledgement, which takes up to six ``apb_pclk`` cycles after ``core_rst_n`` rises plus two ``core_clk`` cycles
    * - ``lane<i>_rst_n`` against traffic
      - lane i's write side stops and clears its write pointer. Within three core cycles the lane flags an error and leaves its epoch. After the reset ends the buffer restarts and the lane rejoins at the first epoch after it refills. Other lanes are not affected
    * - ``apb_presetn`` against traffic

@@ -25,7 +25,7 @@ Levels and sizes
    * - top
      - ``acq_top``
      -
-     - epoch distribution, eight back ends ``u_post0`` to ``u_post7`` with 16 SRAMs, result merger and FIFO, APB slave and register file, survey control, clock gates, clock muxes and reset synchronizers
+     - epoch distribution and core count, eight column shares ``u_post0`` to ``u_post7`` with 16 SRAMs, one shared back end ``u_post``, result merger and FIFO, APB slave and register file, survey control, clock gates, clock muxes and reset synchronizers
 
 The partition is hardened once and placed eight times. The sizing parameter ``CODE_PHASES`` sits in ``acq_pkg``. It must be even and between 40 and 64, because a lane yields ``32 x CODE_PHASES`` bins per epoch and the throughput goal is 1,280 bins. It is set to 40, the smallest value that meets the goal.
 
@@ -42,7 +42,7 @@ Main sizes
      - Derivation
    * - samples per window W
      - 2,500 to 125,000, reset 125,000
-     - 125 us at 1 GHz. The lower limit leaves the back end one window to read the ring (2,050 cycles at 64 code phases).
+     - 125 us at 1 GHz. The lower limit gives the shared back end five windows to read eight lanes' rings (10,520 cycles at 40 code phases), see below.
    * - accumulator width
      - 25 bits signed
      - 125,000 x 127 = 15,875,000, below 2^24 = 16,777,216
@@ -53,8 +53,8 @@ Main sizes
      - 64 bits, ``CODE_PHASES`` beats per dump
      - four 16-bit components after one rounder and saturator at the head of the dump chain
    * - ring SRAM
-     - ``8 x CODE_PHASES / 2`` = 160 of 256 words of 128 bits
-     - two beats a word, eight slots an epoch
+     - ``12 x CODE_PHASES / 2`` = 240 of 256 words of 128 bits
+     - two beats a word, 12 slots of ``CODE_PHASES / 2`` words, eight slots an epoch
    * - accumulation SRAM
      - ``4 x CODE_PHASES`` = 160 of 256 words of 256 bits
      - eight 32-bit bins a word, 32 bins a code phase
@@ -67,9 +67,42 @@ Main sizes
    * - noise-floor sum T
      - 43 bits
      - 1,280 bins of 32 bits (2,048 bins at 64 code phases)
-   * - back-end time per epoch
-     - ``32 x CODE_PHASES`` + about 30 cycles
-     - one bin a cycle, so 1,310 cycles at 40 code phases
+   * - back-end time per lane and epoch
+     - ``32 x CODE_PHASES + 35`` cycles
+     - one bin a cycle, so 1,315 cycles at 40 code phases and 10,520 cycles for eight lanes
+
+Minimum window
+--------------
+
+The ring of each lane holds S slots of ``CODE_PHASES / 2`` words, with S the smaller of 12 and ``floor(512 / CODE_PHASES)``. Dump d of the lane's ring epoch e is written to slot ``(8e + d) mod S``, so the first dump that overwrites a slot of the last complete epoch is dump ``S - 8`` of the next one. That dump ends ``S - 7`` windows after the strobe that ended the epoch, and the back end must have read all eight lanes' rings by then::
+
+   (S - 7) x W >= 8 x (32 x CODE_PHASES + 35) + 50
+
+where 50 cycles cover the request's way to the back end with some margin. The minimum window is therefore the larger of 2,500 and ``(8 x (32 x CODE_PHASES + 35) + 50) / (S - 7)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CODE_PHASES``
+     - Slots S
+     - Minimum window
+   * - 40 and 42
+     - 12
+     - 2,500 (2,114 and 2,217 from the ring)
+   * - 44 and 46
+     - 11
+     - 2,899 and 3,027
+   * - 48 and 50
+     - 10
+     - 4,206 and 4,377
+   * - 52 to 56
+     - 9
+     - 6,821 to 7,333
+   * - 58 to 64
+     - 8
+     - 15,178 to 16,714
+
+Above 42 code phases the window register's lower limit of 2,500 no longer protects the ring, and from 58 code phases on only eight slots fit, so the window or the engine must change with the size. The RTL derives S from ``CODE_PHASES``.
 
 Data formats
 ============
@@ -244,27 +277,31 @@ Epoch distribution
 
 ``epoch_strobe`` is registered at the west edge and sent to every lane and back end through a balanced register pipeline. Every lane's epoch register sees the strobe in the same cycle, four core cycles after the pin register samples it. After deskew, all eight arrays therefore take same-epoch samples in the same cycle.
 
+Beside the pin register a free-running 7-bit count of core cycles runs on the ungated core clock and is cleared by the core reset. It takes the same pipeline as the strobe to every lane's ``core_count`` input, so every lane sees the same count in the same cycle.
+
 Lane back end
 -------------
 
-Each lane has a back end, ``acq_post``, placed in its lane's column.
+One back end, ``u_post``, serves all eight lanes. It holds the FFT, the magnitude, the accumulator and the peak finder, and sits in the middle of the north band beside the merger and the registers. Each column keeps its lane's share, ``u_post0`` to ``u_post7``: the ring writer, the ring SRAM, the accumulation SRAM, their port logic, and the lane's survey state.
 
-The ring writer packs the dump beats of code phases 2m and 2m + 1 into one 128-bit word, the even phase in the low half, at ring address ``slot x CODE_PHASES / 2 + m``.
+The ring writer packs the dump beats of code phases 2m and 2m + 1 into one 128-bit word, the even phase in the low half. Dump d of the lane's ring epoch e goes to slot ``(8e + d) mod 12`` at ring address ``slot x CODE_PHASES / 2 + m``. The ring epoch advances only when an epoch's eighth dump has been written, so the slots of an epoch that an early strobe abandoned are used again by the next epoch, and a new epoch reaches the slots of the last complete epoch only with its dump 4, five windows after its strobe.
 
-After the eighth dump of an epoch that belongs to a survey, the FFT reads each code-phase pair's eight words and streams the four 16-point transforms of the pair (code phase 2m carrier A, 2m carrier B, 2m + 1 carrier A, 2m + 1 carrier B), one bin a cycle. The next epoch's dump 0 overwrites slot 0 one window after the strobe, so the back end finishes reading within ``32 x CODE_PHASES + 30`` cycles, which is less than the shortest window.
+After the eighth dump of an epoch that belongs to a survey, the column raises a request that carries the epoch's first slot and whether it is the lane's first complete epoch of the survey. The back end takes one lane at a time, the lowest pending lane first. For that lane the FFT reads each code-phase pair's eight words and streams the four 16-point transforms of the pair (code phase 2m carrier A, 2m carrier B, 2m + 1 carrier A, 2m + 1 carrier B), one bin a cycle, so a lane takes ``32 x CODE_PHASES + 35`` cycles. All lanes dump in the same cycles, so the eighth lane is finished 10,520 cycles after the eighth dump at 40 code phases, within the five windows that the ring allows at the shortest window.
 
-The accumulation SRAM holds code phase p's Doppler bins 8q to 8q + 7 in word ``4p + q``, bin ``8q + r`` in bits ``[32r + 31:32r]``. The read-modify-write of a word takes two cycles, a read and a write, out of the eight cycles in which its bins arrive. A bin that is written is counted in the lane's progress counter.
+The accumulation SRAM holds code phase p's Doppler bins 8q to 8q + 7 in word ``4p + q``, bin ``8q + r`` in bits ``[32r + 31:32r]``. Each word is read, its eight bins arrive in eight cycles, and it is written back with their sums, two SRAM cycles out of eight. The back end also sums the written bins, which after the lane's last epoch of a survey gives the total T of its bins. Every write counts eight bins in the lane's progress counter, and the write of the epoch's last word counts the epoch in ``EPOCHS_DONE``.
 
-After the last epoch of a survey, and once the lane's last dump has been processed, the peak finder reads the accumulation SRAM twice. The first pass sums the bins into T, and the second keeps the four best candidates. A lane that completed no epoch in the survey skips the scan and sends four words with the no-data flag.
+The back end is up to 380 um from a column, so every signal between them is registered in the column and again at the back end. The ring port returns the 32 bits of the transform asked for, and the accumulation port keeps the word it read and returns one bin a cycle, because a write returns the old word of its own address on the SRAM's read port. Updated bins go to the column one a cycle, and the column shifts them into the word it writes. A ring read reaches the back end four cycles after it leaves, and an accumulation read five, and the reads are issued that far ahead of their use. The FFT reads the ring every second cycle. A dump write that meets a read in the same cycle is written in the next cycle, which is always free.
 
-SRAM clock pins of each column are clocked about 60 ps ahead of the back end's registers, because the fakeram inputs need about 50 ps of hold.
+After the last epoch of a survey, and once the lane's last dump has been processed, the column asks for its list. The peak finder divides 2T by the number of bins, then reads the lane's accumulation SRAM once and keeps the four best candidates, one bin a cycle. It uses its own read port, so it can rank one lane while the FFT works on another, and the lists of a survey are ready about 1,400 cycles after the last lane's pass. A lane that completed no epoch in the survey gets a list of four words with the no-data flag, without a scan. The back end keeps each lane's list until the merger takes it or the lane leaves the survey.
+
+SRAM clock pins of each column are clocked about 60 ps ahead of the column's port registers, because the fakeram inputs need about 50 ps of hold.
 
 Survey control
 --------------
 
-Writing 1 to ``CONTROL.start`` starts a survey, which begins at the next epoch strobe and lasts the programmed number of epochs (1 to 256). A lane takes part if it is enabled when the survey starts or is enabled during it. An epoch belongs to the survey if its strobe is one of the survey's strobes, and only such epochs are accumulated. The first complete epoch of each lane writes its bins, later ones add.
+Writing 1 to ``CONTROL.start`` starts a survey, which begins at the next epoch strobe and lasts the programmed number of epochs (1 to 256). A lane takes part if it is enabled when the survey starts or is enabled during it. A lane whose ``lane_status`` bit 7 (uncalibrated) is set takes no part while the bit is set, and a lane that loses its calibration during a survey leaves it without a list. An epoch belongs to the survey if its strobe is one of the survey's strobes, and only such epochs are accumulated. The first complete epoch of each lane writes its bins, later ones add.
 
-At the strobe that ends the survey, lanes whose ``off_at_end`` bit is set have their enable cleared. Once every taking-part lane's back end has its list, the merger pushes the lists into the result FIFO. The survey stays busy until then.
+At the strobe that ends the survey, lanes whose ``off_at_end`` bit is set have their enable cleared. Once the back end has a list for every taking-part lane, the merger pushes the lists into the result FIFO. The survey stays busy until then.
 
 Result stream
 -------------
@@ -279,7 +316,9 @@ An APB3 slave on ``apb_pclk`` passes each access to the core-clock register file
 Lane power-down
 ---------------
 
-Each lane has two core clock gates in the top, one for the lane and one for its back end, and the partition has a gate at its ``lane_rclk`` root. Clearing a lane's enable stops the lane at the next epoch. Its core gate closes once the lane reports idle. Its back-end gate closes once the back end is idle and the lane takes part in no running survey, so a lane turned off during a survey still produces its list. Setting the enable opens both gates before the run request is forwarded.
+Each lane has two core clock gates in the top, one for the lane and one for its column's share of the back end, and the partition has a gate at its ``lane_rclk`` root. Clearing a lane's enable stops the lane at the next epoch. Its core gate closes once the lane reports idle. Its column gate closes once the lane is idle, the column has no epoch or list request open, the back end is not working on the lane, and the lane takes part in no running survey, so a lane turned off during a survey still produces its list. Setting the enable opens both gates before the run request is forwarded.
+
+The shared back end has one gate of its own. It stays open while any lane has an epoch to process or a list not yet taken, and it opens at the first and the last strobe of every survey.
 
 The core gates are held open while the core reset is asserted, because their enables reset to open, and for eight cycles around every configuration write to the lane. A lane that is off therefore still takes its reset and its configuration. The rclk gate is held open while the lane's write-side reset is asserted.
 
@@ -296,7 +335,7 @@ Clocks and resets
    * - ``core_clk``
      - west pin, test mux with ``scan_clk`` at the root
      - 1.0 ns
-     - top logic, each lane and back end through its top-level clock gate
+     - top logic, each lane and column share and the shared back end through their top-level clock gates
    * - ``lane<i>_rclk``
      - south pin under partition i, test mux with ``scan_clk`` beside the pin
      - 4.0 ns

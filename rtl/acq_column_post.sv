@@ -2,7 +2,7 @@ module acq_column_post
   import acq_pkg::CODE_PHASES;
 #(
   parameter int LANE = 0,
-  parameter int SLOTS = 12
+  parameter int SLOTS = 512 / CODE_PHASES < 12 ? 512 / CODE_PHASES : 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,5 +1,7 @@
-module acq_post #(
-  parameter int SLOTS = 12
+module acq_post
+  import acq_pkg::CODE_PHASES;
+#(
+  parameter int SLOTS = 512 / CODE_PHASES < 12 ? 512 / CODE_PHASES : 12
 ) (
   input  logic             clk,
   input  logic             rst_n,
