@@ -78,8 +78,11 @@ module acq_column_post
   logic [7:0]   sram_address;
   logic [255:0] sram_read_data;
   logic [255:0] write_word;
-  logic         read_done;
-  logic [255:0] read_word;
+  logic         word_read;
+  logic [7:0]   read_address;
+  logic         restore;
+  logic         from_spare;
+  logic [31:0]  spare_bin;
   logic         extracting;
   logic [2:0]   extract_bin;
 
@@ -186,9 +189,10 @@ module acq_column_post
   end
 
   // accumulation SRAM, for the pass's read-modify-writes or the peak scan's reads
-  assign sram_enable = acc_mine || scan_mine;
+  assign word_read = (acc_mine && !acc_write_received) || scan_mine;
+  assign sram_enable = acc_mine || scan_mine || restore;
   assign sram_write = acc_mine && acc_write_received;
-  assign sram_address = acc_mine ? acc_address_received : scan_address_received;
+  assign sram_address = restore ? read_address : acc_mine ? acc_address_received : scan_address_received;
 
   // updated bins shift in from the top, so that bin 0 is in the low word after eight
   always_ff @(posedge clk) begin
@@ -205,39 +209,39 @@ module acq_column_post
     .read_data(sram_read_data)
   );
 
-  // A write returns the old word of its own address on the read port, so the
-  // word read is kept here and sent back one bin a cycle.
+  // Bins are sent back straight from the SRAM output, one a cycle after a
+  // read. A write returns the old word of its own address there, so the bin
+  // due in the cycle after a write is taken from the spare register, and the
+  // word is read again for the bins after it.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      read_done <= 1'b0;
-    else
-      read_done <= sram_enable && !sram_write;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_done)
-      read_word <= sram_read_data;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       extracting <= 1'b0;
-    else if (read_done)
-      extracting <= 1'b1;
-    else if (extract_bin == 3'd7)
-      extracting <= 1'b0;
+      restore <= 1'b0;
+      from_spare <= 1'b0;
+    end else begin
+      if (word_read)
+        extracting <= 1'b1;
+      else if (extract_bin == 3'd7)
+        extracting <= 1'b0;
+      from_spare <= sram_write && extracting && extract_bin != 3'd7;
+      restore <= sram_write && extracting && extract_bin < 3'd6;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (read_done)
+    if (word_read)
       extract_bin <= 3'd0;
     else if (extracting)
       extract_bin <= extract_bin + 3'd1;
+    if (word_read)
+      read_address <= sram_address;
+    if (sram_write)
+      spare_bin <= sram_read_data[32*(extract_bin + 3'd1) +: 32];
   end
 
   always_ff @(posedge clk) begin
     if (extracting)
-      acc_data <= read_word[32*extract_bin +: 32];
+      acc_data <= from_spare ? spare_bin : sram_read_data[32*extract_bin +: 32];
   end
 
   // epoch tagging and the ring epoch, which advances only at an eighth dump
@@ -327,6 +331,7 @@ module acq_column_post
   ring_port_one_user: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(ring_read_mine && ring_read_done));
   acc_port_one_user: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(acc_mine && scan_mine));
+  restore_port_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(restore && (acc_mine || scan_mine)));
 
   // survey flags and epoch count
   always_ff @(posedge clk) begin

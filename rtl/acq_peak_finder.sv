@@ -1,7 +1,7 @@
 module acq_peak_finder
   import acq_pkg::CODE_PHASES;
 #(
-  parameter int READ_LATENCY = 5
+  parameter int READ_LATENCY = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -43,10 +43,9 @@ module acq_post
 );
 
   // cycles from a read leaving the back end to its data in the back end's
-  // input register: column entry, SRAM, column output and back-end input,
-  // and for the accumulation SRAM the column's word register as well
+  // input register: column entry, SRAM, column output and back-end input
   localparam int RING_LATENCY = 4;
-  localparam int ACC_LATENCY = 5;
+  localparam int ACC_LATENCY = 4;
 
   // the magnitude takes three cycles, and the accumulator reads a cycle ahead of its read register
   localparam int MAGNITUDE_LATENCY = 3;
@@ -63,6 +62,11 @@ module acq_post
   logic [5:0]         shift;
   logic               power_ahead;
   logic [31:0]        power;
+  logic [7:0]         pass_select;
+  logic [7:0]         scan_select;
+  logic [31:0]        ring_selected;
+  logic [31:0]        acc_selected;
+  logic [31:0]        scan_selected;
   logic [31:0]        ring_in;
   logic [31:0]        acc_in;
   logic [31:0]        scan_in;
@@ -116,11 +120,27 @@ module acq_post
     .busy(busy)
   );
 
-  // column data, registered on arrival
+  // column data, registered on arrival, through one-hot selects
   always_ff @(posedge clk) begin
-    ring_in <= ring_data[pass_lane];
-    acc_in <= acc_data[pass_lane];
-    scan_in <= acc_data[scan_lane];
+    pass_select <= 8'd1 << pass_lane;
+    scan_select <= 8'd1 << scan_lane;
+  end
+
+  always_comb begin
+    ring_selected = 32'd0;
+    acc_selected = 32'd0;
+    scan_selected = 32'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      ring_selected |= ring_data[lane] & {32{pass_select[lane]}};
+      acc_selected |= acc_data[lane] & {32{pass_select[lane]}};
+      scan_selected |= acc_data[lane] & {32{scan_select[lane]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ring_in <= ring_selected;
+    acc_in <= acc_selected;
+    scan_in <= scan_selected;
   end
 
   acq_fft #(

@@ -72,8 +72,15 @@ module acq_post_control (
   logic [23:0]      list_phase [8];
   logic [19:0]      list_bin [8];
   logic [127:0]     list_power [8];
-  logic [2:0]       word_lane;
-  logic [1:0]       word_rank;
+  logic [7:0]       word_select;
+  logic [3:0]       rank_select;
+  logic [23:0]      lane_phase;
+  logic [19:0]      lane_bin;
+  logic [127:0]     lane_power;
+  logic             lane_no_data;
+  logic             lane_error;
+  logic             lane_saturation;
+  logic [42:0]      rank_entry;
 
   // column requests, registered again on arrival
   always_ff @(posedge clk) begin
@@ -215,13 +222,11 @@ module acq_post_control (
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
-      if (take_scan && no_data_now && next_scan_lane == 3'(lane)) begin
+      if (take_scan && no_data_now && next_scan_lane == 3'(lane))
         list_no_data[lane] <= 1'b1;
-        list_phase[lane] <= 24'd0;
-        list_bin[lane] <= 20'd0;
-        list_power[lane] <= 128'd0;
-      end else if (peak_done && scan_lane == 3'(lane)) begin
+      else if (peak_done && scan_lane == 3'(lane))
         list_no_data[lane] <= 1'b0;
+      if (peak_done && scan_lane == 3'(lane)) begin
         list_phase[lane] <= peak_phase;
         list_bin[lane] <= peak_bin;
         list_power[lane] <= peak_power;
@@ -229,14 +234,36 @@ module acq_post_control (
     end
   end
 
-  // list word of the lane and rank asked for, two cycles after the ask
+  // list word of the lane and rank asked for, two cycles after the ask;
+  // a list without data reads zero
   always_ff @(posedge clk) begin
     list_ready <= list_valid;
-    word_lane <= list_lane;
-    word_rank <= list_rank;
-    list_word <= {list_no_data[word_lane], error_seen[word_lane], saturation_seen[word_lane],
-                  list_phase[word_lane][6 * word_rank +: 6], list_bin[word_lane][5 * word_rank +: 5],
-                  list_power[word_lane][32 * word_rank +: 32]};
+    word_select <= 8'd1 << list_lane;
+    rank_select <= 4'd1 << list_rank;
+  end
+
+  always_comb begin
+    lane_phase = 24'd0;
+    lane_bin = 20'd0;
+    lane_power = 128'd0;
+    lane_no_data = 1'b0;
+    lane_error = 1'b0;
+    lane_saturation = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_phase |= list_phase[lane] & {24{word_select[lane]}};
+      lane_bin |= list_bin[lane] & {20{word_select[lane]}};
+      lane_power |= list_power[lane] & {128{word_select[lane]}};
+      lane_no_data |= list_no_data[lane] & word_select[lane];
+      lane_error |= error_seen[lane] & word_select[lane];
+      lane_saturation |= saturation_seen[lane] & word_select[lane];
+    end
+    rank_entry = 43'd0;
+    for (int rank = 0; rank < 4; rank++)
+      rank_entry |= {lane_phase[6*rank +: 6], lane_bin[5*rank +: 5], lane_power[32*rank +: 32]} & {43{rank_select[rank]}};
+  end
+
+  always_ff @(posedge clk) begin
+    list_word <= {lane_no_data, lane_error, lane_saturation, lane_no_data ? 43'd0 : rank_entry};
   end
 
   assign busy = pass_active || tail_count != 4'd0 || scan_active || list_valid != 8'd0

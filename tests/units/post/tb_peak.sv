@@ -76,7 +76,7 @@ module tb_peak;
   end
 
   acq_peak_finder #(
-    .READ_LATENCY(5)
+    .READ_LATENCY(4)
   ) u_peak_finder (
     .clk(clk),
     .rst_n(rst_n),
