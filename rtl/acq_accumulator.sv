@@ -12,7 +12,6 @@ module acq_accumulator
   output logic         command_valid,
   output logic         command_write,
   output logic [7:0]   command_address,
-  output logic         bin_valid,
   output logic [31:0]  bin_out,
   output logic         busy,
   output logic         done,
@@ -34,8 +33,6 @@ module acq_accumulator
   logic [32:0] sum;
   logic [31:0] updated;
 
-  logic        write_due;
-  logic [7:0]  write_address;
   logic        last_write;
 
   // reads run ahead of the bins by the column round trip, so that bin 0 of a
@@ -82,44 +79,25 @@ module acq_accumulator
   assign updated = sum[32] ? 32'hffff_ffff : sum[31:0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      bin_valid <= 1'b0;
-    else
-      bin_valid <= adding;
-  end
-
-  always_ff @(posedge clk) begin
     if (adding)
       bin_out <= updated;
   end
 
-  // a word is written in the cycle after its eighth bin has left, so that the
-  // column has shifted all eight in when the write reaches it
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      write_due <= 1'b0;
-    else
-      write_due <= add_last_bin;
-  end
-
-  always_ff @(posedge clk) begin
-    if (add_last_bin)
-      write_address <= add_address;
-  end
-
+  // a word's write leaves with its eighth bin, and the column has shifted
+  // all eight in when the write reaches it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
       command_write <= 1'b0;
     end else begin
-      command_valid <= read_now || write_due;
-      command_write <= write_due;
+      command_valid <= read_now || add_last_bin;
+      command_write <= add_last_bin;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_due)
-      command_address <= write_address;
+    if (add_last_bin)
+      command_address <= add_address;
     else if (read_now)
       command_address <= read_word ^ 8'd1;
   end
@@ -132,7 +110,7 @@ module acq_accumulator
       total <= total + 43'(updated);
   end
 
-  assign last_write = write_due && write_address == 8'(WORDS - 2);
+  assign last_write = add_last_bin && add_address == 8'(WORDS - 2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -156,6 +134,6 @@ module acq_accumulator
   end
 
   // a write never meets a read on the command bus
-  write_apart_from_read: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_due && read_now));
+  write_apart_from_read: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(add_last_bin && read_now));
 
 endmodule

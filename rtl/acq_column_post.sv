@@ -28,7 +28,6 @@ module acq_column_post
   input  logic         acc_command,
   input  logic         acc_write,
   input  logic [7:0]   acc_address,
-  input  logic         acc_bin_valid,
   input  logic [31:0]  acc_bin,
   input  logic [2:0]   scan_lane,
   input  logic         scan_read,
@@ -56,6 +55,9 @@ module acq_column_post
   localparam int SETTLE_CYCLES = 16;
   localparam int QUIET_CYCLES = 4;
 
+  // a pass's write reaches the column while the next word's bin 3 goes out
+  localparam int SPARE_BIN = 4;
+
   logic         ring_read_mine;
   logic [7:0]   ring_address_received;
   logic [1:0]   ring_part_received;
@@ -69,14 +71,13 @@ module acq_column_post
   logic         acc_mine;
   logic         acc_write_received;
   logic [7:0]   acc_address_received;
-  logic         bin_mine;
-  logic [31:0]  bin_received;
   logic         scan_mine;
   logic [7:0]   scan_address_received;
   logic         sram_enable;
   logic         sram_write;
   logic [7:0]   sram_address;
   logic [255:0] sram_read_data;
+  logic [31:0]  word_slot [8];
   logic [255:0] write_word;
   logic         word_read;
   logic [7:0]   read_address;
@@ -118,7 +119,6 @@ module acq_column_post
     if (!rst_n) begin
       ring_read_mine <= 1'b0;
       acc_mine <= 1'b0;
-      bin_mine <= 1'b0;
       scan_mine <= 1'b0;
       ack_received <= 1'b0;
       scan_ack_received <= 1'b0;
@@ -126,7 +126,6 @@ module acq_column_post
     end else begin
       ring_read_mine <= ring_read && pass_lane == 3'(LANE);
       acc_mine <= acc_command && pass_lane == 3'(LANE);
-      bin_mine <= acc_bin_valid && pass_lane == 3'(LANE);
       scan_mine <= scan_read && scan_lane == 3'(LANE);
       ack_received <= epoch_ack;
       scan_ack_received <= scan_ack;
@@ -139,7 +138,6 @@ module acq_column_post
     ring_part_received <= ring_part;
     acc_write_received <= acc_write;
     acc_address_received <= acc_address;
-    bin_received <= acc_bin;
     scan_address_received <= scan_address;
   end
 
@@ -194,10 +192,21 @@ module acq_column_post
   assign sram_write = acc_mine && acc_write_received;
   assign sram_address = restore ? read_address : acc_mine ? acc_address_received : scan_address_received;
 
-  // updated bins shift in from the top, so that bin 0 is in the low word after eight
+  // Updated bins shift in from the top in every cycle of the lane's pass, so
+  // that bin 0 is in the low slot after eight. Every second slot holds its
+  // bin inverted: the library's flops have only an inverting output, so this
+  // spares an inverter per bit between slots and at half the SRAM pins.
   always_ff @(posedge clk) begin
-    if (bin_mine)
-      write_word <= {bin_received, write_word[255:32]};
+    if (pass_seen) begin
+      word_slot[7] <= acc_bin;
+      for (int k = 0; k < 7; k++)
+        word_slot[k] <= ~word_slot[k+1];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++)
+      write_word[32*k +: 32] = k % 2 == 0 ? ~word_slot[k] : word_slot[k];
   end
 
   acq_accumulation_sram u_accumulation_sram (
@@ -223,8 +232,8 @@ module acq_column_post
         extracting <= 1'b1;
       else if (extract_bin == 3'd7)
         extracting <= 1'b0;
-      from_spare <= sram_write && extracting && extract_bin != 3'd7;
-      restore <= sram_write && extracting && extract_bin < 3'd6;
+      from_spare <= sram_write && extracting;
+      restore <= sram_write && extracting;
     end
   end
 
@@ -236,7 +245,7 @@ module acq_column_post
     if (word_read)
       read_address <= sram_address;
     if (sram_write)
-      spare_bin <= sram_read_data[32*(extract_bin + 3'd1) +: 32];
+      spare_bin <= sram_read_data[32*SPARE_BIN +: 32];
   end
 
   always_ff @(posedge clk) begin
@@ -331,6 +340,8 @@ module acq_column_post
   ring_port_one_user: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(ring_read_mine && ring_read_done));
   acc_port_one_user: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(acc_mine && scan_mine));
+  write_at_spare_bin: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(sram_write && extracting) || extract_bin == 3'(SPARE_BIN - 1));
   restore_port_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(restore && (acc_mine || scan_mine)));
 
   // survey flags and epoch count

@@ -33,20 +33,12 @@ module acq_ring_writer
   logic        retry;
   logic [7:0]  retry_address;
 
-  // dump port entry registers
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      beat_valid <= 1'b0;
-    else
-      beat_valid <= dump_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    beat_slot <= dump_slot;
-    beat_phase <= dump_phase;
-    beat_data <= dump_data;
-    beat_sat <= dump_sat;
-  end
+  // the lane registers its dump port at its pins, right below the ring SRAM
+  assign beat_valid = dump_valid;
+  assign beat_slot = dump_slot;
+  assign beat_phase = dump_phase;
+  assign beat_data = dump_data;
+  assign beat_sat = dump_sat;
 
   // pair packing, even code phase in the low half, dump d of ring epoch e in slot (8e + d) mod SLOTS
   assign pair_ready = beat_valid && beat_phase[0];

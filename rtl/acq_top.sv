@@ -173,7 +173,6 @@ module acq_top (
   logic             acc_command;
   logic             acc_write;
   logic [7:0]       acc_address;
-  logic             acc_bin_valid;
   logic [31:0]      acc_bin;
   logic [2:0]       scan_lane;
   logic             scan_read;
@@ -385,7 +384,6 @@ module acq_top (
     .acc_command(acc_command),
     .acc_write(acc_write),
     .acc_address(acc_address),
-    .acc_bin_valid(acc_bin_valid),
     .acc_bin(acc_bin),
     .scan_lane(scan_lane),
     .scan_read(scan_read),
@@ -522,7 +520,6 @@ module acq_top (
     .acc_command(acc_command),
     .acc_write(acc_write),
     .acc_address(acc_address),
-    .acc_bin_valid(acc_bin_valid),
     .acc_bin(acc_bin),
     .scan_lane(scan_lane),
     .scan_read(scan_read),
@@ -665,7 +662,6 @@ module acq_top (
     .acc_command(acc_command),
     .acc_write(acc_write),
     .acc_address(acc_address),
-    .acc_bin_valid(acc_bin_valid),
     .acc_bin(acc_bin),
     .scan_lane(scan_lane),
     .scan_read(scan_read),
@@ -808,7 +804,6 @@ module acq_top (
     .acc_command(acc_command),
     .acc_write(acc_write),
     .acc_address(acc_address),
-    .acc_bin_valid(acc_bin_valid),
     .acc_bin(acc_bin),
     .scan_lane(scan_lane),
     .scan_read(scan_read),
@@ -951,7 +946,6 @@ module acq_top (
     .acc_command(acc_command),
     .acc_write(acc_write),
     .acc_address(acc_address),
-    .acc_bin_valid(acc_bin_valid),
     .acc_bin(acc_bin),
     .scan_lane(scan_lane),
     .scan_read(scan_read),
@@ -1094,7 +1088,6 @@ module acq_top (
     .acc_command(acc_command),
     .acc_write(acc_write),
     .acc_address(acc_address),
-    .acc_bin_valid(acc_bin_valid),
     .acc_bin(acc_bin),
     .scan_lane(scan_lane),
     .scan_read(scan_read),
@@ -1237,7 +1230,6 @@ module acq_top (
     .acc_command(acc_command),
     .acc_write(acc_write),
     .acc_address(acc_address),
-    .acc_bin_valid(acc_bin_valid),
     .acc_bin(acc_bin),
     .scan_lane(scan_lane),
     .scan_read(scan_read),
@@ -1380,7 +1372,6 @@ module acq_top (
     .acc_command(acc_command),
     .acc_write(acc_write),
     .acc_address(acc_address),
-    .acc_bin_valid(acc_bin_valid),
     .acc_bin(acc_bin),
     .scan_lane(scan_lane),
     .scan_read(scan_read),
@@ -1523,7 +1514,6 @@ module acq_top (
     .acc_command(acc_command),
     .acc_write(acc_write),
     .acc_address(acc_address),
-    .acc_bin_valid(acc_bin_valid),
     .acc_bin(acc_bin),
     .scan_lane(scan_lane),
     .scan_read(scan_read),

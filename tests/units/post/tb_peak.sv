@@ -48,7 +48,6 @@ module tb_peak;
     .acc_command(1'b0),
     .acc_write(1'b0),
     .acc_address(8'd0),
-    .acc_bin_valid(1'b0),
     .acc_bin(32'd0),
     .scan_lane(3'd3),
     .scan_read(read_valid),
