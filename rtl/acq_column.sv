@@ -76,6 +76,8 @@ module acq_column
   logic [LFSR_WIDTH-1:0]   g2_init;
   logic [LFSR_WIDTH-1:0]   code_length;
   logic [DESKEW_WIDTH-1:0] deskew;
+  logic [31:0]             setting_data;
+  logic [8:0]              setting_load;
 
   // reset pipeline
   // the column logic sees the reset one cycle ahead of the lane and the back
@@ -131,31 +133,49 @@ module acq_column
   end
 
   // lane settings as forwarded
-  always_ff @(posedge clk) begin
+  // A reset loads each setting through its write enable, so that synthesis
+  // gates the setting's clock rather than holding it with a mux.
+  assign setting_data = column_reset_n ? lane_cfg_data : 32'd0;
+
+  always_comb begin
+    setting_load = 9'd0;
     if (!column_reset_n) begin
-      carrier_a <= 32'd0;
-      carrier_b <= 32'd0;
-      code_frequency <= 32'd0;
-      g1_taps <= 14'd0;
-      g2_taps <= 14'd0;
-      g1_init <= 14'd0;
-      g2_init <= 14'd0;
-      code_length <= 14'd1;
-      deskew <= 6'd0;
+      setting_load = 9'h1ff;
     end else if (lane_cfg_valid) begin
       case (lane_cfg_address)
-        CFG_CARRIER_A: carrier_a <= lane_cfg_data;
-        CFG_CARRIER_B: carrier_b <= lane_cfg_data;
-        CFG_CODE_FREQ: code_frequency <= lane_cfg_data;
-        CFG_G1_TAPS: g1_taps <= lane_cfg_data[13:0];
-        CFG_G2_TAPS: g2_taps <= lane_cfg_data[13:0];
-        CFG_G1_INIT: g1_init <= lane_cfg_data[13:0];
-        CFG_G2_INIT: g2_init <= lane_cfg_data[13:0];
-        CFG_CODE_LENGTH: code_length <= lane_cfg_data[13:0];
-        CFG_DESKEW: deskew <= lane_cfg_data[5:0];
+        CFG_CARRIER_A: setting_load[0] = 1'b1;
+        CFG_CARRIER_B: setting_load[1] = 1'b1;
+        CFG_CODE_FREQ: setting_load[2] = 1'b1;
+        CFG_G1_TAPS: setting_load[3] = 1'b1;
+        CFG_G2_TAPS: setting_load[4] = 1'b1;
+        CFG_G1_INIT: setting_load[5] = 1'b1;
+        CFG_G2_INIT: setting_load[6] = 1'b1;
+        CFG_CODE_LENGTH: setting_load[7] = 1'b1;
+        CFG_DESKEW: setting_load[8] = 1'b1;
         default: ;
       endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setting_load[0])
+      carrier_a <= setting_data;
+    if (setting_load[1])
+      carrier_b <= setting_data;
+    if (setting_load[2])
+      code_frequency <= setting_data;
+    if (setting_load[3])
+      g1_taps <= setting_data[13:0];
+    if (setting_load[4])
+      g2_taps <= setting_data[13:0];
+    if (setting_load[5])
+      g1_init <= setting_data[13:0];
+    if (setting_load[6])
+      g2_init <= setting_data[13:0];
+    if (setting_load[7])
+      code_length <= column_reset_n ? lane_cfg_data[13:0] : 14'd1;
+    if (setting_load[8])
+      deskew <= setting_data[5:0];
   end
 
   // register read

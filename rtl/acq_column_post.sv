@@ -350,8 +350,6 @@ module acq_column_post
       survey_active <= 1'b0;
       list_error <= 1'b0;
       list_saturation <= 1'b0;
-      epochs_done <= 9'd0;
-      progress <= 32'd0;
     end else begin
       if (begin_strobe)
         survey_active <= 1'b1;
@@ -365,13 +363,16 @@ module acq_column_post
         list_saturation <= 1'b0;
       else if (beat_valid && beat_sat && beat_in_survey)
         list_saturation <= 1'b1;
-      if (begin_strobe)
-        epochs_done <= 9'd0;
-      else if (sram_write && acc_address_received == 8'(WORDS - 2))
-        epochs_done <= epochs_done + 9'd1;
-      if (sram_write)
-        progress <= progress + 32'd8;
     end
+  end
+
+  // counters, with the reset taken through the count enable so that
+  // synthesis gates their clocks
+  always_ff @(posedge clk) begin
+    if (!rst_n || begin_strobe || (sram_write && acc_address_received == 8'(WORDS - 2)))
+      epochs_done <= !rst_n || begin_strobe ? 9'd0 : epochs_done + 9'd1;
+    if (!rst_n || sram_write)
+      progress <= !rst_n ? 32'd0 : progress + 32'd8;
   end
 
   // end of survey, once the last dump has been processed

@@ -67,6 +67,8 @@ module acq_peak_finder
   logic [4:0]                    entry_bin [4];
   logic [3:0]                    entry_valid;
   logic [3:0]                    better;
+  logic                          clearing;
+  logic                          inserting;
 
   // 2T is divided by N first, then one pass ranks the bins as they arrive
   assign divide_last = state == DIVIDE && divide_count == 6'(DIVIDE_STEPS - 1);
@@ -219,7 +221,8 @@ module acq_peak_finder
     end
   end
 
-  // four entries, best first; the candidate goes in above the first entry it beats
+  // four entries, best first, the valid ones at the front; the candidate goes
+  // in above the first entry it beats
   assign candidate_key = {candidate_power, ~candidate_phase, ~candidate_bin};
 
   always_comb begin
@@ -227,32 +230,30 @@ module acq_peak_finder
       better[i] = !entry_valid[i] || candidate_key > {entry_power[i], ~entry_phase[i], ~entry_bin[i]};
   end
 
-  // a ranking starts from four empty entries, and an empty entry reads zero
+  // a ranking starts from four empty entries, and an empty entry reads zero;
+  // the clearing goes through each entry's load enable, so that synthesis
+  // gates the entries' clocks
+  assign clearing = !rst_n || start;
+  assign inserting = state == RANK && candidate_valid && candidate_eligible;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (clearing)
       entry_valid <= 4'd0;
-      for (int i = 0; i < 4; i++) begin
-        entry_power[i] <= 32'd0;
-        entry_phase[i] <= 6'd0;
-        entry_bin[i] <= 5'd0;
-      end
-    end else if (state == RANK && candidate_valid && candidate_eligible) begin
-      entry_valid <= entry_valid | better;
-      if (better[0]) begin
-        entry_power[0] <= candidate_power;
-        entry_phase[0] <= candidate_phase;
-        entry_bin[0] <= candidate_bin;
-      end
-      for (int i = 1; i < 4; i++) begin
-        if (better[i - 1]) begin
-          entry_power[i] <= entry_power[i - 1];
-          entry_phase[i] <= entry_phase[i - 1];
-          entry_bin[i] <= entry_bin[i - 1];
-        end else if (better[i]) begin
-          entry_power[i] <= candidate_power;
-          entry_phase[i] <= candidate_phase;
-          entry_bin[i] <= candidate_bin;
-        end
+    else if (inserting && better != 4'd0)
+      entry_valid <= {entry_valid[2:0], 1'b1};
+  end
+
+  always_ff @(posedge clk) begin
+    if (clearing || (inserting && better[0])) begin
+      entry_power[0] <= clearing ? 32'd0 : candidate_power;
+      entry_phase[0] <= clearing ? 6'd0 : candidate_phase;
+      entry_bin[0] <= clearing ? 5'd0 : candidate_bin;
+    end
+    for (int i = 1; i < 4; i++) begin
+      if (clearing || (inserting && better[i])) begin
+        entry_power[i] <= clearing ? 32'd0 : better[i - 1] ? entry_power[i - 1] : candidate_power;
+        entry_phase[i] <= clearing ? 6'd0 : better[i - 1] ? entry_phase[i - 1] : candidate_phase;
+        entry_bin[i] <= clearing ? 5'd0 : better[i - 1] ? entry_bin[i - 1] : candidate_bin;
       end
     end
   end
