@@ -76,8 +76,8 @@ module acq_column
   logic [LFSR_WIDTH-1:0]   g2_init;
   logic [LFSR_WIDTH-1:0]   code_length;
   logic [DESKEW_WIDTH-1:0] deskew;
-  logic [31:0]             setting_data;
   logic [8:0]              setting_load;
+  logic [8:0]              setting_written;
 
   // reset pipeline
   // the column logic sees the reset one cycle ahead of the lane and the back
@@ -133,15 +133,11 @@ module acq_column
   end
 
   // lane settings as forwarded
-  // A reset loads each setting through its write enable, so that synthesis
-  // gates the setting's clock rather than holding it with a mux.
-  assign setting_data = column_reset_n ? lane_cfg_data : 32'd0;
-
+  // The copies have no reset. A setting not written since the reset reads
+  // its reset value instead, which saves a gate a bit.
   always_comb begin
     setting_load = 9'd0;
-    if (!column_reset_n) begin
-      setting_load = 9'h1ff;
-    end else if (lane_cfg_valid) begin
+    if (lane_cfg_valid) begin
       case (lane_cfg_address)
         CFG_CARRIER_A: setting_load[0] = 1'b1;
         CFG_CARRIER_B: setting_load[1] = 1'b1;
@@ -158,24 +154,31 @@ module acq_column
   end
 
   always_ff @(posedge clk) begin
+    if (!column_reset_n)
+      setting_written <= 9'd0;
+    else
+      setting_written <= setting_written | setting_load;
+  end
+
+  always_ff @(posedge clk) begin
     if (setting_load[0])
-      carrier_a <= setting_data;
+      carrier_a <= lane_cfg_data;
     if (setting_load[1])
-      carrier_b <= setting_data;
+      carrier_b <= lane_cfg_data;
     if (setting_load[2])
-      code_frequency <= setting_data;
+      code_frequency <= lane_cfg_data;
     if (setting_load[3])
-      g1_taps <= setting_data[13:0];
+      g1_taps <= lane_cfg_data[13:0];
     if (setting_load[4])
-      g2_taps <= setting_data[13:0];
+      g2_taps <= lane_cfg_data[13:0];
     if (setting_load[5])
-      g1_init <= setting_data[13:0];
+      g1_init <= lane_cfg_data[13:0];
     if (setting_load[6])
-      g2_init <= setting_data[13:0];
+      g2_init <= lane_cfg_data[13:0];
     if (setting_load[7])
-      code_length <= column_reset_n ? lane_cfg_data[13:0] : 14'd1;
+      code_length <= lane_cfg_data[13:0];
     if (setting_load[8])
-      deskew <= setting_data[5:0];
+      deskew <= lane_cfg_data[5:0];
   end
 
   // register read
@@ -199,6 +202,8 @@ module acq_column
       4'd11: read_value = {23'd0, epochs_done};
       default: read_value = 32'd0;
     endcase
+    if (read_offset_received <= 4'd8 && !setting_written[read_offset_received])
+      read_value = read_offset_received == 4'd7 ? 32'd1 : 32'd0;
   end
 
   always_ff @(posedge clk) begin
