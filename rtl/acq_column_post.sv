@@ -31,7 +31,10 @@ module acq_column_post
   input  logic [31:0]  acc_bin,
   input  logic [2:0]   scan_lane,
   input  logic         scan_read,
+  input  logic         scan_write,
   input  logic [7:0]   scan_address,
+  input  logic [31:0]  store_bin,
+  input  logic         store_busy,
   input  logic         epoch_ack,
   input  logic         scan_ack,
   input  logic         pass_busy,
@@ -72,6 +75,9 @@ module acq_column_post
   logic         acc_write_received;
   logic [7:0]   acc_address_received;
   logic         scan_mine;
+  logic         scan_write_received;
+  logic         store_seen;
+  logic         acc_write_now;
   logic [7:0]   scan_address_received;
   logic         sram_enable;
   logic         sram_write;
@@ -120,13 +126,15 @@ module acq_column_post
       ring_read_mine <= 1'b0;
       acc_mine <= 1'b0;
       scan_mine <= 1'b0;
+      store_seen <= 1'b0;
       ack_received <= 1'b0;
       scan_ack_received <= 1'b0;
       pass_seen <= 1'b0;
     end else begin
       ring_read_mine <= ring_read && pass_lane == 3'(LANE);
       acc_mine <= acc_command && pass_lane == 3'(LANE);
-      scan_mine <= scan_read && scan_lane == 3'(LANE);
+      scan_mine <= (scan_read || scan_write) && scan_lane == 3'(LANE);
+      store_seen <= store_busy;
       ack_received <= epoch_ack;
       scan_ack_received <= scan_ack;
       pass_seen <= pass_busy;
@@ -139,6 +147,7 @@ module acq_column_post
     acc_write_received <= acc_write;
     acc_address_received <= acc_address;
     scan_address_received <= scan_address;
+    scan_write_received <= scan_write;
   end
 
   // ring
@@ -187,18 +196,20 @@ module acq_column_post
   end
 
   // accumulation SRAM, for the pass's read-modify-writes or the peak scan's reads
-  assign word_read = (acc_mine && !acc_write_received) || scan_mine;
+  assign word_read = (acc_mine && !acc_write_received) || (scan_mine && !scan_write_received);
+  assign acc_write_now = acc_mine && acc_write_received;
   assign sram_enable = acc_mine || scan_mine || restore;
-  assign sram_write = acc_mine && acc_write_received;
+  assign sram_write = acc_write_now || (scan_mine && scan_write_received);
   assign sram_address = restore ? read_address : acc_mine ? acc_address_received : scan_address_received;
 
-  // Updated bins shift in from the top in every cycle of the lane's pass, so
-  // that bin 0 is in the low slot after eight. Every second slot holds its
+  // Updated bins shift in from the top in every cycle of the lane's pass, and
+  // the words of its list after its scan, so that word 0 is in the low slot
+  // after eight. Every second slot holds its
   // bin inverted: the library's flops have only an inverting output, so this
   // spares an inverter per bit between slots and at half the SRAM pins.
   always_ff @(posedge clk) begin
-    if (pass_seen) begin
-      word_slot[7] <= acc_bin;
+    if (pass_seen || store_seen) begin
+      word_slot[7] <= pass_seen ? acc_bin : store_bin;
       for (int k = 0; k < 7; k++)
         word_slot[k] <= ~word_slot[k+1];
     end
@@ -232,8 +243,8 @@ module acq_column_post
         extracting <= 1'b1;
       else if (extract_bin == 3'd7)
         extracting <= 1'b0;
-      from_spare <= sram_write && extracting;
-      restore <= sram_write && extracting;
+      from_spare <= acc_write_now && extracting;
+      restore <= acc_write_now && extracting;
     end
   end
 
@@ -244,7 +255,7 @@ module acq_column_post
       extract_bin <= extract_bin + 3'd1;
     if (word_read)
       read_address <= sram_address;
-    if (sram_write)
+    if (acc_write_now)
       spare_bin <= sram_read_data[32*SPARE_BIN +: 32];
   end
 
@@ -341,7 +352,7 @@ module acq_column_post
     !(ring_read_mine && ring_read_done));
   acc_port_one_user: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(acc_mine && scan_mine));
   write_at_spare_bin: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !(sram_write && extracting) || extract_bin == 3'(SPARE_BIN - 1));
+    !(acc_write_now && extracting) || extract_bin == 3'(SPARE_BIN - 1));
   restore_port_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(restore && (acc_mine || scan_mine)));
 
   // survey flags and epoch count
@@ -369,9 +380,9 @@ module acq_column_post
   // counters, with the reset taken through the count enable so that
   // synthesis gates their clocks
   always_ff @(posedge clk) begin
-    if (!rst_n || begin_strobe || (sram_write && acc_address_received == 8'(WORDS - 2)))
+    if (!rst_n || begin_strobe || (acc_write_now && acc_address_received == 8'(WORDS - 2)))
       epochs_done <= !rst_n || begin_strobe ? 9'd0 : epochs_done + 9'd1;
-    if (!rst_n || sram_write)
+    if (!rst_n || acc_write_now)
       progress <= !rst_n ? 32'd0 : progress + 32'd8;
   end
 
@@ -412,6 +423,7 @@ module acq_column_post
     end
   end
 
-  assign busy = beat_valid || epoch_request || pass_seen || finishing || scan_request || scan_mine || extracting;
+  assign busy = beat_valid || epoch_request || pass_seen || finishing || scan_request || scan_mine || extracting
+             || store_seen;
 
 endmodule

@@ -28,15 +28,19 @@ module acq_post
   output logic [31:0]      acc_bin,
   output logic [2:0]       scan_lane,
   output logic             scan_read,
+  output logic             scan_write,
   output logic [7:0]       scan_address,
+  output logic [31:0]      store_bin,
+  output logic [7:0]       store_busy,
   output logic [7:0]       epoch_ack,
   output logic [7:0]       scan_ack,
   output logic [7:0]       pass_busy,
 
   input  logic [7:0]       list_ack,
+  input  logic             list_request,
   input  logic [2:0]       list_lane,
-  input  logic [1:0]       list_rank,
   output logic [7:0]       list_ready,
+  output logic             list_word_valid,
   output logic [45:0]      list_word,
   output logic             busy
 );
@@ -80,6 +84,8 @@ module acq_post
   logic [23:0]        peak_phase;
   logic [19:0]        peak_bin;
   logic [127:0]       peak_power;
+  logic               peak_read;
+  logic [7:0]         peak_address;
 
   acq_post_control u_control (
     .clk(clk),
@@ -101,6 +107,9 @@ module acq_post
     .peak_phase(peak_phase),
     .peak_bin(peak_bin),
     .peak_power(peak_power),
+    .peak_read(peak_read),
+    .peak_address(peak_address),
+    .scan_data(scan_in),
     .fft_start(fft_start),
     .fft_base(fft_base),
     .write_mode(write_mode),
@@ -108,13 +117,19 @@ module acq_post
     .peak_start(peak_start),
     .peak_total(peak_total),
     .scan_lane(scan_lane),
+    .scan_read(scan_read),
+    .scan_write(scan_write),
+    .scan_address(scan_address),
+    .store_bin(store_bin),
+    .store_busy(store_busy),
     .epoch_ack(epoch_ack),
     .scan_ack(scan_ack),
     .pass_busy(pass_busy),
     .list_ack(list_ack),
+    .list_request(list_request),
     .list_lane(list_lane),
-    .list_rank(list_rank),
     .list_ready(list_ready),
+    .list_word_valid(list_word_valid),
     .list_word(list_word),
     .busy(busy)
   );
@@ -205,8 +220,8 @@ module acq_post
     .start_total(peak_total),
     .busy(peak_busy),
     .done(peak_done),
-    .read_valid(scan_read),
-    .read_address(scan_address),
+    .read_valid(peak_read),
+    .read_address(peak_address),
     .bin_data(scan_in),
     .list_phase(peak_phase),
     .list_bin(peak_bin),

@@ -20,6 +20,9 @@ module acq_post_control (
   input  logic [23:0]      peak_phase,
   input  logic [19:0]      peak_bin,
   input  logic [127:0]     peak_power,
+  input  logic             peak_read,
+  input  logic [7:0]       peak_address,
+  input  logic [31:0]      scan_data,
 
   output logic             fft_start,
   output logic [3:0]       fft_base,
@@ -28,19 +31,26 @@ module acq_post_control (
   output logic             peak_start,
   output logic [42:0]      peak_total,
   output logic [2:0]       scan_lane,
+  output logic             scan_read,
+  output logic             scan_write,
+  output logic [7:0]       scan_address,
+  output logic [31:0]      store_bin,
+  output logic [7:0]       store_busy,
   output logic [7:0]       epoch_ack,
   output logic [7:0]       scan_ack,
   output logic [7:0]       pass_busy,
 
   input  logic [7:0]       list_ack,
+  input  logic             list_request,
   input  logic [2:0]       list_lane,
-  input  logic [1:0]       list_rank,
   output logic [7:0]       list_ready,
+  output logic             list_word_valid,
   output logic [45:0]      list_word,
   output logic             busy
 );
 
   localparam int TAIL_CYCLES = 4;
+  localparam int READ_LATENCY = 4;
 
   logic [7:0]       request_seen;
   logic [7:0][3:0]  base_seen;
@@ -69,18 +79,17 @@ module acq_post_control (
   logic [42:0]      lane_total [8];
   logic [7:0]       list_valid;
   logic [7:0]       list_no_data;
-  logic [23:0]      list_phase [8];
-  logic [19:0]      list_bin [8];
-  logic [127:0]     list_power [8];
-  logic [7:0]       word_select;
-  logic [3:0]       rank_select;
-  logic [23:0]      lane_phase;
-  logic [19:0]      lane_bin;
-  logic [127:0]     lane_power;
-  logic             lane_no_data;
-  logic             lane_error;
-  logic             lane_saturation;
-  logic [42:0]      rank_entry;
+  logic             storing;
+  logic [3:0]       store_count;
+  logic             store_write;
+  logic [2:0]       store_rank;
+  logic             reading;
+  logic             read_command;
+  logic [3:0]       read_count;
+  logic             word_due;
+  logic [31:0]      word_power;
+  logic [2:0]       word_lane;
+  logic             word_no_data;
 
   // column requests, registered again on arrival
   always_ff @(posedge clk) begin
@@ -194,7 +203,7 @@ module acq_post_control (
       end
       if (take_scan && !no_data_now)
         scan_active <= 1'b1;
-      else if (peak_done)
+      else if (store_write)
         scan_active <= 1'b0;
     end
   end
@@ -203,8 +212,59 @@ module acq_post_control (
     if (take_scan && !no_data_now) begin
       scan_lane <= next_scan_lane;
       peak_total <= lane_total[next_scan_lane];
+    end else if (list_request) begin
+      scan_lane <= list_lane;
     end
   end
+
+  // A scan's list is stored in word 255 of the lane's accumulation SRAM:
+  // eight words, each rank's power and then its code phase and Doppler bin.
+  // The words shift into the column like a pass's bins, and the write
+  // reaches the column as the eighth arrives.
+  localparam logic [7:0] LIST_ADDRESS = 8'd255;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      storing <= 1'b0;
+      store_count <= 4'd0;
+      store_busy <= 8'd0;
+    end else begin
+      if (peak_done) begin
+        storing <= 1'b1;
+        store_count <= 4'd0;
+        store_busy <= 8'd1 << scan_lane;
+      end else if (storing) begin
+        store_count <= store_count + 4'd1;
+        if (store_count == 4'd8) begin
+          storing <= 1'b0;
+          store_busy <= 8'd0;
+        end
+      end
+    end
+  end
+
+  assign store_write = storing && store_count == 4'd7;
+  assign store_rank = 3'(store_count[2:1]);
+
+  always_ff @(posedge clk) begin
+    if (storing && store_count < 4'd8)
+      store_bin <= store_count[0] ? {21'd0, peak_phase[6*store_rank +: 6], peak_bin[5*store_rank +: 5]}
+                                  : peak_power[32*store_rank +: 32];
+  end
+
+  // the scan port serves the peak finder, the list store and the merger's reads, one at a time
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_command <= 1'b0;
+      scan_write <= 1'b0;
+    end else begin
+      read_command <= list_request && !list_no_data[list_lane];
+      scan_write <= store_write;
+    end
+  end
+
+  assign scan_read = peak_read || read_command;
+  assign scan_address = read_command || scan_write ? LIST_ADDRESS : peak_address;
 
   // lists, held until the merger takes them or the lane leaves the survey
   always_ff @(posedge clk) begin
@@ -214,7 +274,7 @@ module acq_post_control (
       for (int lane = 0; lane < 8; lane++) begin
         if (list_ack[lane] || !take_part_seen[lane])
           list_valid[lane] <= 1'b0;
-        else if ((take_scan && no_data_now && next_scan_lane == 3'(lane)) || (peak_done && scan_lane == 3'(lane)))
+        else if ((take_scan && no_data_now && next_scan_lane == 3'(lane)) || (store_write && scan_lane == 3'(lane)))
           list_valid[lane] <= 1'b1;
       end
     end
@@ -226,47 +286,67 @@ module acq_post_control (
         list_no_data[lane] <= 1'b1;
       else if (peak_done && scan_lane == 3'(lane))
         list_no_data[lane] <= 1'b0;
-      if (peak_done && scan_lane == 3'(lane)) begin
-        list_phase[lane] <= peak_phase;
-        list_bin[lane] <= peak_bin;
-        list_power[lane] <= peak_power;
-      end
     end
   end
 
-  // list word of the lane and rank asked for, two cycles after the ask;
-  // a list without data reads zero
   always_ff @(posedge clk) begin
     list_ready <= list_valid;
-    word_select <= 8'd1 << list_lane;
-    rank_select <= 4'd1 << list_rank;
   end
 
+  // list words for the merger, a word every second cycle from the stored
+  // list, or four words at once for a lane without data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+      read_count <= 4'd0;
+    end else if (list_request) begin
+      reading <= 1'b1;
+      read_count <= 4'd0;
+    end else if (reading) begin
+      read_count <= read_count + 4'd1;
+      if (read_count == 4'(READ_LATENCY + 8))
+        reading <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (list_request) begin
+      word_lane <= list_lane;
+      word_no_data <= list_no_data[list_lane];
+    end
+  end
+
+  // bin k of the stored list is in scan_data at read_count READ_LATENCY + k,
+  // and a word is complete with each odd bin
   always_comb begin
-    lane_phase = 24'd0;
-    lane_bin = 20'd0;
-    lane_power = 128'd0;
-    lane_no_data = 1'b0;
-    lane_error = 1'b0;
-    lane_saturation = 1'b0;
-    for (int lane = 0; lane < 8; lane++) begin
-      lane_phase |= list_phase[lane] & {24{word_select[lane]}};
-      lane_bin |= list_bin[lane] & {20{word_select[lane]}};
-      lane_power |= list_power[lane] & {128{word_select[lane]}};
-      lane_no_data |= list_no_data[lane] & word_select[lane];
-      lane_error |= error_seen[lane] & word_select[lane];
-      lane_saturation |= saturation_seen[lane] & word_select[lane];
+    word_due = 1'b0;
+    if (reading) begin
+      if (word_no_data)
+        word_due = read_count < 4'd4;
+      else
+        word_due = read_count >= 4'(READ_LATENCY + 1) && read_count[0] == 1'(READ_LATENCY + 1);
     end
-    rank_entry = 43'd0;
-    for (int rank = 0; rank < 4; rank++)
-      rank_entry |= {lane_phase[6*rank +: 6], lane_bin[5*rank +: 5], lane_power[32*rank +: 32]} & {43{rank_select[rank]}};
   end
 
   always_ff @(posedge clk) begin
-    list_word <= {lane_no_data, lane_error, lane_saturation, lane_no_data ? 43'd0 : rank_entry};
+    if (reading)
+      word_power <= scan_data;
   end
 
-  assign busy = pass_active || tail_count != 4'd0 || scan_active || list_valid != 8'd0
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      list_word_valid <= 1'b0;
+    else
+      list_word_valid <= word_due;
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_due)
+      list_word <= {word_no_data, error_seen[word_lane], saturation_seen[word_lane],
+                    word_no_data ? 43'd0 : {scan_data[10:0], word_power}};
+  end
+
+  assign busy = pass_active || tail_count != 4'd0 || scan_active || storing || reading || list_valid != 8'd0
              || request_seen != 8'd0 || scan_seen != 8'd0;
 
   // the checks start once a reset has been seen, because gate-level runs

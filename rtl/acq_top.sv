@@ -105,9 +105,10 @@ module acq_top (
   logic             merge_done;
   logic             overrun;
   logic [7:0]       list_ack;
+  logic             list_request;
   logic [2:0]       list_lane;
-  logic [1:0]       list_rank;
   logic [7:0]       list_ready;
+  logic             list_word_valid;
   logic [45:0]      list_word;
   logic             push;
   logic [2:0]       push_lane;
@@ -176,7 +177,10 @@ module acq_top (
   logic [31:0]      acc_bin;
   logic [2:0]       scan_lane;
   logic             scan_read;
+  logic             scan_write;
   logic [7:0]       scan_address;
+  logic [31:0]      store_bin;
+  logic [7:0]       store_busy;
   logic [7:0]       epoch_ack;
   logic [7:0]       scan_ack;
   logic [7:0]       pass_busy;
@@ -312,13 +316,14 @@ module acq_top (
     .lists_due(lists_due),
     .take_part(take_part),
     .list_valid(list_ready),
+    .list_word_valid(list_word_valid),
     .list_word(list_word),
     .fifo_empty(fifo_empty),
     .merge_done(merge_done),
     .overrun(overrun),
     .list_ack(list_ack),
+    .list_request(list_request),
     .list_lane(list_lane),
-    .list_rank(list_rank),
     .push(push),
     .push_lane(push_lane),
     .push_last(push_last),
@@ -387,14 +392,18 @@ module acq_top (
     .acc_bin(acc_bin),
     .scan_lane(scan_lane),
     .scan_read(scan_read),
+    .scan_write(scan_write),
     .scan_address(scan_address),
+    .store_bin(store_bin),
+    .store_busy(store_busy),
     .epoch_ack(epoch_ack),
     .scan_ack(scan_ack),
     .pass_busy(pass_busy),
     .list_ack(list_ack),
+    .list_request(list_request),
     .list_lane(list_lane),
-    .list_rank(list_rank),
     .list_ready(list_ready),
+    .list_word_valid(list_word_valid),
     .list_word(list_word),
     .busy(back_end_busy)
   );
@@ -523,7 +532,10 @@ module acq_top (
     .acc_bin(acc_bin),
     .scan_lane(scan_lane),
     .scan_read(scan_read),
+    .scan_write(scan_write),
     .scan_address(scan_address),
+    .store_bin(store_bin),
+    .store_busy(store_busy[0]),
     .epoch_ack(epoch_ack[0]),
     .scan_ack(scan_ack[0]),
     .pass_busy(pass_busy[0]),
@@ -665,7 +677,10 @@ module acq_top (
     .acc_bin(acc_bin),
     .scan_lane(scan_lane),
     .scan_read(scan_read),
+    .scan_write(scan_write),
     .scan_address(scan_address),
+    .store_bin(store_bin),
+    .store_busy(store_busy[1]),
     .epoch_ack(epoch_ack[1]),
     .scan_ack(scan_ack[1]),
     .pass_busy(pass_busy[1]),
@@ -807,7 +822,10 @@ module acq_top (
     .acc_bin(acc_bin),
     .scan_lane(scan_lane),
     .scan_read(scan_read),
+    .scan_write(scan_write),
     .scan_address(scan_address),
+    .store_bin(store_bin),
+    .store_busy(store_busy[2]),
     .epoch_ack(epoch_ack[2]),
     .scan_ack(scan_ack[2]),
     .pass_busy(pass_busy[2]),
@@ -949,7 +967,10 @@ module acq_top (
     .acc_bin(acc_bin),
     .scan_lane(scan_lane),
     .scan_read(scan_read),
+    .scan_write(scan_write),
     .scan_address(scan_address),
+    .store_bin(store_bin),
+    .store_busy(store_busy[3]),
     .epoch_ack(epoch_ack[3]),
     .scan_ack(scan_ack[3]),
     .pass_busy(pass_busy[3]),
@@ -1091,7 +1112,10 @@ module acq_top (
     .acc_bin(acc_bin),
     .scan_lane(scan_lane),
     .scan_read(scan_read),
+    .scan_write(scan_write),
     .scan_address(scan_address),
+    .store_bin(store_bin),
+    .store_busy(store_busy[4]),
     .epoch_ack(epoch_ack[4]),
     .scan_ack(scan_ack[4]),
     .pass_busy(pass_busy[4]),
@@ -1233,7 +1257,10 @@ module acq_top (
     .acc_bin(acc_bin),
     .scan_lane(scan_lane),
     .scan_read(scan_read),
+    .scan_write(scan_write),
     .scan_address(scan_address),
+    .store_bin(store_bin),
+    .store_busy(store_busy[5]),
     .epoch_ack(epoch_ack[5]),
     .scan_ack(scan_ack[5]),
     .pass_busy(pass_busy[5]),
@@ -1375,7 +1402,10 @@ module acq_top (
     .acc_bin(acc_bin),
     .scan_lane(scan_lane),
     .scan_read(scan_read),
+    .scan_write(scan_write),
     .scan_address(scan_address),
+    .store_bin(store_bin),
+    .store_busy(store_busy[6]),
     .epoch_ack(epoch_ack[6]),
     .scan_ack(scan_ack[6]),
     .pass_busy(pass_busy[6]),
@@ -1517,7 +1547,10 @@ module acq_top (
     .acc_bin(acc_bin),
     .scan_lane(scan_lane),
     .scan_read(scan_read),
+    .scan_write(scan_write),
     .scan_address(scan_address),
+    .store_bin(store_bin),
+    .store_busy(store_busy[7]),
     .epoch_ack(epoch_ack[7]),
     .scan_ack(scan_ack[7]),
     .pass_busy(pass_busy[7]),
