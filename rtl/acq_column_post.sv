@@ -64,7 +64,12 @@ module acq_column_post
   logic         ring_read_mine;
   logic [7:0]   ring_address_received;
   logic [1:0]   ring_part_received;
+  logic         ring_read_now;
+  logic         ring_deferred;
   logic         ring_read_done;
+  logic         ring_read_seen;
+  logic         ring_data_due;
+  logic [31:0]  ring_sample;
   logic [1:0]   ring_part_done;
   logic         ring_write;
   logic [7:0]   ring_write_address;
@@ -155,14 +160,12 @@ module acq_column_post
     .SLOTS(SLOTS)
   ) u_ring_writer (
     .clk(clk),
-    .rst_n(rst_n),
     .dump_valid(dump_valid),
     .dump_slot(dump_slot),
     .dump_phase(dump_phase),
     .dump_data(dump_data),
     .dump_sat(dump_sat),
     .base(base),
-    .port_taken(ring_read_mine),
     .beat_valid(beat_valid),
     .beat_slot(beat_slot),
     .beat_phase(beat_phase),
@@ -172,27 +175,43 @@ module acq_column_post
     .write_data(ring_write_data)
   );
 
+  // A pair of dump beats is written at once, and a transform read that meets
+  // it waits a cycle. Pairs and reads each come every second cycle, so the
+  // read always finds the port free then, and the address and part it needs
+  // are still held.
+  assign ring_read_now = (ring_read_mine && !ring_write) || ring_deferred;
+
   acq_ring_sram u_ring_sram (
     .clk(clk),
-    .enable(ring_write || ring_read_mine),
-    .write_enable(!ring_read_mine),
-    .address(ring_read_mine ? ring_address_received : ring_write_address),
+    .enable(ring_write || ring_read_now),
+    .write_enable(ring_write),
+    .address(ring_write ? ring_write_address : ring_address_received),
     .write_data(ring_write_data),
     .read_data(ring_read_data)
   );
 
-  // the read word is taken in the cycle after the read, before a held write can change it
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      ring_deferred <= 1'b0;
       ring_read_done <= 1'b0;
-    else
-      ring_read_done <= ring_read_mine;
+      ring_read_seen <= 1'b0;
+      ring_data_due <= 1'b0;
+    end else begin
+      ring_deferred <= ring_read_mine && ring_write;
+      ring_read_done <= ring_read_now;
+      ring_read_seen <= ring_read_mine;
+      ring_data_due <= ring_read_seen;
+    end
   end
 
+  // the part is taken in the cycle after the read, before a write can change
+  // the SRAM output, and leaves two cycles after the request whether the read waited or not
   always_ff @(posedge clk) begin
     ring_part_done <= ring_part_received;
     if (ring_read_done)
-      ring_data <= ring_read_data[32*ring_part_done +: 32];
+      ring_sample <= ring_read_data[32*ring_part_done +: 32];
+    if (ring_data_due)
+      ring_data <= ring_read_done ? ring_read_data[32*ring_part_done +: 32] : ring_sample;
   end
 
   // accumulation SRAM, for the pass's read-modify-writes or the peak scan's reads
@@ -348,8 +367,10 @@ module acq_column_post
   // the back end takes every epoch before the lane completes the next one
   request_taken_in_time: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(epoch_complete && epoch_tag && epoch_request));
-  ring_port_one_user: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !(ring_read_mine && ring_read_done));
+  ring_reads_apart: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(ring_read_mine && ring_read_seen));
+  ring_deferred_read_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(ring_deferred && (ring_write || ring_read_mine)));
   acc_port_one_user: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(acc_mine && scan_mine));
   write_at_spare_bin: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(acc_write_now && extracting) || extract_bin == 3'(SPARE_BIN - 1));

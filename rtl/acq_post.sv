@@ -46,8 +46,9 @@ module acq_post
 );
 
   // cycles from a read leaving the back end to its data in the back end's
-  // input register: column entry, SRAM, column output and back-end input
-  localparam int RING_LATENCY = 4;
+  // input register: column entry, SRAM, column output and back-end input,
+  // and for the ring one cycle more, in which a read may wait for a dump write
+  localparam int RING_LATENCY = 5;
   localparam int ACC_LATENCY = 4;
 
   // the magnitude takes three cycles, and the accumulator reads a cycle ahead of its read register

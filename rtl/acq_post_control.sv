@@ -53,12 +53,7 @@ module acq_post_control (
   localparam int READ_LATENCY = 4;
 
   logic [7:0]       request_seen;
-  logic [7:0][3:0]  base_seen;
-  logic [7:0]       mode_seen;
   logic [7:0]       scan_seen;
-  logic [7:0]       no_data_seen;
-  logic [7:0]       error_seen;
-  logic [7:0]       saturation_seen;
   logic [7:0]       take_part_seen;
   logic [7:0]       epoch_served;
   logic [7:0]       scan_served;
@@ -87,7 +82,6 @@ module acq_post_control (
   logic             read_command;
   logic [3:0]       read_count;
   logic             word_due;
-  logic [31:0]      word_power;
   logic [2:0]       word_lane;
   logic             word_no_data;
 
@@ -104,14 +98,8 @@ module acq_post_control (
     end
   end
 
-  always_ff @(posedge clk) begin
-    base_seen <= epoch_base;
-    mode_seen <= epoch_write_mode;
-    no_data_seen <= scan_no_data;
-    error_seen <= lane_list_error;
-    saturation_seen <= lane_list_saturation;
-  end
-
+  // The fields that come with a request are held in the column while the
+  // request is open, so they are read there without a register of their own.
   // A request is served once and stays marked until the column has dropped
   // it, which its acknowledge does within four cycles.
   assign epoch_pending = request_seen & ~epoch_served;
@@ -173,8 +161,8 @@ module acq_post_control (
   always_ff @(posedge clk) begin
     if (start_pass) begin
       pass_lane <= next_pass_lane;
-      fft_base <= base_seen[next_pass_lane];
-      write_mode <= mode_seen[next_pass_lane];
+      fft_base <= epoch_base[next_pass_lane];
+      write_mode <= epoch_write_mode[next_pass_lane];
     end
   end
 
@@ -183,8 +171,11 @@ module acq_post_control (
       lane_total[pass_lane] <= accumulator_total;
   end
 
+  // the peak finder takes its lane's total with its start, a cycle after the scan lane is set
+  assign peak_total = lane_total[scan_lane];
+
   // peak scans, and lists without data, which need no scan
-  assign no_data_now = scan_pending != 8'd0 && no_data_seen[next_scan_lane];
+  assign no_data_now = scan_pending != 8'd0 && scan_no_data[next_scan_lane];
   assign take_scan = scan_pending != 8'd0 && (no_data_now || !scan_active);
 
   always_ff @(posedge clk) begin
@@ -211,7 +202,6 @@ module acq_post_control (
   always_ff @(posedge clk) begin
     if (take_scan && !no_data_now) begin
       scan_lane <= next_scan_lane;
-      peak_total <= lane_total[next_scan_lane];
     end else if (list_request) begin
       scan_lane <= list_lane;
     end
@@ -329,21 +319,20 @@ module acq_post_control (
   end
 
   always_ff @(posedge clk) begin
-    if (reading)
-      word_power <= scan_data;
-  end
-
-  always_ff @(posedge clk) begin
     if (!rst_n)
       list_word_valid <= 1'b0;
     else
       list_word_valid <= word_due;
   end
 
+  // the power of a rank comes a cycle before its code phase and bin, and
+  // waits in the word's low bits
   always_ff @(posedge clk) begin
     if (word_due)
-      list_word <= {word_no_data, error_seen[word_lane], saturation_seen[word_lane],
-                    word_no_data ? 43'd0 : {scan_data[10:0], word_power}};
+      list_word[45:32] <= {word_no_data, lane_list_error[word_lane], lane_list_saturation[word_lane],
+                           word_no_data ? 11'd0 : scan_data[10:0]};
+    if (word_due ? word_no_data : reading)
+      list_word[31:0] <= word_due ? 32'd0 : scan_data;
   end
 
   assign busy = pass_active || tail_count != 4'd0 || scan_active || storing || reading || list_valid != 8'd0

@@ -76,6 +76,7 @@ module acq_register_file
   logic        forward_write;
   logic        enable_write;
   logic        execute_write;
+  logic        global_write;
   logic        finish;
   logic [1:0]  wait_count;
 
@@ -330,21 +331,19 @@ module acq_register_file
   end
 
   // global registers
+  // a reset goes through each register's write enable, so that synthesis
+  // gates the register's clock rather than holding it with a mux
+  assign global_write = execute_write && global_access;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      epochs <= 9'd1;
-      window <= WINDOW_WIDTH'(WINDOW_RESET);
-      dump_shift <= SHIFT_WIDTH'(DUMP_SHIFT_RESET);
-      mag_shift <= 6'd6;
-    end else if (execute_write && global_access) begin
-      case (word)
-        WORD_EPOCHS: epochs <= epochs_value;
-        WORD_WINDOW: window <= window_value;
-        WORD_DUMP_SHIFT: dump_shift <= dump_shift_value;
-        WORD_MAG_SHIFT: mag_shift <= mag_shift_value;
-        default: ;
-      endcase
-    end
+    if (!rst_n || (global_write && word == WORD_EPOCHS))
+      epochs <= rst_n ? epochs_value : 9'd1;
+    if (!rst_n || (global_write && word == WORD_WINDOW))
+      window <= rst_n ? window_value : WINDOW_WIDTH'(WINDOW_RESET);
+    if (!rst_n || (global_write && word == WORD_DUMP_SHIFT))
+      dump_shift <= rst_n ? dump_shift_value : SHIFT_WIDTH'(DUMP_SHIFT_RESET);
+    if (!rst_n || (global_write && word == WORD_MAG_SHIFT))
+      mag_shift <= rst_n ? mag_shift_value : 6'd6;
   end
 
   // lane enables, where a write wins over the end-of-survey clearing

@@ -112,8 +112,8 @@ def main():
         folder = out / f"fft_{seed}"
         folder.mkdir(exist_ok=True)
         fft_case(folder, seed, extreme)
-        for base in (0, 4, 8, 11):
-            passed, lines = run("tb_fft", out, folder, f"+base={base}")
+        for pattern, base in enumerate((0, 4, 8, 11)):
+            passed, lines = run("tb_fft", out, folder, f"+base={base}", f"+pattern={pattern}")
             print(f"fft seed {seed}: " + " ".join(lines[-2:]))
             failures += not passed
 

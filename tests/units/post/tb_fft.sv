@@ -28,36 +28,66 @@ module tb_fft;
   int           last_read = -2;
   int           early_count = 0;
   int           early_first = -1;
+  int           pattern;
   int           valid_first = -1;
 
   logic         column_read;
   logic [7:0]   column_address;
   logic [1:0]   column_part;
-  logic         sram_done;
-  logic [1:0]   sram_part;
+  logic         write;
+  logic         write_before = 1'b0;
+  logic         read_now;
+  logic         deferred = 1'b0;
+  logic         read_done = 1'b0;
+  logic         read_seen = 1'b0;
+  logic         data_due = 1'b0;
+  logic [1:0]   part_done;
   logic [127:0] sram_data;
+  logic [31:0]  sample;
   logic [31:0]  column_data;
 
   always #1 clk = ~clk;
 
   acq_fft #(
     .SLOTS(SLOTS),
-    .READ_LATENCY(4),
+    .READ_LATENCY(5),
     .LEAD(3)
   ) dut (.*);
 
-  // column entry register, SRAM, column output register and back-end input register;
-  // the SRAM output is garbage unless the cycle before was a read
+  // a dump write stands in every second cycle at most, on one parity or
+  // another, or at random
+  always_comb begin
+    unique case (pattern)
+      0: write = 1'b0;
+      1: write = cycle[0];
+      2: write = !cycle[0];
+      default: write = !write_before && ($urandom % 100) < 45;
+    endcase
+  end
+
+  // the column's ring port: entry register, SRAM, a read that waits for a
+  // write, the part taken after the read and sent two cycles after the request
+  assign read_now = (column_read && !write) || deferred;
+
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
+    write_before <= write;
     column_read <= read_valid;
     column_address <= read_address;
     column_part <= read_part;
-    sram_done <= column_read;
-    sram_part <= column_part;
-    sram_data <= column_read ? ring[column_address] : {$urandom, $urandom, $urandom, $urandom};
-    if (sram_done)
-      column_data <= sram_data[32*sram_part +: 32];
+    deferred <= column_read && write;
+    read_done <= read_now;
+    read_seen <= column_read;
+    data_due <= read_seen;
+    part_done <= column_part;
+    if (read_now)
+      sram_data <= ring[column_address];
+    else if (write)
+      sram_data <= {$urandom, $urandom, $urandom, $urandom};
+    if (read_done)
+      sample <= sram_data[32*part_done +: 32];
+    if (data_due)
+      column_data <= read_done ? sram_data[32*part_done +: 32] : sample;
     read_data <= column_data;
     if (read_valid) begin
       if (first_read < 0)
@@ -92,6 +122,8 @@ module tb_fft;
     int slot_base;
     if (!$value$plusargs("base=%d", slot_base))
       slot_base = 0;
+    if (!$value$plusargs("pattern=%d", pattern))
+      pattern = 0;
     base = 4'(slot_base);
     $readmemh("ring.hex", slots);
     for (int slot = 0; slot < 8; slot++)
@@ -107,7 +139,7 @@ module tb_fft;
     repeat (1400) @(posedge clk);
     if (busy || count != 1280 || early_count != 1280 || valid_first - early_first != 3)
       errors++;
-    $display("base %0d: %0d items, %0d cycles from the first read to the last output", slot_base, count,
+    $display("base %0d pattern %0d: %0d items, %0d cycles from the first read to the last output", slot_base, pattern, count,
              last_output - first_read + 1);
     if (errors == 0)
       $display("PASS");
