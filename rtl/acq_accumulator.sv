@@ -14,11 +14,11 @@ module acq_accumulator
   output logic [7:0]   command_address,
   output logic [31:0]  bin_out,
   output logic         busy,
-  output logic         done,
-  output logic [42:0]  total
+  output logic         done
 );
 
   localparam int WORDS = 4 * CODE_PHASES;
+  localparam logic [7:0] TOTAL_ADDRESS = 8'd254;
 
   logic [2:0]  read_bin;
   logic [7:0]  read_word;
@@ -34,6 +34,10 @@ module acq_accumulator
   logic [31:0] updated;
 
   logic        last_write;
+  logic [42:0] total;
+  logic        last_write_seen;
+  logic        sending;
+  logic        total_write;
 
   // reads run ahead of the bins by the column round trip, so that bin 0 of a
   // word is back from the column in the cycle in which its power arrives;
@@ -78,9 +82,27 @@ module acq_accumulator
   assign sum = 33'(base) + 33'(in_power);
   assign updated = sum[32] ? 32'hffff_ffff : sum[31:0];
 
+  // after the pass, the total of the lane's bins follows its last word as
+  // two more bins and is written to word 254
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_write_seen <= 1'b0;
+      sending <= 1'b0;
+    end else begin
+      last_write_seen <= last_write;
+      sending <= last_write_seen;
+    end
+  end
+
+  assign total_write = sending;
+
   always_ff @(posedge clk) begin
     if (adding)
       bin_out <= updated;
+    else if (last_write_seen)
+      bin_out <= total[31:0];
+    else if (sending)
+      bin_out <= {21'd0, total[42:32]};
   end
 
   // a word's write leaves with its eighth bin, and the column has shifted
@@ -90,19 +112,21 @@ module acq_accumulator
       command_valid <= 1'b0;
       command_write <= 1'b0;
     end else begin
-      command_valid <= read_now || add_last_bin;
-      command_write <= add_last_bin;
+      command_valid <= read_now || add_last_bin || total_write;
+      command_write <= add_last_bin || total_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (add_last_bin)
+    if (total_write)
+      command_address <= TOTAL_ADDRESS;
+    else if (add_last_bin)
       command_address <= add_address;
     else if (read_now)
       command_address <= read_word ^ 8'd1;
   end
 
-  // sum of the written bins, which after the last epoch of a survey is the lane's total
+  // sum of the written bins, which after the last epoch of a survey is the lane's total T
   always_ff @(posedge clk) begin
     if (start)
       total <= 43'd0;
@@ -117,10 +141,10 @@ module acq_accumulator
       busy <= 1'b0;
       done <= 1'b0;
     end else begin
-      done <= last_write;
+      done <= total_write;
       if (start)
         busy <= 1'b1;
-      else if (last_write)
+      else if (total_write)
         busy <= 1'b0;
     end
   end

@@ -403,7 +403,7 @@ module acq_column_post
   always_ff @(posedge clk) begin
     if (!rst_n || begin_strobe || (acc_write_now && acc_address_received == 8'(WORDS - 2)))
       epochs_done <= !rst_n || begin_strobe ? 9'd0 : epochs_done + 9'd1;
-    if (!rst_n || acc_write_now)
+    if (!rst_n || (acc_write_now && acc_address_received < 8'(WORDS)))
       progress <= !rst_n ? 32'd0 : progress + 32'd8;
   end
 

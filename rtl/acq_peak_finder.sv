@@ -6,7 +6,6 @@ module acq_peak_finder
   input  logic         clk,
   input  logic         rst_n,
   input  logic         start,
-  input  logic [42:0]  start_total,
   output logic         busy,
   output logic         done,
   output logic         read_valid,
@@ -28,9 +27,13 @@ module acq_peak_finder
 
   typedef enum logic [1:0] {
     IDLE,
+    LOAD,
     DIVIDE,
     RANK
   } state_t;
+
+  // the pass left the lane's total T in bins 6 and 7 of word 254
+  localparam logic [7:0] TOTAL_ADDRESS = 8'd254;
 
   state_t                        state;
   logic [TOTAL_WIDTH-1:0]        total;
@@ -40,6 +43,8 @@ module acq_peak_finder
   logic [5:0]                    divide_count;
   logic                          remainder_zero;
   logic                          divide_last;
+  logic [3:0]                    load_count;
+  logic                          load_last;
 
   logic                          reading;
   logic [2:0]                    read_bin;
@@ -70,7 +75,9 @@ module acq_peak_finder
   logic                          clearing;
   logic                          inserting;
 
-  // 2T is divided by N first, then one pass ranks the bins as they arrive
+  // T is read first, 2T is divided by N, then one pass ranks the bins as they arrive
+  assign load_last = state == LOAD && load_count == 4'(READ_LATENCY + 7);
+
   assign divide_last = state == DIVIDE && divide_count == 6'(DIVIDE_STEPS - 1);
 
   always_ff @(posedge clk) begin
@@ -82,6 +89,10 @@ module acq_peak_finder
       unique case (state)
         IDLE: begin
           if (start)
+            state <= LOAD;
+        end
+        LOAD: begin
+          if (load_last)
             state <= DIVIDE;
         end
         DIVIDE: begin
@@ -105,10 +116,21 @@ module acq_peak_finder
   assign quotient_bit = remainder_shifted >= REMAINDER_WIDTH'(BINS);
 
   always_ff @(posedge clk) begin
+    if (start)
+      load_count <= 4'd0;
+    else if (state == LOAD)
+      load_count <= load_count + 4'd1;
+  end
+
+  always_ff @(posedge clk) begin
     if (start) begin
-      total <= TOTAL_WIDTH'(start_total);
       remainder <= '0;
       divide_count <= 6'd0;
+    end else if (state == LOAD) begin
+      if (load_count == 4'(READ_LATENCY + 6))
+        total[31:0] <= bin_data;
+      if (load_last)
+        total[TOTAL_WIDTH-1:32] <= bin_data[TOTAL_WIDTH-33:0];
     end else if (state == DIVIDE) begin
       total <= {total[TOTAL_WIDTH-2:0], quotient_bit};
       remainder <= quotient_bit ? remainder_shifted - REMAINDER_WIDTH'(BINS) : remainder_shifted;
@@ -144,11 +166,13 @@ module acq_peak_finder
     if (!rst_n)
       read_valid <= 1'b0;
     else
-      read_valid <= reading && read_bin == 3'd0;
+      read_valid <= start || (reading && read_bin == 3'd0);
   end
 
   always_ff @(posedge clk) begin
-    if (reading && read_bin == 3'd0)
+    if (start)
+      read_address <= TOTAL_ADDRESS;
+    else if (reading && read_bin == 3'd0)
       read_address <= read_word ^ 8'd2;
   end
 

@@ -77,9 +77,7 @@ module acq_post
 
   logic               accumulator_busy;
   logic               accumulator_done;
-  logic [42:0]        accumulator_total;
   logic               peak_start;
-  logic [42:0]        peak_total;
   logic               peak_busy;
   logic               peak_done;
   logic [23:0]        peak_phase;
@@ -102,7 +100,6 @@ module acq_post
     .fft_busy(fft_busy),
     .accumulator_busy(accumulator_busy),
     .accumulator_done(accumulator_done),
-    .accumulator_total(accumulator_total),
     .peak_busy(peak_busy),
     .peak_done(peak_done),
     .peak_phase(peak_phase),
@@ -116,7 +113,6 @@ module acq_post
     .write_mode(write_mode),
     .pass_lane(pass_lane),
     .peak_start(peak_start),
-    .peak_total(peak_total),
     .scan_lane(scan_lane),
     .scan_read(scan_read),
     .scan_write(scan_write),
@@ -208,8 +204,7 @@ module acq_post
     .command_address(acc_address),
     .bin_out(acc_bin),
     .busy(accumulator_busy),
-    .done(accumulator_done),
-    .total(accumulator_total)
+    .done(accumulator_done)
   );
 
   acq_peak_finder #(
@@ -218,7 +213,6 @@ module acq_post
     .clk(clk),
     .rst_n(rst_n),
     .start(peak_start),
-    .start_total(peak_total),
     .busy(peak_busy),
     .done(peak_done),
     .read_valid(peak_read),

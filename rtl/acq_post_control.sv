@@ -14,7 +14,6 @@ module acq_post_control (
   input  logic             fft_busy,
   input  logic             accumulator_busy,
   input  logic             accumulator_done,
-  input  logic [42:0]      accumulator_total,
   input  logic             peak_busy,
   input  logic             peak_done,
   input  logic [23:0]      peak_phase,
@@ -29,7 +28,6 @@ module acq_post_control (
   output logic             write_mode,
   output logic [2:0]       pass_lane,
   output logic             peak_start,
-  output logic [42:0]      peak_total,
   output logic [2:0]       scan_lane,
   output logic             scan_read,
   output logic             scan_write,
@@ -71,7 +69,6 @@ module acq_post_control (
   logic             take_scan;
   logic             no_data_now;
 
-  logic [42:0]      lane_total [8];
   logic [7:0]       list_valid;
   logic [7:0]       list_no_data;
   logic             storing;
@@ -166,13 +163,6 @@ module acq_post_control (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accumulator_done)
-      lane_total[pass_lane] <= accumulator_total;
-  end
-
-  // the peak finder takes its lane's total with its start, a cycle after the scan lane is set
-  assign peak_total = lane_total[scan_lane];
 
   // peak scans, and lists without data, which need no scan
   assign no_data_now = scan_pending != 8'd0 && scan_no_data[next_scan_lane];

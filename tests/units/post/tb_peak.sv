@@ -83,7 +83,6 @@ module tb_peak;
     .clk(clk),
     .rst_n(rst_n),
     .start(start),
-    .start_total(start_total),
     .busy(busy),
     .done(done),
     .read_valid(read_valid),
@@ -101,6 +100,8 @@ module tb_peak;
     for (int word = 0; word < 160; word++)
       for (int bin = 0; bin < 8; bin++)
         start_total += 43'(u_column.u_accumulation_sram.u_macro.memory[word][32*bin +: 32]);
+    // the total as a pass leaves it, in bins 6 and 7 of word 254
+    u_column.u_accumulation_sram.u_macro.memory[254] = {21'd0, start_total[42:32], start_total[31:0], 192'd0};
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
     @(negedge clk);
