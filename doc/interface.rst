@@ -499,7 +499,7 @@ Where requests meet
    * - Requests
      - Outcome
    * - ring SRAM write by the ring writer and read by the FFT in the same cycle
-     - the read goes first and the write is made in the next cycle. The FFT reads a lane's ring every second cycle and pairs of dump beats come every second cycle, so that cycle is always free
+     - the write goes first and the read is made in the next cycle. The FFT reads a lane's ring every second cycle and pairs of dump beats come every second cycle, so that cycle is always free, and the read's data reaches the back end at the same time either way
    * - a dump of a lane's next epoch and the back end's reads of its last complete epoch
      - they never meet in normal operation. The next epoch's dumps 0 to 3 go to the four slots that the last epoch left free, and its dump 4 overwrites the last epoch's dump 0 five windows after the strobe, after the back end has finished every lane (see the specification's minimum window)
    * - an early strobe while the back end processes the lane's last complete epoch
@@ -507,7 +507,9 @@ Where requests meet
    * - epoch requests of several lanes
      - the back end takes the lowest pending lane first, one lane at a time. A lane's request stays open until the back end takes it, and a lane never has a second request open in normal operation
    * - accumulation read-modify-write and the peak scan
-     - the scan of a lane starts only after that lane's last pass of the survey has written its last word, so they never meet on one SRAM. The scan of one lane may run beside the pass of another
+     - the scan of a lane starts only after that lane's last pass of the survey has written its last word and its total, so they never meet on one SRAM. The scan of one lane may run beside the pass of another
+   * - a write of the pass and the bins being read out of the next word
+     - the write returns the old word of its own address on the SRAM output, so the column sends the bin due in the next cycle from a register and reads the word again, and the bins go out one a cycle without a gap
    * - a lane's list and the lane leaving the survey
      - a list is dropped when the lane no longer takes part, so a lane that becomes uncalibrated after asking for its list sends no words
    * - result FIFO push and pop in one cycle

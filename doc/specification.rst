@@ -29,7 +29,7 @@ Levels and sizes
 
 The partition is hardened once and placed eight times. The sizing parameter ``CODE_PHASES`` sits in ``acq_pkg``. It must be even and between 40 and 64, because a lane yields ``32 x CODE_PHASES`` bins per epoch and the throughput goal is 1,280 bins. It is set to 40, the smallest value that meets the goal.
 
-The plan estimated 25,000 instances for the partition and 16,000 for the top's own logic. The first synthesis at 40 code phases gave about 55,600 cells for the partition, of which 45,800 are the 80 taps, and about 143,700 for the top's own logic, of which 122,700 are the eight back ends. The planned sizes are corrected to these figures. The counts by unit are kept in ``runs/sizing.rst``.
+The plan estimated 25,000 instances for the partition and 16,000 for the top's own logic. The first synthesis at 40 code phases gave about 55,600 cells for the partition, of which 45,800 are the 80 taps, and about 143,700 for the top's own logic, of which 122,700 were eight back ends. With one shared back end the top's own logic is about 47,460 cells: 17,000 in the columns' shares of the back end, 7,000 in the columns, 16,800 in the shared back end, 4,100 in the result FIFO and 2,500 in the rest. The planned sizes are corrected to these figures. The counts by unit are kept in ``runs/sizing.rst``.
 
 Main sizes
 ----------
@@ -42,7 +42,7 @@ Main sizes
      - Derivation
    * - samples per window W
      - 2,500 to 125,000, reset 125,000
-     - 125 us at 1 GHz. The lower limit gives the shared back end five windows to read eight lanes' rings (10,520 cycles at 40 code phases), see below.
+     - 125 us at 1 GHz. The lower limit gives the shared back end five windows to read eight lanes' rings (10,528 cycles at 40 code phases), see below.
    * - accumulator width
      - 25 bits signed
      - 125,000 x 127 = 15,875,000, below 2^24 = 16,777,216
@@ -56,8 +56,8 @@ Main sizes
      - ``12 x CODE_PHASES / 2`` = 240 of 256 words of 128 bits
      - two beats a word, 12 slots of ``CODE_PHASES / 2`` words, eight slots an epoch
    * - accumulation SRAM
-     - ``4 x CODE_PHASES`` = 160 of 256 words of 256 bits
-     - eight 32-bit bins a word, 32 bins a code phase
+     - ``4 x CODE_PHASES`` = 160 of 256 words of 256 bits, and words 254 and 255
+     - eight 32-bit bins a word, 32 bins a code phase, the lane's total in word 254 and its list in word 255
    * - FFT output
      - 20 bits signed per component
      - 8 x 32,768 x (cos + sin) <= 370,728 < 2^19
@@ -68,17 +68,17 @@ Main sizes
      - 43 bits
      - 1,280 bins of 32 bits (2,048 bins at 64 code phases)
    * - back-end time per lane and epoch
-     - ``32 x CODE_PHASES + 35`` cycles
-     - one bin a cycle, so 1,315 cycles at 40 code phases and 10,520 cycles for eight lanes
+     - ``32 x CODE_PHASES + 36`` cycles
+     - one bin a cycle, so 1,316 cycles at 40 code phases and 10,528 cycles for eight lanes
 
 Minimum window
 --------------
 
 The ring of each lane holds S slots of ``CODE_PHASES / 2`` words, with S the smaller of 12 and ``floor(512 / CODE_PHASES)``. Dump d of the lane's ring epoch e is written to slot ``(8e + d) mod S``, so the first dump that overwrites a slot of the last complete epoch is dump ``S - 8`` of the next one. That dump ends ``S - 7`` windows after the strobe that ended the epoch, and the back end must have read all eight lanes' rings by then::
 
-   (S - 7) x W >= 8 x (32 x CODE_PHASES + 35) + 50
+   (S - 7) x W >= 8 x (32 x CODE_PHASES + 36) + 50
 
-where 50 cycles cover the request's way to the back end with some margin. The minimum window is therefore the larger of 2,500 and ``(8 x (32 x CODE_PHASES + 35) + 50) / (S - 7)``.
+where 50 cycles cover the request's way to the back end with some margin. The minimum window is therefore the larger of 2,500 and ``(8 x (32 x CODE_PHASES + 36) + 50) / (S - 7)``.
 
 .. list-table::
    :header-rows: 1
@@ -88,19 +88,19 @@ where 50 cycles cover the request's way to the back end with some margin. The mi
      - Minimum window
    * - 40 and 42
      - 12
-     - 2,500 (2,114 and 2,217 from the ring)
+     - 2,500 (2,116 and 2,218 from the ring)
    * - 44 and 46
      - 11
-     - 2,899 and 3,027
+     - 2,901 and 3,029
    * - 48 and 50
      - 10
-     - 4,206 and 4,377
+     - 4,209 and 4,380
    * - 52 to 56
      - 9
-     - 6,821 to 7,333
+     - 6,825 to 7,337
    * - 58 to 64
      - 8
-     - 15,178 to 16,714
+     - 15,186 to 16,722
 
 Above 42 code phases the window register's lower limit of 2,500 no longer protects the ring, and from 58 code phases on only eight slots fit, so the window or the engine must change with the size. The RTL derives S from ``CODE_PHASES``.
 
@@ -286,13 +286,13 @@ One back end, ``u_post``, serves all eight lanes. It holds the FFT, the magnitud
 
 The ring writer packs the dump beats of code phases 2m and 2m + 1 into one 128-bit word, the even phase in the low half. Dump d of the lane's ring epoch e goes to slot ``(8e + d) mod 12`` at ring address ``slot x CODE_PHASES / 2 + m``. The ring epoch advances only when an epoch's eighth dump has been written, so the slots of an epoch that an early strobe abandoned are used again by the next epoch, and a new epoch reaches the slots of the last complete epoch only with its dump 4, five windows after its strobe.
 
-After the eighth dump of an epoch that belongs to a survey, the column raises a request that carries the epoch's first slot and whether it is the lane's first complete epoch of the survey. The back end takes one lane at a time, the lowest pending lane first. For that lane the FFT reads each code-phase pair's eight words and streams the four 16-point transforms of the pair (code phase 2m carrier A, 2m carrier B, 2m + 1 carrier A, 2m + 1 carrier B), one bin a cycle, so a lane takes ``32 x CODE_PHASES + 35`` cycles. All lanes dump in the same cycles, so the eighth lane is finished 10,520 cycles after the eighth dump at 40 code phases, within the five windows that the ring allows at the shortest window.
+After the eighth dump of an epoch that belongs to a survey, the column raises a request that carries the epoch's first slot and whether it is the lane's first complete epoch of the survey. The back end takes one lane at a time, the lowest pending lane first. For that lane the FFT reads each code-phase pair's eight words and streams the four 16-point transforms of the pair (code phase 2m carrier A, 2m carrier B, 2m + 1 carrier A, 2m + 1 carrier B), one bin a cycle, so a lane takes ``32 x CODE_PHASES + 36`` cycles. All lanes dump in the same cycles, so the eighth lane is finished 10,528 cycles after the eighth dump at 40 code phases, within the five windows that the ring allows at the shortest window.
 
-The accumulation SRAM holds code phase p's Doppler bins 8q to 8q + 7 in word ``4p + q``, bin ``8q + r`` in bits ``[32r + 31:32r]``. Each word is read, its eight bins arrive in eight cycles, and it is written back with their sums, two SRAM cycles out of eight. The back end also sums the written bins, which after the lane's last epoch of a survey gives the total T of its bins. Every write counts eight bins in the lane's progress counter, and the write of the epoch's last word counts the epoch in ``EPOCHS_DONE``.
+The accumulation SRAM holds code phase p's Doppler bins 8q to 8q + 7 in word ``4p + q``, bin ``8q + r`` in bits ``[32r + 31:32r]``. Each word is read, its eight bins arrive in eight cycles, and it is written back with their sums, two SRAM cycles out of eight. The back end also sums the written bins and writes the sum to bits ``[234:192]`` of word 254 after the pass, so that after the lane's last epoch of a survey word 254 holds the total T of its bins. Every write of a bin word counts eight bins in the lane's progress counter, and the write of the epoch's last word counts the epoch in ``EPOCHS_DONE``.
 
-The back end is up to 380 um from a column, so every signal between them is registered in the column and again at the back end. The ring port returns the 32 bits of the transform asked for, and the accumulation port keeps the word it read and returns one bin a cycle, because a write returns the old word of its own address on the SRAM's read port. Updated bins go to the column one a cycle, and the column shifts them into the word it writes. A ring read reaches the back end four cycles after it leaves, and an accumulation read five, and the reads are issued that far ahead of their use. The FFT reads the ring every second cycle. A dump write that meets a read in the same cycle is written in the next cycle, which is always free.
+The back end is up to 380 um from a column, so the data between them is registered in the column and again at the back end. The ring port returns the 32 bits of the transform asked for, and the accumulation port returns the word it read one bin a cycle. A write returns the old word of its own address on the SRAM's read port, so during a pass the column keeps the bin that is due in the cycle after each write and reads the word again for the bins after it. Updated bins go to the column one a cycle, and the column shifts them into the word it writes. An accumulation read reaches the back end four cycles after it leaves, and a ring read five, and the reads are issued that far ahead of their use. The FFT reads the ring every second cycle, and pairs of dump beats are written every second cycle. A read that meets a dump write waits one cycle, which is always free, and the column sends its data at the same time whether it waited or not.
 
-After the last epoch of a survey, and once the lane's last dump has been processed, the column asks for its list. The peak finder divides 2T by the number of bins, then reads the lane's accumulation SRAM once and keeps the four best candidates, one bin a cycle. It uses its own read port, so it can rank one lane while the FFT works on another, and the lists of a survey are ready about 1,400 cycles after the last lane's pass. A lane that completed no epoch in the survey gets a list of four words with the no-data flag, without a scan. The back end keeps each lane's list until the merger takes it or the lane leaves the survey.
+After the last epoch of a survey, and once the lane's last dump has been processed, the column asks for its list. The peak finder reads T from word 254, divides 2T by the number of bins, then reads the lane's bins once and keeps the four best candidates, one bin a cycle. It uses a port of its own, so it can rank one lane while the FFT works on another, and the lists of a survey are ready about 1,500 cycles after the last lane's pass. The list is written to word 255 of the lane's accumulation SRAM, rank r's power in bits ``[64r + 31:64r]`` and its code phase and Doppler bin in bits ``[64r + 42:64r + 32]``. A lane that completed no epoch in the survey gets a list of four words with the no-data flag, without a scan. A list counts as held until the merger takes it or the lane leaves the survey. The merger reads a lane's list with one read of word 255 and receives its four words in eight cycles.
 
 SRAM clock pins of each column are clocked about 60 ps ahead of the column's port registers, because the fakeram inputs need about 50 ps of hold.
 
@@ -443,4 +443,4 @@ The static IR-drop limit of 3% is shared as 2.0% inside the partition and 1.0% i
 RTL freeze
 ==========
 
-The RTL of both levels is frozen at commit ``27f2475``, with 100% of lines and branches reached by the bench runs together (one listed exclusion, an unreachable default in the lane configuration decoder). From this commit on, an RTL change needs a reason from a report, a review or a failing test, and CI runs the coverage check. Open items that call for RTL changes are the top's cell count (design review R18) and the lane's alignment after a buffer restart (R16).
+The RTL of both levels is frozen at commit ``27f2475``, with 100% of lines and branches reached by the bench runs together (one listed exclusion, an unreachable default in the lane configuration decoder). From this commit on, an RTL change needs a reason from a report, a review or a failing test, and CI runs the coverage check. The shared back end (design review R18 and R23) and the core count with the uncalibrated lanes (R20 to R22) are such changes, and the lane's alignment after a buffer restart (R16) is open.

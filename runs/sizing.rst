@@ -96,4 +96,95 @@ Top
      - **143,714**
      -
 
-The back end is 15,300 cells per lane. It streams one bin a cycle, which the 2,500-cycle minimum window of the plan forces, because the next epoch's first dump overwrites the ring one window after the strobe. The plan counted about 16,000 cells for the whole top, and the locked ``cells = 32000`` allows 48,000 at synthesis. The top is three times over that bar. This is recorded as finding R18 in the design review and listed in ``signoff/pending`` under ``acq_top:size``. A leaner per-lane datapath can save perhaps half of the back end, which is still not enough. Meeting the bar needs back ends shared between lanes, which in turn needs either a ring that holds more than one epoch or a longer minimum window. That is an architecture change and has not been designed.
+The back end was 15,300 cells per lane. It streamed one bin a cycle, which the 2,500-cycle minimum window of the plan forced, because the next epoch's first dump overwrote the ring one window after the strobe. The plan counted about 16,000 cells for the whole top, and the locked ``cells = 32000`` allows 48,000 at synthesis, so the top was three times over that bar (design review R18).
+
+Shared back end
+===============
+
+The revised plan gives the eight lanes one back end, ``u_post``, and a ring of 12 slots, so that the back end has five windows to serve all lanes. Each column keeps its ring writer, its two SRAMs and their port logic in ``u_post0`` to ``u_post7``. The counts below come from ``make top-synth`` on the same flow and the RTL of the commit that adds this section. Each row sums every instance of the module, and the rows count the 36 tie cells as well, which the total leaves out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Per lane
+   * - column shares (8): SRAM ports, write word, survey state, counters
+     - 14,758
+     - 1,845
+   * - ring writers (8)
+     - 2,256
+     - 282
+   * - lane columns (8): setting copies, epoch, count and reset stages, read mux, gate enables
+     - 7,052
+     - 882
+   * - FFT butterfly stages
+     - 2,835
+     -
+   * - FFT first-stage twiddle
+     - 2,131
+     -
+   * - FFT octant twiddle
+     - 1,527
+     -
+   * - FFT control
+     - 275
+     -
+   * - magnitude
+     - 3,578
+     -
+   * - peak finder
+     - 2,578
+     -
+   * - accumulator
+     - 892
+     -
+   * - back-end column selects and input registers
+     - 1,744
+     -
+   * - back-end scheduler and list reads
+     - 1,244
+     -
+   * - result FIFO
+     - 4,102
+     -
+   * - register file
+     - 1,476
+     -
+   * - result merger
+     - 305
+     -
+   * - APB slave, survey control, epoch distribution and core count, clock muxes, gates, synchronizers and top
+     - 742
+     -
+   * - **acq_top, own cells without tie cells**
+     - **47,459**
+     -
+
+The top is below the bar of 48,000 by 541 cells, against 143,714 with eight back ends. The plan's estimate of about 40,000 is not reached. The columns' shares of the back end take most of the difference, because every column registers the SRAM data at its end of the crossing: the word it writes alone is 256 flops a column, and each of the library's flops needs an inverter where its output leaves a module or feeds another flop. Synthesis maps only the inverting scan flop DFFHQN, so about 11,000 of the top's cells are inverters.
+
+The first synthesis of the shared back end gave about 61,400 cells. The steps below brought it to the figure above, each checked by the bench. Their figures count the tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells after
+   * - first synthesis: 256-bit read and write registers in each column, eight lists and totals in flops
+     - 61,397
+   * - bins sent straight from the SRAM output with one spare bin, lists loaded without clearing, one-hot column selects
+     - 59,068
+   * - write word shifted straight from the back end with every second slot inverted, ring writer without a second entry register
+     - 54,123
+   * - lane setting copies, counters and peak entries with the reset through their load enable
+     - 51,440
+   * - setting copies without reset, read as their reset value until written
+     - 50,092
+   * - lists kept in word 255 of each accumulation SRAM
+     - 48,704
+   * - ring read that waits for a dump write instead of a held write, request fields read from the columns
+     - 47,818
+   * - lane totals kept in word 254 of each accumulation SRAM
+     - 47,495
+
+The shared back end's clock gate drives 17 of the gates that synthesis adds for register groups, each column's share 9, and each column 8 on its branch of the ungated core clock.
