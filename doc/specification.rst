@@ -284,7 +284,7 @@ Lane back end
 
 One back end, ``u_post``, serves all eight lanes. It holds the FFT, the magnitude, the accumulator and the peak finder, and sits in the middle of the north band beside the merger and the registers. Each column keeps its lane's share, ``u_post0`` to ``u_post7``: the ring writer, the ring SRAM, the accumulation SRAM, their port logic, and the lane's survey state.
 
-The ring writer packs the dump beats of code phases 2m and 2m + 1 into one 128-bit word, the even phase in the low half. Dump d of the lane's ring epoch e goes to slot ``(8e + d) mod 12`` at ring address ``slot x CODE_PHASES / 2 + m``. The ring epoch advances only when an epoch's eighth dump has been written, so the slots of an epoch that an early strobe abandoned are used again by the next epoch, and a new epoch reaches the slots of the last complete epoch only with its dump 4, five windows after its strobe.
+The ring writer packs the dump beats of code phases 2m and 2m + 1 into one 128-bit word, the even phase in the low half. Dump d of the lane's ring epoch e goes to slot ``(8e + d) mod 12`` (mod S above 42 code phases, see the minimum window) at ring address ``slot x CODE_PHASES / 2 + m``. The ring epoch advances only when an epoch's eighth dump has been written, so the slots of an epoch that an early strobe abandoned are used again by the next epoch, and a new epoch reaches the slots of the last complete epoch only with its dump 4, five windows after its strobe.
 
 After the eighth dump of an epoch that belongs to a survey, the column raises a request that carries the epoch's first slot and whether it is the lane's first complete epoch of the survey. The back end takes one lane at a time, the lowest pending lane first. For that lane the FFT reads each code-phase pair's eight words and streams the four 16-point transforms of the pair (code phase 2m carrier A, 2m carrier B, 2m + 1 carrier A, 2m + 1 carrier B), one bin a cycle, so a lane takes ``32 x CODE_PHASES + 36`` cycles. All lanes dump in the same cycles, so the eighth lane is finished 10,528 cycles after the eighth dump at 40 code phases, within the five windows that the ring allows at the shortest window.
 
