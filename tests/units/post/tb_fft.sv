@@ -29,6 +29,7 @@ module tb_fft;
   int           early_count = 0;
   int           early_first = -1;
   int           pattern;
+  int           reads = 0;
   int           valid_first = -1;
 
   logic         column_read;
@@ -90,6 +91,7 @@ module tb_fft;
       column_data <= read_done ? sram_data[32*part_done +: 32] : sample;
     read_data <= column_data;
     if (read_valid) begin
+      reads <= reads + 1;
       if (first_read < 0)
         first_read <= cycle;
       if (cycle - last_read < 2) begin
@@ -137,7 +139,8 @@ module tb_fft;
     @(negedge clk);
     start = 1'b0;
     repeat (1400) @(posedge clk);
-    if (busy || count != 1280 || early_count != 1280 || valid_first - early_first != 3)
+    // one read for each sample of each transform, and none after the pass
+    if (busy || count != 1280 || early_count != 1280 || valid_first - early_first != 3 || reads != 640)
       errors++;
     $display("base %0d pattern %0d: %0d items, %0d cycles from the first read to the last output", slot_base, pattern, count,
              last_output - first_read + 1);
