@@ -34,8 +34,13 @@ module acq_accumulator
   logic [31:0] updated;
 
   logic        last_write;
-  logic [42:0] total;
+  logic        total_add;
+  logic [31:0] total_bin;
+  logic [31:0] total_low;
+  logic        total_carry;
+  logic [10:0] total_high;
   logic        last_write_seen;
+  logic        total_ready;
   logic        sending;
   logic        total_write;
 
@@ -87,10 +92,12 @@ module acq_accumulator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_write_seen <= 1'b0;
+      total_ready <= 1'b0;
       sending <= 1'b0;
     end else begin
       last_write_seen <= last_write;
-      sending <= last_write_seen;
+      total_ready <= last_write_seen;
+      sending <= total_ready;
     end
   end
 
@@ -99,10 +106,10 @@ module acq_accumulator
   always_ff @(posedge clk) begin
     if (adding)
       bin_out <= updated;
-    else if (last_write_seen)
-      bin_out <= total[31:0];
+    else if (total_ready)
+      bin_out <= total_low;
     else if (sending)
-      bin_out <= {21'd0, total[42:32]};
+      bin_out <= {21'd0, total_high};
   end
 
   // a word's write leaves with its eighth bin, and the column has shifted
@@ -127,11 +134,32 @@ module acq_accumulator
   end
 
   // sum of the written bins, which after the last epoch of a survey is the lane's total T
+  // Each bin is added a cycle after its saturating add, and the low word's
+  // carry reaches the upper bits a cycle later still: the two adds in one
+  // cycle missed the 1 ns period by 470 ps after global placement.
   always_ff @(posedge clk) begin
-    if (start)
-      total <= 43'd0;
-    else if (adding)
-      total <= total + 43'(updated);
+    if (!rst_n)
+      total_add <= 1'b0;
+    else
+      total_add <= adding;
+  end
+
+  always_ff @(posedge clk) begin
+    total_bin <= updated;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      total_low <= 32'd0;
+      total_carry <= 1'b0;
+      total_high <= 11'd0;
+    end else begin
+      if (total_add)
+        {total_carry, total_low} <= 33'(total_low) + 33'(total_bin);
+      else
+        total_carry <= 1'b0;
+      total_high <= total_high + 11'(total_carry);
+    end
   end
 
   assign last_write = add_last_bin && add_address == 8'(WORDS - 2);
