@@ -35,7 +35,6 @@ module acq_accumulator
 
   logic        last_write;
   logic        total_add;
-  logic [31:0] total_bin;
   logic [31:0] total_low;
   logic        total_carry;
   logic [10:0] total_high;
@@ -134,18 +133,14 @@ module acq_accumulator
   end
 
   // sum of the written bins, which after the last epoch of a survey is the lane's total T
-  // Each bin is added a cycle after its saturating add, and the low word's
-  // carry reaches the upper bits a cycle later still: the two adds in one
-  // cycle missed the 1 ns period by 470 ps after global placement.
+  // Each bin is added from bin_out a cycle after its saturating add, and the
+  // low word's carry reaches the upper bits a cycle later still: the two adds
+  // in one cycle missed the 1 ns period by 470 ps after global placement.
   always_ff @(posedge clk) begin
     if (!rst_n)
       total_add <= 1'b0;
     else
       total_add <= adding;
-  end
-
-  always_ff @(posedge clk) begin
-    total_bin <= updated;
   end
 
   always_ff @(posedge clk) begin
@@ -155,7 +150,7 @@ module acq_accumulator
       total_high <= 11'd0;
     end else begin
       if (total_add)
-        {total_carry, total_low} <= 33'(total_low) + 33'(total_bin);
+        {total_carry, total_low} <= 33'(total_low) + 33'(bin_out);
       else
         total_carry <= 1'b0;
       total_high <= total_high + 11'(total_carry);
