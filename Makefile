@@ -2,6 +2,9 @@ THREADS ?= 8
 # the top's detailed route and ECO, which run alone in a full run
 TOP_ROUTE_THREADS ?= 14
 VT_LIST ?= LVT RVT SLVT
+# The lane maps to RVT and takes LVT where timing needs it. Without SLVT it
+# keeps its slack at a fifth of the leakage (runs/lane_synthesis.rst).
+LANE_VT_LIST ?= RVT LVT
 RTL_DIR ?= rtl
 BUILD ?= build
 OPENROAD ?= openroad

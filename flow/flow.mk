@@ -5,19 +5,22 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 STAMP := $(FLOW_DIR)/stamp.sh
 
 # cell libraries by threshold voltage
-VT_TAGS := $(patsubst %VT,%,$(VT_LIST))
+# The lists follow each level's VT_LIST, which the lane sets for its own
+# targets, so they are expanded in each recipe.
+$(BUILD)/acq_lane/%: VT_LIST = $(LANE_VT_LIST)
+VT_TAGS = $(patsubst %VT,%,$(VT_LIST))
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-CELL_LEFS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+CELL_LEFS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 cell_libs = $(foreach vt,$(VT_LIST), \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
-SLOW_LIBS := $(call cell_libs,SS)
-FAST_LIBS := $(call cell_libs,FF)
-TYPICAL_LIBS := $(call cell_libs,TT)
-TAP_CELL := TAPCELL_ASAP7_75t_$(firstword $(VT_TAGS))
+SLOW_LIBS = $(call cell_libs,SS)
+FAST_LIBS = $(call cell_libs,FF)
+TYPICAL_LIBS = $(call cell_libs,TT)
+TAP_CELL = TAPCELL_ASAP7_75t_$(firstword $(VT_TAGS))
 
 # Flops without a scan twin, latches and the kit's weak cells stay unused.
 # DFFASRHQNx1 stays usable for the reset synchronizers alone, because
