@@ -57,6 +57,32 @@ set_io_pin_constraint -region bottom:* -pin_names $south
 set_io_pin_constraint -region top:* -pin_names $north
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
 
+# write side
+# Every lane_rclk register is in the buffer's write side, which is fenced
+# into a band along the south edge under its pins. The band spans the core
+# and is as tall as the write side's cells need at the band's density.
+set write_side {}
+set write_side_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match $write_side_instances [$inst getName]]} {
+    lappend write_side $inst
+    set write_side_area [expr {$write_side_area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] \
+      * [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
+  }
+}
+set band_rows [expr {int(ceil($write_side_area / $write_side_density / $core_width / $row_height))}]
+set core [$block getCoreArea]
+set band_top [expr {[$core yMin] + $band_rows * [ord::microns_to_dbu $row_height]}]
+set region [odb::dbRegion_create $block write_side]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] $band_top
+set group [odb::dbGroup_create $region write_side]
+foreach inst $write_side {
+  $group addInst $inst
+}
+puts [format "write side: %d cells, %.1f um2, fenced in %d rows (%.3f um) at the south edge" \
+  [llength $write_side] $write_side_area $band_rows [expr {$band_rows * $row_height}]]
+
 # taps
 tapcell -distance $tap_distance -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL)
 

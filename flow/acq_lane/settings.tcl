@@ -19,6 +19,10 @@ proc pin_side {name} {
 set horizontal_pin_layer M4
 set vertical_pin_layer M5
 
+# write side fence
+set write_side_instances u_fifo_write/*
+set write_side_density 0.6
+
 # macros
 set partition_master acq_lane
 set macro_orientation {}
@@ -41,10 +45,15 @@ set place_density 0.65
 set scan_enable_port scan_en
 
 # clock tree
+# Leaves of 40 registers on a BUFx16f take one level off the tree that 20 on
+# a BUFx8 needed, for about 10 ps more at the leaf (flow/acq_lane/clock_tree.tcl
+# places the root and the clock gates).
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_diameter 40
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_cluster_size 40
+set clock_cluster_diameter 50
+set clock_tree_options {-sink_clustering_buffer BUFx16f_ASAP7_75t_L}
+set core_gate_buffer BUFx12f_ASAP7_75t_L
 
 # timing repair, in ps and percent
 set setup_margin 10
