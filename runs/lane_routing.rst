@@ -180,3 +180,129 @@ The worst hold miss after the tree, -323.7 ps in both runs, is ``u_fifo_write/va
      -
 
 The final floorplan check and the shift simulation of all four chains passed on lane-7 (``make build/acq_lane/final_floorplan_check.rpt scan-shift-lane``, 177 s). The views of lane-7 are written with the mode pins free and keep the hold arc of ``lane_rst_n`` (commit ``a844ca7``), and its placed and routed LEFs agree in full. No top has been built on them yet.
+
+Fourth pass: run lane-9, RVT and LVT, a shorter core tree and the write side at the south pins
+=============================================================================================
+
+Run lane-9 rebuilds the lane from synthesis with ``make lane-gds lane-abstract`` at six threads (``THREADS=6`` for every stage, whose keys hash it), on commit ``9c66112``. It was signed off with ``signoff run -j 6 --record signoff/acq_lane.toml --out build/signoff/lane9`` on the same build folder at commit ``90bd53c``, which adds only the clock report script. The clock figures below come from ``scripts/lane_clock_report.tcl`` in ``make session LEVEL=acq_lane STAGE=final ... LOAD_CORNERS=slow`` (and ``fast``), on the final stage's extraction. They are arrivals at every register, with the constraints' 5% derate and the port's driving cell, so they are a few percent above the nominal tree delay.
+
+.. code-block:: none
+
+   place:  summary: setup wns 53.1 ps, tns 0.0 ps, hold wns -11.6 ps, 54533 cells, 2579 taps, 0 macros, 9934 scan flops, slvt 0.0%
+   cts:    summary: setup wns 29.0 ps, tns 0.0 ps, hold wns 22.5 ps, 64125 cells, slvt 0.0%
+   grt:    summary: setup wns 10.4 ps, tns 0.0 ps, hold wns 14.5 ps, 64942 cells, slvt 0.0%
+   route:  [INFO DRT-0199]   Number of violations = 0.   elapsed 5691.77 s, peak 21957948 KB
+   final:  summary: setup wns 67.1 ps, tns 0.0 ps, hold wns 13.4 ps (own extraction)
+
+Detailed routing took 95 minutes at six threads beside other runs, from 12,082 markers after the first pass to none.
+
+Threshold voltages
+------------------
+
+The lane now maps to RVT and takes LVT where timing needs it, with no SLVT (``LANE_VT_LIST = RVT LVT`` in the Makefile). The top keeps its own ``VT_LIST``, so the cell lists in ``flow/flow.mk`` follow each level's list, and the lane's targets set it for their own recipes. The first cell type named gives the flops, so every flop is now an RVT ``SDFHx1``.
+
+The earlier exploration's +172.5 ps after global placement is not reproduced by the flow. The placed lane keeps +63.3 ps at SS (+53.1 ps once the write side is fenced), against +154.1 ps for the LVT-first lane-2. The worst path is the output port ``lane_status[12]`` on ideal clocks (115.1 ps of RVT clock-to-Q, then an inverter and a port buffer against the 600 ps output budget), and the worst register path the tap accumulators at +71.5 ps, whose broadcast starts at an RVT flop (123.0 ps clock-to-Q) and runs through a 14-load inverter and two buffers into the carry chain. The placement stage repairs only slew and load, so no cell is swapped to LVT before the tree. After the tree the same accumulator path kept +29.0 ps, and sign-off passes setup at every corner (below).
+
+Core clock tree
+---------------
+
+At the clock tree stage of the stock settings on the RVT lane, on placement wires, the core clock reached its registers at 270.8 to 293.0 ps (mean 280.3 ps) at SS. The latest path:
+
+.. code-block:: none
+
+     2   21.7   97.2   53.9   53.9 ^ core_clk (in)
+     1    2.3   14.2   37.7   91.6 ^ clkbuf_regs_0_core_clk/Y (BUFx16f_ASAP7_75t_L)
+     2   16.4   21.7   25.6  117.5 ^ clkbuf_0_core_clk_regs/Y (BUFx16f_ASAP7_75t_L)
+     4   18.1   27.7   26.6  148.7 ^ clkbuf_1_1_0_core_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+     4   17.5   27.4   27.8  183.6 ^ clkbuf_3_5_0_core_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+     2    7.3   15.0   25.4  216.8 ^ clkbuf_5_23_0_core_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+     9   14.4   19.5   25.9  244.6 ^ clkbuf_6_47__f_core_clk_regs/Y (BUFx16f_ASAP7_75t_L)
+    20   12.1   26.5   36.2  282.9 ^ clkbuf_leaf_154_core_clk_regs/Y (BUFx8_ASAP7_75t_L)
+
+The tree is buffer-bound: seven buffers at 25 to 38 ps each, and wire is a few ps a stage. Three causes add 60 to 70 ps before the H-tree starts. The pin drives 21.7 fF, because the tree's root stands at the centre of the sinks, 100 um from the pin (53.9 ps of driving cell). Two clock gates inferred by synthesis (``u_fifo_read`` and ``u_code_generator``, 61 registers) are sinks of the same net, so the tree builder splits the 9,288 registers off behind one more buffer (``clkbuf_regs_0``) that drives nothing but the H-tree's root. And leaves of 20 registers need six H-tree levels.
+
+The fix, in ``flow/acq_lane/clock_tree.tcl`` and the lane's settings:
+
+- a BUFx16f at the ``core_clk`` pin takes the wire to the tree's root, so the pin sees one input (3.7 ps of driving cell after routing)
+- the two core clock gates are taken off the net before the tree is built and hung afterwards on the tree net whose arrival puts their registers nearest the median, each with a BUFx12f at the centre of its registers; this removes the split buffer
+- leaves of 40 registers on a BUFx16f, 50 um across, which removes one H-tree level for about 10 ps more at the leaf
+
+On placement wires the core clock then reached its registers at 231.1 to 261.3 ps (mean 241.1 ps). A root buffer alone gained 10 ps, the larger leaves 13 ps. Larger leaves still (60 or 80 registers on BUFx16f or BUFx24) kept the same number of levels and gained nothing, and buffers every 80 um along the H-tree's segments (``-distance_between_buffers``) doubled the buffers on each segment and made the tree 70 ps longer.
+
+After routing, at SS, the latest register path is:
+
+.. code-block:: none
+
+     1    1.8   17.1    3.7    3.7 ^ core_clk (in)
+     1   10.1   13.1   21.2   24.9 ^ core_clk_root/Y (BUFx16f_ASAP7_75t_L)
+     2    9.4   15.8   34.8   59.8 ^ clkbuf_0_core_clk_root/Y (BUFx16f_ASAP7_75t_L)
+     5   20.0   25.2   25.7   85.5 ^ clkbuf_1_0_0_core_clk_root/Y (BUFx16f_ASAP7_75t_L)
+     5   19.9   26.7   39.4  124.8 ^ clkbuf_3_0_0_core_clk_root/Y (BUFx16f_ASAP7_75t_L)
+     6   18.3   23.5   37.4  162.3 ^ clkbuf_5_0__f_core_clk_root/Y (BUFx16f_ASAP7_75t_L)
+    41   20.7   27.0   28.7  191.0 ^ clkbuf_leaf_227_core_clk_root/Y (BUFx16f_ASAP7_75t_L)
+                34.2    6.8  197.8 ^ u_correlator/g_phase[31].u_tap_a/dump_i[7]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+
+(This is the capture path, at the early derate.) The maximum at the late derate is 237.3 ps, so the 200 ps budget is still missed by 37.3 ps. Six buffers remain between the pin and every register: the root at the pin, the H-tree's root at the centre of the lane, three H-tree levels and the leaf. Meeting 200 ps needs one or two of them gone, that is, a tree whose upper levels are built from the north pin by the flow itself (a trunk down the lane with balanced taps) and not by the tree builder's H-tree from the centre. That was not tried in this run.
+
+Write side and rclk trees
+-------------------------
+
+Every ``lane_rclk`` register is in ``u_fifo_write``. ``flow/acq_lane/floorplan.tcl`` now fences it (1,310 cells, 259.5 um2 after the scan swap) in an exclusive region along the south edge, as wide as the core and 21 rows (5.67 um) tall at a density of 0.6, with the cells in an odb group on the region. A region without a group was ignored by the placer. The write side stays in the band after detailed placement, and no other cell enters it.
+
+The band did not shorten the rclk tree. Before it, the write side already lay within about 25 um of the south edge, and the tree is bound by its stages, not by its wire: the pin, two buffers, the rclk gate (an ICGx1 at 90 ps of output slew, 55 ps), three buffers, the entry's clock gate, and two buffers, eight stages for 587 registers. Spread over the full width of the band, the registers reached 294.1 to 316.5 ps at the clock tree stage on placement wires, against 286.4 to 305.1 ps in a session with the same tree settings and no band (301.1 to 309.8 ps with the stock settings), so the band costs about 10 ps. Holding the 16 entry gates off the tree like the core gates was tried in a session. Each gate with its buffer takes about 130 ps to its 32 registers, and the rclk gate's output then drove all 16, which put the entries at up to 541 ps, so it was dropped.
+
+Sign-off
+--------
+
+.. code-block:: none
+
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  gatesim      16 of 16 items passed
+   PASS  goals        1 of 1 items passed
+   SIGNOFF PASS acq_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-8
+     - lane-9
+   * - SLVT share of cells
+     - 13.2% (lane-7, global route)
+     - 0.0%
+   * - setup slack, worst, SS (FF +209.3 ps in ``func``)
+     - +122.2 ps
+     - +67.1 ps (``func``); +536.7 ps (``shift``)
+   * - hold slack, worst, FF
+     - +18.8 ps
+     - +13.8 ps (``func`` and ``shift``); +49.0 ps at SS in both
+   * - core clock at every register, SS: min, mean, max
+     - 268.5 to 285.9 ps on placement wires (lane-6)
+     - 198.4, 216.3, 237.3 ps
+   * - core clock at every register, FF: min, mean, max
+     -
+     - 121.8, 141.4, 159.6 ps
+   * - core clock mean at the port registers, SS (sign-off)
+     - 226.5 ps
+     - 198.8 ps (130.4 ps at FF), port skew 86.8 ps
+   * - rclk at every register, SS: min, mean, max, spread
+     -
+     - 301.8, 324.5, 353.8, 52.1 ps
+   * - rclk at every register, FF: min, mean, max, spread
+     -
+     - 171.1, 182.3, 207.4, 36.3 ps
+   * - rclk mean at the port registers, SS (sign-off)
+     - 278.5 ps
+     - 296.0 ps (167.4 ps at FF)
+   * - die area
+     - 16,357.7 um2
+     - 16,390.6 um2 (81.594 x 200.880 um)
+   * - cells, cell area
+     - 68,623, 9,356.8 um2
+     - 64,942, 9,099.8 um2
+   * - power, workload run at TT, and its leakage
+     - 26.10 mW
+     - 24.41 mW (clock 5.45 mW), leakage 0.018 mW
+
+What is still open: the core clock reaches its latest register at 237.3 ps at SS, 37.3 ps over the lane's 200 ps budget, and the rclk tree reaches 353.8 ps with 52.1 ps of spread at SS, against the aim of about 250 ps inside the lane, which with the top's 40 ps rclk mux exceeds the 350 ps limit. Both trees are bound by their buffer and gate stages. The die area of 16,390.6 um2 leaves 309 um2 under the 16,700 um2 goal for the calibration logic that is still to come.

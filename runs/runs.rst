@@ -285,6 +285,18 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
      - 195,481
      - 23,635
      - `make_signoff.rst <make_signoff.rst>`_
+   * - lane-9
+     - ``acq_lane``
+     - ``9c66112``, signed off at ``90bd53c``
+     - sign-off, PASS
+     - +67.1
+     - 0.0
+     - +13.8
+     - 0
+     - pass
+     - 64,942
+     - 9,100
+     - `lane_routing.rst <lane_routing.rst>`_
 
 The lane's placed outline is 81.8 x 201.2 um at 52.2% utilization, with 16.4% SLVT instances. The top's own cells are 26.6% SLVT, and its design area of 184,529 um2 (70% of the core) includes the partitions and SRAMs, so its own cells take about 19,400 um2. The first synthesis of both levels, by unit, is in `sizing.rst <sizing.rst>`_.
 

@@ -4,19 +4,19 @@ acq_lane,bench_idle_start_ns,835
 acq_lane,bench_lane_bins_per_epoch,1280
 acq_lane,bench_survey_end_ns,100358
 acq_lane,bench_survey_start_ns,31222
-acq_lane,cell_area_um2,9356.77
-acq_lane,core_area_um2,15753
-acq_lane,die_area_um2,16357.7
+acq_lane,cell_area_um2,9099.77
+acq_lane,core_area_um2,15785.1
+acq_lane,die_area_um2,16390.6
 acq_lane,excepted_endpoints,192
 acq_lane,exceptions,26
-acq_lane,hold_slack_ns,0.018813
+acq_lane,hold_slack_ns,0.013789
 acq_lane,max_delays_ns,1
 acq_lane,period_ns,1
-acq_lane,power_mw,26.0983
-acq_lane,setup_slack_ns,0.122218
-acq_lane,synth_cells,55603
+acq_lane,power_mw,24.4134
+acq_lane,setup_slack_ns,0.067091
+acq_lane,synth_cells,55622
 acq_lane,timed_endpoints,39969
-acq_lane,wire_length_um,175995
+acq_lane,wire_length_um,194189
 acq_top,bench_idle_end_ns,30835
 acq_top,bench_idle_start_ns,835
 acq_top,bench_lane_bins_per_epoch,1280
