@@ -37,8 +37,49 @@ if {[info exists ::env(SPEF_FILE)]} {
 }
 
 set corner $::env(LOAD_CORNERS)
-write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
-  $::env(VIEW_DIR)/$::env(DESIGN)_$corner.lib
+set view $::env(VIEW_DIR)/$::env(DESIGN)_$corner.lib
+write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $view.tmp
+
+# asynchronous pins as recovery and removal
+# write_timing_model writes every check at an input as setup and hold. At an
+# asynchronous pin these are the recovery and removal of its synchronizer and,
+# with test_mode free, those of the registers that the reset bypass reaches.
+# The level above bounds such a pin by a max delay from a port with no clock,
+# and check_setup reports a setup check whose data has no clock as
+# unconstrained even so. Recovery and removal checks are timed alike and are
+# not reported, and the margins stay as written.
+set in [open $view.tmp]
+set out [open $view w]
+set async_pin ""
+set depth 0
+set converted {}
+foreach line [split [string trimright [read $in] "\n"] "\n"] {
+  if {$async_pin == "" && [regexp {^\s*pin\("([^"]+)"\)\s*\{\s*$} $line -> name] && $name in $::view_async_ports} {
+    set async_pin $name
+    set depth 0
+  }
+  if {$async_pin != ""} {
+    if {[regsub {timing_type : setup_(rising|falling);} $line {timing_type : recovery_\1;} line]
+      || [regsub {timing_type : hold_(rising|falling);} $line {timing_type : removal_\1;} line]} {
+      lappend converted $async_pin
+    }
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth == 0} {
+      set async_pin ""
+    }
+  }
+  puts $out $line
+}
+close $in
+close $out
+file delete $view.tmp
+foreach port $::view_async_ports {
+  if {$port ni $converted} {
+    error "asynchronous pin $port has no check in the view"
+  }
+}
+puts "recovery and removal arcs: [llength $converted] at [lsort -unique $converted]"
+
 if {$corner == "slow"} {
   # The obstructions cover the whole outline on every layer that the lane
   # uses, so that the placed and the routed view differ at most in their pins

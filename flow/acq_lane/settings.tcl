@@ -63,3 +63,5 @@ set routing_adjustments {M2 0.5 M3 0.4 M4-M6 0.2}
 set view_free_ports {test_mode scan_en}
 # pins whose hold the lane's func constraints drop, kept in the view
 set view_hold_ports {lane_rst_n}
+# asynchronous pins, whose checks the view gives as recovery and removal
+set view_async_ports {lane_rst_n}
