@@ -90,12 +90,6 @@ set reset_pins [get_ports {core_rst_n apb_presetn lane*_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_pins
 # release is timed at the synchronizers, so no hold check applies at the pins
 set_false_path -hold -from $reset_pins
-# a hardened lane's view has no arc at its write-side reset pin, so the top's part of that path ends there
-foreach lane $lanes {
-  if {![llength [get_cells -quiet u_lane${lane}/u_fifo_write/*]]} {
-    set_max_delay 1000 -ignore_clock_latency -from [get_ports lane${lane}_rst_n] -to [get_pins u_lane${lane}/lane_rst_n]
-  }
-}
 
 # register handshake crossings
 source constraints/crossings.sdc
