@@ -187,4 +187,6 @@ The first synthesis of the shared back end gave about 61,400 cells. The steps be
    * - lane totals kept in word 254 of each accumulation SRAM
      - 47,495
 
+With the result stream's output stage beside the pins (two spare entries and a registered transfer) and the accumulator's lane total split over two cycles, ``make top-synth`` at commit ``8bc451d`` gives 47,908 cells of the top's own without tie cells, 92 below the bar, of which 4,951 are in the result FIFO. The count reads every instance of the synthesized database that is neither a partition, an SRAM nor a tie cell.
+
 The shared back end's clock gate drives 17 of the gates that synthesis adds for register groups, each column's share 9, and each column 8 on its branch of the ungated core clock.
