@@ -184,7 +184,7 @@ The final floorplan check and the shift simulation of all four chains passed on 
 Fourth pass: run lane-9, RVT and LVT, a shorter core tree and the write side at the south pins
 =============================================================================================
 
-Run lane-9 rebuilds the lane from synthesis with ``make lane-gds lane-abstract`` at six threads (``THREADS=6`` for every stage, whose keys hash it), on commit ``9c66112``. It was signed off with ``signoff run -j 6 --record signoff/acq_lane.toml --out build/signoff/lane9`` on the same build folder at commit ``90bd53c``, which adds only the clock report script. The clock figures below come from ``scripts/lane_clock_report.tcl`` in ``make session LEVEL=acq_lane STAGE=final ... LOAD_CORNERS=slow`` (and ``fast``), on the final stage's extraction. They are arrivals at every register, with the constraints' 5% derate and the port's driving cell, so they are a few percent above the nominal tree delay.
+Run lane-9 rebuilds the lane from synthesis with ``make lane-gds lane-abstract`` at six threads (``THREADS=6`` for every stage, whose keys hash it), on commit ``9c66112``. It was signed off with ``signoff run -j 6 --record signoff/acq_lane.toml --out build/signoff/lane9`` on the same build folder at commit ``90bd53c``, which adds only the clock report script. The clock figures below come from ``scripts/lane_clock_report.tcl`` in ``make session LEVEL=acq_lane STAGE=final ... LOAD_CORNERS=slow`` (and ``fast``), on the final stage's extraction. They are arrivals at every register, with the constraints' 5% derate and the port's driving cell, so they are a few percent above the nominal tree delay. The lane's RTL in this run is that of commit ``674a5db``, before the alignment fix of design review R16 (a ``core_count`` input and about 420 cells more), so run lane-9 judges the flow, and the revised lane has not yet been routed.
 
 .. code-block:: none
 
