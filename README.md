@@ -2,53 +2,46 @@
 
 Achernar-ACQ is the eight-lane matched-filter acquisition engine of a GNSS reference-station monitor, implemented in ASAP7 at a 1.0 GHz core clock. Each lane takes four complex 4-bit samples per word on its own 250 MHz recovered clock, correlates them against a local Gold code at 40 code phases and two carriers, and dumps a partial sum every window. The top runs a zero-padded 16-point FFT over each epoch's eight partial sums, accumulates squared magnitudes over a survey in SRAM, and reports the four strongest bins of each lane on a 64-bit valid/ready stream. The lane partition `acq_lane` is hardened once and placed eight times in the top `acq_top`, beside sixteen SRAMs.
 
-<img src="runs/acq_lane_routed.png" alt="acq_lane routed, run lane-8, metals M2 to M6" width="160"> <img src="runs/acq_top_routed.png" alt="acq_top routed, run top-9" width="420">
+<img src="runs/acq_lane_routed.png" alt="acq_lane routed, run lane-9, metals M2 to M6" width="160"> <img src="runs/acq_top_routed.png" alt="acq_top routed, run top-9, RTL before the revision" width="420">
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the plan's review is [doc/design_review.rst](doc/design_review.rst), and [doc/integration.rst](doc/integration.rst) has the integration notes.
 
 ## Status
 
-Both levels have been rebuilt from a clean checkout to GDS and run through `signoff` in one `make signoff` (runs lane-8 and top-8, and top-9 on the same build folder, [record](runs/make_signoff.rst)): started on commit `2d9052c`, it was resumed on the same build folder at `e3f9cc9`, which changes among the flow files only the top's ECO, so every stage before the ECO was kept. The lane is signed off: `SIGNOFF PASS acq_lane` at `dfb2129` and again at `e3f9cc9` in that run (`runs/signoff.csv`, `acq_lane` rows). The top is not signed off: `SIGNOFF FAIL acq_top` at `e3f9cc9` on run top-8, with 24 checks passed (DRC, LVS, IR drop, power, routing and the bench among them), `size` and `electrical` open on their rows, and `slack`, `clocks` and `macros` failed (`runs/signoff.csv`, `acq_top` rows). Against run top-4, the last top recorded before it, hold went from -81.7 ps (`func`) and -260.1 ps (`shift`) to -3.4 ps at 3 endpoints at FF, the output hold of `scan_out[35]` and the lane master's obstructions pass, and two slew misses were left of four; setup broke, with 84 endpoints behind `res_ready` missing by up to 275.4 ps at SS, since the ECO's later hold buffers were legalized up to 20 um from their places and the ECO did not time them there. `macros` and part of `slack` failed only on two pending rows that nothing fails under any more; commit `ca26a77` removes them. A new miss was the clock of `u_epoch_distribution/pin_epoch`, 61.3 ps later than the other core-clock port registers at SS (50 ps allowed). A third pass of the top, run top-9, resumed the same build folder at `47676ba` with the ECO of commit `7d6efe2`, which times and repairs after each legalization: it read setup +10.3 ps and hold -29.3 ps before its new route, and the routed top came out worse, `SIGNOFF FAIL acq_top` with 25 checks passed, setup -424.6 ps at SS over 114 endpoints and hold -134.2 ps at FF over 1,597 endpoints (removal and the port skew of `pin_epoch` now pass). The ECO's new route loaded no constraints, so it routed every clock net as a signal from M2 up, and the result FIFO's 32 clock gates on one flat net got their clock 181 ps late at FF (66.8 ps on the first route); its `shift` session also put hold buffers on pins with no `func` setup room. Commit `c8ff0f5` mends both; it has not been routed or signed off. The RTL is frozen at commit `27f2475` with full line and branch coverage.
+The RTL was revised after the first full pass, which built both levels to GDS and signed off the lane but not the top (runs lane-8, top-8 and top-9, [record](runs/make_signoff.rst)). The eight back ends became one shared back end with a 12-slot ring in each column (design review R18 and R23), `res_ready` reaches only an output stage beside the pins (R19), and a lane returns to its calibrated alignment after it is turned off and on or restarted (R16, R20 to R22). The RTL of both levels is frozen again at commit `8bc451d`. Neither level has yet been rebuilt and signed off on it: the lane's flow was rebuilt as run lane-9 on the lane RTL before the alignment fix, and the top's sign-off figures below are of run top-9, on the RTL before the revision. Every figure names its run and commit.
 
-| Target | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| lane throughput, `bench_lane_bins_per_epoch` | at least 1,280 | 1,280 | `signoff run`, bench run `workload` |
-| bench on RTL and netlists, both levels | every run passes | 8 of 8 runs pass on RTL, 35 s in all; lane netlists pass `gatesim` | lane-8 sign-off |
-| coverage, lines and branches | 90% | 100%, 100% at both levels, one listed exclusion | `--only coverage` |
-| mutants caught, top | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | `--only mutants` |
-| mutants caught, lane | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | lane-8 sign-off |
-| lane setup and hold slack, SS and FF, both modes | 0 or better | +122.2 ps (`func`, SS), +18.8 ps (FF) | lane-8 sign-off |
-| lane core clock insertion (its share) | 230 ps planned | 226.5 ps mean at SS at the port registers | lane-8 sign-off |
-| lane rclk insertion inside the lane | 350 ps, 80 ps skew | 278.5 ps mean at SS at the port registers | lane-8 sign-off |
-| top setup and hold slack, SS, TT and FF, both modes | 0 or better | top-9: setup -424.6 ps at SS over 114 endpoints and -141.6 ps at TT over 18 (`func`, `res_ready`), hold -134.2 ps at FF over 1,597 endpoints in both modes, removal passes; top-8: setup -275.4 ps at SS over 84 endpoints, hold -3.4 ps at FF over 3 endpoints, removal -3.0 ps at FF in `shift`; open | top-9 and top-8 sign-off |
-| top slew, clock slew, clock port skew, port buffers | sign-off limits | top-9: 35 pins to 586.5 ps at SS and 641.5 ps at FF (320 ps), the result FIFO's clock gates, 17 clock pins to 78.0 ps at TT (60 ps), port skew passes, every port buffered; top-8: 2 pins to 357.7 ps, 8 clock pins to 74.5 ps, `pin_epoch` 61.3 ps after the port registers' mean (50 ps); open | top-9 and top-8 sign-off |
-| top DRC, LVS, IR drop, routing | sign-off rules | pass (DRC on 539 sampled windows) | top-9 and top-8 sign-off |
-| flat timing across both levels, every lane copy | 0 or better | top-9: `func` setup -440.5 ps at SS (123 endpoints, `res_ready`) and -85.4 ps from `scan_in[13]` into `u_lane3`, hold -65.9 ps at SS and -134.2 ps at FF in both modes; top-8: setup -296.8 ps, hold -3.4 ps; open | `make flat-timing` in `make signoff`, lane-8 with top-9 and top-8 |
-| core clock insertion and skew across both levels | 600 ps, 100 ps | top-9: 1,082.2 ps and 292.2 ps at SS, 777.9 ps and 269.1 ps at FF; top-8: 967.9 ps and 171.2 ps at SS, 667.1 ps and 152.2 ps at FF; open | `make clock-tree` in `make signoff`, lane-8 with top-9 and top-8 |
-| each lane rclk, insertion and skew | 350 ps, 80 ps | 382.6 to 391.8 ps at SS, open; no skew miss | `make clock-tree` in `make signoff`, lane-8 with top-9 and top-8 |
-| each of the 16 Gray pointer buses, SS and FF | 1.0 ns, 200 ps bit-to-bit skew | at most 147.1 ps and 44.6 ps at SS, 78.6 ps and 25.9 ps at FF | `make gray-buses` in `make signoff`, lane-8 with top-9 and top-8 |
-| lane static IR drop | 2.0% (of the 3% shared) | 0.24% | lane-8 sign-off |
-| lane cells at synthesis | 75,000 (1.5 x 50,000) | 55,638 | `make lane-synth` ([sizing](runs/sizing.rst)) |
-| top cells of its own at synthesis | 48,000 (1.5 x 32,000) | 143,714, open (R18) | `make top-synth` |
-| SLVT share of instances | at most 28% | lane 13.15%, top 19.50%, overall 14.82% (top-8: 19.88%, 14.89%) | `make checks` in `make signoff`, lane-8 with top-9 and top-8 |
-| partition utilization | 52% at the start | 52.0% at the floorplan, 59.9% routed, 81.5 x 200.6 um | `make lane-check`, lane-8 sign-off |
-| lane power, workload run at TT | none | lane-8: 26.10 mW; lane-4: 25.50 mW, idle run 0.28 mW (1.1%) | lane-8 sign-off; lane-4 sign-off and `signoff run --only power` on both runs |
-| top power, workload run at TT | none | top-9: 335.06 mW with the lanes and SRAMs, 31.55 mW of the top's own cells; top-8: 334.96 mW, 31.46 mW | top-9 and top-8 sign-off, `make checks` |
-| idle-to-full standard-cell power, both levels | at most 15% | 4.54% (10.91 mW against 240.33 mW; top-8: 4.52%) | `make checks` in `make signoff`, lane-8 with top-9 and top-8 |
+| Target | Limit | Figure | Run | Commit |
+| --- | --- | --- | --- | --- |
+| lane throughput, `bench_lane_bins_per_epoch` | at least 1,280 | 1,280 | bench run `workload`, `--only bench` | `8bc451d` |
+| bench on RTL, both levels | every run passes | 10 of 10 runs pass at both levels, 78 s | `--only bench` | `8bc451d` |
+| coverage, lines and branches | 90% | 100% and 100% at both levels, one listed exclusion | `--only coverage` | `8bc451d` |
+| mutants caught, top (all, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `--only mutants` | `8bc451d` |
+| mutants caught, lane (all, control) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `--only mutants` | `8bc451d` |
+| top cells of its own at synthesis | 48,000 | 47,908 (the plan aims at about 40,000) | `make top-synth` ([sizing](runs/sizing.rst)) | `8bc451d` |
+| lane cells at synthesis | 75,000 | 56,016 | `make lane-synth` | `9a81a02` |
+| lane sign-off | `SIGNOFF PASS` | pass, on the lane RTL before the alignment fix | lane-9 | `90bd53c` |
+| lane setup and hold, SS and FF, both modes | 0 or better | setup +67.1 ps (`func`, SS), hold +13.8 ps (FF) | lane-9 | `90bd53c` |
+| lane core tree, pin to every register at SS | 200 ps | 237.3 ps (mean 216.3 ps), open | lane-9 | `90bd53c` |
+| lane rclk tree, pin to every register at SS | 350 ps with the top's mux, 80 ps skew | 301.8 to 353.8 ps inside the lane, open | lane-9 | `90bd53c` |
+| lane die area | 16,700 um2 | 16,390.6 um2 (81.6 x 200.9 um) | lane-9 | `90bd53c` |
+| SLVT share of instances | at most 28% | lane 0.0% (lane-9); top 19.50%, overall 14.82% (top-9) | lane-9, top-9 | `90bd53c`, `47676ba` |
+| top sign-off | `SIGNOFF PASS` | fail: setup -424.6 ps at SS, hold -134.2 ps at FF, 35 slew and 17 clock slew pins | top-9 | `47676ba` |
+| core clock insertion and skew across both levels | 600 ps, 100 ps | 1,082.2 ps and 292.2 ps at SS, open | top-9 with lane-8 | `47676ba` |
+| each lane rclk, insertion and skew | 350 ps, 80 ps | 382.6 to 391.8 ps at SS, open | top-9 with lane-8 | `47676ba` |
+| clock trunk to the far lane at SS | 350 ps | 206 ps extracted, 272 ps estimated (BUFx12f_SL every 130 um on M6, AO22x2_SL root) | trunk probe ([record](runs/clock_trunk.rst)) | `4816e63` |
+| Gray pointer buses, SS and FF | 1.0 ns, 200 ps skew | at most 147.1 ps and 44.6 ps at SS | top-9 with lane-8 | `47676ba` |
+| flat timing across both levels | 0 or better | setup -440.5 ps, hold -134.2 ps, open | top-9 with lane-8 | `47676ba` |
+| idle-to-full standard-cell power | at most 15% | 4.54% | top-9 with lane-8 | `47676ba` |
+| lane power, workload at TT | none | 24.41 mW, 0.018 mW of it leakage | lane-9 | `90bd53c` |
 
-The lane-4 figures come from the layout of run lane-4 (placement of run lane-3 on the RTL of `dd4b0ba`, which differs from the freeze commit `27f2475` only in assertions; flow of `8dd4858`), signed off at commit `23a659c`. The lane-8 and top-8 figures come from `make signoff` on a clean checkout of `2d9052c`, resumed at `e3f9cc9` for the top's ECO and everything after it (RTL of the freeze); the lane was signed off at `dfb2129` and `e3f9cc9`, the top at `e3f9cc9`, and the own checks ran in the same `make signoff` at `e3f9cc9`. The top-9 figures come from the same build folder resumed at `47676ba` with `make signoff`, which kept every stage up to top-8's first detailed route and ran the ECO of `7d6efe2`, its new route, the final stage, the GDS, both sign-offs and the own checks, all at `47676ba`; the lane's sign-off there again gave every lane-8 figure. The top-4 figures come from run top-4 on the lane-4 views, signed off at commit `67fb002`. The bench and coverage figures are from commit `f33bb9a` and later, and the mutant figures from the lane-4 sign-off and commit `192a59b` for the top.
-
-Closed: the lane's sign-off (`SIGNOFF PASS acq_lane` on run lane-8, the lane of a clean `make signoff`); `make signoff` from a clean checkout through GDS and sign-off at both levels and every own check (runs lane-8 and top-8, with the top's ECO resumed at `e3f9cc9`, and top-9 resumed at `47676ba`); the specification, interface, design review and reference model; the RTL of both levels at full size, frozen; the testbench with its eight runs, passing at both levels and on both levels' netlists, and 100% coverage; constraints for both levels and modes; the flow through GDS at both levels, with the top's ECO stage; a full sign-off run of each level, recorded with every miss listed; scan stitching and the shift simulation of all 36 chains; the `shift` repairs of the registers behind the clock gates (`scan_out[35]` meets its hold budget on runs top-8 and top-9); the lane master's outline obstructions; the floorplan, SLVT, Gray bus, four-state, shift hold and idle-to-full power checks; CI.
+Closed: the specification, interface, design review (R1 to R23) and reference model; the revised RTL of both levels, frozen, with the bench's ten runs passing at both levels, full line and branch coverage and the mutant thresholds; the lane's flow with RVT and LVT, its write side fenced at the south pins and its sign-off (run lane-9); the clock trunk's delay per um and root mux from a probe; `make signoff` from a clean checkout through GDS and sign-off at both levels on the RTL before the revision (runs lane-8, top-8 and top-9); the own checks and CI.
 
 Open, each listed in `signoff/pending` with its figure and cause:
-- the top's sign-off on run top-9: setup at 114 endpoints behind `res_ready` (-424.6 ps at SS), hold at 1,597 endpoints (-134.2 ps at FF) in both modes, 35 slew misses and 17 clock slew misses at TT, most of them behind the result FIFO's clock gates, whose clock net the ECO's new route routed as a signal, and one hold buffer that the ECO's `shift` session put on a pin with no `func` setup room (commit `c8ff0f5` mends both, not yet routed); run top-8, with the ECO before `7d6efe2`, missed setup by 275.4 ps, hold by 3.4 ps at 3 endpoints, removal by 3.0 ps and the port skew of `pin_epoch` by 11.3 ps;
-- the top's clock insertion (1,082 ps at SS on run top-9, 968 ps on top-8, against 600 ps) and skew (292 ps at SS and 269 ps at FF on top-9, 171 ps and 152 ps on top-8, against 100 ps), and each lane rclk's insertion (383 to 392 ps against 350 ps);
-- the top's hold repair, which stops short after the tree and ran too long at global route, where it is off; the ECO stage repairs hold after routing, and each round costs a full new route of over two hours;
-- flat timing across both levels on run top-9: setup behind `res_ready` and on the `scan_in[13]` hop into `u_lane3` in `func`, and hold in both modes behind the result FIFO's clock gates;
-- the scan pins at the north edge, whose long hops to chain ends cost setup on `scan_in[34]`, `scan_in[6]` and `scan_in[13]`;
-- the top's own cell count, three times the locked bar (R18), which needs shared back ends;
-- the alignment of a lane after a buffer restart, which needs a deskew recalibration (R16);
-- the ECO's full new route of over two hours (147 minutes on run top-9), which a route keeping the other wires could not replace, and the ECO's own timing before it, which the route moved by over 100 ps on run top-9.
+- a `make signoff` of the revised RTL at both levels: neither level has been routed on it;
+- the top's sign-off (setup, hold, slew and clock slew on run top-9) and flat timing across both levels;
+- the clock budget: the lane's core tree (237.3 ps against 200 ps) and rclk tree (up to 353.8 ps before the top's mux), the top's trunk and balancing (run top-9: 1,082 ps and 292 ps across both levels), and the rclk test mux, which the probe cannot bring under 40 ps into a lane pin of 100 fF;
+- the top's hold repair and its ECO, whose full new route took over two hours on run top-9;
+- the scan pins of the top's own chains at the north edge.
 
 ## Tools
 
