@@ -5,7 +5,12 @@
 # one line, whose every branch point halves the columns it serves, so that
 # every column's leaf sees the same buffers and the same wire. At each
 # column's leaf hang the lane's clock gate (beside the partition's clock
-# pin), the back end's clock gate and the column's ungated registers.
+# pin), the column's clock gate and the column's ungated registers; the
+# shared back end's gate hangs on the leaf nearest its registers.
+#
+# The trunk's repeaters and spacing come from runs/clock_trunk.rst, and its
+# nets take a rule of double width and spacing, which keeps them near the
+# probe's extracted delay per um among other wires.
 #
 # The tree builder then builds a tree below each gate and each group of
 # registers alone (-clk_nets), and the groups are balanced afterwards by
@@ -30,16 +35,19 @@ set sram_tap_reach 50.0
 set clock_tree_options {-no_insertion_delay}
 
 # trunk and fan-out buffers, and the longest wire one trunk buffer drives, in um
-set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx12f_ASAP7_75t_SL
 set fan_buffer BUFx16f_ASAP7_75t_L
 set direct_buffer BUFx12f_ASAP7_75t_L
-set trunk_segment 120.0
+set trunk_segment 130.0
+
+# at most this many clock gates share one net; larger sets are split by
+# location behind buffers of their own
+set gate_cluster_size 8
+set cluster_buffer BUFx8_ASAP7_75t_L
 
 # The lane and back-end gates drive a partition's clock pin and a whole back
-# end's tree, which the wrapper's ICGx1 does slowly (110 ps into a lane), and
-# the test mux's NAND gates drive the trunk.
+# end's tree, which the wrapper's ICGx1 does slowly (110 ps into a lane).
 set gate_master ICGx4_ASAP7_75t_L
-set mux_nand_master NAND2x2_ASAP7_75t_SL
 
 # an inner gate of a back end is hung on the back end's tree within this reach, in um
 set gate_tap_reach 60.0
@@ -185,6 +193,19 @@ proc sinks_below {iterm} {
   return [sinks_below_net $output]
 }
 
+proc nearest_column {columns x} {
+  set best {}
+  set best_distance 1e30
+  dict for {lane column} $columns {
+    set distance [expr {abs($x - [lindex $column 0])}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $lane
+    }
+  }
+  return $best
+}
+
 proc before_clock_tree {} {
   global sram_masters fan_buffer direct_buffer clock_tree_options leaf_nets fan_nets inner_gates
   set block [ord::get_db_block]
@@ -239,11 +260,6 @@ proc before_clock_tree {} {
   foreach iterm $sinks {
     $iterm disconnect
   }
-  foreach inst [$block getInsts] {
-    if {[string match u_core_clock_mux/* [$inst getName]] && [string match NAND2* [[$inst getMaster] getName]]} {
-      $inst swapMaster [[ord::get_db] findMaster $::mux_nand_master]
-    }
-  }
   puts [format "core clock: %d sinks taken off the mux at (%.1f, %.1f), channel at y %.1f" \
     [llength $sinks] [microns $mux_x] [microns $mux_y] [microns $channel_y]]
 
@@ -255,6 +271,15 @@ proc before_clock_tree {} {
   }
   set first [clock_buffer $::trunk_buffer clock_trunk_root $root_net $mux_x $channel_y]
   trunk_node $first $mux_x $entries $channel_y t
+  create_ndr -name clock_trunk -spacing {*2} -width {*2}
+  set trunk_nets 0
+  foreach net [$block getNets] {
+    if {[string match clock_trunk_* [$net getName]]} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      incr trunk_nets
+    }
+  }
+  puts "trunk: $trunk_nets nets at double width and spacing"
   dict for {lane net} $leaf_nets {
     puts "leaf of column $lane: [$net getName], driver [[[$net getFirstOutput] getInst] getName]"
   }
@@ -273,7 +298,7 @@ proc before_clock_tree {} {
       $inst swapMaster [[ord::get_db] findMaster $::gate_master]
       continue
     }
-    if {[regexp {^u_post_gate([0-9]+)/} $name -> lane]} {
+    if {[regexp {^u_post_gate([0-9]*)/} $name -> lane]} {
       # The back end's gate sits at its registers' centre and the builder
       # builds one tree below it. Its inner gates come off that net and are
       # hung on the built tree where their registers then meet the others.
@@ -288,6 +313,10 @@ proc before_clock_tree {} {
       }
       set x [expr {$xs / [llength $loads_below]}]
       set y [expr {$ys / [llength $loads_below]}]
+      set group post$lane
+      if {$lane == ""} {
+        set lane [nearest_column $columns $x]
+      }
       $iterm connect [dict get $leaf_nets $lane]
       place_near $inst $x $y
       $inst swapMaster [[ord::get_db] findMaster $::gate_master]
@@ -296,22 +325,14 @@ proc before_clock_tree {} {
         if {[is_gate [[$load_inst getMaster] getName]]} {
           odb::dbStringProperty_create $load_inst clock_net [$output getName]
           $load disconnect
-          dict lappend inner_gates post$lane [$load_inst getName]
+          dict lappend inner_gates $group [$load_inst getName]
         }
       }
       continue
     }
     # an ungated sink joins the group of its nearest column and band
     lassign [inst_centre $inst] x y
-    set best {}
-    set best_distance 1e30
-    dict for {lane column} $columns {
-      set distance [expr {abs($x - [lindex $column 0])}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best $lane
-      }
-    }
+    set best [nearest_column $columns $x]
     set band [expr {$y > $sram_top ? "north" : "column"}]
     dict lappend groups "$best $band" $iterm
   }
@@ -343,7 +364,7 @@ proc before_clock_tree {} {
     }
     set net_name [[$pin getNet] getName]
     if {[string match clock_trunk_* $net_name] || [string match clock_group_* $net_name] \
-      || [string match clock_fan_* $net_name]} {
+      || [string match clock_fan_* $net_name] || [string match clock_cluster_* $net_name]} {
       continue
     }
     dict set clock_nets $net_name 1
@@ -394,7 +415,47 @@ proc fan_out {net members x y name} {
       $iterm connect $direct
     }
   }
+  cluster_gates $net $name
   dict set fan_nets $name [$net getName]
+}
+
+# gates on NET in sets of at most gate_cluster_size by location, each set
+# behind a buffer at its centre
+proc cluster_gates {net name} {
+  global gate_cluster_size cluster_buffer
+  set gates {}
+  foreach iterm [loads $net] {
+    if {[is_gate [[[$iterm getInst] getMaster] getName]]} {
+      lassign [inst_centre [$iterm getInst]] x y
+      lappend gates [list $iterm $x $y]
+    }
+  }
+  if {[llength $gates] <= $gate_cluster_size} {
+    return
+  }
+  set count [expr {int(ceil(double([llength $gates]) / $gate_cluster_size))}]
+  set size [expr {int(ceil(double([llength $gates]) / $count))}]
+  set sorted [lsort -integer -index 1 $gates]
+  for {set index 0} {$index < $count} {incr index} {
+    set members [lrange $sorted [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+    if {$members == {}} {
+      continue
+    }
+    set xs 0
+    set ys 0
+    foreach member $members {
+      set xs [expr {$xs + [lindex $member 1]}]
+      set ys [expr {$ys + [lindex $member 2]}]
+    }
+    set output [clock_buffer $cluster_buffer clock_cluster_${name}_$index $net \
+      [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]]
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  puts "$name: [llength $gates] clock gates in $count sets"
 }
 
 # mean of the early and late slow-corner arrival of a rising clock at a pin, in ps

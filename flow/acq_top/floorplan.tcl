@@ -99,8 +99,17 @@ foreach bterm [$block getBTerms] {
   lassign [pin_side [$bterm getName]] side partition
   dict lappend sides [list $side $partition] [$bterm getName]
 }
+# the clock pins enter at the channel's height, where the core clock's trunk
+# runs east
+set channel_y [expr {$lane_y + $lane_height + $channel_width / 2.0}]
+set_io_pin_constraint -pin_names $channel_pins \
+  -region left:[expr {$channel_y - $channel_pin_reach}]-[expr {$channel_y + $channel_pin_reach}]
 dict for {place names} $sides {
   lassign $place side partition
+  set names [lmap name $names {expr {$name in $channel_pins ? [continue] : $name}}]
+  if {$names == {}} {
+    continue
+  }
   switch $side {
     west { set_io_pin_constraint -region left:* -pin_names $names }
     north { set_io_pin_constraint -region top:* -pin_names $names }

@@ -18,6 +18,8 @@ proc pin_side {name} {
   }
   return {north {}}
 }
+set channel_pins {core_clk scan_clk}
+set channel_pin_reach 3.0
 set horizontal_pin_layer M4
 set vertical_pin_layer M5
 
@@ -37,7 +39,9 @@ set sram_back_gap 2.0
 
 # routing and supply
 set signal_layers M2-M7
-set clock_layers M4-M7
+# Clock wires start at M5, so that their east-west runs, the trunk's above
+# all, go on M6, the only such layer above M4 (runs/clock_trunk.rst).
+set clock_layers M5-M7
 set top_routing_layer M7
 set supply_pin_layer M7
 
