@@ -2059,12 +2059,15 @@ module acq_tb;
     run_table(0);
 
     // a lane enabled over a strobe outside a survey, or after START, and cleared again before the
-    // survey's first strobe takes no part and sends no list
+    // survey's first strobe takes no part and sends no list. Lane 5 is calibrated at its buffer start
+    // before that strobe, because an uncalibrated lane would be kept out for that reason alone.
     apb_write(ADDR_LANE_ENABLE, 0);
     apb_write(ADDR_EPOCHS, 1);
     check_register(ADDR_STATUS, 0);
     strobe_period = 200;
     apb_write(ADDR_LANE_ENABLE, 32'h0000_0020);
+    wait_cycles(200);
+    check_calibrated(8'h20, 8'h20);
     start_strobes(edge_now() + 20);
     wait_strobe(strobe);
     strobe_on = 0;
