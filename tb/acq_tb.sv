@@ -1003,6 +1003,19 @@ module acq_tb;
     end
   endtask
 
+  // Core cycles by which the newest written word becomes visible ahead of the cycle that reads it,
+  // from the calibrated alignment, so 0 is the last position without underflow. Word w is written
+  // at rclk edge w + 1, and its sample 0 enters the delay line in the cycle after its read.
+  function automatic longint read_margin(input int lane);
+    longint word;
+    longint visible;
+    longint read_cycle;
+    word = rclk_count[lane] - 1;
+    visible = longint'($floor(rclk_time[lane][rclk_count[lane] % RING] / period_ns)) + 2;
+    read_cycle = 4 * word - calib_sample[lane] + calib_strobe[lane] + 3;
+    return read_cycle - visible;
+  endfunction
+
   // LANE_STATUS bit 7 of every lane in lanes against the calibrated mask
   task automatic check_calibrated(input logic [7:0] lanes, input logic [7:0] calibrated);
     logic [31:0] status;
@@ -1585,14 +1598,17 @@ module acq_tb;
     align_lanes(first);
     start_survey(first);
 
-    // five words of wander are absorbed, nine are not
+    // five words of wander are absorbed, nine are not. Seven words late leave lane 0's buffer empty
+    // for two cycles after each read, and every read still finds its word.
     wait_edge(first + 2000);
+    wander(0, -7);
     wander(2, 5);
     wander(5, -5);
     wander(6, 9);
     wander(7, -9);
 
     wait_edge(first + 5000);
+    check_value("lane 0 read margin after seven words of wander", read_margin(0), 1);
     apb_write(ADDR_LANE_ENABLE, 32'h0000_06E7);
 
     wait_edge(first + 12000);
