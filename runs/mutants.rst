@@ -2,7 +2,37 @@
 Surviving mutants
 =================
 
-``signoff run --only lock,design,bench,mutants`` at commit ``192a59b``. The first draw at the top caught 25 of 30 over all modules. Each survivor was answered by a better test, and the design was not changed.
+Integrated design
+=================
+
+``signoff run --only lock,design,bench,mutants,coverage`` at commit ``8bc451d`` (shared back end, result output stage, lanes that keep their calibration across restarts) passed both bars. The top caught 27 of 30 over all modules and 18 of 20 in control logic, and the lane 30 of 30 and 18 of 20, with one mutant of each lane group proved equivalent by the command. The seven survivors were answered as follows, and the RTL was not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Now caught by, or why it cannot be
+   * - top 7, underflow flagged whenever lane 0's buffer is empty
+     - the ``lanes`` run: lane 0 wanders seven words late, to a read margin of one cycle that the bench computes from its calibration and its rclk edges. The buffer is then empty for two cycles after each read, every read still finds its word, and no underflow may be flagged
+   * - top 14, survey joining at any strobe
+     - the ``registers`` run: lane 5 is now calibrated before the strobe outside a survey. It used to be uncalibrated there, which alone kept it out, so the check that it sends no list could not fail
+   * - top 13, FFT ring reads that never stop
+     - cannot be caught at the ports: after a pass the FFT reads the ring every second cycle, a read that meets a dump write waits a cycle in place of the write, and the stream takes its data a fixed time after its start, so no output changes. The FFT unit bench (``tests/units/post``) counts 640 reads a pass and fails on all 8 of its FFT cases
+   * - top 93, twiddle ``re_hold`` loaded in every cycle
+     - cannot be caught: ``second_cycle`` is bit 0 of the next stream position, which is 0 outside a stream and alternates within it, so every second cycle follows a first cycle, in which both load the same result
+   * - top 103, settle counter bit 1 inverted
+     - cannot be caught: it relabels the counter's states, which still reach all ones 15 steps after every clear
+   * - lane 91, ``on_schedule`` inverted in the read start
+     - cannot be caught: the two differ where a calibrated start finds a fill outside 1 to 12 words, a misplaced start that stops the run in the same cycle. The mutant then loads the word register, which is used only while reading and is loaded again at the next start. The other difference needs a centred start outside that range, but a centred start comes a cycle after the fill read 9, so it finds 8 to 10
+   * - lane 95, settle counter not cleared while the lane is off
+     - not answered: the counter then counts quiet cycles while the lane is off, so a lane turned on raises its run request at once instead of 16 cycles later. Both meet the specification's rule of 16 quiet cycles, and the specification gives no start-up latency from the enable to test
+
+The same command at commit ``988c1b7``, which holds both bench changes, gave the top 29 of 30 over all modules and 18 of 20 in control logic, and the lane 30 of 30 and 18 of 20, with the same lane mutants proved equivalent. Top 7 and 14 are now caught, in the ``lanes`` and ``registers`` runs. The survivors left are top 13, 93 and 103 and lane 91, which no input can show at a port, and lane 95, which is not answered. The two changes add no simulated time: the ``lanes`` run still ends at 117 us and the ``registers`` run at 29 us.
+
+Earlier draw
+============
+
+The first draw, ``signoff run --only lock,design,bench,mutants`` at commit ``192a59b``, at the top caught 25 of 30 over all modules. Each survivor was answered by a better test, and the design was not changed.
 
 .. list-table::
    :header-rows: 1
