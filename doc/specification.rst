@@ -462,4 +462,4 @@ The static IR-drop limit of 3% is shared as 2.0% inside the partition and 1.0% i
 RTL freeze
 ==========
 
-The RTL of both levels is frozen at commit ``27f2475``, with 100% of lines and branches reached by the bench runs together (one listed exclusion, an unreachable default in the lane configuration decoder). From this commit on, an RTL change needs a reason from a report, a review or a failing test, and CI runs the coverage check. The shared back end (design review R18 and R23) and the core count with the uncalibrated lanes (R20 to R22) are such changes, and the lane's alignment after a buffer restart (R16) is open.
+The RTL of both levels was first frozen at commit ``27f2475``. The revision after the first full pass changed it for the reasons the design review gives: one shared back end (R18 and R23), the result stream's output stage (R19), and the lane's alignment across restarts with the core count and the uncalibrated lanes (R16, R20 to R22). It is frozen again at commit ``8bc451d``, with 100% of lines and branches reached by the bench runs together at both levels (one listed exclusion, an unreachable default in the lane configuration decoder). From this commit on, an RTL change needs a reason from a report, a review or a failing test, and CI runs the coverage check.

@@ -13,10 +13,10 @@ The RTL was revised after the first full pass, which built both levels to GDS an
 | Target | Limit | Figure | Run | Commit |
 | --- | --- | --- | --- | --- |
 | lane throughput, `bench_lane_bins_per_epoch` | at least 1,280 | 1,280 | bench run `workload`, `--only bench` | `8bc451d` |
-| bench on RTL, both levels | every run passes | 10 of 10 runs pass at both levels, 78 s | `--only bench` | `8bc451d` |
+| bench on RTL, both levels | every run passes | 10 of 10 runs pass at both levels, 78 to 87 s | `--only bench` | `8bc451d`, `988c1b7` |
 | coverage, lines and branches | 90% | 100% and 100% at both levels, one listed exclusion | `--only coverage` | `8bc451d` |
-| mutants caught, top (all, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `--only mutants` | `8bc451d` |
-| mutants caught, lane (all, control) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `--only mutants` | `8bc451d` |
+| mutants caught, top (all, control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors argued in [mutants](runs/mutants.rst)) | `--only mutants` | `988c1b7` |
+| mutants caught, lane (all, control) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20, one survivor without a test | `--only mutants` | `988c1b7` |
 | top cells of its own at synthesis | 48,000 | 47,908 (the plan aims at about 40,000) | `make top-synth` ([sizing](runs/sizing.rst)) | `8bc451d` |
 | lane cells at synthesis | 75,000 | 56,016 | `make lane-synth` | `9a81a02` |
 | lane sign-off | `SIGNOFF PASS` | pass, on the lane RTL before the alignment fix | lane-9 | `90bd53c` |
