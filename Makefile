@@ -80,12 +80,12 @@ test-floorplan-check: $(BUILD)/acq_lane/place.odb
 CI_JOBS ?= 3
 SIGNOFF_RUN = signoff run -j $(THREADS) -D build=$(BUILD)
 
-.PHONY: ci ci-steps ci-bench-lane ci-bench-top ci-early-lane ci-early-top ci-own-checks
+.PHONY: ci ci-steps ci-bench-lane ci-bench-top ci-early-lane ci-early-top ci-own-checks units
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-steps
 
 ci-steps: ci-bench-lane ci-bench-top lane-gpl test-ci-checks lane-check test-floorplan-check ci-early-lane ci-early-top \
-  ci-own-checks
+  ci-own-checks units
 
 # the project's own checks that need no routed database, and their failing cases
 ci-own-checks: $(BUILD)/acq_lane/place.odb
@@ -120,6 +120,13 @@ test-ci-checks: $(BUILD)/acq_lane/gpl.odb
 	@grep -q '^FAIL unconstrained endpoint: u_fifo_write/' $(BUILD)/acq_lane/unsupplied_checks.log
 	@grep -q '^FAIL supply pin .*/VDD is not on a POWER net' $(BUILD)/acq_lane/unsupplied_checks.log
 	@echo "placement checks failed on the damaged lane as expected"
+
+# unit benches of the correlator, the buffer's alignment, the transform, the
+# peak finder and the result stream, each with its failing cases
+units:
+	python3 tests/units/lane/run.py --out $(BUILD)/units/lane
+	python3 tests/units/post/run.py --out $(BUILD)/units/post
+	python3 tests/units/result/run.py --out $(BUILD)/units/result
 
 # bench cases from the reference model
 .PHONY: cases
