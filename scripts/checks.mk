@@ -21,7 +21,7 @@ vt-share:
 	  status=$$?; grep -v '^\[INFO' $(CHECKS_DIR)/vt_share.log; \
 	  [ $$status -eq 0 ] && grep -q '^vt share: passed' $(CHECKS_DIR)/vt_share.log
 
-# The check must fail on a lane whose RVT cells are all swapped to SLVT.
+# The check must fail on a lane whose RVT and LVT cells are all swapped to SLVT.
 test-vt-share:
 	@mkdir -p $(CHECKS_DIR)
 	@env STAGE_INPUT=$(BUILD)/acq_lane/$(CHECKS_CASE_STAGE).odb STAGE_OUTPUT=$(CHECKS_DIR)/slvt_lane.odb \
