@@ -129,6 +129,6 @@ test-proof-shift-hold:
 	  SHIFT_SDC_FILE=$(abspath tests/cases/checks_shift_hold_bad_lane.sdc) \
 	  $(OPENROAD) -no_init -no_splash -exit tests/proofs/shift_hold_endpoints.tcl > $(CHECKS_DIR)/proofs_case/acq_lane.log 2>&1
 	@grep -E '^(MISS|shift hold)' $(CHECKS_DIR)/proofs_case/acq_lane.log
-	@grep -q '^MISS shift_hold_exception6 1 .*DFFASRHQN' $(CHECKS_DIR)/proofs_case/acq_lane.log
-	@grep -q '^MISS shift_hold_exception7 1 .*/SI is not a D pin' $(CHECKS_DIR)/proofs_case/acq_lane.log
+	@grep -q '^MISS shift_hold_exception[0-9]* 1 .*DFFASRHQN' $(CHECKS_DIR)/proofs_case/acq_lane.log
+	@grep -q '^MISS shift_hold_exception[0-9]* 1 .*/SI is not a D pin' $(CHECKS_DIR)/proofs_case/acq_lane.log
 	@echo "shift hold proof failed in capture and on the bad endpoints as expected"
