@@ -59,6 +59,53 @@ foreach lane $lanes {
   place_macro -macro_name [$ring getName] -location [list [snap $column_west $site_width] $sram_y] -orientation MY
   place_macro -macro_name [$accumulation getName] \
     -location [list [snap [expr {$column_east - $accumulation_width}] $site_width] $sram_y] -orientation R0
+  dict set column_gaps $lane [list \
+    [expr {[ord::dbu_to_microns [[$ring getBBox] xMax]] + $macro_halo}] $sram_y \
+    [expr {[ord::dbu_to_microns [[$accumulation getBBox] xMin]] - $macro_halo}] [expr {$sram_y + $sram_height}]]
+}
+
+# column regions
+# Each column's share of the back end (ring writer, SRAM ports and their
+# registers) stays between its two SRAMs, so that its clock tree and the
+# SRAMs' clock taps are local. The detailed placer keeps every other cell
+# out of a region. A region for the shared back end in the north band
+# pushed the result FIFO's output stage away from its pins and missed setup
+# by 483.2 ps at res_ready after global placement, so the shared back end is
+# left to the placer, which puts it in the middle beside the merger.
+proc column_region {name boxes members} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  set area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set cell_area 0.0
+  foreach inst $members {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  puts [format "region %s: %d cells, %.1f um2 in %.1f um2" $name [llength $members] $cell_area $area]
+  if {$members == {} || $cell_area > $::column_region_density * $area} {
+    error "region $name does not hold its cells"
+  }
+}
+set members {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] != "CORE"} {
+    continue
+  }
+  if {[regexp {^u_post([0-9]+)/} [$inst getName] -> lane]} {
+    dict lappend members $lane $inst
+  }
+}
+foreach lane $lanes {
+  column_region column_$lane [list [dict get $column_gaps $lane]] [dict get $members $lane]
 }
 
 # rows around the macros

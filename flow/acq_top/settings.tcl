@@ -36,6 +36,8 @@ set channel_width 12.0
 set channel_tolerance 0.5
 set macro_halo 2.0
 set sram_back_gap 2.0
+# no column region is filled beyond this density
+set column_region_density 0.6
 
 # routing and supply
 set signal_layers M2-M7
@@ -72,3 +74,68 @@ set max_utilization 75
 
 # routing
 set routing_adjustments {M2 0.5 M3 0.4 M4-M7 0.2}
+
+# cells that repair and the clock tree add in the SRAM band
+# The detailed placer keeps every cell that is not in a region's group out of
+# the region, and a buffer that repair puts in the middle of a column's gap
+# lies more rows from its edge than the placer may move it: the top's
+# placement checks stopped with DPL-0036 on 198 such buffers. Between the
+# regions lie only the SRAMs, their halos and strips of 2 um between
+# neighbouring columns, where no cell fits either (three more buffers). So
+# before each legalization every core cell without a group whose centre lies
+# in the band of the regions' rows, at most region_join_reach um beyond the
+# outer regions, joins the group of the nearest region.
+set region_join_reach 40.0
+proc join_regions {} {
+  set block [ord::get_db_block]
+  if {$block == "NULL" || [llength [$block getRegions]] == 0} {
+    return
+  }
+  set reach [ord::microns_to_dbu $::region_join_reach]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+  set band_x0 [expr {[::tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] - $reach}]
+  set band_x1 [expr {[::tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] + $reach}]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] != "NULL" || [[$inst getMaster] getType] != "CORE"} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    if {$x < $band_x0 || $x > $band_x1} {
+      continue
+    }
+    set nearest ""
+    set distance 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1 group
+      if {$y <= $y0 || $y >= $y1} {
+        continue
+      }
+      set d [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+      if {$nearest == "" || $d < $distance} {
+        set nearest $group
+        set distance $d
+      }
+    }
+    if {$nearest != ""} {
+      $nearest addInst $inst
+      incr joined
+    }
+  }
+  puts "cells joined to the column regions: $joined"
+}
+if {[info commands detailed_placement_of_tool] == ""} {
+  rename detailed_placement detailed_placement_of_tool
+  proc detailed_placement {args} {
+    join_regions
+    detailed_placement_of_tool {*}$args
+  }
+}
