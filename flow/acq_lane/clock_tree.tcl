@@ -44,13 +44,19 @@ proc before_clock_tree {} {
     }
   }
   puts "core clock root [$root getName] at the core_clk pin, [llength $::held_gates] clock gates held off the tree"
+
+  build_rclk_stages
 }
 
 proc after_clock_tree {} {
   global core_gate_buffer
   set block [ord::get_db_block]
   set db [ord::get_db]
+
+  # the tree builder moves the root of a net that it is given to the centre
+  place_at_pin [$block findInst core_clk_root] core_clk
   estimate_parasitics -placement
+  balance_rclk
 
   # arrival that the gated registers aim at
   set arrivals {}
@@ -139,5 +145,163 @@ proc after_clock_tree {} {
     [$gate findITerm CLK] connect [[$best findITerm Y] getNet]
     puts [format "clock gate %s (%.1f ps to its registers) on %s, %.1f ps from the target of %.1f ps" \
       $name $own($name) [$best getName] $best_error $target]
+  }
+}
+
+# lane_rclk stages
+# The tree builder gave the write side eight stages: two buffers for the
+# rclk gate alone, an ICGx1 at 75 ps into its buffers, three buffers to the
+# 16 entry gates, each an ICGx1 at 47 ps, and two more buffers to each
+# entry's 33 registers. The write side is small and fenced at the south pins,
+# so its stages are placed here and the tree builder leaves them alone: a
+# buffer at the pin, the rclk gate sized up, one buffer for each quarter of
+# the entry gates, and each entry gate sized up to drive its own registers.
+# The ungated registers and those behind the rclk gate alone each get a
+# buffer at their centre, which after_clock_tree delays to meet the entries.
+proc place_at_centre {inst iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  $inst setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $inst setPlacementStatus PLACED
+}
+
+proc drive_loads {master_name inst_name net_name loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $inst_name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm Y] connect $net
+  [$block findGroup write_side] addInst $inst
+  return $inst
+}
+
+proc build_rclk_stages {} {
+  global rclk_gate_master rclk_buffer rclk_quarters
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set pin_net [[$block findBTerm lane_rclk] getNet]
+
+  set rclk_gate ""
+  set ungated {}
+  foreach iterm [$pin_net getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set rclk_gate [$iterm getInst]
+    } else {
+      lappend ungated $iterm
+    }
+  }
+  set gated_net [[$rclk_gate findITerm GCLK] getNet]
+  set entry_gates {}
+  set gated {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend entry_gates [$iterm getInst]
+    }
+    lappend gated $iterm
+  }
+  foreach gate [concat [list $rclk_gate] $entry_gates] {
+    $gate swapMaster [$db findMaster $rclk_gate_master]
+  }
+
+  # ungated registers behind a buffer of their own
+  set ungated_buffer [drive_loads $rclk_buffer rclk_ungated clknet_rclk_ungated $ungated]
+  place_at_centre $ungated_buffer $ungated
+
+  # root at the pin, driving the rclk gate and the ungated buffer
+  set root [drive_loads $rclk_buffer rclk_root clknet_rclk_root \
+    [list [$rclk_gate findITerm CLK] [$ungated_buffer findITerm A]]]
+  [$root findITerm A] connect $pin_net
+  place_at_pin $root lane_rclk
+  [$ungated_buffer findITerm A] connect [[$root findITerm Y] getNet]
+
+  # a buffer for each quarter of the entry gates, west to east, and one for
+  # the gated registers
+  set by_x {}
+  foreach gate $entry_gates {
+    lassign [$gate getLocation] x y
+    lappend by_x [list $x [$gate findITerm CLK]]
+  }
+  set by_x [lsort -integer -index 0 $by_x]
+  for {set quarter 0} {$quarter < $rclk_quarters} {incr quarter} {
+    set first [expr {$quarter * [llength $by_x] / $rclk_quarters}]
+    set last [expr {($quarter + 1) * [llength $by_x] / $rclk_quarters - 1}]
+    set loads {}
+    foreach entry [lrange $by_x $first $last] {
+      lappend loads [lindex $entry 1]
+    }
+    set buffer [drive_loads $rclk_buffer rclk_gated_$quarter clknet_rclk_gated_$quarter $loads]
+    place_at_centre $buffer $loads
+    [$buffer findITerm A] connect $gated_net
+  }
+  set gated_registers {}
+  foreach iterm $gated {
+    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gated_registers $iterm
+    }
+  }
+  set buffer [drive_loads $rclk_buffer rclk_gated_registers clknet_rclk_gated_registers $gated_registers]
+  place_at_centre $buffer $gated_registers
+  [$buffer findITerm A] connect $gated_net
+
+  puts [format "lane_rclk: root at the pin, %s for the rclk gate and %d entry gates, %d quarters, %d gated and %d ungated registers" \
+    $rclk_gate_master [llength $entry_gates] $rclk_quarters [llength $gated_registers] [llength $ungated]]
+}
+
+# The registers outside the entries are delayed by buffers in front of their
+# own until they reach the mean of the entries' registers.
+proc balance_rclk {} {
+  global rclk_delay_buffer
+  set groups {rclk_ungated {} rclk_gated_registers {}}
+  set entries {}
+  foreach pin [all_registers -clock_pins -clock lane_rclk] {
+    set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+    if {[dict exists $groups $driver]} {
+      dict lappend groups $driver $pin
+    } else {
+      lappend entries $pin
+    }
+  }
+  set sum 0.0
+  foreach pin $entries {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  set target [expr {$sum / [llength $entries]}]
+  set block [ord::get_db_block]
+  dict for {group pins} $groups {
+    set buffer [$block findInst $group]
+    set delays 0
+    while {$delays < 12} {
+      set latest 0.0
+      foreach pin $pins {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+      }
+      if {$latest >= $target - 15.0} {
+        break
+      }
+      set input_net [[$buffer findITerm A] getNet]
+      set delay [drive_loads $rclk_delay_buffer ${group}_delay_$delays clknet_${group}_delay_$delays \
+        [list [$buffer findITerm A]]]
+      [$delay findITerm A] connect $input_net
+      lassign [$buffer getLocation] x y
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      set buffer $delay
+      incr delays
+      estimate_parasitics -placement
+    }
+    puts [format "lane_rclk: %d delay buffers ahead of %s, latest %.1f ps against the entries' mean of %.1f ps" \
+      $delays $group $latest $target]
   }
 }
