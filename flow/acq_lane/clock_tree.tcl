@@ -53,9 +53,7 @@ proc after_clock_tree {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
 
-  # the tree builder moves the root of a net that it is given to the centre
-  place_at_pin [$block findInst core_clk_root] core_clk
-  estimate_parasitics -placement
+  balance_core_columns
   balance_rclk
 
   # arrival that the gated registers aim at
@@ -303,5 +301,167 @@ proc balance_rclk {} {
     }
     puts [format "lane_rclk: %d delay buffers ahead of %s, latest %.1f ps against the entries' mean of %.1f ps" \
       $delays $group $latest $target]
+  }
+}
+
+# core clock tree from the north pin
+# The tree builder's H-tree starts at the centre of the lane, 100 um from the
+# pin, and reaches every register through six buffers. The tree is built here
+# from the pin instead: the root drives a trunk down the middle of the lane
+# to one tap for each band of rows, each tap drives one buffer for each
+# column of its band, and each of those drives the leaves of its part. The
+# leaves follow the scan chains: each takes a run of consecutive flops of one
+# chain, so a shift hop between neighbours stays on one leaf.
+proc chain_flops {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while {1} {
+    set next ""
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[[$iterm getMTerm] getName] == "SI" && [string match SDF* [$master getName]]} {
+        set next [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [$master getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$next == ""} {
+      set next $buffer
+    }
+    if {$next == ""} {
+      break
+    }
+    if {[string match SDF* [[$next getMaster] getName]]} {
+      lappend flops $next
+      set net [[$next findITerm QN] getNet]
+    } else {
+      set net [[$next findITerm Y] getNet]
+    }
+  }
+  return $flops
+}
+
+proc core_buffer {master_name name loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clkbuf_core_clk_root_$name]
+  set net [odb::dbNet_create $block clknet_core_clk_root_$name]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm Y] connect $net
+  place_at_centre $inst $loads
+  return $inst
+}
+
+proc build_clock_tree {} {
+  global core_chains clock_cluster_size core_leaf_buffer core_column_buffer core_tap_buffer
+  global core_columns core_bands
+  set block [ord::get_db_block]
+  set root [$block findInst core_clk_root]
+  set root_net [[$root findITerm Y] getNet]
+  set on_root {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set on_root [$iterm getInst] $iterm
+    }
+  }
+
+  # leaves, from runs of each chain
+  set leaves {}
+  foreach chain $core_chains {
+    set flops {}
+    foreach inst [chain_flops $chain] {
+      if {[dict exists $on_root $inst]} {
+        lappend flops [dict get $on_root $inst]
+        dict unset on_root $inst
+      }
+    }
+    set count [expr {int(ceil(double([llength $flops]) / $clock_cluster_size))}]
+    for {set run 0} {$run < $count} {incr run} {
+      set first [expr {$run * [llength $flops] / $count}]
+      set last [expr {($run + 1) * [llength $flops] / $count - 1}]
+      lappend leaves [core_buffer $core_leaf_buffer leaf_[llength $leaves] [lrange $flops $first $last]]
+    }
+  }
+  if {[dict size $on_root] > 0} {
+    error "core clock: [dict size $on_root] registers on the root are in no chain"
+  }
+
+  # one buffer for each column of each band, and one tap for each band
+  set core [$block getCoreArea]
+  set parts {}
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set column [expr {min($core_columns - 1, ($x - [$core xMin]) * $core_columns / [$core dx])}]
+    set band [expr {min($core_bands - 1, ([$core yMax] - $y) * $core_bands / [$core dy])}]
+    dict lappend parts [list $band $column] [$leaf findITerm A]
+  }
+  set taps {}
+  for {set band 0} {$band < $core_bands} {incr band} {
+    set columns {}
+    for {set column 0} {$column < $core_columns} {incr column} {
+      if {[dict exists $parts [list $band $column]]} {
+        set buffer [core_buffer $core_column_buffer column_${band}_$column [dict get $parts [list $band $column]]]
+        lappend columns [$buffer findITerm A]
+      }
+    }
+    lappend taps [[core_buffer $core_tap_buffer tap_$band $columns] findITerm A]
+  }
+  foreach iterm $taps {
+    $iterm connect $root_net
+  }
+  puts [format "core clock: %d leaves on %d chains, %d column buffers, %d taps on the trunk" \
+    [llength $leaves] [llength $core_chains] [dict size $parts] [llength $taps]]
+}
+
+# Each column buffer is sized down from the strongest until its latest
+# register comes within a few ps of the latest of the whole tree, so the
+# bands near the pin wait for the far ones.
+proc balance_core_columns {} {
+  global core_column_sizes
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_core_clk_root_column_* [$inst getName]]} {
+      lappend columns $inst
+    }
+  }
+  proc latest_below {column} {
+    set latest 0.0
+    foreach leaf_pin [get_pins -of_objects [get_nets clknet_core_clk_root_[string range [$column getName] 21 end]] \
+      -filter "direction == input"] {
+      set leaf [get_cells -of_objects $leaf_pin]
+      foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $leaf]/Y]] -filter "direction == input"] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+      }
+    }
+    return $latest
+  }
+  estimate_parasitics -placement
+  set target 0.0
+  foreach column $columns {
+    set target [expr {max($target, [latest_below $column])}]
+  }
+  foreach column $columns {
+    set best [[$column getMaster] getName]
+    foreach size $core_column_sizes {
+      $column swapMaster [$db findMaster $size]
+      estimate_parasitics -placement
+      if {[latest_below $column] > $target} {
+        break
+      }
+      set best $size
+    }
+    $column swapMaster [$db findMaster $best]
+  }
+  estimate_parasitics -placement
+  foreach column $columns {
+    puts [format "core clock: %s %s, latest register %.1f ps" [$column getName] [[$column getMaster] getName] \
+      [latest_below $column]]
   }
 }
