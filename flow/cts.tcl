@@ -21,19 +21,14 @@ if {[info procs before_clock_tree] != ""} {
   before_clock_tree
 }
 
-# a level may build its own tree
-if {[info procs build_clock_tree] != ""} {
-  build_clock_tree
-} else {
-  set tree_options {}
-  if {[info exists clock_tree_options]} {
-    set tree_options $clock_tree_options
-  }
-  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter \
-    -repair_clock_nets {*}$tree_options
+set tree_options {}
+if {[info exists clock_tree_options]} {
+  set tree_options $clock_tree_options
 }
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -repair_clock_nets {*}$tree_options
 set_propagated_clock [all_clocks]
 
 if {[info procs after_clock_tree] != ""} {

@@ -45,20 +45,14 @@ set place_density 0.65
 set scan_enable_port scan_en
 
 # clock tree
-# flow/acq_lane/clock_tree.tcl builds the core tree from the north pin: a
-# trunk to one tap for each of five bands of rows, a buffer for each of three
-# columns of each band, and leaves of 40 consecutive flops of a scan chain.
-set clock_root_buffer BUFx24_ASAP7_75t_L
+# Leaves of 40 registers on a BUFx16f take one level off the tree that 20 on
+# a BUFx8 needed, for about 10 ps more at the leaf (flow/acq_lane/clock_tree.tcl
+# places the root and the clock gates).
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cluster_size 40
-set core_chains {1 2 3}
-set core_bands 5
-set core_columns 3
-set core_tap_buffer BUFx24_ASAP7_75t_L
-set core_column_buffer BUFx24_ASAP7_75t_L
-set core_leaf_buffer BUFx16f_ASAP7_75t_L
-# column buffers from the strongest down, for balancing
-set core_column_sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L
-  BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_cluster_diameter 50
+set clock_tree_options {-sink_clustering_buffer BUFx16f_ASAP7_75t_L -clk_nets core_clk_root}
 set core_gate_buffer BUFx12f_ASAP7_75t_L
 # lane_rclk stages, placed by flow/acq_lane/clock_tree.tcl
 set rclk_gate_master ICGx8DC_ASAP7_75t_L
