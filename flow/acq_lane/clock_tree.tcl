@@ -16,7 +16,7 @@ proc place_at_pin {inst port} {
 }
 
 proc before_clock_tree {} {
-  global clock_root_buffer core_gate_buffer
+  global clock_root_buffer core_gate_master
   set block [ord::get_db_block]
   set pin_net [[$block findBTerm core_clk] getNet]
   set loads [$pin_net getITerms]
@@ -34,12 +34,16 @@ proc before_clock_tree {} {
   # core clock gates held off the tree
   # With a gate among its sinks the tree builder splits the registers off
   # behind one more buffer, which costs every register about 28 ps. The
-  # gates join the finished tree instead.
+  # gates join the finished tree instead, sized up to drive their registers
+  # without a buffer of their own (an ICGx1 and a BUFx12f took 100 ps). An
+  # ICGx8DC loads the tree net that it hangs on with 5.6 fF and slowed its
+  # other branches, so the gates take ICGx5, whose clock pin is an ICGx1's.
   set ::held_gates {}
   foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] == "CLK"} {
       $iterm disconnect
+      $inst swapMaster [[ord::get_db] findMaster $core_gate_master]
       lappend ::held_gates $inst
     }
   }
@@ -49,7 +53,6 @@ proc before_clock_tree {} {
 }
 
 proc after_clock_tree {} {
-  global core_gate_buffer
   set block [ord::get_db_block]
   set db [ord::get_db]
 
@@ -65,34 +68,6 @@ proc after_clock_tree {} {
   }
   set arrivals [lsort -real $arrivals]
   set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-
-  # one buffer for each gate's registers, at their centre
-  foreach gate $::held_gates {
-    set gated_net [[$gate findITerm GCLK] getNet]
-    set x 0
-    set y 0
-    set sinks {}
-    foreach iterm [$gated_net getITerms] {
-      if {[$iterm getInst] != $gate} {
-        lappend sinks $iterm
-        lassign [[$iterm getInst] getLocation] sink_x sink_y
-        incr x $sink_x
-        incr y $sink_y
-      }
-    }
-    set name [$gate getName]
-    set buffer [odb::dbInst_create $block [$db findMaster $core_gate_buffer] clkbuf_gate_$name]
-    set buffer_net [odb::dbNet_create $block clknet_gate_$name]
-    $buffer_net setSigType CLOCK
-    foreach iterm $sinks {
-      $iterm disconnect
-      $iterm connect $buffer_net
-    }
-    [$buffer findITerm A] connect $gated_net
-    [$buffer findITerm Y] connect $buffer_net
-    $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
-    $buffer setPlacementStatus PLACED
-  }
 
   # gate delays, each timed from the nearest tree buffer
   foreach gate $::held_gates {
@@ -115,7 +90,7 @@ proc after_clock_tree {} {
   foreach gate $::held_gates {
     set name [$gate getName]
     set latest 0
-    foreach pin [get_pins -of_objects [get_nets clknet_gate_$name] -filter "direction == input"] {
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/GCLK]] -filter "direction == input"] {
       set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     }
     set own($name) [expr {$latest - [get_property [get_pins $name/CLK] arrival_max_rise]}]
