@@ -306,3 +306,118 @@ Sign-off
      - 24.41 mW (clock 5.45 mW), leakage 0.018 mW
 
 What is still open: the core clock reaches its latest register at 237.3 ps at SS, 37.3 ps over the lane's 200 ps budget, and the rclk tree reaches 353.8 ps with 52.1 ps of spread at SS, against the aim of about 250 ps inside the lane, which with the top's 40 ps rclk mux exceeds the 350 ps limit. Both trees are bound by their buffer and gate stages. The die area of 16,390.6 um2 leaves 309 um2 under the 16,700 um2 goal for the calibration logic that is still to come.
+
+Clock tree trials on the revised lane
+=====================================
+
+These trials rerun the clock tree, shift hold and global-route stages of the revised lane at four threads, each in a session (``make session LEVEL=acq_lane STAGE=stitch DIR=... OUTPUT=cts SCRIPT=flow/cts.tcl``, then ``shift_hold`` and ``global_route``) on one stitched database, that of a ``make lane`` at commit ``c8d330b``. They are not recorded runs and nothing was routed in detail. The clock figures come from ``scripts/lane_clock_report.tcl`` with ``LOAD_CORNERS=slow`` and ``PARASITICS=global_route`` on each trial's global-route database, and the hold buffers from ``flow/hold_census.tcl`` at the end of that stage. Trial t0 is the flow of ``c8d330b`` and repeats the main build's figures exactly. Global-route wires read the tree longer than placement wires (t0: 276.9 against 266.2 ps), while run lane-9's extraction read it shorter (237.3 against 261.3 ps), so these maxima are likely above the routed ones.
+
+In t0 the core clock reaches its registers through six buffers, and its latest registers sit behind a clock gate:
+
+.. code-block:: none
+
+    core_clk (port)                                  0.0
+    core_clk_root/Y                    BUFx16f      31.3
+    clkbuf_0_core_clk_root/Y           BUFx16f      87.3
+    clkbuf_1_0_0_core_clk_root/Y       BUFx16f     122.5
+    clkbuf_3_2_0_core_clk_root/Y       BUFx16f     172.6
+    u_code_generator/_1044_/GCLK       ICGx1       235.4
+    clkbuf_gate_u_code_generator/...   BUFx12f     272.7
+    u_code_generator/g1[1]$_DFFE_PP_/CLK           276.9
+
+lane_rclk stages
+----------------
+
+Cause: the tree builder takes each clock gate as a macro sink and splits every gated net into a macro tree and a register tree. In t0 the pin drove two buffers for the rclk gate alone, the rclk gate (an ICGx1) took 75.5 ps into its 2 loads, three buffers led to the 16 entry gates, each entry gate (an ICGx1) took 47 ps, and two more buffers reached each entry's 33 registers. The 51 registers behind the rclk gate alone were delayed through five buffers to meet them, and the pin drove two inputs and 9.8 fF.
+
+Change (commit ``c6ffdd5``, trial t2): ``flow/acq_lane/clock_tree.tcl`` places the write side's stages itself and the tree builder builds only the core tree (``-clk_nets core_clk_root``). A BUFx16f at the pin drives the rclk gate and a buffer for the 18 ungated registers. The rclk gate and the 16 entry gates are sized to ICGx8DC. The rclk gate drives one BUFx16f for each quarter of the entry gates and one for its own 51 registers, and each entry gate drives its 33 registers. BUFx4 delay buffers go ahead of the ungated and gated registers' buffers until their latest register is within 15 ps of the entries' mean (three and one). Every new cell joins the write side's fence.
+
+.. code-block:: none
+
+    lane_rclk (port)                                 0.0
+    rclk_root/Y                        BUFx16f      30.8
+    u_fifo_write/u_rclk_gate/u_cell/GCLK ICGx8DC    64.9
+    rclk_gated_0/Y                     BUFx16f     102.4
+    u_fifo_write/_1461_/GCLK           ICGx8DC     132.6
+    u_fifo_write/entries[101]$_DFFE_PP_/CLK        174.1
+
+The last 41.5 ps are the wire of an entry's net, whose 33 registers spread across the band.
+
+Core trunk from the north pin
+-----------------------------
+
+Cause: six buffers at 31 to 56 ps each. The first segment runs 100 um from the pin's root to the H-tree's root at the centre (56 ps).
+
+Change (commit ``f82a102``, trial t3, taken back in ``b8af531``): the flow built the whole core tree. A BUFx24 at the pin drove a trunk to five taps, one for each band of rows. Each tap drove a BUFx24 for each of three columns of its band, and each of those drove the leaves of its part. Each leaf was a BUFx16f on 40 consecutive flops of one scan chain, so every shift hop but one in 40 stayed on one leaf. Column buffers were sized down until their latest register met the tree's latest.
+
+The tree got four buffers, but each stage drove about 75 fF of pins and wire. The trunk reached the taps 64 to 87 ps after the root, and a column buffer at full size took 60 ps, so the latest register came no earlier (277.8 ps) and setup fell by 3.6 ps. The chain leaves removed 936 hold buffers on SI pins. A tree with fewer, longer stages cannot win here, and the H-tree was kept.
+
+Before any repair, in a session on the t0 tree at FF (``si0``), the 6,949 shift hops between flops on one leaf had a mean hold slack of 23.4 ps and 4,490 of them were under the 25 ps hold margin. The 3,018 hops across leaves had 16.2 ps and 2,922 under the margin. A hop on one leaf alone already falls short of the margin, so ordering the chains by leaf can remove at most about a third of the SI buffers at this margin.
+
+Core clock gates
+----------------
+
+Cause: the latest core registers in t2 sit behind the code generator's clock gate, an ICGx1 at 62.8 ps and its BUFx12f at 37.3 ps.
+
+Change (commit ``cf7f0e7``, trial t5): the two core gates drive their registers without a buffer and are sized to ICGx5, 53.0 and 58.4 ps to their registers. ICGx8DC (trial t4) took 36.0 ps, but its 5.6 fF clock pin on the level-3 net that it hangs on slowed that net's other branches, and the latest ungated register moved to 283.4 ps. The ICGx5's clock pin is that of an ICGx1. The latest register of t5 is an ungated one, behind six buffers:
+
+.. code-block:: none
+
+    core_clk_root/Y                    BUFx16f      31.5
+    clkbuf_0_core_clk_root/Y           BUFx16f      87.5
+    clkbuf_1_1_0_core_clk_root/Y       BUFx16f     122.7
+    clkbuf_3_5_0_core_clk_root/Y       BUFx16f     166.2
+    clkbuf_5_23__f_core_clk_root/Y     BUFx16f     214.7
+    clkbuf_leaf_71_core_clk_root/Y     BUFx16f     252.6
+    dump_data[48]$_DFF_P_/CLK                      264.3
+
+Figures
+-------
+
+All at SS on global-route wires, hold buffers by class as ``flow/hold_census.tcl`` counts them after the global-route stage, setup as that stage's summary gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t0 (``c8d330b``)
+     - t2 (``c6ffdd5``)
+     - t3 (``f82a102``)
+     - t5 (``cf7f0e7``)
+   * - core_clk min, mean, max
+     - 240.5, 254.4, 276.9 ps
+     - 240.7, 254.5, 276.9 ps
+     - 248.4, 262.0, 277.8 ps
+     - 236.5, 251.0, 264.3 ps
+   * - core_clk stages to the latest register
+     - 6 (4 buffers, gate, buffer)
+     - 6
+     - 4
+     - 6
+   * - lane_rclk min, max, spread
+     - 333.8, 367.8, 34.0 ps
+     - 135.1, 174.1, 39.0 ps
+     - 134.1, 174.0, 39.8 ps
+     - 134.6, 173.7, 39.1 ps
+   * - lane_rclk stages to the latest register
+     - 9
+     - 4
+     - 4
+     - 4
+   * - lane_rclk pin
+     - 2 inputs, 9.8 fF
+     - 1 input, 2.5 fF
+     - 1 input
+     - 1 input, 2.5 fF
+   * - hold buffers: all, scan SI, functional, ports
+     - 9,975, 9,041, 2, 932
+     - 9,502, 8,841, 4, 657
+     - 8,583, 7,905, 45, 633
+     - 9,522, 8,841, 8, 673
+   * - setup slack after the global-route stage
+     - +14.4 ps
+     - +14.2 ps
+     - +10.6 ps
+     - +17.2 ps
+
+The rclk tree now meets the aim inside the lane (at most 173.7 ps and 39.1 ps of spread, with the top's 40 ps mux well within 350 ps). The core tree still misses 200 ps at its latest register, by 64.3 ps on global-route wires. Its six buffers take 31 to 56 ps each, and neither a shorter trunk with heavier stages nor the gates closes that. Scan SI hops take most of the hold buffers whatever the ordering, because a hop on one leaf has about 23 ps of hold slack at FF against the 25 ps margin. None of these trials has been routed in detail or signed off.
