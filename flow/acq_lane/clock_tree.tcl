@@ -34,10 +34,10 @@ proc before_clock_tree {} {
   # core clock gates held off the tree
   # With a gate among its sinks the tree builder splits the registers off
   # behind one more buffer, which costs every register about 28 ps. The
-  # gates join the finished tree instead, sized up to drive their registers
-  # without a buffer of their own (an ICGx1 and a BUFx12f took 100 ps). An
-  # ICGx8DC loads the tree net that it hangs on with 5.6 fF and slowed its
-  # other branches, so the gates take ICGx5, whose clock pin is an ICGx1's.
+  # gates join the finished tree instead, each with a buffer at the centre of
+  # its registers. An ICGx1 took 63 ps into that buffer, an ICGx5 with the
+  # same clock pin takes about 25. Without the buffer, the gate's registers
+  # saw up to 80 ps of clock slew at SS.
   set ::held_gates {}
   foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
@@ -53,6 +53,7 @@ proc before_clock_tree {} {
 }
 
 proc after_clock_tree {} {
+  global core_gate_buffer
   set block [ord::get_db_block]
   set db [ord::get_db]
 
@@ -68,6 +69,34 @@ proc after_clock_tree {} {
   }
   set arrivals [lsort -real $arrivals]
   set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
+  # one buffer for each gate's registers, at their centre
+  foreach gate $::held_gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set x 0
+    set y 0
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm getInst] != $gate} {
+        lappend sinks $iterm
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+      }
+    }
+    set name [$gate getName]
+    set buffer [odb::dbInst_create $block [$db findMaster $core_gate_buffer] clkbuf_gate_$name]
+    set buffer_net [odb::dbNet_create $block clknet_gate_$name]
+    $buffer_net setSigType CLOCK
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $buffer_net
+    $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+  }
 
   # gate delays, each timed from the nearest tree buffer
   foreach gate $::held_gates {
@@ -90,7 +119,7 @@ proc after_clock_tree {} {
   foreach gate $::held_gates {
     set name [$gate getName]
     set latest 0
-    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/GCLK]] -filter "direction == input"] {
+    foreach pin [get_pins -of_objects [get_nets clknet_gate_$name] -filter "direction == input"] {
       set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     }
     set own($name) [expr {$latest - [get_property [get_pins $name/CLK] arrival_max_rise]}]
@@ -130,7 +159,9 @@ proc after_clock_tree {} {
 # entry's 33 registers. The write side is small and fenced at the south pins,
 # so its stages are placed here and the tree builder leaves them alone: a
 # buffer at the pin, the rclk gate sized up, one buffer for each quarter of
-# the entry gates, and each entry gate sized up to drive its own registers.
+# the entry gates, and each entry gate sized up into a buffer at the centre
+# of its registers. An entry gate that drove its 33 registers itself gave
+# them 130 ps of clock slew at SS, since they spread across the band.
 # The ungated registers and those behind the rclk gate alone each get a
 # buffer at their centre, which after_clock_tree delays to meet the entries.
 proc place_at_centre {inst iterms} {
@@ -160,7 +191,7 @@ proc drive_loads {master_name inst_name net_name loads} {
 }
 
 proc build_rclk_stages {} {
-  global rclk_gate_master rclk_buffer rclk_quarters
+  global rclk_gate_master rclk_entry_gate_master rclk_buffer rclk_quarters
   set block [ord::get_db_block]
   set db [ord::get_db]
   set pin_net [[$block findBTerm lane_rclk] getNet]
@@ -186,8 +217,19 @@ proc build_rclk_stages {} {
     }
     lappend gated $iterm
   }
-  foreach gate [concat [list $rclk_gate] $entry_gates] {
-    $gate swapMaster [$db findMaster $rclk_gate_master]
+  $rclk_gate swapMaster [$db findMaster $rclk_gate_master]
+  foreach gate $entry_gates {
+    $gate swapMaster [$db findMaster $rclk_entry_gate_master]
+    set registers {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend registers $iterm
+      }
+    }
+    set buffer [drive_loads $rclk_buffer rclk_entry_[$gate getName] \
+      clknet_rclk_entry_[$gate getName] $registers]
+    place_at_centre $buffer $registers
+    [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
   }
 
   # ungated registers behind a buffer of their own
@@ -230,8 +272,8 @@ proc build_rclk_stages {} {
   place_at_centre $buffer $gated_registers
   [$buffer findITerm A] connect $gated_net
 
-  puts [format "lane_rclk: root at the pin, %s for the rclk gate and %d entry gates, %d quarters, %d gated and %d ungated registers" \
-    $rclk_gate_master [llength $entry_gates] $rclk_quarters [llength $gated_registers] [llength $ungated]]
+  puts [format "lane_rclk: root at the pin, %s for the rclk gate, %s for %d entry gates, %d quarters, %d gated and %d ungated registers" \
+    $rclk_gate_master $rclk_entry_gate_master [llength $entry_gates] $rclk_quarters [llength $gated_registers] [llength $ungated]]
 }
 
 # The registers outside the entries are delayed by buffers in front of their

@@ -55,7 +55,9 @@ set clock_cluster_diameter 50
 set clock_tree_options {-sink_clustering_buffer BUFx16f_ASAP7_75t_L -clk_nets core_clk_root}
 # clock gates of both clocks, sized up by flow/acq_lane/clock_tree.tcl
 set core_gate_master ICGx5_ASAP7_75t_L
+set core_gate_buffer BUFx16f_ASAP7_75t_L
 set rclk_gate_master ICGx8DC_ASAP7_75t_L
+set rclk_entry_gate_master ICGx5_ASAP7_75t_L
 # lane_rclk stages
 set rclk_buffer BUFx16f_ASAP7_75t_L
 set rclk_delay_buffer BUFx4_ASAP7_75t_L
