@@ -371,6 +371,25 @@ Change (commit ``cf7f0e7``, trial t5): the two core gates drive their registers 
     clkbuf_leaf_71_core_clk_root/Y     BUFx16f     252.6
     dump_data[48]$_DFF_P_/CLK                      264.3
 
+Clock slew at the gated registers
+---------------------------------
+
+Cause: on global-route wires at SS, an rclk entry gate that drove its own 33 registers gave them up to 129.9 ps of clock slew, since they spread across the band, and a core ICGx5 gave its registers 79.6 ps (t0: 51.0 and 52.8 ps).
+
+Change (commit ``bad6669``, trial t6): every gate drives a BUFx16f at the centre of its registers again. The entry gates and the core gates are ICGx5, whose clock pin loads the net above like an ICGx1's, and the rclk gate stays ICGx8DC. The worst register clock slew is then 52.8 ps on the core and 64.7 ps on lane_rclk at SS, and the rclk tree takes five stages:
+
+.. code-block:: none
+
+    lane_rclk (port)                                 0.0
+    rclk_root/Y                        BUFx16f      31.1
+    u_fifo_write/u_rclk_gate/u_cell/GCLK ICGx8DC    62.8
+    rclk_gated_0/Y                     BUFx16f      95.3
+    u_fifo_write/_1458_/GCLK           ICGx5       128.6
+    rclk_entry_u_fifo_write/_1458_/Y   BUFx16f     166.8
+    u_fifo_write/entries[213]$_DFFE_PP_/CLK        183.2
+
+The core gates took 61.8 and 65.7 ps to their registers and were hung on level-3 nets, and the latest core register is an ungated one at 261.5 ps.
+
 Figures
 -------
 
@@ -384,40 +403,54 @@ All at SS on global-route wires, hold buffers by class as ``flow/hold_census.tcl
      - t2 (``c6ffdd5``)
      - t3 (``f82a102``)
      - t5 (``cf7f0e7``)
+     - t6 (``bad6669``)
    * - core_clk min, mean, max
      - 240.5, 254.4, 276.9 ps
      - 240.7, 254.5, 276.9 ps
      - 248.4, 262.0, 277.8 ps
      - 236.5, 251.0, 264.3 ps
+     - 240.5, 250.1, 261.5 ps
    * - core_clk stages to the latest register
      - 6 (4 buffers, gate, buffer)
      - 6
      - 4
+     - 6
      - 6
    * - lane_rclk min, max, spread
      - 333.8, 367.8, 34.0 ps
      - 135.1, 174.1, 39.0 ps
      - 134.1, 174.0, 39.8 ps
      - 134.6, 173.7, 39.1 ps
+     - 163.9, 183.2, 19.3 ps
    * - lane_rclk stages to the latest register
      - 9
      - 4
      - 4
      - 4
+     - 5
    * - lane_rclk pin
      - 2 inputs, 9.8 fF
      - 1 input, 2.5 fF
      - 1 input
+     - 1 input, 2.5 fF
      - 1 input, 2.5 fF
    * - hold buffers: all, scan SI, functional, ports
      - 9,975, 9,041, 2, 932
      - 9,502, 8,841, 4, 657
      - 8,583, 7,905, 45, 633
      - 9,522, 8,841, 8, 673
+     - 9,577, 8,877, 4, 696
+   * - worst register clock pin slew, core_clk and lane_rclk
+     - 52.8, 51.0 ps
+     -
+     -
+     - 79.6, 129.9 ps
+     - 52.8, 64.7 ps
    * - setup slack after the global-route stage
      - +14.4 ps
      - +14.2 ps
      - +10.6 ps
      - +17.2 ps
+     - +10.0 ps
 
-The rclk tree now meets the aim inside the lane (at most 173.7 ps and 39.1 ps of spread, with the top's 40 ps mux well within 350 ps). The core tree still misses 200 ps at its latest register, by 64.3 ps on global-route wires. Its six buffers take 31 to 56 ps each, and neither a shorter trunk with heavier stages nor the gates closes that. Scan SI hops take most of the hold buffers whatever the ordering, because a hop on one leaf has about 23 ps of hold slack at FF against the 25 ps margin. None of these trials has been routed in detail or signed off.
+The rclk tree meets the aim inside the lane at global route (at most 183.2 ps and 19.3 ps of spread in t6, so about 223 ps with the top's 40 ps mux, and 2.5 fF at the pin). The core tree still misses 200 ps at its latest register, by 61.5 ps on global-route wires. Its six buffers take 31 to 56 ps each, and neither a trunk with fewer, heavier stages nor the gates closes that. Scan SI hops take most of the hold buffers whatever the ordering, because a hop on one leaf has about 23 ps of hold slack at FF against the 25 ps margin. Setup after global route moved between +10.0 and +17.2 ps over these trials with no change to the data paths. The clock slew was read at SS only, where the sign-off limit of 60 ps applies at TT. None of these trials has been routed in detail or signed off.
