@@ -15,9 +15,25 @@ proc place_at_pin {inst port} {
   $inst setPlacementStatus PLACED
 }
 
+# names of the cells and nets added here, without the hierarchy's '/'
+# A net named after a gate inside a module (clknet_gate_u_fifo_read/_2430_)
+# matched no net of the extraction, whose names escape the '/', so its wire
+# was left out of the flow's timing and of the partition's views (920
+# STA-1650 warnings on the final lane of the revised RTL).
+proc flat_name {name} {
+  return [string map {/ _} $name]
+}
+
 proc before_clock_tree {} {
   global clock_root_buffer core_gate_master
   set block [ord::get_db_block]
+
+  # port buffers
+  # Every data port meets a buffer beside its pin: on the final lane of the
+  # revised RTL, core_count[6] drove a register's D pin straight, which the
+  # sign-off's electrical check fails (port_buffers). Clocks and ports under
+  # case analysis keep their nets.
+  buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_[lindex $::env(VT_TAGS) 0]
   set pin_net [[$block findBTerm core_clk] getNet]
   set loads [$pin_net getITerms]
   set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] core_clk_root]
@@ -84,7 +100,7 @@ proc after_clock_tree {} {
         incr y $sink_y
       }
     }
-    set name [$gate getName]
+    set name [flat_name [$gate getName]]
     set buffer [odb::dbInst_create $block [$db findMaster $core_gate_buffer] clkbuf_gate_$name]
     set buffer_net [odb::dbNet_create $block clknet_gate_$name]
     $buffer_net setSigType CLOCK
@@ -119,7 +135,7 @@ proc after_clock_tree {} {
   foreach gate $::held_gates {
     set name [$gate getName]
     set latest 0
-    foreach pin [get_pins -of_objects [get_nets clknet_gate_$name] -filter "direction == input"] {
+    foreach pin [get_pins -of_objects [get_nets clknet_gate_[flat_name $name]] -filter "direction == input"] {
       set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     }
     set own($name) [expr {$latest - [get_property [get_pins $name/CLK] arrival_max_rise]}]
@@ -178,6 +194,8 @@ proc place_at_centre {inst iterms} {
 
 proc drive_loads {master_name inst_name net_name loads} {
   set block [ord::get_db_block]
+  set inst_name [flat_name $inst_name]
+  set net_name [flat_name $net_name]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $inst_name]
   set net [odb::dbNet_create $block $net_name]
   $net setSigType CLOCK
