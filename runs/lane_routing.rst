@@ -454,3 +454,32 @@ All at SS on global-route wires, hold buffers by class as ``flow/hold_census.tcl
      - +10.0 ps
 
 The rclk tree meets the aim inside the lane at global route (at most 183.2 ps and 19.3 ps of spread in t6, so about 223 ps with the top's 40 ps mux, and 2.5 fF at the pin). The core tree still misses 200 ps at its latest register, by 61.5 ps on global-route wires. Its six buffers take 31 to 56 ps each, and neither a trunk with fewer, heavier stages nor the gates closes that. Scan SI hops take most of the hold buffers whatever the ordering, because a hop on one leaf has about 23 ps of hold slack at FF against the 25 ps margin. Setup after global route moved between +10.0 and +17.2 ps over these trials with no change to the data paths. The clock slew was read at SS only, where the sign-off limit of 60 ps applies at TT. None of these trials has been routed in detail or signed off.
+
+Fifth pass: run lane-10, the revised RTL
+========================================
+
+Run lane-10 rebuilds the lane from synthesis with ``make lane`` at eight threads on commit ``c8d330b`` (the lane RTL of ``8bc451d``, with the alignment fix, and the flow of run lane-9), before the clock tree trials above were merged. It was signed off with ``signoff run -j 4 --record signoff/acq_lane.toml --out build/signoff/lane10`` on the same build folder at commit ``918cafd``, whose changes touch the top alone.
+
+.. code-block:: none
+
+   cts:   summary: setup wns 16.1 ps, tns 0.0 ps, hold wns 22.4 ps, 64607 cells
+   grt:   summary: setup wns 14.4 ps, tns 0.0 ps, hold wns 25.0 ps, 65353 cells
+          hold buffers: 9975, scan 9041, functional 2, partition 0, port 932
+   final: summary: setup wns 62.1 ps, tns 0.0 ps, hold wns 14.4 ps, 65353 cells
+   FAIL  electrical   12 of 13 items passed
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: core_count[6]
+   SIGNOFF FAIL acq_lane (not signed off): 26 passed; failed: electrical
+
+Every other check passed: setup +62.1 ps and hold +14.4 ps over 40,119 endpoints, the die at 16,445.2 um2 (goal 16,700 um2), 55,991 cells at synthesis, 24.57 mW on the workload at TT. The detailed route took 44.4 minutes at 23.1 GB.
+
+The lane's flow never buffered its ports: every earlier lane passed ``port_buffers`` only because repair had put a buffer on each port's net, and ``core_count[6]``, new with the alignment fix, drives one register's D pin alone. The clock tree stage now runs ``buffer_ports`` on the data ports first (commit ``109f722``). The same commit takes the ``/`` out of the names of the nets that the clock tree script adds: ``clknet_gate_u_fifo_read/_2430_`` and ``clknet_gate_u_code_generator/_1044_`` matched no net of the extraction, whose names escape it (920 STA-1650 warnings), so the final report and the views timed the two gates' nets without wire.
+
+The clock arrivals of lane-10 at every register (``scripts/lane_clock_report.tcl`` on the final extraction, one corner a session):
+
+.. code-block:: none
+
+   clock      corner   registers     min ps    mean ps     max ps  spread ps
+   core_clk   slow         9376      202.7      225.5      239.9       37.2
+   lane_rclk  slow          597      317.0      334.0      351.6       34.6
+   core_clk   fast         9376      124.1      148.1      162.8       38.7
+   lane_rclk  fast          597      177.6      184.4      204.8       27.2

@@ -27,10 +27,14 @@
 # The tree builder would give the SRAMs a macro tree of their own, far ahead
 # of the back ends' registers. Their clock pins are taken off before the tree
 # is built and hung on the register tree where it runs about 60 ps ahead of
-# the registers, which the read paths into the accumulators use.
+# the registers, which the read paths into the accumulators use. Both SRAMs'
+# clock pins lie at the top corners of their column's gap, and the ungated
+# buffers of the column's tree sit near the middle of the gap, so the ring
+# SRAM of column 0 found none within 50 um (trial of the clock tree stage on
+# lane views from the lane's global route); the reach is 70 um.
 set sram_masters {fakeram_256x128 fakeram7_256x256}
 set sram_clock_lead 60.0
-set sram_tap_reach 50.0
+set sram_tap_reach 70.0
 
 set clock_tree_options {-no_insertion_delay}
 
@@ -210,6 +214,38 @@ proc before_clock_tree {} {
   global sram_masters fan_buffer direct_buffer clock_tree_options leaf_nets fan_nets inner_gates
   set block [ord::get_db_block]
   set inner_gates {}
+
+  # scan inputs of the top's own chains beside their first flop
+  # The floorplan places these pins before the chains exist, and the pin
+  # placer put the four unconnected scan inputs at the east end of the north
+  # edge, up to 605 um from the flop that starts each chain (scan_in[34] at
+  # x 760.7 um, its first flop in u_post1 at x 155.3 um). Each moves to the
+  # north edge straight above its first flop.
+  set die [$block getDieArea]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match {scan_in\[*\]} $name] || [lindex [pin_side $name] 0] != "north"} {
+      continue
+    }
+    set loads [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      error "scan input $name does not start one chain"
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    lassign [inst_centre [[lindex $loads 0] getInst]] x y
+    place_pin -pin_name $name -layer [[$box getTechLayer] getName] \
+      -location [list [microns $x] [microns [$die yMax]]] \
+      -pin_size [list [microns [$box getDX]] [microns [$box getDY]]] -force_to_die_boundary
+  }
+
+  # long wires that stitching made
+  # Stitching joins the top's chains after the placement's repair, so a scan
+  # input that starts a chain in a column drove 112 fF of wire unbuffered
+  # (scan_in[34] into u_post1, 2,699 ps of slew and 825.7 ps short of setup
+  # in func after this stage's timing repair, which does not buffer a port's
+  # net). Slew, load and wire length are repaired here, before the tree.
+  estimate_parasitics -placement
+  repair_design
 
   # SRAM clock pins, each SRAM keeping its clock net's name as a property
   # so that the database can be taken up again between the two steps
@@ -739,6 +775,13 @@ proc hang_gates {} {
     }
     puts [format "%s: %d inner gates hung on its tree, registers at %.1f ps" $group [dict size $moves] $target]
     dict set targets $group $target
+
+    # the gates that found no tap stay on the group's root net in sets of
+    # at most gate_cluster_size behind buffers: left there, the shared back
+    # end's 17 inner gates loaded its clock gate with 68 fF, whose output
+    # reached 225 ps of slew and took 85.5 ps, and its tree's root another
+    # 49.2 ps (trial of this stage on lane views from the lane's global route)
+    cluster_gates $root inner_$group
   }
 
   # chains make up what the taps leave early

@@ -6,3 +6,21 @@
 # the top ran for more than 40 minutes at about 4,900 endpoints without
 # finishing, so the top's global-route stage repairs setup alone.
 set hold_repair [expr {![string match *grt.tmp.odb $::env(STAGE_OUTPUT)]}]
+
+# hold buffer count
+# Nearly every scan hop of the top needs a hold buffer at FF, as in the lane
+# (the kit's scan flop times SI in every mode): a trial of the clock tree
+# stage found 9,131 endpoints short of the hold margin, 1,246 of them hops
+# between the result FIFO's entries and 593 inside the transform, and
+# stopped with RSZ-0060 after 13,329 buffers, the repair's default bound of
+# 20% of the instances. The top's hold repair may add up to 40%.
+set hold_buffer_percent 40
+if {[info commands repair_timing_of_tool] == ""} {
+  rename repair_timing repair_timing_of_tool
+  proc repair_timing {args} {
+    if {"-hold" in $args && "-max_buffer_percent" ni $args} {
+      lappend args -max_buffer_percent $::hold_buffer_percent
+    }
+    repair_timing_of_tool {*}$args
+  }
+}
