@@ -17,6 +17,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/scan.mk
 include scripts/timing.mk
+include scripts/handoff.mk
 
 .PHONY: lane lane-synth lane-scan lane-floorplan lane-pdn lane-gpl lane-place lane-check lane-abstract \
   lane-stitch lane-cts lane-grt lane-route lane-final lane-gds

@@ -17,7 +17,7 @@ def miss(key, figure, detail):
     misses += 1
 
 
-def standard_cell_power(path, level, run):
+def power_figures(path, level, run):
     try:
         with open(path) as handle:
             report = json.load(handle)
@@ -37,25 +37,39 @@ def standard_cell_power(path, level, run):
         failed = [item.get("text", item.get("name", "")) for item in items if item.get("status") != "pass"]
         miss("idle_power_report", 0, f"power check in {path} is {check.get('status')}: {'; '.join(failed)[:200]}")
         return None
-    if not any(f"on the run {run}," in item.get("text", "") for item in items):
+    activity = [item.get("text", "") for item in items if f"on the run {run}," in item.get("text", "")]
+    if not activity:
         miss("idle_power_report", 0, f"{path} does not give its power on the run {run}")
         return None
 
     # macros (SRAMs and hardened lanes) and pads are not standard cells
-    values = {}
+    values = {"activity": activity[0]}
     for name in ("power_mw", "macro_power_mw", "pad_power_mw"):
         value = check.get("figures", {}).get(name, {}).get("value")
         if not isinstance(value, (int, float)) or value < 0:
             miss("idle_power_report", 0, f"{path} has no figure {name}")
             return None
         values[name] = float(value)
-    cells = values["power_mw"] - values["macro_power_mw"] - values["pad_power_mw"]
-    print(f"{level} {run} {path}: {cells:.3f} mW of standard cells "
-          f"(power {values['power_mw']:.3f}, macros {values['macro_power_mw']:.3f}, pads {values['pad_power_mw']:.3f})")
-    if cells <= 0:
+    values["cells_mw"] = values["power_mw"] - values["macro_power_mw"] - values["pad_power_mw"]
+    if values["cells_mw"] <= 0:
         miss("idle_power_report", 0, f"{path} leaves no standard-cell power")
         return None
-    return cells
+    return values
+
+
+def standard_cell_power(path, level, run):
+    values = power_figures(path, level, run)
+    if values is None:
+        return None
+    print(f"{level} {run} {path}: {values['cells_mw']:.3f} mW of standard cells "
+          f"(power {values['power_mw']:.3f}, macros {values['macro_power_mw']:.3f}, pads {values['pad_power_mw']:.3f})")
+    return values["cells_mw"]
+
+
+def idle_ratio_pct(lane_full, lane_idle, top_full, top_idle):
+    full = top_full + LANE_COPIES * lane_full
+    idle = top_idle + LANE_COPIES * lane_idle
+    return idle, full, 100.0 * idle / full
 
 
 def main():
@@ -72,9 +86,7 @@ def main():
     top_idle = standard_cell_power(arguments.top_idle, "acq_top", IDLE_RUN)
 
     if None not in (lane_full, lane_idle, top_full, top_idle):
-        full = top_full + LANE_COPIES * lane_full
-        idle = top_idle + LANE_COPIES * lane_idle
-        ratio = 100.0 * idle / full
+        idle, full, ratio = idle_ratio_pct(lane_full, lane_idle, top_full, top_idle)
         print(f"idle {idle:.3f} mW against full load {full:.3f} mW, the top's own cells and {LANE_COPIES} lanes")
         print(f"FIGURE idle_power_ratio_pct {ratio:.2f}")
         if ratio > LIMIT_PCT:
