@@ -91,7 +91,7 @@ ci-steps: ci-bench-lane ci-bench-top lane-gpl test-ci-checks lane-check test-flo
 # the project's own checks that need no routed database, and their failing cases
 ci-own-checks: $(BUILD)/acq_lane/place.odb
 	$(MAKE) --no-print-directory xprop test-xprop proof-shift-hold-cells test-power-ratio test-vt-share \
-	  test-proof-shift-hold test-scan-stitch test-scan-shift
+	  test-proof-shift-hold test-scan-stitch test-scan-shift test-handoff
 
 ci-bench-lane:
 	$(SIGNOFF_RUN) signoff/acq_lane.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/acq_lane_bench

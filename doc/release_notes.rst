@@ -1,0 +1,89 @@
+=============
+Release notes
+=============
+
+Release 1.0
+===========
+
+Release 1.0 of Achernar-ACQ is the hard macro ``acq_top`` with its eight copies of the partition ``acq_lane`` and sixteen SRAMs, in ASAP7 at a 1.0 GHz core clock, on the RTL frozen at commit ``8bc451d``. It is made from one ``make signoff`` run of both levels from a clean checkout: ``make handoff`` writes its views and reports, and ``make release`` runs ``signoff run --release`` on both levels of the same build and records the verdicts in ``handoff/reports/release.rst``. The release is complete when both levels give ``SIGNOFF PASS`` there.
+
+That run has not yet been made. The last recorded sign-off of each level is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Commit
+     - Verdict
+     - RTL
+   * - ``acq_lane``
+     - lane-9
+     - ``90bd53c``
+     - ``SIGNOFF PASS``
+     - the lane before the alignment fix of the revision
+   * - ``acq_top``
+     - top-9
+     - ``47676ba``
+     - ``SIGNOFF FAIL`` (setup, hold, slew, clock slew; cell count open)
+     - before the revision, with eight back ends
+
+``make release`` has not been run, and no file of the release is yet kept under ``handoff/``.
+
+Contents
+========
+
+For each level, ``make handoff`` writes these files into ``build/handoff/LEVEL/`` and lists every one in ``build/handoff/MANIFEST`` with its size, SHA-256, run and commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Kept in the repository
+   * - layout
+     - ``LEVEL.gds.gz``
+     - no
+   * - netlist without physical-only cells
+     - ``LEVEL.v.gz``
+     - no
+   * - netlist with fill and tap cells
+     - ``LEVEL_physical.v.gz``
+     - no
+   * - constraints of each mode, written by the timing tool
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - yes
+   * - abstract
+     - ``LEVEL.lef``
+     - yes
+   * - timing views at SS, TT and FF
+     - ``LEVEL_SS.lib.gz``, ``LEVEL_TT.lib.gz``, ``LEVEL_FF.lib.gz``
+     - yes
+   * - parasitics of each corner, from the sign-off's extraction
+     - ``LEVEL_SS.spef.gz``, ``LEVEL_TT.spef.gz``, ``LEVEL_FF.spef.gz``
+     - no
+
+The reports in ``build/handoff/reports/`` are kept as well: the delay and skew of the 16 Gray pointer buses at SS and FF (``gray_buses.rst``), the insertion and skew of ``core_clk`` across both levels and of each recovered clock (``clock_trees.rst``), idle and full-load power with their ratio (``power.rst``), the worst setup and hold slack of each level in each mode and corner (``timing_acq_lane.rst``, ``timing_acq_top.rst``), and the release verdict (``release.rst``). The specification excludes netlists, GDS and SPEF from the repository, so the manifest gives their checksums and ``make handoff`` rebuilds them from the build of the release run. The documents are the specification, the interface, the design review and the integration notes in ``doc/``.
+
+A second ``make handoff`` on the same build gives the same files: compressed files are written with ``gzip -n``, the constraints without a time stamp, and the reports and manifest hold no time.
+
+Closed
+======
+
+- The specification, the interface, the design review (R1 to R23) and the bit-exact reference model.
+- The revised RTL of both levels, frozen at ``8bc451d``: the bench's ten runs pass at both levels with 100% of lines and branches reached, and the throughput figure is 1,280 bins per epoch against the goal of 1,280.
+- Mutants: 29 of 30 and 18 of 20 in control logic caught at the top, 30 of 30 and 18 of 20 in the lane (commit ``988c1b7``).
+- The lane's flow and its sign-off (run lane-9): setup +67.1 ps, hold +13.8 ps, 16,390.6 um2 against the 16,700 um2 goal, no SLVT cell.
+- The Gray pointer buses and the idle-to-full power ratio met their limits on run top-9 with the lanes of lane-8 (147.1 ps of delay and 44.6 ps of skew at most at SS, and 4.54% against 15%), on the RTL before the revision.
+
+Open
+====
+
+Each miss stands in ``signoff/pending`` with its figure and cause.
+
+- A ``make signoff`` of the frozen RTL at both levels: neither level has been routed on it.
+- The top's sign-off, which run top-9 failed with setup -424.6 ps at SS, hold -134.2 ps at FF, 35 pins over the slew limit and 17 clock pins over the clock slew limit, and flat timing across both levels (setup -440.5 ps, hold -134.2 ps on top-9 with lane-8).
+- The clock budget: ``core_clk`` at 1,082.2 ps of insertion and 292.2 ps of skew across both levels at SS (top-9 with lane-8, against 600 ps and 100 ps), each recovered clock at 382.6 to 391.8 ps (against 350 ps), and the lane's core tree at 237.3 ps against its 200 ps share (lane-9).
+- The top's hold repair, whose ECO costs a full new route of over two hours a round.
+- The long hops from the top's north scan pins to chains 33 and 34.
+- The files of the release and the figures of its reports, which come from the release run.
