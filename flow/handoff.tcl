@@ -10,11 +10,10 @@ if {[info exists ::env(NETLIST_OUTPUT)]} {
 # constraints of one mode as the timing tool reads them
 # The committed SDC sources the sign-off's port budget helpers and the
 # project's crossing procedures, and picks its reference pins from the built
-# tree. Written back from the routed database with its parasitics, it names
-# every object and pin itself and needs neither.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(SPEF_FILE)
-}
+# tree. Written back from the routed database with the sign-off's parasitics
+# of each corner, it names every object and pin itself and needs neither.
+read_spef -corner slow $::env(SLOW_SPEF)
+read_spef -corner fast $::env(FAST_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]

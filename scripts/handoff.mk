@@ -74,22 +74,24 @@ $(addprefix handoff-check-,$(HANDOFF_LEVELS)): handoff-check-%:
 # views of one level
 # The lane's LEF and Liberty are those that the top was built on
 # (flow/abstract.tcl). The top's are written by the same script from its
-# routed database, one session a corner, with the lane's view of that corner.
-# The SPEF of each corner is the sign-off's own extraction.
+# routed database, one session a corner, with the lane's view of that corner
+# and the sign-off's extraction of that corner, which is also the SPEF that
+# the hand-off gives.
 acq_lane_VIEW_DIR = $(BUILD)/acq_lane
 acq_top_VIEW_DIR = $(HANDOFF_WORK)/acq_top
 handoff-acq_lane: VT_LIST = $(LANE_VT_LIST)
 
 define handoff_top_views
-for corner in slow fast typical; do \
+for corner in $(HANDOFF_CORNERS); do \
+	  view=$${corner%:*}; name=$${corner#*:}; \
 	  env $(call routed_env,acq_top) SETTINGS=$(FLOW_DIR)/acq_top/views.tcl \
 	    TYPICAL_LIBS="$(TYPICAL_LIBS) $(abspath $(SRAM_LIBS) $(BUILD)/acq_lane/acq_lane_typical.lib)" \
-	    STAGE_INPUT=$(abspath $(BUILD)/acq_top/final.odb) SPEF_FILE=$(abspath $(BUILD)/acq_top/final.spef) \
-	    LOAD_CORNERS=$$corner VIEW_DIR=$(abspath $(HANDOFF_WORK)/acq_top) \
+	    STAGE_INPUT=$(abspath $(BUILD)/acq_top/final.odb) SPEF_FILE=$(abspath $(SIGNOFF_OUT)/acq_top/parasitics)/$$name.spef \
+	    LOAD_CORNERS=$$view VIEW_DIR=$(abspath $(HANDOFF_WORK)/acq_top) \
 	    time -f 'elapsed %e s, peak %M KB' $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/abstract.tcl \
-	    > $(HANDOFF_WORK)/acq_top/abstract_$$corner.log 2>&1 \
-	    || { tail -30 $(HANDOFF_WORK)/acq_top/abstract_$$corner.log; exit 1; }; \
-	  echo "acq_top $$corner view: $$(tail -1 $(HANDOFF_WORK)/acq_top/abstract_$$corner.log)"; \
+	    > $(HANDOFF_WORK)/acq_top/abstract_$$view.log 2>&1 \
+	    || { tail -30 $(HANDOFF_WORK)/acq_top/abstract_$$view.log; exit 1; }; \
+	  echo "acq_top $$name view: $$(tail -1 $(HANDOFF_WORK)/acq_top/abstract_$$view.log)"; \
 	done
 endef
 
@@ -100,7 +102,8 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%: handoff-check-%
 	@gzip -n -c $(BUILD)/$*/final.gds > $(HANDOFF_DIR)/$*/$*.gds.gz
 	@gzip -n -c $(BUILD)/$*/final.v > $(HANDOFF_DIR)/$*/$*.v.gz
 	@for mode in func shift; do \
-	  env $(call routed_env,$*) STAGE_INPUT=$(abspath $(BUILD)/$*/final.odb) SPEF_FILE=$(abspath $(BUILD)/$*/final.spef) \
+	  env $(call routed_env,$*) STAGE_INPUT=$(abspath $(BUILD)/$*/final.odb) \
+	    SLOW_SPEF=$(abspath $(SIGNOFF_OUT)/$*/parasitics/SS.spef) FAST_SPEF=$(abspath $(SIGNOFF_OUT)/$*/parasitics/FF.spef) \
 	    MODE_SDC=constraints/$*/$$mode.sdc SDC_OUTPUT=$(abspath $(HANDOFF_DIR)/$*/$*_$$mode.sdc) \
 	    $$([ $$mode = func ] && echo NETLIST_OUTPUT=$(abspath $(HANDOFF_WORK)/$*/$*_physical.v)) \
 	    time -f 'elapsed %e s, peak %M KB' $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/handoff.tcl \

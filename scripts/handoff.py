@@ -16,7 +16,6 @@ CORNERS = (("slow", "SS"), ("fast", "FF"))
 GRAY_DELAY_PS = 1000.0
 GRAY_SKEW_PS = 200.0
 CLOCK_LIMITS_PS = {"core_clk": (600.0, 100.0), "lane": (350.0, 80.0)}
-SLACK_CHECKS = ("setup", "hold", "recovery", "removal")
 
 
 class CannotReport(Exception):
@@ -157,7 +156,7 @@ def clock_trees(arguments):
     missing = [f"{clock} at {corner}" for clock in clocks for corner, _ in CORNERS if (clock, corner) not in figures]
     if missing:
         raise CannotReport(f"no insertion and skew for {len(missing)} of 18 clock and corner pairs, first {missing[0]}")
-    names = sorted({name for name, _ in groups}, key=lambda name: (name != "top", name != "sram", name))
+    names = sorted({name for name, _ in groups}, key=lambda name: (name == "all", name != "top", name != "sram", name))
     if not [name for name in names if name.startswith("lane")] or any((name, corner) not in groups
                                                                        for name in names for corner, _ in CORNERS):
         raise CannotReport("the core clock's sinks by group are not complete at both corners")
@@ -277,6 +276,44 @@ def power(arguments):
 
 
 # worst slack per mode and corner, from the level's sign-off report
+# Setup counts the register and the output paths, hold likewise, and each
+# worst path is quoted from the sign-off's own path report.
+SLACK_KINDS = {"setup": ("setup", "output_setup"), "hold": ("hold", "output_hold"),
+               "recovery": ("recovery",), "removal": ("removal",)}
+
+
+def slack_of(item, name):
+    match = re.match(r"^\s*([-+]?[\d.]+(?:e[-+]?\d+)?) ns \(at least [^)]*\), (\S+) to (\S+?)(?:;|$)", item.get("text", ""))
+    if not match:
+        raise CannotReport(f"cannot read the slack item {name}: '{item.get('text', '')[:100]}'")
+    return float(match.group(1)) * 1000, match.group(2), match.group(3)
+
+
+def path_blocks(path):
+    blocks = []
+    for text in read_text(path).split("Startpoint: ")[1:]:
+        lines = ("Startpoint: " + text).rstrip().splitlines()
+        start = lines[0].split()[1]
+        end = next((line.split()[1] for line in lines if line.startswith("Endpoint: ")), None)
+        slack = next((line for line in lines if line.strip().endswith(")") and "slack (" in line), None)
+        if end is None or slack is None:
+            raise CannotReport(f"cannot read a path of {path}, starting at {start}")
+        blocks.append((start, end, lines))
+    return blocks
+
+
+def excerpt(lines):
+    # the start, the end, the group and the closing sums of one path
+    kept = [line for line in lines if re.match(r"^(Startpoint|Endpoint|Path Group|Path Type):", line)
+            or re.match(r"^\s+\(", line)]
+    kept += [line for line in lines if re.search(r"(data arrival time|data required time|slack \()", line)][-3:]
+    return kept
+
+
+def named(pin, instance):
+    return pin == instance or pin.startswith(instance + "/")
+
+
 def timing(arguments):
     level = arguments.level
     report = read_json(arguments.report)
@@ -285,41 +322,49 @@ def timing(arguments):
     check = report.get("checks", {}).get("slack")
     if not check or not check.get("items"):
         raise CannotReport(f"{arguments.report} has no slack check")
-    items = {item.get("name", ""): item for item in check["items"]}
     found = {}
-    for name, item in items.items():
-        match = re.match(r"^(\w+)/(\w+)/(\w+)$", name)
-        if match and match.group(1) in SLACK_CHECKS:
+    for item in check["items"]:
+        match = re.match(r"^(\w+)/(\w+)/(\w+)$", item.get("name", ""))
+        if match:
             found.setdefault((match.group(2), match.group(3)), {})[match.group(1)] = item
     if not found:
         raise CannotReport(f"{arguments.report} names no slack item by check, mode and corner")
     modes = sorted({mode for mode, _ in found}, key=lambda mode: (mode != "func", mode))
     corners = sorted({corner for _, corner in found}, key=lambda corner: {"SS": 0, "TT": 1, "FF": 2}.get(corner, 3))
-    for mode in modes:
-        for corner in corners:
-            for kind in ("setup", "hold"):
-                if kind not in found.get((mode, corner), {}):
-                    raise CannotReport(f"{arguments.report} has no {kind} item in {mode} at {corner}")
+    timing_dir = os.path.join(os.path.dirname(arguments.report), "timing")
 
     rows = []
     excerpts = []
     for mode in modes:
         for corner in corners:
-            row = [mode, corner]
+            items = found.get((mode, corner), {})
             for kind in ("setup", "hold"):
-                item = found[(mode, corner)][kind]
-                text = item.get("text", "")
-                match = re.match(r"^\s*([-+]?[\d.e+-]+) ns", text)
-                if not match:
-                    raise CannotReport(f"cannot read the slack of {kind}/{mode}/{corner} in '{text[:80]}'")
-                row.append(f"{float(match.group(1)) * 1000:+.1f}")
-                excerpts.append((f"{kind}, {mode}, {corner}", item.get("status", ""), text))
+                if kind not in items:
+                    raise CannotReport(f"{arguments.report} has no {kind} item in {mode} at {corner}")
+            row = [mode, corner]
+            for kind, names in SLACK_KINDS.items():
+                candidates = [(slack_of(items[name], f"{name}/{mode}/{corner}"), name) for name in names if name in items]
+                if not candidates:
+                    row.append("none")
+                    continue
+                (slack, start, end), name = min(candidates)
+                row.append(f"{slack:+.1f}")
+                if kind not in ("setup", "hold"):
+                    continue
+                report_path = os.path.join(timing_dir, mode, corner, f"{kind}.rpt")
+                blocks = [lines for block_start, block_end, lines in path_blocks(report_path)
+                          if named(start, block_start) and named(end, block_end)]
+                status = items[name].get("status", "")
+                excerpts.append((f"{kind}, {mode}, {corner}: {slack:+.1f} ps, {status}",
+                                 excerpt(blocks[0]) if blocks else [f"{start} to {end}, not among the paths of "
+                                                                    f"{report_path}"]))
             rows.append(row)
 
     lines = generated(f"timing {level}") + title(f"Timing summary of {level}")
     lines += [
-        f"Worst setup and hold slack of ``{level}`` in each mode and at each corner, as ``signoff run`` timed them on "
-        "the level's routed database with freshly extracted parasitics, 5% OCV and the specified uncertainty. "
+        f"Worst slack of ``{level}`` in each mode and at each corner, as ``signoff run`` timed it on the level's "
+        "routed database with freshly extracted parasitics, 5% OCV and the specified uncertainty. Setup and hold "
+        "include the paths to output ports. "
         + ("The lane copies are timed by their Liberty views, so paths inside them are in the lane's own summary. "
            if level == "acq_top" else "")
         + f"Verdict of that run: ``{report.get('verdict', 'none')}``.",
@@ -327,10 +372,11 @@ def timing(arguments):
         source_line(arguments, [level]) + f" Report: ``{arguments.report}``.",
         "",
     ]
-    lines += simple_table(["Mode", "Corner", "Setup ps", "Hold ps"], rows)
-    lines += ["Worst path of each check, as the sign-off reports it:", "", ".. code-block:: none", ""]
-    for name, status, text in excerpts:
-        lines.append(f"   {name}: {status}, {text}")
+    lines += simple_table(["Mode", "Corner", "Setup ps", "Hold ps", "Recovery ps", "Removal ps"], rows)
+    lines += ["The worst setup and hold path of each mode and corner, from the sign-off's path reports "
+              f"(``{timing_dir}/MODE/CORNER/setup.rpt`` and ``hold.rpt``):", ""]
+    for heading, block in excerpts:
+        lines += [heading, "", ".. code-block:: none", ""] + [f"   {line}" for line in block] + [""]
     write_report(arguments.out, lines)
     print(f"timing {level}: {len(rows)} modes and corners, {arguments.out}")
 
@@ -362,6 +408,19 @@ def release(arguments):
 
 
 # every hand-off file with its size, checksum, level, run and commit
+# A file that is not kept names the make targets that rebuild its source
+# and then the hand-off.
+def rebuild_command(relative, level):
+    stage = {"acq_lane": "lane", "acq_top": "top"}.get(level)
+    if stage and relative.endswith(".gds.gz"):
+        return f"make {stage}-gds handoff"
+    if stage and relative.endswith(".v.gz"):
+        return f"make {stage}-final handoff"
+    if relative.endswith(".spef.gz"):
+        return "make signoff handoff"
+    return "make handoff"
+
+
 def manifest(arguments):
     kept = set(arguments.kept)
     entries = []
@@ -382,7 +441,7 @@ def manifest(arguments):
                 level = "both"
                 run = "+".join(getattr(arguments, name + "_run") for name in LEVELS)
                 commit = "+".join(getattr(arguments, name + "_commit") for name in LEVELS)
-            where = f"{arguments.kept_dir}/{relative}" if relative in kept else "rebuilt by make handoff"
+            where = f"{arguments.kept_dir}/{relative}" if relative in kept else rebuild_command(relative, level)
             entries.append((relative, os.path.getsize(path), digest.hexdigest(), level, run, commit, where))
     if not entries:
         raise CannotReport(f"{arguments.dir} holds no file")
