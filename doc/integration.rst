@@ -128,7 +128,7 @@ The macro has two modes, set by static pins:
      - 1
      - ``scan_clk`` on every register, both clock pins of every lane included, and every synchronized reset following its pin
 
-The constraints of both modes are written by the timing tool from the routed database into the hand-off (``acq_top_func.sdc`` and ``acq_top_shift.sdc``). They name every object themselves and need no script of the project.
+The constraints of both modes are written by the timing tool from the routed database and the sign-off's parasitics into the hand-off (``acq_top_func.sdc`` and ``acq_top_shift.sdc``). They name every object themselves and need no script of the project. Times are in ps and capacitances in fF, the units of the kit's Liberty, and the files do not state them.
 
 Resets
 ======
@@ -164,7 +164,7 @@ A calibrated lane that is turned off and on, or restarted after a buffer error, 
 Port budgets
 ============
 
-The hand-off constraints set these budgets. Unless stated, a budget counts from the mean clock arrival at the registers behind the port, and every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF.
+The hand-off constraints set these budgets. Unless stated, a budget counts from the mean clock arrival at the registers behind the port, which the constraints give as a reference pin, the register clock pin nearest that mean at every corner, and every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF.
 
 .. list-table::
    :header-rows: 1

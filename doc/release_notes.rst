@@ -65,7 +65,7 @@ For each level, ``make handoff`` writes these files into ``build/handoff/LEVEL/`
 
 The reports in ``build/handoff/reports/`` are kept as well: the delay and skew of the 16 Gray pointer buses at SS and FF (``gray_buses.rst``), the insertion and skew of ``core_clk`` across both levels and of each recovered clock (``clock_trees.rst``), idle and full-load power with their ratio (``power.rst``), the worst setup and hold slack of each level in each mode and corner (``timing_acq_lane.rst``, ``timing_acq_top.rst``), and the release verdict (``release.rst``). The specification excludes netlists, GDS and SPEF from the repository, so the manifest gives their checksums and ``make handoff`` rebuilds them from the build of the release run. The documents are the specification, the interface, the design review and the integration notes in ``doc/``.
 
-A second ``make handoff`` on the same build gives the same files: compressed files are written with ``gzip -n``, the constraints without a time stamp, and the reports and manifest hold no time.
+Compressed files are written with ``gzip -n``, the constraints without a time stamp, and the reports and manifest hold no time, so a second ``make handoff`` on the same build is meant to give the same checksums. On the lane rebuilt from commit ``c8d330b``, which is not yet a recorded run, the lane's part ran twice and gave the same twelve files. The top's part has not run, because no routed top exists, so whether its LEF and Liberty repeat has not been seen.
 
 Closed
 ======
