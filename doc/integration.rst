@@ -55,7 +55,7 @@ The macro has one supply, ``VDD``, and one ground, ``VSS``. Its supply pins are 
      - along the rows
      - 0.018
      - 0.54
-     - rails along the rows
+     - rails of the standard cells
    * - M5
      - vertical
      - 0.12
@@ -108,9 +108,9 @@ Clocks and modes
      - test only
      - every register in ``shift``
 
-The insertion of ``core_clk`` from its pin to every register of both levels must stay within 600 ps, with 100 ps of skew, and each ``lane<i>_rclk`` within 350 ps and 80 ps. ``make clock-tree`` measures them on the flat netlists of both levels. On run top-9 with the lanes of lane-8, ``core_clk`` reached its latest register at 1,082.2 ps at SS (777.9 ps at FF) with 292.2 ps of skew (269.1 ps at FF), and the recovered clocks at 382.6 to 391.8 ps at SS. These are the clock tree of the eight back ends before the revision. The revised top's trunk is designed for 350 ps from the ``core_clk`` pin to every lane's clock pin and 200 ps inside the lane. Run lane-9 reaches its latest core register 237.3 ps after the lane's ``core_clk`` pin at SS (mean 216.3 ps) and its ``lane_rclk`` registers 301.8 to 353.8 ps after the lane's ``lane_rclk`` pin. The chip's clock tree must treat the macro's clock pins as sinks with these insertions.
+The insertion of ``core_clk`` from its pin to every register of both levels must stay within 600 ps, with 100 ps of skew, and each ``lane<i>_rclk`` within 350 ps and 80 ps. ``make clock-tree`` measures them on the flat netlists of both levels. On run top-9 with the lanes of lane-8, ``core_clk`` reached its latest register at 1,082.2 ps at SS (777.9 ps at FF) with 292.2 ps of skew (269.1 ps at FF), and the recovered clocks at 382.6 to 391.8 ps at SS. These figures are of the clock tree built for the eight back ends before the revision. The revised top's trunk is designed for 350 ps from the ``core_clk`` pin to every lane's clock pin and 200 ps inside the lane. Run lane-9 reaches its latest core register 237.3 ps after the lane's ``core_clk`` pin at SS (mean 216.3 ps) and its ``lane_rclk`` registers 301.8 to 353.8 ps after the lane's ``lane_rclk`` pin. The chip's clock tree must treat the macro's clock pins as sinks with these insertions.
 
-The macro has two modes, set by static pins:
+The macro is timed in two modes, set by ``test_mode`` and ``scan_en``:
 
 .. list-table::
    :header-rows: 1
@@ -139,16 +139,16 @@ Resets
    :header-rows: 1
 
    * - Reset
-     - Clears
+     - Alone, it
      - After its release
    * - ``core_rst_n``
-     - the core state of the top and every lane, and every lane's calibration
+     - clears the core state of the top and every lane, and every lane's calibration
      - APB accesses complete with ``apb_pslverr`` until the APB side has seen the release, up to six ``apb_pclk`` cycles and two ``core_clk`` cycles after it
    * - ``lane<i>_rst_n``
-     - lane i's write pointer, and sets its count-lost bit
+     - clears lane i's write pointer and sets its count-lost bit
      - the lane is uncalibrated, rejoins centred at the first epoch after its buffer refills, and must be calibrated again
    * - ``apb_presetn``
-     - a request in flight
+     - drops a request in flight
      - register contents are kept
 
 Every register but the reset synchronizers has a synchronous reset, which acts at the clock edges while the synchronized reset is held, so each domain's clock must run when its reset is released. After power-up the chip should:
@@ -164,7 +164,7 @@ A calibrated lane that is turned off and on, or restarted after a buffer error, 
 Port budgets
 ============
 
-The hand-off constraints set these budgets. Unless stated, a budget counts from the mean clock arrival at the registers behind the port, which the constraints give as a reference pin, the register clock pin nearest that mean at every corner, and every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF.
+The hand-off constraints set these budgets. Unless stated, a budget counts from the mean clock arrival at the registers behind the port. The constraints give that arrival as a reference pin, the register clock pin nearest the mean at every corner. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF.
 
 .. list-table::
    :header-rows: 1

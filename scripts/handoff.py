@@ -270,7 +270,8 @@ def power(arguments):
     for level in LEVELS:
         for name, _ in runs:
             values = figures[(level, name)]
-            lines.append(f"- {level}, {name}: {values['activity']} (``{values['path']}``)")
+            notes = "".join(f" Note: {note}." for note in values["notes"])
+            lines.append(f"- {level}, {name}: {values['activity']} (``{values['path']}``).{notes}")
     write_report(arguments.out, lines)
     print(f"power: idle {ratio:.2f}% of full load, {arguments.out}")
 

@@ -43,7 +43,7 @@ def power_figures(path, level, run):
         return None
 
     # macros (SRAMs and hardened lanes) and pads are not standard cells
-    values = {"activity": activity[0]}
+    values = {"activity": activity[0], "notes": check.get("notes", [])}
     for name in ("power_mw", "macro_power_mw", "pad_power_mw"):
         value = check.get("figures", {}).get(name, {}).get("value")
         if not isinstance(value, (int, float)) or value < 0:
