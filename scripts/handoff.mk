@@ -55,7 +55,9 @@ handoff_names = --acq-lane-run $(LANE_RUN) --acq-lane-commit $(LANE_COMMIT) --ac
 # the hand-off before anything is written.
 handoff: handoff-inputs
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
-	@$(MAKE) --no-print-directory handoff-acq_lane handoff-acq_top handoff-reports handoff-manifest
+	@for step in handoff-acq_lane handoff-acq_top handoff-reports handoff-manifest; do \
+	  $(MAKE) --no-print-directory $$step || exit 1; \
+	done
 
 handoff-inputs:
 	@status=0; \
@@ -63,6 +65,8 @@ handoff-inputs:
 	  $(MAKE) --no-print-directory -s handoff-check-$$level || status=1; \
 	done; \
 	$(call handoff_require,reports,$(handoff_inputs_reports)) || status=1; \
+	[ $$status = 1 ] || ( $(call handoff_fresh,reports,$(HANDOFF_POWER_REPORTS),$(BUILD)/acq_lane/final.odb \
+	  $(BUILD)/acq_top/final.odb) ) || status=1; \
 	exit $$status
 
 .PHONY: $(addprefix handoff-check-,$(HANDOFF_LEVELS))
