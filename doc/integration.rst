@@ -237,7 +237,7 @@ Hand-off views
 
 ``make handoff`` writes every view of both levels into ``build/handoff/`` from the routed databases and the sign-off run of the same build: the GDS, the final Verilog netlist without and with the physical-only cells (fill and taps), the constraints of ``func`` and ``shift``, the LEF abstract, Liberty at SS, TT and FF, the SPEF of each corner as the sign-off extracted it, and the reports on the Gray pointer buses, the clock trees, idle and full-load power and the timing of each level. Run names and commits are given on its command line, and every report and ``build/handoff/MANIFEST`` name them. The manifest lists each file with its size and SHA-256.
 
-The constraints, LEF, Liberty, reports and manifest are kept in the repository under ``handoff/``. Netlists, GDS and SPEF are not, so the manifest gives their checksums, and ``make handoff`` rebuilds them from the same build. The kit has one extraction rule set, so the three SPEF files of a level carry the same parasitics. The top's Liberty is a timing model of its ports written with the lanes' views of the same corner, so paths inside the lanes are timed by those views. Both levels' views leave ``test_mode`` and ``scan_en`` free, so one view carries the arcs of both modes, and give the reset pins' checks as recovery and removal.
+The constraints, LEF, Liberty, reports and manifest are kept in the repository under ``handoff/``. Netlists, GDS and SPEF are not, so the manifest gives their checksums, and ``make handoff`` rebuilds them from the same build. The kit has one extraction rule set, so the three SPEF files of a level carry the same parasitics. The top's Liberty is a timing model of its ports written with the lanes' views of the same corner, so paths inside the lanes are timed by those views. Both levels' views leave ``test_mode`` and ``scan_en`` free, so one view carries the arcs of both modes, and give the reset pins' checks as recovery and removal. The lane's part of the hand-off has run on the lane rebuilt from commit ``c8d330b``. The top's part has not yet run, because no routed top of the revised RTL exists.
 
 Open items
 ==========
