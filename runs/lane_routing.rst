@@ -483,3 +483,46 @@ The clock arrivals of lane-10 at every register (``scripts/lane_clock_report.tcl
    lane_rclk  slow          597      317.0      334.0      351.6       34.6
    core_clk   fast         9376      124.1      148.1      162.8       38.7
    lane_rclk  fast          597      177.6      184.4      204.8       27.2
+
+Sixth pass: run lane-11, the flow's own rclk stages
+===================================================
+
+Run lane-11 rebuilds the lane with ``make lane`` at eight threads on commit ``109f722``: the clock tree trials above (rclk stages placed by the flow, the core gates on ICGx5 behind BUFx16f), port buffers on every data port, and the clock tree's added names without ``/``. The lane's settings changed, so the run went from the floorplan on. It was signed off with ``signoff run -j 4 --record signoff/acq_lane.toml --out build/signoff/lane11`` at commit ``d8b8289``, whose other changes touch the top and the hand-off scripts alone; ``runs/signoff.csv`` holds its figures.
+
+.. code-block:: none
+
+   cts:   [INFO RSZ-0027] Inserted 78 BUFx4_ASAP7_75t_R input buffers.
+          [INFO RSZ-0028] Inserted 95 BUFx4_ASAP7_75t_R output buffers.
+          summary: setup wns 20.2 ps, tns 0.0 ps, hold wns 19.9 ps, 64135 cells
+   grt:   summary: setup wns 10.0 ps, tns 0.0 ps, hold wns 25.0 ps, 64890 cells
+          hold buffers: 9464, scan 8898, functional 201, partition 0, port 365
+   route: elapsed 1125.84 s, peak 18503700 KB, 0 violations
+   SIGNOFF PASS acq_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Sign-off reads setup +55.7 ps (``func``, SS) and hold +14.4 ps (FF), clock skew 65.2 ps, clock slew 49.6 ps, port skew 53.3 ps, 24.46 mW on the workload at TT (0.017 mW leakage), IR drop 0.33%, and the die at 16,445.2 um2 (goal 16,700 um2).
+
+.. list-table:: Clock arrival at every register, SS, final extraction (``scripts/lane_clock_report.tcl``)
+   :header-rows: 1
+
+   * - Clock
+     - lane-9
+     - lane-10
+     - lane-11
+     - Target
+   * - core_clk, min to max (spread)
+     - 237.3 max
+     - 202.7 to 239.9 (37.2)
+     - 212.5 to 230.6 (18.1)
+     - 200 ps
+   * - lane_rclk, min to max (spread)
+     - 301.8 to 353.8
+     - 317.0 to 351.6 (34.6)
+     - 160.2 to 181.1 (20.9)
+     - about 300 ps inside the lane, 80 ps spread
+   * - hold buffers after global route: all, scan SI, ports
+     - 
+     - 9,975, 9,041, 932
+     - 9,464, 8,898, 365
+     -
+
+At FF the core clock reaches its registers at 137.6 to 155.1 ps and the rclk at 95.0 to 110.8 ps. The rclk tree now leaves the top about 169 ps of its 350 ps, for the test mux and its wire. The core tree misses the 200 ps share by 30.6 ps at its latest register: three different trees are recorded above (the tree builder's H-tree from the centre; a root buffer at the pin with the gates hung on the finished tree; a trunk from the pin with leaves of consecutive scan flops), and the latest is bound by six buffer stages of 25 to 40 ps. It stays open in ``signoff/pending``.

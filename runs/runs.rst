@@ -309,6 +309,18 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
      - 65,353
      - 9,140
      - `lane_routing.rst <lane_routing.rst>`_
+   * - lane-11
+     - ``acq_lane``
+     - ``109f722``, signed off at ``d8b8289``
+     - sign-off, PASS
+     - +55.7
+     - 0.0
+     - +14.4
+     - 0
+     - pass
+     - 64,890
+     - 9,089
+     - `lane_routing.rst <lane_routing.rst>`_
 
 The lane's placed outline is 81.8 x 201.2 um at 52.2% utilization, with 16.4% SLVT instances. The top's own cells are 26.6% SLVT, and its design area of 184,529 um2 (70% of the core) includes the partitions and SRAMs, so its own cells take about 19,400 um2. The first synthesis of both levels, by unit, is in `sizing.rst <sizing.rst>`_.
 

@@ -2,21 +2,21 @@ name,figure,value
 acq_lane,bench_idle_end_ns,30835
 acq_lane,bench_idle_start_ns,835
 acq_lane,bench_lane_bins_per_epoch,1280
-acq_lane,bench_survey_end_ns,100358
+acq_lane,bench_survey_end_ns,103550
 acq_lane,bench_survey_start_ns,31222
-acq_lane,cell_area_um2,9099.77
-acq_lane,core_area_um2,15785.1
-acq_lane,die_area_um2,16390.6
-acq_lane,excepted_endpoints,192
-acq_lane,exceptions,26
-acq_lane,hold_slack_ns,0.013789
+acq_lane,cell_area_um2,9089.22
+acq_lane,core_area_um2,15838.8
+acq_lane,die_area_um2,16445.2
+acq_lane,excepted_endpoints,208
+acq_lane,exceptions,30
+acq_lane,hold_slack_ns,0.014392
 acq_lane,max_delays_ns,1
 acq_lane,period_ns,1
-acq_lane,power_mw,24.4134
-acq_lane,setup_slack_ns,0.067091
-acq_lane,synth_cells,55622
-acq_lane,timed_endpoints,39969
-acq_lane,wire_length_um,194189
+acq_lane,power_mw,24.4599
+acq_lane,setup_slack_ns,0.055667
+acq_lane,synth_cells,55991
+acq_lane,timed_endpoints,40119
+acq_lane,wire_length_um,189780
 acq_top,bench_idle_end_ns,30835
 acq_top,bench_idle_start_ns,835
 acq_top,bench_lane_bins_per_epoch,1280
