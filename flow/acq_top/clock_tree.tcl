@@ -197,6 +197,26 @@ proc sinks_below {iterm} {
   return [sinks_below_net $output]
 }
 
+# the buffers that drove only NET and the loads it lost, up to a port
+proc remove_unloaded {net} {
+  while {$net != "NULL" && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 proc nearest_column {columns x} {
   set best {}
   set best_distance 1e30
@@ -232,9 +252,44 @@ proc before_clock_tree {} {
       error "scan input $name does not start one chain"
     }
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set layer [$box getTechLayer]
     lassign [inst_centre [[lindex $loads 0] getInst]] x y
-    place_pin -pin_name $name -layer [[$box getTechLayer] getName] \
-      -location [list [microns $x] [microns [$die yMax]]] \
+    # the nearest spot at least four tracks from every other pin on the layer
+    # (place_pin does not look, and two pins on one spot stop the global
+    # router with GRT-0080)
+    set step [expr {4 * [$layer getPitch]}]
+    set taken {}
+    foreach other [$block getBTerms] {
+      if {$other == $bterm} {
+        continue
+      }
+      foreach bpin [$other getBPins] {
+        foreach other_box [$bpin getBoxes] {
+          if {[$other_box getTechLayer] == $layer && [$other_box yMax] == [$die yMax]} {
+            lappend taken [expr {([$other_box xMin] + [$other_box xMax]) / 2}]
+          }
+        }
+      }
+    }
+    set spot $x
+    for {set offset 0} {$offset < 1000} {incr offset} {
+      set spot [expr {$x + ($offset % 2 ? 1 : -1) * (($offset + 1) / 2) * $step}]
+      set free 1
+      foreach other_x $taken {
+        if {abs($other_x - $spot) < $step} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        break
+      }
+    }
+    if {!$free} {
+      error "no free spot on the north edge for $name"
+    }
+    place_pin -pin_name $name -layer [$layer getName] \
+      -location [list [microns $spot] [microns [$die yMax]]] \
       -pin_size [list [microns [$box getDX]] [microns [$box getDY]]] -force_to_die_boundary
   }
 
@@ -318,6 +373,32 @@ proc before_clock_tree {} {
   puts "trunk: $trunk_nets nets at double width and spacing"
   dict for {lane net} $leaf_nets {
     puts "leaf of column $lane: [$net getName], driver [[[$net getFirstOutput] getInst] getName]"
+  }
+
+  # scan clock of the rclk test muxes from the trunk's leaves
+  # Each lane's rclk test mux takes scan_clk in test mode. Straight from the
+  # scan_clk pin, that net ran along the south edge as a signal, buffered by
+  # repair only, and reached the muxes 289 to 611 ps after the pin at FF in
+  # shift, so every lane input missed hold by up to 439.6 ps against the
+  # tester's mean arrival, shift took 2,003 port hold buffers, and the chain
+  # of 33 on lane7_rst_n missed its recovery bound in func by 363.7 ps
+  # (run top-10's global route). In test mode the trunk carries scan_clk
+  # (the root mux selects it), so each mux's test input moves to a buffer on
+  # its column's leaf: the mux's function is unchanged, since its test input
+  # counts only while test_mode selects it, and the root mux gives scan_clk
+  # then.
+  dict for {lane net} $leaf_nets {
+    set mux [$block findInst u_rclk_mux$lane/u_cell]
+    if {$mux == "NULL"} {
+      error "no rclk test mux for lane $lane"
+    }
+    set test_pin [$mux findITerm A1]
+    set scan_net [$test_pin getNet]
+    lassign [inst_centre $mux] mux_x mux_y
+    set output [clock_buffer $::direct_buffer clock_rclk_test_$lane $net $mux_x $channel_y]
+    $test_pin disconnect
+    $test_pin connect $output
+    remove_unloaded $scan_net
   }
 
   # sinks by column: lane gate, back-end gate and ungated groups
