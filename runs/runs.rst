@@ -321,6 +321,30 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
      - 64,890
      - 9,089
      - `lane_routing.rst <lane_routing.rst>`_
+   * - top-10
+     - ``acq_top``
+     - ``38f2221`` (RTL of ``8bc451d``)
+     - global route
+     - -136.0
+     - -145.6
+     - -53.3
+     - 0
+     -
+     - 71,449
+     -
+     - `top_closure.rst <top_closure.rst>`_
+   * - top-11
+     - ``acq_top``
+     - ``3dc946d``
+     - global route
+     - -1.5
+     - -1.5
+     - -65.2
+     - 0
+     -
+     - 69,867
+     -
+     - `top_closure.rst <top_closure.rst>`_
 
 The lane's placed outline is 81.8 x 201.2 um at 52.2% utilization, with 16.4% SLVT instances. The top's own cells are 26.6% SLVT, and its design area of 184,529 um2 (70% of the core) includes the partitions and SRAMs, so its own cells take about 19,400 um2. The first synthesis of both levels, by unit, is in `sizing.rst <sizing.rst>`_.
 

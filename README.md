@@ -2,46 +2,44 @@
 
 Achernar-ACQ is the eight-lane matched-filter acquisition engine of a GNSS reference-station monitor, implemented in ASAP7 at a 1.0 GHz core clock. Each lane takes four complex 4-bit samples per word on its own 250 MHz recovered clock, correlates them against a local Gold code at 40 code phases and two carriers, and dumps a partial sum every window. The top runs a zero-padded 16-point FFT over each epoch's eight partial sums, accumulates squared magnitudes over a survey in SRAM, and reports the four strongest bins of each lane on a 64-bit valid/ready stream. The lane partition `acq_lane` is hardened once and placed eight times in the top `acq_top`, beside sixteen SRAMs.
 
-<img src="runs/acq_lane_routed.png" alt="acq_lane routed, run lane-9, metals M2 to M6" width="160"> <img src="runs/acq_top_routed.png" alt="acq_top routed, run top-9, RTL before the revision" width="420">
+<img src="runs/acq_lane_routed.png" alt="acq_lane routed, run lane-11, metals M2 to M6" width="160"> <img src="runs/acq_top_placed.png" alt="acq_top placed, run top-10 and top-11, revised RTL" width="420"> <img src="runs/acq_top_routed.png" alt="acq_top routed, run top-9, RTL before the revision" width="420">
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the plan's review is [doc/design_review.rst](doc/design_review.rst), [doc/integration.rst](doc/integration.rst) has the integration notes, and [doc/release_notes.rst](doc/release_notes.rst) the notes of release 1.0.
 
 ## Status
 
-The RTL was revised after the first full pass, which built both levels to GDS and signed off the lane but not the top (runs lane-8, top-8 and top-9, [record](runs/make_signoff.rst)). The eight back ends became one shared back end with a 12-slot ring in each column (design review R18 and R23), `res_ready` reaches only an output stage beside the pins (R19), and a lane returns to its calibrated alignment after it is turned off and on or restarted (R16, R20 to R22). The RTL of both levels is frozen again at commit `8bc451d`. Neither level has yet been rebuilt and signed off on it: the lane's flow was rebuilt as run lane-9 on the lane RTL before the alignment fix, and the top's sign-off figures below are of run top-9, on the RTL before the revision. Every figure names its run and commit.
+The RTL of both levels is frozen at commit `8bc451d` after its revision (one shared back end with a 12-slot ring in each column, R18 and R23; `res_ready` only at an output stage beside the pins, R19; a lane's return to its calibrated alignment, R16 and R20 to R22). On it the lane is signed off (run lane-11); the top has been built to global route (run top-11) and not yet routed in detail or signed off. The last signed-off top, run top-9, is of the RTL before the revision. Every figure names its run and commit; the figures below are from commits up to `3dc946d`.
 
 | Target | Limit | Figure | Run | Commit |
 | --- | --- | --- | --- | --- |
-| lane throughput, `bench_lane_bins_per_epoch` | at least 1,280 | 1,280 | bench run `workload`, `--only bench` | `8bc451d` |
+| lane throughput, `bench_lane_bins_per_epoch` | at least 1,280 | 1,280 | lane-11 sign-off (bench) | `d8b8289` |
 | bench on RTL, both levels | every run passes | 10 of 10 runs pass at both levels, 78 to 87 s | `--only bench` | `8bc451d`, `988c1b7` |
-| coverage, lines and branches | 90% | 100% and 100% at both levels, one listed exclusion | `--only coverage` | `8bc451d` |
+| coverage, lines and branches | 90% | 100% and 100% at both levels, one listed exclusion | `--only coverage`; lane-11 | `8bc451d`, `d8b8289` |
 | mutants caught, top (all, control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors argued in [mutants](runs/mutants.rst)) | `--only mutants` | `988c1b7` |
-| mutants caught, lane (all, control) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20, one survivor without a test | `--only mutants` | `988c1b7` |
+| mutants caught, lane (all, control) | 26 of 30, 14 of 20 | 30 of 30, 18 of 20, one survivor without a test | `--only mutants`; lane-11 | `988c1b7`, `d8b8289` |
 | top cells of its own at synthesis | 48,000 | 47,908 (the plan aims at about 40,000) | `make top-synth` ([sizing](runs/sizing.rst)) | `8bc451d` |
-| lane cells at synthesis | 75,000 | 56,016 | `make lane-synth` | `9a81a02` |
-| lane sign-off | `SIGNOFF PASS` | pass, on the lane RTL before the alignment fix | lane-9 | `90bd53c` |
-| lane setup and hold, SS and FF, both modes | 0 or better | setup +67.1 ps (`func`, SS), hold +13.8 ps (FF) | lane-9 | `90bd53c` |
-| lane core tree, pin to every register at SS | 200 ps | 237.3 ps (mean 216.3 ps), open | lane-9 | `90bd53c` |
-| lane rclk tree, pin to every register at SS | 350 ps with the top's mux, 80 ps skew | 301.8 to 353.8 ps inside the lane, open | lane-9 | `90bd53c` |
-| lane die area | 16,700 um2 | 16,390.6 um2 (81.6 x 200.9 um) | lane-9 | `90bd53c` |
-| SLVT share of instances | at most 28% | lane 0.0% (lane-9); top 19.50%, overall 14.82% (top-9) | lane-9, top-9 | `90bd53c`, `47676ba` |
-| top sign-off | `SIGNOFF PASS` | fail: setup -424.6 ps at SS, hold -134.2 ps at FF, 35 slew and 17 clock slew pins | top-9 | `47676ba` |
-| core clock insertion and skew across both levels | 600 ps, 100 ps | 1,082.2 ps and 292.2 ps at SS, open | top-9 with lane-8 | `47676ba` |
-| each lane rclk, insertion and skew | 350 ps, 80 ps | 382.6 to 391.8 ps at SS, open | top-9 with lane-8 | `47676ba` |
-| clock trunk to the far lane at SS | 350 ps | 206 ps extracted, 272 ps estimated (BUFx12f_SL every 130 um on M6, AO22x2_SL root) | trunk probe ([record](runs/clock_trunk.rst)) | `4816e63` |
-| Gray pointer buses, SS and FF | 1.0 ns, 200 ps skew | at most 147.1 ps and 44.6 ps at SS | top-9 with lane-8 | `47676ba` |
-| flat timing across both levels | 0 or better | setup -440.5 ps, hold -134.2 ps, open | top-9 with lane-8 | `47676ba` |
-| idle-to-full standard-cell power | at most 15% | 4.54% | top-9 with lane-8 | `47676ba` |
-| lane power, workload at TT | none | 24.41 mW, 0.018 mW of it leakage | lane-9 | `90bd53c` |
+| lane cells at synthesis | 75,000 | 55,991 | lane-11 | `d8b8289` |
+| lane sign-off | `SIGNOFF PASS` | pass (27 checks) | lane-11 | `109f722`, signed off at `d8b8289` |
+| lane setup and hold, SS and FF, both modes | 0 or better | setup +55.7 ps (`func`, SS), hold +14.4 ps (FF) | lane-11 | `d8b8289` |
+| lane core tree, pin to every register at SS | 200 ps | 212.5 to 230.6 ps, open after three trees ([record](runs/lane_routing.rst)) | lane-11 | `109f722` |
+| lane rclk tree, pin to every register at SS | 350 ps with the top's mux, 80 ps skew | 160.2 to 181.1 ps inside the lane (20.9 ps spread) | lane-11 | `109f722` |
+| lane die area | 16,700 um2 | 16,445.2 um2 (81.8 x 201.2 um) | lane-11 | `d8b8289` |
+| SLVT share of instances | at most 28% | lane 0.0% (lane-11); top 11.9% of its own at global route (top-11) | lane-11, top-11 | `d8b8289`, `3dc946d` |
+| top sign-off | `SIGNOFF PASS` | not run on the revised RTL; top-11 at global route: setup -1.5 ps (SS), hold -65.2 ps (FF, before the ECO), no overflow | top-11 ([record](runs/top_closure.rst)) | `3dc946d` |
+| core clock insertion and skew across both levels | 600 ps, 100 ps | global router's estimate at SS: 683.5 to 893.1 ps at the top's registers, 692.0 to 762.5 ps at the lanes', open | top-11 with lane-11 | `3dc946d` |
+| each lane rclk, insertion and skew | 350 ps, 80 ps | about 237 ps at SS (pin 50.6 to 55.8 ps on the estimate, lane 181.1 ps), 20.9 ps inside the lane | top-11 with lane-11 | `3dc946d` |
+| clock trunk to the far lane at SS | 350 ps | 309 ps to the leaf on placement wires (eight BUFx12f_SL); probe: 206 ps extracted ([record](runs/clock_trunk.rst)) | top-11; trunk probe | `3dc946d`; `4816e63` |
+| Gray pointer buses, SS and FF | 1.0 ns, 200 ps skew | not measured on the revised top; top-9: at most 147.1 ps and 44.6 ps at SS | top-9 with lane-8 | `47676ba` |
+| flat timing across both levels | 0 or better | not run on the revised top; top-9: setup -440.5 ps, hold -134.2 ps | top-9 with lane-8 | `47676ba` |
+| idle-to-full standard-cell power | at most 15% | not measured on the revised top; top-9: 4.54% | top-9 with lane-8 | `47676ba` |
+| lane power, workload at TT | none | 24.46 mW, 0.017 mW of it leakage | lane-11 | `d8b8289` |
 
-Closed: the specification, interface, design review (R1 to R23) and reference model; the revised RTL of both levels, frozen, with the bench's ten runs passing at both levels, full line and branch coverage and the mutant thresholds; the lane's flow with RVT and LVT, its write side fenced at the south pins and its sign-off (run lane-9); the clock trunk's delay per um and root mux from a probe; `make signoff` from a clean checkout through GDS and sign-off at both levels on the RTL before the revision (runs lane-8, top-8 and top-9); the own checks and CI.
+Closed: the specification, interface, design review (R1 to R23) and reference model; the revised RTL of both levels, frozen, with the bench's ten runs passing at both levels, full line and branch coverage and the mutant thresholds; the lane's flow (RVT and LVT, write side fenced at the south pins, its rclk stages placed by the flow, port buffers) and its sign-off on the revised RTL (run lane-11); the top's floorplan for the shared back end (column regions, [record](runs/top_closure.rst)) and its clock tree stage through global route with no overflow; the hand-off scripts and their failing case; the own checks and CI.
 
 Open, each listed in `signoff/pending` with its figure and cause:
-- a `make signoff` of the revised RTL at both levels: neither level has been routed on it;
-- the top's sign-off (setup, hold, slew and clock slew on run top-9) and flat timing across both levels;
-- the clock budget: the lane's core tree (237.3 ps against 200 ps) and rclk tree (up to 353.8 ps before the top's mux), the top's trunk and balancing (run top-9: 1,082 ps and 292 ps across both levels), and the rclk test mux, which the probe cannot bring under 40 ps into a lane pin of 100 fF;
-- the top's hold repair and its ECO, whose full new route took over two hours on run top-9;
-- the scan pins of the top's own chains at the north edge.
+- the top of the revised RTL: detailed route, ECO, sign-off, flat timing, Gray buses and power ratio, and so a `make signoff` of both levels at one commit, and release 1.0 (`make handoff` and `make release` stop on the missing top);
+- the clock budget: the lane's core tree (230.6 ps against 200 ps), and the core clock across both levels (estimate at global route up to 893 ps and about 210 ps of spread against 600 ps and 100 ps), bound by the trunk's eight stages and by the global route's clock wires;
+- hold at the top: about 14,000 hold buffers, nearly all on scan hops, and -65.2 ps at FF before the ECO, whose full new route took over two hours on run top-9.
 
 ## Tools
 
