@@ -18,10 +18,10 @@ That run has not yet been made. The last recorded sign-off of each level is:
      - Verdict
      - RTL
    * - ``acq_lane``
-     - lane-9
-     - ``90bd53c``
+     - lane-11
+     - ``109f722``, signed off at ``d8b8289``
      - ``SIGNOFF PASS``
-     - the lane before the alignment fix of the revision
+     - the frozen RTL of ``8bc451d``
    * - ``acq_top``
      - top-9
      - ``47676ba``
@@ -73,7 +73,7 @@ Closed
 - The specification, the interface, the design review (R1 to R23) and the bit-exact reference model.
 - The revised RTL of both levels, frozen at ``8bc451d``: the bench's ten runs pass at both levels with 100% of lines and branches reached, and the throughput figure is 1,280 bins per epoch against the goal of 1,280.
 - Mutants: 29 of 30 and 18 of 20 in control logic caught at the top, 30 of 30 and 18 of 20 in the lane (commit ``988c1b7``).
-- The lane's flow and its sign-off (run lane-9): setup +67.1 ps, hold +13.8 ps, 16,390.6 um2 against the 16,700 um2 goal, no SLVT cell.
+- The lane's flow and its sign-off on the frozen RTL (run lane-11): setup +55.7 ps, hold +14.4 ps, 16,445.2 um2 against the 16,700 um2 goal, no SLVT cell, its rclk tree at 160.2 to 181.1 ps at SS.
 - The Gray pointer buses and the idle-to-full power ratio met their limits on run top-9 with the lanes of lane-8 (147.1 ps of delay and 44.6 ps of skew at most at SS, and 4.54% against 15%), on the RTL before the revision.
 
 Open
@@ -81,9 +81,8 @@ Open
 
 Each miss stands in ``signoff/pending`` with its figure and cause.
 
-- A ``make signoff`` of the frozen RTL at both levels: neither level has been routed on it.
+- A ``make signoff`` of the frozen RTL at both levels: the top has reached global route (run top-11: setup -1.5 ps, hold -65.2 ps before its ECO, no overflow) and has not been routed in detail.
 - The top's sign-off, which run top-9 failed with setup -424.6 ps at SS, hold -134.2 ps at FF, 35 pins over the slew limit and 17 clock pins over the clock slew limit, and flat timing across both levels (setup -440.5 ps, hold -134.2 ps on top-9 with lane-8).
-- The clock budget: ``core_clk`` at 1,082.2 ps of insertion and 292.2 ps of skew across both levels at SS (top-9 with lane-8, against 600 ps and 100 ps), each recovered clock at 382.6 to 391.8 ps (against 350 ps), and the lane's core tree at 237.3 ps against its 200 ps share (lane-9).
+- The clock budget: ``core_clk`` up to 893.1 ps with about 210 ps of skew across both levels at SS on the global router's estimate of run top-11 with lane-11 (against 600 ps and 100 ps; run top-9 measured 1,082.2 ps and 292.2 ps on its routed layout), and the lane's core tree at 230.6 ps against its 200 ps share (lane-11).
 - The top's hold repair, whose ECO costs a full new route of over two hours a round.
-- The long hops from the top's north scan pins to chains 33 and 34.
 - The files of the release and the figures of its reports, which come from the release run.
