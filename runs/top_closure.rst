@@ -174,4 +174,6 @@ Clock arrivals at global route (``estimate_parasitics -global_routing``, one cor
 
 On placement wires the clock tree stage had brought every group's mean to 609 to 629 ps at SS. The global router's estimate puts the top's registers about 120 ps later at the median, and the latest, the column share's word slots of ``u_post2``, 150 ps after it. Against the 600 ps of insertion and 100 ps of skew across both levels, the estimate misses by about 290 ps and 210 ps; the trunk alone takes 309 ps at SS to the leaf on placement wires, eight BUFx12f_SL stages of about 33 ps, against the probe's 206 ps extracted on M6. The figure that the target names comes from ``make clock-tree`` on the routed databases, which this layout has not reached yet. Each ``lane_rclk`` reaches its lane's registers within 237 ps at SS (pin 55.8 ps plus 181.1 ps inside the lane), and its spread inside the lane is 20.9 ps, against 350 ps and 80 ps.
 
+On the same estimate the trunk reaches its leaves at 340.2 ps (column 0) to 364.9 ps (column 5) at SS, its stages taking 33 to 55 ps against about 33 ps on placement wires, and each lane's gate then comes three or four balancing buffers later (85 to 113 ps), because the latest groups, the column shares and the shared back end with their trees below their gates, set the mean that every group is brought to. Shortening those trees, not the lanes' path, is what the insertion needs next.
+
 The worst setup path before the global-route stage's repair ran from ``u_post7/acc_data[30]`` across half the die into the shared back end, where a BUFx3 from the placement's repair drove 52.9 fF at 819.8 ps of slew; the stage's repair took it from -167.1 ps to -1.5 ps over the design. Hold stays at -65.2 ps at FF until the ECO.

@@ -2,7 +2,7 @@
 
 Achernar-ACQ is the eight-lane matched-filter acquisition engine of a GNSS reference-station monitor, implemented in ASAP7 at a 1.0 GHz core clock. Each lane takes four complex 4-bit samples per word on its own 250 MHz recovered clock, correlates them against a local Gold code at 40 code phases and two carriers, and dumps a partial sum every window. The top runs a zero-padded 16-point FFT over each epoch's eight partial sums, accumulates squared magnitudes over a survey in SRAM, and reports the four strongest bins of each lane on a 64-bit valid/ready stream. The lane partition `acq_lane` is hardened once and placed eight times in the top `acq_top`, beside sixteen SRAMs.
 
-<img src="runs/acq_lane_routed.png" alt="acq_lane routed, run lane-11, metals M2 to M6" width="160"> <img src="runs/acq_top_placed.png" alt="acq_top placed, run top-10 and top-11, revised RTL" width="420"> <img src="runs/acq_top_routed.png" alt="acq_top routed, run top-9, RTL before the revision" width="420">
+<img src="runs/acq_top_placed.png" alt="acq_top placed, runs top-10 and top-11: eight lanes along the south edge, each column's SRAM pair above its lane with the column's share of the back end between them, the shared back end in the north band" width="500">
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the plan's review is [doc/design_review.rst](doc/design_review.rst), [doc/integration.rst](doc/integration.rst) has the integration notes, and [doc/release_notes.rst](doc/release_notes.rst) the notes of release 1.0.
 
