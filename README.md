@@ -62,6 +62,7 @@ The project's own checks cover what `signoff` does not measure. Each lists its m
 | idle-to-full standard-cell power from the idle and workload sign-off power runs, both levels | `make power-ratio` | `make test-power-ratio` |
 | proof that a scan flop ignores D in shift, and that the shift hold exceptions end only on such D pins | `make proof-shift-hold` | `make test-proof-shift-hold` |
 | flat timing across both levels, clock insertion and skew, Gray pointer buses | `make flat-timing clock-tree gray-buses` | `make test-timing-scripts` |
+| hand-off views, reports and manifest, stopping before writing anything on a missing input | `make handoff` | `make test-handoff` |
 
 | Folder | Contents |
 | --- | --- |
