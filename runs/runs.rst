@@ -336,7 +336,7 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
    * - top-11
      - ``acq_top``
      - ``3dc946d``
-     - global route
+     - global route; detailed route stopped after three passes (17,441 violations)
      - -1.5
      - -1.5
      - -65.2

@@ -177,3 +177,16 @@ On placement wires the clock tree stage had brought every group's mean to 609 to
 On the same estimate the trunk reaches its leaves at 340.2 ps (column 0) to 364.9 ps (column 5) at SS, its stages taking 33 to 55 ps against about 33 ps on placement wires, and each lane's gate then comes three or four balancing buffers later (85 to 113 ps), because the latest groups, the column shares and the shared back end with their trees below their gates, set the mean that every group is brought to. Shortening those trees, not the lanes' path, is what the insertion needs next.
 
 The worst setup path before the global-route stage's repair ran from ``u_post7/acc_data[30]`` across half the die into the shared back end, where a BUFx3 from the placement's repair drove 52.9 fF at 819.8 ps of slew; the stage's repair took it from -167.1 ps to -1.5 ps over the design. Hold stays at -65.2 ps at FF until the ECO.
+
+Detailed route of run top-11
+============================
+
+``make top-route`` at 14 threads on run top-11's global route (commit ``3dc946d``) was stopped by hand after its third pass, about two hours in, because it was converging too slowly to end within the working session. No routed database was written.
+
+.. code-block:: none
+
+   [INFO DRT-0199]   Number of violations = 37915.    (first pass)
+   [INFO DRT-0199]   Number of violations = 19294.    (1st optimization iteration)
+   [INFO DRT-0199]   Number of violations = 17441.    (2nd optimization iteration)
+
+Run top-4, on the top before the revision, went from 31,438 markers after its first pass to 3,127 after the next. This route is far slower to converge. Where its markers lie has not been read, since the router writes its report only at the end. The SRAM gaps of the column regions, which now hold the columns' shares with their hold buffers, and the north band around the shared back end are the first places to look, through a route of the same database with its markers written after the first passes.

@@ -37,7 +37,7 @@ The RTL of both levels is frozen at commit `8bc451d` after its revision (one sha
 Closed: the specification, interface, design review (R1 to R23) and reference model; the revised RTL of both levels, frozen, with the bench's ten runs passing at both levels, full line and branch coverage and the mutant thresholds; the lane's flow (RVT and LVT, write side fenced at the south pins, its rclk stages placed by the flow, port buffers) and its sign-off on the revised RTL (run lane-11); the top's floorplan for the shared back end (column regions, [record](runs/top_closure.rst)) and its clock tree stage through global route with no overflow; the hand-off scripts and their failing case; the own checks and CI.
 
 Open, each listed in `signoff/pending` with its figure and cause:
-- the top of the revised RTL: detailed route, ECO, sign-off, flat timing, Gray buses and power ratio, and so a `make signoff` of both levels at one commit, and release 1.0 (`make handoff` and `make release` stop on the missing top);
+- the top of the revised RTL: detailed route (run top-11's was stopped after three passes at 17,441 violations, converging slowly), ECO, sign-off, flat timing, Gray buses and power ratio, and so a `make signoff` of both levels at one commit, and release 1.0 (`make handoff` and `make release` stop on the missing top);
 - the clock budget: the lane's core tree (230.6 ps against 200 ps), and the core clock across both levels (estimate at global route up to 893 ps and about 210 ps of spread against 600 ps and 100 ps), bound by the trunk's eight stages and by the global route's clock wires;
 - hold at the top: about 14,000 hold buffers, nearly all on scan hops, and -65.2 ps at FF before the ECO, whose full new route took over two hours on run top-9.
 
