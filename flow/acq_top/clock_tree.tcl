@@ -152,6 +152,9 @@ proc trunk_node {net from_x columns y name} {
   }
   set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set node [trunk_run $net $from_x $centre $y $name]
+  if {$name eq "t"} {
+    set ::trunk_centre [list $node $centre]
+  }
   set half [expr {[llength $columns] / 2}]
   set sorted [lsort -integer -index 1 $columns]
   trunk_node $node $centre [lrange $sorted 0 [expr {$half - 1}]] $y ${name}0
@@ -234,6 +237,7 @@ proc before_clock_tree {} {
   global sram_masters fan_buffer direct_buffer clock_tree_options leaf_nets fan_nets inner_gates
   set block [ord::get_db_block]
   set inner_gates {}
+  set ::centre_taps {}
 
   # scan inputs of the top's own chains beside their first flop
   # The floorplan places these pins before the chains exist, and the pin
@@ -362,7 +366,12 @@ proc before_clock_tree {} {
   }
   set first [clock_buffer $::trunk_buffer clock_trunk_root $root_net $mux_x $channel_y]
   trunk_node $first $mux_x $entries $channel_y t
-  create_ndr -name clock_trunk -spacing {*2} -width {*2}
+  # Double width only on M6 and M7, where the trunk runs: a double-width
+  # wire on M4 or M5, where it reaches down to its buffers, meets the vias in
+  # shapes that are not rectangles, and the detailed route of run top-11 kept
+  # about 800 such markers (Rect Only, M4 and M5) along the trunk through all
+  # its passes.
+  create_ndr -name clock_trunk -spacing {*2} -width {M6 *2 M7 *2}
   set trunk_nets 0
   foreach net [$block getNets] {
     if {[string match clock_trunk_* [$net getName]]} {
@@ -432,9 +441,17 @@ proc before_clock_tree {} {
       set y [expr {$ys / [llength $loads_below]}]
       set group post$lane
       if {$lane == ""} {
-        set lane [nearest_column $columns $x]
+        # The shared back end spans the middle of the north band, and its
+        # tree below the gate is the deepest of the top. It takes the clock
+        # from the trunk's centre node, ahead of the leaves, through a
+        # buffer in the channel below it.
+        lassign $::trunk_centre centre_net centre_x
+        set tap [clock_buffer $::direct_buffer clock_centre_tap_post $centre_net $x $channel_y]
+        $iterm connect $tap
+        lappend ::centre_taps $tap
+      } else {
+        $iterm connect [dict get $leaf_nets $lane]
       }
-      $iterm connect [dict get $leaf_nets $lane]
       place_near $inst $x $y
       $inst swapMaster [[ord::get_db] findMaster $::gate_master]
       foreach load $loads_below {
@@ -466,7 +483,17 @@ proc before_clock_tree {} {
     }
     set x [expr {$xs / [llength $members]}]
     set y [expr {$ys / [llength $members]}]
-    set fan [clock_buffer $fan_buffer clock_group_${band}_$lane [dict get $leaf_nets $lane] $x $y]
+    # The north band's groups lie past the SRAMs, 80 to 120 um above the
+    # leaves, and take the clock from the trunk's centre node like the
+    # shared back end.
+    if {$band == "north"} {
+      lassign $::trunk_centre centre_net centre_x
+      set source [clock_buffer $::direct_buffer clock_centre_tap_north$lane $centre_net $x $channel_y]
+      lappend ::centre_taps $source
+    } else {
+      set source [dict get $leaf_nets $lane]
+    }
+    set fan [clock_buffer $fan_buffer clock_group_${band}_$lane $source $x $y]
     fan_out $fan $members $x $y ${band}$lane
     puts [format "column %d %s group: %d sinks at (%.1f, %.1f)" $lane $band [llength $members] [microns $x] [microns $y]]
   }
@@ -713,6 +740,12 @@ proc balance {label sets} {
         continue
       }
       set latest [tcl::mathfunc::max {*}[dict values $set_means]]
+      dict for {latest_pin latest_mean} $set_means {
+        if {$latest_mean == $latest} {
+          puts [format "%s, pass %d: latest group %s at %.1f ps" $label $pass [pin_name $latest_pin] $latest]
+          break
+        }
+      }
       set spread [expr {max($spread, $latest - [tcl::mathfunc::min {*}[dict values $set_means]])}]
       dict for {iterm mean} $set_means {
         set short [expr {$latest - $mean}]
@@ -764,6 +797,9 @@ proc after_clock_tree {} {
   # every column's groups against each other
   set groups {}
   dict for {lane net} $leaf_nets {
+    set groups [concat $groups [loads $net]]
+  }
+  foreach net $::centre_taps {
     set groups [concat $groups [loads $net]]
   }
   balance "across the columns" [list $groups]
