@@ -49,7 +49,14 @@ set supply_pin_layer M7
 
 # placement
 set tap_distance 25
-set place_density 0.60
+# The top's cells fill about a tenth of the area that the macros leave. At a
+# target of 0.60 the placement packed each column's share at both ends of its
+# gap, next to the lane's dump pins and to the shared back end, and left the
+# middle empty: in run top-11 the lowest 11 um of column 4's gap held 1,203
+# cells (47% of its area), the middle 5%, the whole gap 16%. The detailed
+# route's markers lay there (7,793 of 9,043 after its fourth pass, at y 226 to
+# 237 um, Lef58EolKeepOut, shorts and spacing on M2 to M4).
+set place_density 0.35
 
 # scan
 set scan_enable_port scan_en
@@ -132,10 +139,29 @@ proc join_regions {} {
   }
   puts "cells joined to the column regions: $joined"
 }
+
+# padding of the columns' cells
+# The hold buffers and repairs that later stages add are legalized next to
+# their pins, where the share already stands densest. Each cell of a column
+# region's group keeps column_padding sites free on either side at every
+# legalization, so that the pins of neighbouring cells stay reachable.
+set column_padding 1
+proc pad_columns {} {
+  set block [ord::get_db_block]
+  set padded 0
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      dpl::set_padding_inst $inst $::column_padding $::column_padding
+      incr padded
+    }
+  }
+  puts "cells of the column regions padded: $padded"
+}
 if {[info commands detailed_placement_of_tool] == ""} {
   rename detailed_placement detailed_placement_of_tool
   proc detailed_placement {args} {
     join_regions
+    pad_columns
     detailed_placement_of_tool {*}$args
   }
 }
