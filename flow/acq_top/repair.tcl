@@ -15,6 +15,18 @@ set hold_repair [expr {![string match *grt.tmp.odb $::env(STAGE_OUTPUT)]}]
 # stopped with RSZ-0060 after 13,329 buffers, the repair's default bound of
 # 20% of the instances. The top's hold repair may add up to 40%.
 set hold_buffer_percent 40
+
+# hold margin before routing
+# The margin, not the skew, sets the count. A scan hop between two flops on
+# one leaf of the tree needs no buffer at FF without it: clock to QN 29.1 ps
+# against the SI hold time of 5.9 ps and the constraints' 10 ps of hold
+# uncertainty leaves 13.0 ps of slack (u_register_file/cfg_valid[6] into
+# u_column5/lane_core_count[3], one leaf, 0.3 ps apart after reconvergence,
+# trial of the clock tree stage with the tree of commit 13ca24a). At the
+# flow's margin of 15 ps every such hop took a buffer. The top's stages
+# before routing repair to 8 ps, which such hops meet; the ECO after routing
+# repairs what routing takes from them.
+set hold_margin 8
 if {[info commands repair_timing_of_tool] == ""} {
   rename repair_timing repair_timing_of_tool
   proc repair_timing {args} {
