@@ -110,7 +110,10 @@ proc join_regions {} {
   set band_x1 [expr {[::tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] + $reach}]
   set joined 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] != "NULL" || [[$inst getMaster] getType] != "CORE"} {
+    # tie cells count too: at a placement density of 0.35 the placer put the
+    # ring writers' TIELOx1 cells inside the gaps (DPL-0036 on 35 of them)
+    set type [[$inst getMaster] getType]
+    if {[$inst getGroup] != "NULL" || $type ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
       continue
     }
     set bbox [$inst getBBox]
