@@ -58,7 +58,13 @@ set gate_tap_reach 60.0
 
 # balancing chains
 set chain_buffer BUFx4_ASAP7_75t_L
-set chain_step_guess 20.0
+# The first pass counts a group's chain with this step and the second with
+# the step it measured, 23.7 to 24.8 ps in every run so far. A guess below
+# the true step makes the first pass overshoot the groups furthest behind
+# (run top-12's trial of this stage: 13 chain buffers of 24.7 ps for a
+# shortfall of 264.7 ps), and the second pass then delays every other group
+# to them; a guess above it leaves a shortfall for the second pass.
+set chain_step_guess 30.0
 
 proc microns {value} {
   return [ord::dbu_to_microns $value]
@@ -153,7 +159,9 @@ proc trunk_node {net from_x columns y name} {
   set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set node [trunk_run $net $from_x $centre $y $name]
   if {$name eq "t"} {
-    set ::trunk_centre [list $node $centre]
+    # The groups that hang on the centre node share one buffer beside it,
+    # so that the trunk's node keeps its two branches and one load.
+    set ::trunk_centre [list [clock_buffer $::fan_buffer clock_centre_tap $node $centre $y] $centre]
   }
   set half [expr {[llength $columns] / 2}]
   set sorted [lsort -integer -index 1 $columns]
