@@ -106,6 +106,18 @@ Cause. The kit's scan flop times SI in every mode, so nearly every scan hop need
 
 Fix (commit ``38f2221``). The top's hold repair may add up to 40% of the instances (``flow/acq_top/repair.tcl``). The trial then completed with 15,325 buffers and left 315 endpoints short at FF, worst -75.4 ps, nearly all of them scan hops between groups (a column's registers into the shared back end, the result FIFO into the back end's control), which the chains' order by location brings together across clock branches of one clock. Ordering each chain within one branch is not done.
 
+The margin, not the skew, sets the count (commit ``c761b51``). Two hops that took a buffer in the trial of the centre taps, read at FF on the stage's estimate:
+
+.. code-block:: none
+
+   u_register_file/cfg_valid[6] -> u_column5/lane_core_count[3]/SI   (one leaf, clkbuf_leaf_12_clock_direct_column5)
+     clock to QN 29.1, hold buffer 14.5, hold time 5.9, uncertainty 10.0, skew after reconvergence 0.3
+     slack 27.5 ps with the buffer, 13.0 ps without it
+   u_post/u_control/epoch_served[1] -> back_end_gate_enable/SI          (shared back end into column 4's group)
+     slack 32.3 ps with the buffer
+
+A hop on one leaf clears hold with 13.0 ps, which the flow's margin of 15 ps did not accept, so every such hop took a buffer whatever the tree. The top's stages before routing now repair to 8 ps (``flow/acq_top/repair.tcl``), which such hops meet; the ECO after routing repairs what routing takes from them. Run top-12 is the first with this margin.
+
 Scan clock of the rclk test muxes
 =================================
 
@@ -178,6 +190,100 @@ On the same estimate the trunk reaches its leaves at 340.2 ps (column 0) to 364.
 
 The worst setup path before the global-route stage's repair ran from ``u_post7/acc_data[30]`` across half the die into the shared back end, where a BUFx3 from the placement's repair drove 52.9 fF at 819.8 ps of slew; the stage's repair took it from -167.1 ps to -1.5 ps over the design. Hold stays at -65.2 ps at FF until the ECO.
 
+North band and shared back end from the trunk's centre
+=======================================================
+
+Cause: the clock tree stage hangs every group on its column's trunk leaf in the channel (y 219 um). The shared back end's gate and the north band's groups (result FIFO, register file, merger) lie 80 to 120 um above their leaves, past the SRAMs, and their trees below the gates are the top's deepest. In run top-11 the shared back end's registers came latest (637.6 ps on the stage's placement estimate against about 485 ps for the columns' shares), so the balancing gave every other group chains up to its mean: 129 chain buffers across the columns, three or four ahead of each lane's gate.
+
+Fix (``flow/acq_top/clock_tree.tcl``): the trunk's centre node (x 375 um, where the first run from the west pin ends) drives one buffer in the channel below each of these groups, and the balancing takes those groups with the leaves' own. The balancing also prints the latest group of each pass.
+
+A trial of the clock tree, shift hold and global-route stages (one thread, ``make session`` on copies of run top-11's stitched database, flow of commit ``c19553d`` with this change):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run top-11
+     - trial
+   * - groups' means after balancing (stage's estimate, SS)
+     - 613 to 639 ps
+     - 551 to 575 ps
+   * - latest group before balancing
+     - shared back end, 637.6 ps
+     - lanes, 542.0 ps (pin plus the view's 194.4 ps)
+   * - chain buffers across the columns
+     - 129
+     - 72
+   * - lanes' ``core_clk`` pins, global route estimate, SS
+     - 479.5 to 531.9 ps
+     - 467.4 to 494.3 ps
+   * - top's registers, global route estimate, SS
+     - 683.5 (1st percentile) to 893.1 ps
+     - 604.2 (earliest) to 838.0 ps
+   * - setup and hold after the global-route stage
+     - -1.5 ps, -65.2 ps (FF)
+     - -32.7 ps, -18.5 ps (FF)
+   * - hold buffers after the tree (census)
+     - 12,740
+     - 12,696
+
+The insertion falls by about 60 ps on the stage's estimate and 40 to 55 ps on the global router's, and hold after the global-route stage by 46.7 ps. The setup miss of the trial is the ring SRAM address from lane 4's ``dump_slot`` through ten levels of the ring writer (noted in ``signoff/pending`` under ``acq_top:slack:setup``). The widest spread that remains lies inside the columns' shares: behind one cluster buffer of inner gates, registers five cells from the trunk arrive about 150 ps before those nine cells away (604.2 against 765.5 ps in column 0). The hold buffer count does not change: nearly all of it is one buffer on each scan hop, which the tree's balance between groups does not touch.
+
+Run top-12 to global route
+==========================
+
+``make top-route`` at commit ``54a45d2``: eight threads to global route, 14 for the detailed route. It carries the centre taps and the trunk's rule of ``13ca24a``, the placement density and padding of ``e5efa4a``, the hold margin of ``c761b51``, the tie cells' region of ``a9189ad`` and the chain step of ``54a45d2``. Its first attempt at ``a9189ad`` reached global route with the groups balanced at 636 to 659 ps, which the last commit answers (first pass overshoot); that attempt was stopped in its global-route stage.
+
+.. code-block:: none
+
+   cts:        across the columns, pass 1: latest group u_lane_gate2/u_cell/CLK at 590.8 ps
+               across the columns, pass 1: widest spread 223.0 ps, 44 chain buffers
+               across the columns, pass 2: widest spread 51.3 ps, 17 chain buffers
+               [INFO RSZ-0046] Found 4956 endpoints with hold violations.
+               [INFO RSZ-0032] Inserted 9030 hold buffers.
+               hold buffers: 7251, scan 6802, functional 201, partition 9, port 239
+   shift_hold: hold buffers: 8000, scan 7180, functional 300, partition 9, port 511
+   grt:        Total  no overflow, M2 15.68%, M3 17.23%, M4 14.96%, M5 8.12%, M6 9.80%, M7 1.26%
+               summary: setup wns -95.9 ps, tns -920.7 ps, hold wns -47.3 ps, 62269 cells, slvt 13.4%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run top-11 (``3dc946d``)
+     - run top-12 (``54a45d2``)
+   * - groups' means after balancing, stage's estimate, SS
+     - 613 to 639 ps
+     - 577.4 to 599.3 ps
+   * - chain buffers across the columns
+     - 129
+     - 61
+   * - hold endpoints before repair after the tree, buffers inserted
+     - 8,946, 15,537
+     - 4,956, 9,030
+   * - hold buffers at global route (census: all, scan SI, ports)
+     - 14,452, 13,503, 492
+     - 8,000, 7,180, 511
+   * - cells of the top at global route
+     - 69,867
+     - 62,269
+   * - lanes' ``core_clk`` pins, global route estimate, SS
+     - 479.5 to 531.9 ps
+     - 393.1 to 434.9 ps
+   * - lanes' registers (pins plus 212.5 to 230.6 ps of run lane-11)
+     - 692.0 to 762.5 ps
+     - 605.6 to 665.5 ps
+   * - top's registers, global route estimate, SS, earliest and latest
+     - 683.5 (1st percentile) and 893.1 ps
+     - 527.0 and 762.3 ps
+   * - setup after the stage's repair (SS), hold (FF)
+     - -1.5 ps, -65.2 ps
+     - -95.9 ps, -47.3 ps
+
+On the global router's estimate the core clock now reaches every register of both levels between 527.0 and 762.3 ps at SS, against 600 ps and 100 ps: still open. The latest are the columns' shares behind their inner gates, where registers four cells from the trunk come up to about 200 ps before those eight cells away (``clock_cluster_inner_post4_1``: 592.3 to 762.3 ps), and the earliest are column 1's share (``u_post_gate1``, 527.0 to 569.3 ps). The balancing compares group means, so it does not see a spread inside one group.
+
+The setup miss is the ring SRAM's address in column 4, from lane 4's ``dump_slot[2]`` (375.9 ps after the lane's clock pin) through twelve levels of the ring writer, with slews of 100 to 150 ps where x1 cells drive 7 to 9 fF of the more spread placement. The stage's repair reported it met (+11.9 ps at its last endpoint) and the report after it reads -95.9 ps; this gap between repair and report is not yet understood. At placement density 0.60 the same path read -1.5 ps (run top-11) and -32.7 ps (trial).
+
 Detailed route of run top-11
 ============================
 
@@ -189,4 +295,47 @@ Detailed route of run top-11
    [INFO DRT-0199]   Number of violations = 19294.    (1st optimization iteration)
    [INFO DRT-0199]   Number of violations = 17441.    (2nd optimization iteration)
 
-Run top-4, on the top before the revision, went from 31,438 markers after its first pass to 3,127 after the next. This route is far slower to converge. Where its markers lie has not been read, since the router writes its report only at the end. The SRAM gaps of the column regions, which now hold the columns' shares with their hold buffers, and the north band around the shared back end are the first places to look, through a route of the same database with its markers written after the first passes.
+Run top-4, on the top before the revision, went from 31,438 markers after its first pass to 3,127 after the next. This route is far slower to converge.
+
+Where the markers lie
+---------------------
+
+A second route of the same global route, in a session at 14 threads with the same command and ``-drc_report_iter_step 1``, repeated the counts exactly and wrote the markers after each pass. It was stopped during its fifth pass (7,646 markers at 80% of it); the session's commands are not in the repository, since the same route with its markers is what ``flow/detail_route.tcl`` would give with that option.
+
+.. code-block:: none
+
+   pass           1       2       3       4       5 (80%)
+   markers   37,915  19,294  17,441   9,043   7,646
+
+Of the 9,043 markers after the fourth pass, 7,831 lie in the lowest 12 um of the columns' gaps (y 224.9 to 237 um, the SRAMs' lower edge at 224.9 um), 602 in the channel under the SRAMs (y 213 to 224.9 um), 329 at the top of column 4's gap under the shared back end, and 281 elsewhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - markers in the lowest 12 um of the gap
+     - 422
+     - 396
+     - 1,055
+     - 484
+     - 1,739
+     - 2,186
+     - 382
+     - 1,167
+
+In the gaps the markers are end-of-line keep-outs, shorts and spacing on M2 to M4 between the column share's own nets (4,357 between two such nets, 1,794 between one and a top-level net). The placement explains them. Column 4's gap (x 398.7 to 440.5 um, y 224.9 to 308.9 um) is 16% full, but its lowest 11 um hold 1,203 of its 2,946 share cells at 47% of their area, its highest 9 um 1,010 cells at 44%, and the 24 um between 236 and 260 um 168 cells at 5%. The placement at a target density of 0.60 drew each share to both ends of its gap, towards the lane's dump pins below and the shared back end above; every cell the top adds (its cells fill about a tenth of the area that the macros leave) had room to spread.
+
+In the channel, 576 of the 602 markers involve only the clock trunk's nets, 519 of them Rect Only on M5 and M4: the trunk's rule of double width on every layer makes shapes that are not rectangles where its wide wires on M4 and M5 meet the vias down to its buffers. The router left these about constant through every pass (791 Rect Only on M5 after the first, 808 after the third).
+
+Fixes, in the flow of run top-12:
+
+- ``flow/acq_top/settings.tcl``: placement density 0.35 at the top, and every cell of a column region's group padded by one site on either side at each legalization, so that the hold buffers and repairs of later stages cannot pack the gap's ends again.
+- ``flow/acq_top/clock_tree.tcl``: the trunk's rule doubles width only on M6 and M7 and keeps double spacing on every layer.
