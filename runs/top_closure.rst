@@ -244,7 +244,11 @@ Run top-12 to global route
                hold buffers: 7251, scan 6802, functional 201, partition 9, port 239
    shift_hold: hold buffers: 8000, scan 7180, functional 300, partition 9, port 511
    grt:        Total  no overflow, M2 15.68%, M3 17.23%, M4 14.96%, M5 8.12%, M6 9.80%, M7 1.26%
+               before the stage's repair:
                summary: setup wns -95.9 ps, tns -920.7 ps, hold wns -47.3 ps, 62269 cells, slvt 13.4%
+               after it:
+               summary: setup wns 5.3 ps, tns 0.0 ps, hold wns -69.8 ps, 62536 cells, slvt 13.3%
+               place10788/A                          320.00  422.58 -102.58 (VIOLATED)
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +270,7 @@ Run top-12 to global route
      - 8,000, 7,180, 511
    * - cells of the top at global route
      - 69,867
-     - 62,269
+     - 62,536
    * - lanes' ``core_clk`` pins, global route estimate, SS
      - 479.5 to 531.9 ps
      - 393.1 to 434.9 ps
@@ -276,13 +280,16 @@ Run top-12 to global route
    * - top's registers, global route estimate, SS, earliest and latest
      - 683.5 (1st percentile) and 893.1 ps
      - 527.0 and 762.3 ps
-   * - setup after the stage's repair (SS), hold (FF)
-     - -1.5 ps, -65.2 ps
+   * - setup (SS) and hold (FF) before the stage's repair
+     - -167.1 ps, -65.2 ps
      - -95.9 ps, -47.3 ps
+   * - setup (SS) and hold (FF) after it
+     - -1.5 ps, -65.2 ps
+     - +5.3 ps, -69.8 ps
 
 On the global router's estimate the core clock now reaches every register of both levels between 527.0 and 762.3 ps at SS, against 600 ps and 100 ps: still open. The latest are the columns' shares behind their inner gates, where registers four cells from the trunk come up to about 200 ps before those eight cells away (``clock_cluster_inner_post4_1``: 592.3 to 762.3 ps), and the earliest are column 1's share (``u_post_gate1``, 527.0 to 569.3 ps). The balancing compares group means, so it does not see a spread inside one group.
 
-The setup miss is the ring SRAM's address in column 4, from lane 4's ``dump_slot[2]`` (375.9 ps after the lane's clock pin) through twelve levels of the ring writer, with slews of 100 to 150 ps where x1 cells drive 7 to 9 fF of the more spread placement. The stage's repair reported it met (+11.9 ps at its last endpoint) and the report after it reads -95.9 ps; this gap between repair and report is not yet understood. At placement density 0.60 the same path read -1.5 ps (run top-11) and -32.7 ps (trial).
+Before the stage's repair the worst setup path was the ring SRAM's address in column 4, from lane 4's ``dump_slot[2]`` (375.9 ps after the lane's clock pin) through twelve levels of the ring writer, with slews of 100 to 150 ps where x1 cells drive 7 to 9 fF of the more spread placement (-95.9 ps, against -32.7 ps in the trial at density 0.60); the repair mended it. Its setup repair then cost hold 22.5 ps at FF, and one pin, ``place10788/A``, stays over the slew limit (422.6 ps against 320 ps).
 
 Detailed route of run top-11
 ============================
@@ -339,3 +346,16 @@ Fixes, in the flow of run top-12:
 
 - ``flow/acq_top/settings.tcl``: placement density 0.35 at the top, and every cell of a column region's group padded by one site on either side at each legalization, so that the hold buffers and repairs of later stages cannot pack the gap's ends again.
 - ``flow/acq_top/clock_tree.tcl``: the trunk's rule doubles width only on M6 and M7 and keeps double spacing on every layer.
+
+Detailed route of run top-12
+============================
+
+``make top-route`` at 14 threads on run top-12's global route (commit ``54a45d2``). Markers after each pass, against run top-11's:
+
+.. code-block:: none
+
+   pass        1       2       3      4     5     6     7    8    9   10   11
+   top-11  37,915  19,294  17,441  9,043  (stopped in the fifth pass at 7,646)
+   top-12  23,004   4,870   3,666    533   316   204   144   91   36   26   17
+
+The trunk's Rect Only markers are gone (20 on M6 after the second pass, none after the sixth, against about 800 on M4 and M5 in every pass of run top-11), and the gaps' ends no longer hold most of the markers: after the sixth pass the 204 left are end-of-line keep-outs, shorts and spacing spread over M2 to M5. The first eleven passes took about 95 minutes, against about two hours for run top-11's first four. The route was still running, at 17 markers, when these figures were taken; its end, and so a routed database, the ECO and the sign-off of run top-12, are not recorded here.

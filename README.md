@@ -2,13 +2,13 @@
 
 Achernar-ACQ is the eight-lane matched-filter acquisition engine of a GNSS reference-station monitor, implemented in ASAP7 at a 1.0 GHz core clock. Each lane takes four complex 4-bit samples per word on its own 250 MHz recovered clock, correlates them against a local Gold code at 40 code phases and two carriers, and dumps a partial sum every window. The top runs a zero-padded 16-point FFT over each epoch's eight partial sums, accumulates squared magnitudes over a survey in SRAM, and reports the four strongest bins of each lane on a 64-bit valid/ready stream. The lane partition `acq_lane` is hardened once and placed eight times in the top `acq_top`, beside sixteen SRAMs.
 
-<img src="runs/acq_top_placed.png" alt="acq_top placed, runs top-10 and top-11: eight lanes along the south edge, each column's SRAM pair above its lane with the column's share of the back end between them, the shared back end in the north band" width="500">
+<img src="runs/acq_top_placed.png" alt="acq_top placed, run top-12 (commit 54a45d2): eight lanes along the south edge, each column's SRAM pair above its lane with the column's share of the back end between them, the shared back end in the north band" width="500">
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the plan's review is [doc/design_review.rst](doc/design_review.rst), [doc/integration.rst](doc/integration.rst) has the integration notes, and [doc/release_notes.rst](doc/release_notes.rst) the notes of release 1.0.
 
 ## Status
 
-The RTL of both levels is frozen at commit `8bc451d` after its revision (one shared back end with a 12-slot ring in each column, R18 and R23; `res_ready` only at an output stage beside the pins, R19; a lane's return to its calibrated alignment, R16 and R20 to R22). On it the lane is signed off (run lane-11); the top has been built to global route (run top-11) and not yet routed in detail or signed off. The last signed-off top, run top-9, is of the RTL before the revision. Every figure names its run and commit; the figures below are from commits up to `3dc946d`.
+The RTL of both levels is frozen at commit `8bc451d` after its revision (one shared back end with a 12-slot ring in each column, R18 and R23; `res_ready` only at an output stage beside the pins, R19; a lane's return to its calibrated alignment, R16 and R20 to R22). On it the lane is signed off (run lane-11); the top has been built to global route (run top-12) and not yet routed in detail or signed off. The last signed-off top, run top-9, is of the RTL before the revision. Every figure names its run and commit; the figures below are from commits up to `54a45d2`.
 
 | Target | Limit | Figure | Run | Commit |
 | --- | --- | --- | --- | --- |
@@ -24,11 +24,11 @@ The RTL of both levels is frozen at commit `8bc451d` after its revision (one sha
 | lane core tree, pin to every register at SS | 200 ps | 212.5 to 230.6 ps, open after three trees ([record](runs/lane_routing.rst)) | lane-11 | `109f722` |
 | lane rclk tree, pin to every register at SS | 350 ps with the top's mux, 80 ps skew | 160.2 to 181.1 ps inside the lane (20.9 ps spread) | lane-11 | `109f722` |
 | lane die area | 16,700 um2 | 16,445.2 um2 (81.8 x 201.2 um) | lane-11 | `d8b8289` |
-| SLVT share of instances | at most 28% | lane 0.0% (lane-11); top 11.9% of its own at global route (top-11) | lane-11, top-11 | `d8b8289`, `3dc946d` |
-| top sign-off | `SIGNOFF PASS` | not run on the revised RTL; top-11 at global route: setup -1.5 ps (SS), hold -65.2 ps (FF, before the ECO), no overflow | top-11 ([record](runs/top_closure.rst)) | `3dc946d` |
-| core clock insertion and skew across both levels | 600 ps, 100 ps | global router's estimate at SS: 683.5 to 893.1 ps at the top's registers, 692.0 to 762.5 ps at the lanes', open | top-11 with lane-11 | `3dc946d` |
-| each lane rclk, insertion and skew | 350 ps, 80 ps | about 237 ps at SS (pin 50.6 to 55.8 ps on the estimate, lane 181.1 ps), 20.9 ps inside the lane | top-11 with lane-11 | `3dc946d` |
-| clock trunk to the far lane at SS | 350 ps | 309 ps to the leaf on placement wires (eight BUFx12f_SL); probe: 206 ps extracted ([record](runs/clock_trunk.rst)) | top-11; trunk probe | `3dc946d`; `4816e63` |
+| SLVT share of instances | at most 28% | lane 0.0% (lane-11); top 13.3% of its own at global route (top-12) | lane-11, top-12 | `d8b8289`, `54a45d2` |
+| top sign-off | `SIGNOFF PASS` | not run on the revised RTL; top-12 at global route: setup +5.3 ps (SS), hold -69.8 ps (FF, before the ECO), no overflow, one slew pin (422.6 ps); detailed route still running, 17 markers after eleven passes | top-12 ([record](runs/top_closure.rst)) | `54a45d2` |
+| core clock insertion and skew across both levels | 600 ps, 100 ps | global router's estimate at SS: 527.0 to 762.3 ps at the top's registers, 605.6 to 665.5 ps at the lanes', open (top-11: up to 893.1 ps) | top-12 with lane-11 | `54a45d2` |
+| each lane rclk, insertion and skew | 350 ps, 80 ps | about 235 ps at SS (pin 51.6 to 53.6 ps on the estimate, lane 181.1 ps), 20.9 ps inside the lane | top-12 with lane-11 | `54a45d2` |
+| clock trunk to the far lane at SS | 350 ps | lanes' `core_clk` pins at 393.1 to 434.9 ps on the global router's estimate (top-12), 309 ps to the leaf on placement wires (top-11, eight BUFx12f_SL); probe: 206 ps extracted ([record](runs/clock_trunk.rst)) | top-12, top-11; trunk probe | `54a45d2`, `3dc946d`; `4816e63` |
 | Gray pointer buses, SS and FF | 1.0 ns, 200 ps skew | not measured on the revised top; top-9: at most 147.1 ps and 44.6 ps at SS | top-9 with lane-8 | `47676ba` |
 | flat timing across both levels | 0 or better | not run on the revised top; top-9: setup -440.5 ps, hold -134.2 ps | top-9 with lane-8 | `47676ba` |
 | idle-to-full standard-cell power | at most 15% | not measured on the revised top; top-9: 4.54% | top-9 with lane-8 | `47676ba` |
@@ -37,9 +37,9 @@ The RTL of both levels is frozen at commit `8bc451d` after its revision (one sha
 Closed: the specification, interface, design review (R1 to R23) and reference model; the revised RTL of both levels, frozen, with the bench's ten runs passing at both levels, full line and branch coverage and the mutant thresholds; the lane's flow (RVT and LVT, write side fenced at the south pins, its rclk stages placed by the flow, port buffers) and its sign-off on the revised RTL (run lane-11); the top's floorplan for the shared back end (column regions, [record](runs/top_closure.rst)) and its clock tree stage through global route with no overflow; the hand-off scripts and their failing case; the own checks and CI.
 
 Open, each listed in `signoff/pending` with its figure and cause:
-- the top of the revised RTL: detailed route (run top-11's was stopped after three passes at 17,441 violations, converging slowly), ECO, sign-off, flat timing, Gray buses and power ratio, and so a `make signoff` of both levels at one commit, and release 1.0 (`make handoff` and `make release` stop on the missing top);
-- the clock budget: the lane's core tree (230.6 ps against 200 ps), and the core clock across both levels (estimate at global route up to 893 ps and about 210 ps of spread against 600 ps and 100 ps), bound by the trunk's eight stages and by the global route's clock wires;
-- hold at the top: about 14,000 hold buffers, nearly all on scan hops, and -65.2 ps at FF before the ECO, whose full new route took over two hours on run top-9.
+- the top of the revised RTL: detailed route (run top-12: still running, 23,004 markers after its first pass and 17 after its eleventh; run top-11's stopped at 7,646 markers in its fifth pass, which lay at the ends of the columns' gaps and along the trunk, [record](runs/top_closure.rst)), ECO, sign-off, flat timing, Gray buses and power ratio, and so a `make signoff` of both levels at one commit, and release 1.0 (`make handoff` and `make release` stop on the missing top);
+- the clock budget: the lane's core tree (230.6 ps against 200 ps), and the core clock across both levels (global route estimate of run top-12: 527.0 to 762.3 ps, about 235 ps of spread, against 600 ps and 100 ps), the latest and the widest spread now inside the columns' shares behind their inner gates;
+- hold at the top: 8,000 hold buffers before routing (14,452 in run top-11, whose 15 ps margin gave every scan hop a buffer) and -69.8 ps at FF before the ECO, whose full new route took over two hours on run top-9.
 
 ## Tools
 
