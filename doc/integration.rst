@@ -4,7 +4,7 @@ Integration notes
 
 Achernar-ACQ is delivered as one hard macro, ``acq_top``, which contains eight copies of the hardened partition ``acq_lane`` and sixteen SRAMs. The chip sees only the top's ports, which the interface document lists with their functions.
 
-Every figure below names the run that measured it, as recorded in ``runs/``. The top has not yet been routed on the revised RTL (commit ``8bc451d``): it has reached global route (run top-12) and its detailed route was under way, and its routed figures are those of run top-9, which was built on the RTL before the revision with the lanes of run lane-8. The lane is signed off on the frozen RTL (run lane-11); where a lane figure below names run lane-9, it is of the lane RTL before the alignment fix and the same floorplan. The open items at the end say what is not yet met or not yet measured.
+Every figure below names the run that measured it, as recorded in ``runs/``. The top has not yet been routed on the revised RTL (commit ``8bc451d``): it has been routed (run top-12, before its ECO), and its signed-off figures are those of run top-9, which was built on the RTL before the revision with the lanes of run lane-8. The lane is signed off on the frozen RTL (run lane-11); where a lane figure below names run lane-9, it is of the lane RTL before the alignment fix and the same floorplan. The open items at the end say what is not yet met or not yet measured.
 
 Outline and placement
 =====================

@@ -81,7 +81,7 @@ Open
 
 Each miss stands in ``signoff/pending`` with its figure and cause.
 
-- A ``make signoff`` of the frozen RTL at both levels: the top has reached global route (run top-12: setup +5.3 ps, hold -69.8 ps before its ECO, no overflow), and its detailed route was under way (17 markers after eleven passes).
+- A ``make signoff`` of the frozen RTL at both levels: the top has reached global route (run top-12: setup +5.3 ps, hold -69.8 ps before its ECO, no overflow), and its detailed route is clean after 14 passes; its ECO and sign-off have not run.
 - The top's sign-off, which run top-9 failed with setup -424.6 ps at SS, hold -134.2 ps at FF, 35 pins over the slew limit and 17 clock pins over the clock slew limit, and flat timing across both levels (setup -440.5 ps, hold -134.2 ps on top-9 with lane-8).
 - The clock budget: ``core_clk`` up to 762.3 ps with about 235 ps of skew across both levels at SS on the global router's estimate of run top-12 with lane-11 (against 600 ps and 100 ps; run top-9 measured 1,082.2 ps and 292.2 ps on its routed layout), and the lane's core tree at 230.6 ps against its 200 ps share (lane-11).
 - The top's hold repair, whose ECO costs a full new route of over two hours a round.

@@ -358,4 +358,20 @@ Detailed route of run top-12
    top-11  37,915  19,294  17,441  9,043  (stopped in the fifth pass at 7,646)
    top-12  23,004   4,870   3,666    533   316   204   144   91   36   26   17
 
-The trunk's Rect Only markers are gone (20 on M6 after the second pass, none after the sixth, against about 800 on M4 and M5 in every pass of run top-11), and the gaps' ends no longer hold most of the markers: after the sixth pass the 204 left are end-of-line keep-outs, shorts and spacing spread over M2 to M5. The first eleven passes took about 95 minutes, against about two hours for run top-11's first four. The route was still running, at 17 markers, when these figures were taken; its end, and so a routed database, the ECO and the sign-off of run top-12, are not recorded here.
+The trunk's Rect Only markers are gone (20 on M6 after the second pass, none after the sixth, against about 800 on M4 and M5 in every pass of run top-11), and the gaps' ends no longer hold most of the markers: after the sixth pass the 204 left are end-of-line keep-outs, shorts and spacing spread over M2 to M5. The first eleven passes took about 95 minutes, against about two hours for run top-11's first four. The route ended clean: 8 markers after the thirteenth pass and none after the fourteenth, in 6,945 s (949,988 um of wire, 694,345 vias).
+
+A measurement of the routed database before the ECO: ``flow/final.tcl`` in a session on a copy of it (fill, netlist and the flow's extraction, outside the stage keys, since the final stage's input is the ECO's database), then ``make clock-tree`` with that netlist and parasitics and run lane-11's:
+
+.. code-block:: none
+
+   final.tcl report: setup wns -11.4 ps, hold wns -61.0 ps, 62536 cells, slvt 13.3%
+   clock         sinks    count earliest ps   latest ps
+   core_clk      lane0     9376       521.4       619.8     (SS)
+   core_clk      lane4     9376       553.5       656.1     (SS)
+   core_clk      top      11019       445.6       750.3     (SS)
+   MISS clock_tree 750.3ps core_clk insertion at slow, above 600 ps, at u_post4/word_slot[0][50]$_DFFE_PP_/CLK
+   MISS clock_tree 237.8ps core_clk skew at slow, above 100 ps, from u_post1/ring_read_seen$_SDFF_PN0_/CLK to u_post4/word_slot[0][50]$_DFFE_PP_/CLK
+   MISS clock_tree 159.2ps core_clk skew at fast, above 100 ps (insertion 512.8 ps at FF)
+   lane0_rclk .. lane7_rclk: 217.5 to 221.3 ps, skew 20.9 ps at SS (met)
+
+On the routed and extracted layout the lanes' registers come at 521.4 to 656.1 ps and the top's at 445.6 to 750.3 ps at SS, close to the global router's estimate at the late end (762.3 ps) and about 80 ps earlier at the early end (527.0 ps). The latest is again a column share's register behind its inner gates (column 4's word slots), the earliest column 1's ring read. The ECO, sign-off and the other routed checks have not run on run top-12.

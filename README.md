@@ -25,9 +25,9 @@ The RTL of both levels is frozen at commit `8bc451d` after its revision (one sha
 | lane rclk tree, pin to every register at SS | 350 ps with the top's mux, 80 ps skew | 160.2 to 181.1 ps inside the lane (20.9 ps spread) | lane-11 | `109f722` |
 | lane die area | 16,700 um2 | 16,445.2 um2 (81.8 x 201.2 um) | lane-11 | `d8b8289` |
 | SLVT share of instances | at most 28% | lane 0.0% (lane-11); top 13.3% of its own at global route (top-12) | lane-11, top-12 | `d8b8289`, `54a45d2` |
-| top sign-off | `SIGNOFF PASS` | not run on the revised RTL; top-12 at global route: setup +5.3 ps (SS), hold -69.8 ps (FF, before the ECO), no overflow, one slew pin (422.6 ps); detailed route still running, 17 markers after eleven passes | top-12 ([record](runs/top_closure.rst)) | `54a45d2` |
-| core clock insertion and skew across both levels | 600 ps, 100 ps | global router's estimate at SS: 527.0 to 762.3 ps at the top's registers, 605.6 to 665.5 ps at the lanes', open (top-11: up to 893.1 ps) | top-12 with lane-11 | `54a45d2` |
-| each lane rclk, insertion and skew | 350 ps, 80 ps | about 235 ps at SS (pin 51.6 to 53.6 ps on the estimate, lane 181.1 ps), 20.9 ps inside the lane | top-12 with lane-11 | `54a45d2` |
+| top sign-off | `SIGNOFF PASS` | not run on the revised RTL; top-12 at global route: setup +5.3 ps (SS), hold -69.8 ps (FF, before the ECO), no overflow, one slew pin (422.6 ps); detailed route clean after 14 passes (6,945 s); before the ECO, extracted: setup -11.4 ps, hold -61.0 ps | top-12 ([record](runs/top_closure.rst)) | `54a45d2` |
+| core clock insertion and skew across both levels | 600 ps, 100 ps | `make clock-tree` on the routed top before its ECO: 750.3 ps and 237.8 ps at SS, 512.8 ps and 159.2 ps at FF (top's registers 445.6 to 750.3 ps, lanes' 521.4 to 656.1 ps at SS), open | top-12 with lane-11 | `54a45d2` |
+| each lane rclk, insertion and skew | 350 ps, 80 ps | 217.5 to 221.3 ps at SS, 20.9 ps skew (`make clock-tree`, routed top before its ECO) | top-12 with lane-11 | `54a45d2` |
 | clock trunk to the far lane at SS | 350 ps | lanes' `core_clk` pins at 393.1 to 434.9 ps on the global router's estimate (top-12), 309 ps to the leaf on placement wires (top-11, eight BUFx12f_SL); probe: 206 ps extracted ([record](runs/clock_trunk.rst)) | top-12, top-11; trunk probe | `54a45d2`, `3dc946d`; `4816e63` |
 | Gray pointer buses, SS and FF | 1.0 ns, 200 ps skew | not measured on the revised top; top-9: at most 147.1 ps and 44.6 ps at SS | top-9 with lane-8 | `47676ba` |
 | flat timing across both levels | 0 or better | not run on the revised top; top-9: setup -440.5 ps, hold -134.2 ps | top-9 with lane-8 | `47676ba` |
@@ -37,8 +37,8 @@ The RTL of both levels is frozen at commit `8bc451d` after its revision (one sha
 Closed: the specification, interface, design review (R1 to R23) and reference model; the revised RTL of both levels, frozen, with the bench's ten runs passing at both levels, full line and branch coverage and the mutant thresholds; the lane's flow (RVT and LVT, write side fenced at the south pins, its rclk stages placed by the flow, port buffers) and its sign-off on the revised RTL (run lane-11); the top's floorplan for the shared back end (column regions, [record](runs/top_closure.rst)) and its clock tree stage through global route with no overflow; the hand-off scripts and their failing case; the own checks and CI.
 
 Open, each listed in `signoff/pending` with its figure and cause:
-- the top of the revised RTL: detailed route (run top-12: still running, 23,004 markers after its first pass and 17 after its eleventh; run top-11's stopped at 7,646 markers in its fifth pass, which lay at the ends of the columns' gaps and along the trunk, [record](runs/top_closure.rst)), ECO, sign-off, flat timing, Gray buses and power ratio, and so a `make signoff` of both levels at one commit, and release 1.0 (`make handoff` and `make release` stop on the missing top);
-- the clock budget: the lane's core tree (230.6 ps against 200 ps), and the core clock across both levels (global route estimate of run top-12: 527.0 to 762.3 ps, about 235 ps of spread, against 600 ps and 100 ps), the latest and the widest spread now inside the columns' shares behind their inner gates;
+- the top of the revised RTL: detailed route (run top-12's detailed route is clean after 14 passes, and its ECO, final stage and sign-off have not run; run top-11's stopped at 7,646 markers in its fifth pass, which lay at the ends of the columns' gaps and along the trunk, [record](runs/top_closure.rst)), ECO, sign-off, flat timing, Gray buses and power ratio, and so a `make signoff` of both levels at one commit, and release 1.0 (`make handoff` and `make release` stop on the missing top);
+- the clock budget: the lane's core tree (230.6 ps against 200 ps), and the core clock across both levels (routed run top-12 before its ECO: 750.3 ps and 237.8 ps at SS, against 600 ps and 100 ps), the latest and the widest spread now inside the columns' shares behind their inner gates;
 - hold at the top: 8,000 hold buffers before routing (14,452 in run top-11, whose 15 ps margin gave every scan hop a buffer) and -69.8 ps at FF before the ECO, whose full new route took over two hours on run top-9.
 
 ## Tools
