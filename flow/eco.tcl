@@ -7,6 +7,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set mode $::env(ECO_MODE)
 
+# hold margin after routing
+# The level's eco_hold_margin (25 ps) was set for a new route of every net.
+# The top now repairs hold to 8 ps before routing (flow/acq_top/repair.tcl),
+# and at 25 ps the ECO would put a buffer back on most scan hops of one leaf,
+# which have about 13 ps of slack at FF on their routed wires. The new route
+# keeps the wires of every net that the repair leaves alone (flow/eco_route.tcl),
+# so the repair reads the wires that sign-off will read, and 10 ps covers
+# the new nets' estimate. It is set here, not in the level's settings, which
+# every stage of the level hashes.
+set eco_hold_margin 10
+
 # nets named like an instance
 # The parasitics name a net's nodes after the net, and such a net's nodes
 # read as the instance's pins, so the net is renamed as in the final stage.
@@ -15,6 +26,30 @@ foreach net [$block getNets] {
     $net rename [$net getName]_net
   }
 }
+
+# routed wires as the detailed router wrote them
+# The extraction orders each net's wire in the database in place, and the
+# detailed router then read the kept wires of such a database with over a
+# million violations in its first pass. Each routed wire is therefore copied
+# as its net's global wire before the first extraction, and put back, byte
+# for byte, before the database is written.
+set saved 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire == "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getGlobalWire] != "NULL"} {
+    error "net [$net getName] has a global wire already"
+  }
+  set copy [odb::dbWire_create $net 1]
+  $copy append $wire
+  if {[$copy length] != [$wire length]} {
+    error "net [$net getName]: the copy of its wire differs"
+  }
+  incr saved
+}
+puts "eco $mode: $saved routed wires kept aside"
 
 # parasitics of the routed nets
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -256,4 +291,33 @@ if {$mode eq "func"} {
 }
 
 source $::env(FLOW_DIR)/hold_census.tcl
+
+# The kept wires go back as routed, and the nets are marked unordered again,
+# so that the next extraction orders its own copy.
+set restored 0
+set dropped 0
+foreach net [$block getNets] {
+  set copy [$net getGlobalWire]
+  if {$copy == "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire == "NULL"} {
+    incr dropped
+  } else {
+    odb::dbWire_destroy $wire
+    set wire [odb::dbWire_create $net 0]
+    $wire append $copy
+    if {[$copy length] != [$wire length]} {
+      error "net [$net getName]: its wire did not come back as routed"
+    }
+    $net setWireOrdered 0
+    incr restored
+  }
+  odb::dbWire_destroy $copy
+}
+puts "eco $mode: $restored routed wires put back, $dropped left without a wire by the repairs"
+if {$restored + $dropped != $saved} {
+  error "eco $mode: $saved wires kept aside, but $restored put back and $dropped dropped"
+}
 write_db $::env(STAGE_OUTPUT)

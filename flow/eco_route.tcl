@@ -6,18 +6,81 @@ set_thread_count $::env(THREADS)
 # constraints are read: without them it found no clock net, routed every
 # clock net as a signal from M2 up, and on run top-9 the net of the result
 # FIFO's 32 clock gates took about 190 ps of wire at FF (641 ps of slew at
-# SS), which cost 134.2 ps of hold and 426.4 ps of setup. The first route
-# found 2,431 clock nets and kept them on the clock layers.
+# SS), which cost 134.2 ps of hold and 426.4 ps of setup.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+foreach {layers adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
-# Every signal net is routed again. With only the changed nets stripped, the
-# router's first pass found 1.5 million violations and 14,236 nets with
-# unreached pins among the kept wires, and then crashed.
+# Only the nets that the ECO's sessions changed get new global routes. They
+# are the nets without wires: the sessions destroyed the wire of every net on
+# a new, resized or moved cell. Every other net keeps its guides from the
+# routing stage. The global router starts incremental from those guides and
+# routes the nets that change after its start. A net made in an earlier
+# session is unknown to it, and taking a pin off such a net and back on
+# marked nothing (0 nets rerouted), so each changed net is made again under
+# its own name, with its pins moved onto it.
+set kept 0
+set changed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] != "NULL"} {
+    incr kept
+    if {[llength [$net getGuides]] == 0} {
+      error "net [$net getName] has a wire but no global route guides"
+    }
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    if {[$net getNonDefaultRule] != "NULL"} {
+      error "changed net [$net getName] has a non-default rule, which is not carried over"
+    }
+    lappend changed [$net getName]
+  }
+}
+puts "eco route: [llength $changed] nets without wires to route, $kept nets keep their wires"
+if {[llength $changed] == 0} {
+  error "no net to route: the ECO's sessions changed nothing"
+}
+
+proc eco_renew_net {block name} {
+  set net [$block findNet $name]
+  set fresh [odb::dbNet_create $block ${name}__eco_route]
+  $fresh setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm connect $fresh
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
+}
+
+global_route -start_incremental
+foreach name $changed {
+  eco_renew_net $block $name
+}
+global_route -end_incremental -verbose \
+  -congestion_report_file $::env(STAGE_DIR)/eco_congestion.rpt
+foreach name $changed {
+  if {[llength [[$block findNet $name] getGuides]] == 0} {
+    error "net $name got no global route guides"
+  }
+}
+
+# Every signal net then loses its wire and is routed in detail again along
+# its guides: the kept guides of the unchanged nets and the new ones of the
+# changed nets. With the routed wires kept, the detailed router's first pass
+# visited the whole die all the same (18.8 minutes, 8,674 violations after
+# it, 1,413 after the second), and in its third pass it stopped on a pin of a
+# net that the ECO had not changed (DRT-1231, no access point at
+# u_column2/lane_cfg_data[29]$_DFF_P_/SI), after 44 minutes.
 set stripped 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL"} {
@@ -25,13 +88,17 @@ foreach net [$block getNets] {
     incr stripped
   }
 }
-puts "eco route: $stripped nets lose their wires"
-
-foreach {layers adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $::env(STAGE_DIR)/eco_congestion.rpt
+puts "eco route: $stripped nets lose their wires and keep their guides"
 detailed_route -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
   -output_drc $::env(STAGE_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+set unrouted 0
+foreach name $changed {
+  if {[[$block findNet $name] getWire] == "NULL"} {
+    incr unrouted
+    puts "eco route: $name has no wire after detailed routing"
+  }
+}
+if {$unrouted > 0} {
+  error "$unrouted changed nets without wires after detailed routing"
+}
 write_db $::env(STAGE_OUTPUT)

@@ -107,7 +107,7 @@ $(BUILD)/acq_top/elaborate.key: $(PLACED_LANE_VIEWS)
 # The top's stages from the clock tree on read the routed lane's views, so
 # those are made first. They are order-only here, because each key hashes
 # them already and its content must not change with this list.
-$(foreach stage,cts shift_hold grt route eco final,$(BUILD)/acq_top/$(stage).key): | $(LANE_VIEWS)
+$(foreach stage,cts shift_hold grt route eco_func eco_shift eco final,$(BUILD)/acq_top/$(stage).key): | $(LANE_VIEWS)
 
 $(BUILD)/%/elaborate.key: FORCE $(RTL_FILES) $(FLOW_DIR)/%/orfs.mk
 	@$(stamp) $(call place_macro_files,$*)
@@ -239,23 +239,37 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.key
 	$(call openroad_stage,$*,route,$(FLOW_DIR)/detail_route.tcl,grt.odb,routed_env,THREADS=$(call route_threads,$*))
 
 # port buffers, slew and hold repair on the routed top, in func and then in
-# shift, and a new route of every signal net
-$(BUILD)/acq_top/eco.key: FORCE $(BUILD)/acq_top/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/hold_census.tcl
+# shift, and the route of the nets that the repairs changed. Each session is
+# a stage of its own with its own key, so that a new route restarts from the
+# repaired database.
+$(BUILD)/acq_top/eco_func.key: FORCE $(BUILD)/acq_top/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_census.tcl
+	@$(call stamp_threads,$(TOP_ROUTE_THREADS)) $(call level_sdc,acq_top) $(call routed_stage_inputs,acq_top)
+
+$(BUILD)/acq_top/eco_shift.key: FORCE $(BUILD)/acq_top/eco_func.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_census.tcl
 	@$(call stamp_threads,$(TOP_ROUTE_THREADS)) $(call level_sdc,acq_top) $(acq_top_SHIFT_SDC) \
 	  $(call routed_stage_inputs,acq_top)
+
+$(BUILD)/acq_top/eco.key: FORCE $(BUILD)/acq_top/eco_shift.odb $(FLOW_DIR)/eco_route.tcl
+	@$(call stamp_threads,$(TOP_ROUTE_THREADS)) $(call level_sdc,acq_top) $(call routed_stage_inputs,acq_top)
 
 eco_session = env $(call routed_env,acq_top) THREADS=$(TOP_ROUTE_THREADS) STAGE_INPUT=$(abspath $(BUILD)/acq_top/$(1).odb) \
   STAGE_OUTPUT=$(abspath $(BUILD)/acq_top/$(2).odb) $(4) time -f 'elapsed %e s, peak %M KB' \
   $(OPENROAD) -no_init -no_splash -exit $(3) > $(BUILD)/acq_top/$(subst .tmp,,$(2)).log 2>&1 \
   || { tail -30 $(BUILD)/acq_top/$(subst .tmp,,$(2)).log; exit 1; }; \
-  tail -1 $(BUILD)/acq_top/$(subst .tmp,,$(2)).log
+  tail -1 $(BUILD)/acq_top/$(subst .tmp,,$(2)).log; \
+  mv $(BUILD)/acq_top/$(2).odb $(BUILD)/acq_top/$(subst .tmp,,$(2)).odb
+
+$(BUILD)/acq_top/eco_func.odb: $(BUILD)/acq_top/eco_func.key
+	@echo "acq_top eco_func"
+	@$(call eco_session,route,eco_func.tmp,$(FLOW_DIR)/eco.tcl,ECO_MODE=func ECO_SDC=$(abspath $(acq_top_SDC)))
+
+$(BUILD)/acq_top/eco_shift.odb: $(BUILD)/acq_top/eco_shift.key
+	@echo "acq_top eco_shift"
+	@$(call eco_session,eco_func,eco_shift.tmp,$(FLOW_DIR)/eco.tcl,ECO_MODE=shift ECO_SDC=$(abspath $(acq_top_SHIFT_SDC)))
 
 $(BUILD)/acq_top/eco.odb: $(BUILD)/acq_top/eco.key
 	@echo "acq_top eco"
-	@$(call eco_session,route,eco_func,$(FLOW_DIR)/eco.tcl,ECO_MODE=func ECO_SDC=$(abspath $(acq_top_SDC)))
-	@$(call eco_session,eco_func,eco_shift,$(FLOW_DIR)/eco.tcl,ECO_MODE=shift ECO_SDC=$(abspath $(acq_top_SHIFT_SDC)))
 	@$(call eco_session,eco_shift,eco.tmp,$(FLOW_DIR)/eco_route.tcl)
-	@mv $(BUILD)/acq_top/eco.tmp.odb $@
 
 # filler, hand-off netlist, DEF and parasitics
 acq_lane_ROUTED = route.odb
