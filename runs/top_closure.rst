@@ -375,3 +375,64 @@ A measurement of the routed database before the ECO: ``flow/final.tcl`` in a ses
    lane0_rclk .. lane7_rclk: 217.5 to 221.3 ps, skew 20.9 ps at SS (met)
 
 On the routed and extracted layout the lanes' registers come at 521.4 to 656.1 ps and the top's at 445.6 to 750.3 ps at SS, close to the global router's estimate at the late end (762.3 ps) and about 80 ps earlier at the early end (527.0 ps). The latest is again a column share's register behind its inner gates (column 4's word slots), the earliest column 1's ring read. The ECO, sign-off and the other routed checks have not run on run top-12.
+
+ECO of run top-12
+=================
+
+``make top-eco`` at 14 threads on run top-12's clean route (commit ``800c7a1``). The stage is now three sessions with keys of their own (``eco_func``, ``eco_shift``, ``eco``), so that a new route restarts from the repaired database. The hold margin after routing is 10 ps (``flow/eco.tcl``): the level's 25 ps would put a buffer back on the scan hops of one leaf, which clear hold with about 13 ps at FF.
+
+.. code-block:: none
+
+   eco_func   459 s  before: setup -11.4 ps, hold -61.0 ps (total -3,951.5 ps), flow's extraction
+                     port buffers 215 in, 131 out; slew: 89 pins, 104 buffers, 9 resized; setup: 2 endpoints
+                     hold rounds: -61.0 -> -48.7 -> -38.1 -> -17.6 ps (total -3,956.5 -> -276.2 ps)
+                     chains: 300 BUFx2 at 250 endpoints; after: setup +14.6 ps, hold -9.3 ps; 2,944 cells changed
+   eco_shift  372 s  before: hold -54.2 ps (total -1,766.0 ps)
+                     hold rounds: -51.1 -> -9.3 ps; chains: 27 BUFx2 at 24 endpoints; after: hold +7.0 ps; 273 cells changed
+   census after the ECO: 9,765 hold buffers (8,493 scan SI, 778 functional, 9 partition, 485 ports)
+
+The func session's last misses (``u_column2/busy_seen`` SI at -9.3 ps, the ring SRAM's ``wd_in`` pins of ``u_post1`` at -5.0 ps and less) are the endpoints whose chains the shift session then lengthened.
+
+Route of the changed nets
+-------------------------
+
+5,677 nets lost their wires in the two sessions; 63,703 kept theirs. Three routes were tried:
+
+.. code-block:: none
+
+   kept wires as the sessions wrote them      first pass: 178,378 violations at 10%, 1,015,279 at 30%; stopped
+   kept wires as routed (put back)            first pass 18.8 min, 8,674 violations; second 18.0 min, 1,413;
+                                              third stopped after 44 min in all: DRT-1231, no access point at
+                                              u_column2/lane_cfg_data[29]$_DFF_P_/SI (a net the ECO had not changed)
+   every wire again, guides kept              the stage's route (below)
+
+The million violations came from the extraction: ``extract_parasitics`` orders each net's wire in the database in place, and every one of the 63,875 kept wires of the func session differed from the routed one (net ``_00_``: 57 items before, 28 after, and marked ordered). Each session of ``flow/eco.tcl`` now copies the routed wires aside before its first extraction and puts them back, byte for byte, before it writes its database; the check at the end counts them (63,875 put back and 2,306 left without wires in func, 63,703 and 172 in shift).
+
+With the routed wires kept, the global router gave new guides to exactly the changed nets (``global_route -start_incremental`` and ``-end_incremental``; a net made in an earlier session is unknown to it, so each changed net is made again under its own name), but the detailed router's first pass rerouted the whole die all the same, in the time of a full route's first pass, and the third pass stopped on a pin of an unchanged net. OpenROAD's detailed router therefore does not route only the changed nets of this top: ``flow/eco_route.tcl`` keeps the unchanged nets' guides, gives new guides to the changed ones, and routes every signal net again along them.
+
+The stage's route (``make top-eco`` at commit ``800c7a1``, 14 threads): the global router took the 5,677 changed nets, and the detailed router every signal net along the kept and new guides. Violations after each pass:
+
+.. code-block:: none
+
+   pass          1      2      3    4    5   6   7   8   9  10  11  12
+   ECO route  23,710  4,937  3,708  475  169  94  85  37  37   3   3   0
+
+It ended clean in 5,737 s (955,455 um of wire, 716,225 vias, peak 23.1 GB), against 6,945 s for run top-12's own route.
+
+After the ECO: final stage, clock tree and sign-off's timing groups
+-------------------------------------------------------------------
+
+``make top-gds``, ``make clock-tree`` and ``signoff run --only parasitics,slack,electrical,clocks,macros`` (31 minutes at eight cores) on the ECO's database, commit ``800c7a1``:
+
+.. code-block:: none
+
+   final.tcl report: setup wns -60.6 ps, tns -204.0 ps, hold wns +3.8 ps (func), 65,735 cells, slvt 12.7%
+   PASS  parasitics, macros
+   PASS  electrical, but for the pending row of slew, which nothing fails now (the row is removed)
+   fail setup/func/SS: -60.6 ps, u_post/u_control/scan_write QN to u_post2/scan_mine D; 6 of 26,311 endpoints
+   fail hold/shift/FF: -0.7 ps, scan_in[26] to u_lane6/scan_in[2]; 2 of 26,266 endpoints
+   fail clocks slew/TT, both modes: 115.0 ps at u_post2/word_slot[0][7]/CLK; 531 of 11,104 pins over 60 ps
+   clock-tree SS: core_clk 746.0 ps, skew 233.9 ps (top 445.1 to 746.0, lanes 521.0 to 653.7, SRAMs 459.2 to 615.5)
+   clock-tree FF: core_clk 509.8 ps, skew 156.5 ps; each lane_rclk 217.5 to 221.0 ps at SS, 20.9 ps skew
+
+How far the ECO's own timing lay from the routed result: setup +14.6 ps before its route against -60.6 ps after it; hold in func -9.3 ps (before the shift session's chains at the same endpoints) against +3.8 ps in the flow's report, and in shift +7.0 ps against -0.7 ps at a port that the chains skip. The setup miss is the ECO's own doing: its hold repair put six more BUFx2 on the stem of ``scan_write`` (nine in all) ahead of a fanout-10 INVx6, and the path then runs through four BUFx2 placement buffers that drive 15 to 27 fF at up to 179 ps of slew, which the new route made worse than the ECO's estimate. Next: repair hold at the endpoints rather than on shared stems, and upsize those buffers, in an ECO round on this database. Clock slew at TT and the spread behind the columns' inner gates are one cause: the nets behind those gates get no tree of their own.
