@@ -18,6 +18,13 @@ set mode $::env(ECO_MODE)
 # every stage of the level hashes.
 set eco_hold_margin 10
 
+# setup margin of the ECO's repairs
+# The ECO's new route moves wires that it did not change: on run top-12 its
+# setup of +14.6 ps before the route read -60.6 ps after it, on paths behind
+# BUFx2 placement buffers that drive 15 to 27 fF. The setup repair aims 40 ps
+# above zero, and the hold repair keeps that much setup slack.
+set eco_setup_margin 40
+
 # nets named like an instance
 # The parasitics name a net's nodes after the net, and such a net's nodes
 # read as the instance's pins, so the net is renamed as in the final stage.
@@ -93,7 +100,7 @@ repair_design -slew_margin $eco_slew_margin
 # On run top-5 the port buffers and the new route left 15 endpoints behind
 # res_ready 6.9 ps short of setup at SS, which no repair had looked at.
 if {$mode eq "func"} {
-  repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
 }
 
 # The cells that the repairs add or resize are legalized with every other
@@ -168,10 +175,10 @@ set eco_hold_rounds 3
 set hold_before [sta::worst_slack -min]
 set tns_before [sta::total_negative_slack -min]
 for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
-  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_utilization $max_utilization
   lassign [eco_legalize $mode "hold round $round"] setup hold
-  if {$mode eq "func" && $setup < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_buffer_removal
+  if {$mode eq "func" && $setup < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -skip_buffer_removal
     lassign [eco_legalize $mode "setup after hold round $round"] setup hold
   }
   set tns [sta::total_negative_slack -min]
@@ -255,8 +262,8 @@ lassign [eco_hold_mopup $mode $eco_hold_margin $setup_margin] endpoints buffers
 puts "eco $mode: hold chains: $buffers buffers at $endpoints endpoints"
 if {$buffers > 0} {
   lassign [eco_legalize $mode "hold chains"] setup hold
-  if {$mode eq "func" && $setup < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_buffer_removal
+  if {$mode eq "func" && $setup < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -skip_buffer_removal
     eco_legalize $mode "setup after hold chains"
   }
 }
