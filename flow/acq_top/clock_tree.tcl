@@ -60,7 +60,7 @@ set gate_tap_reach 60.0
 # leaves their nets alone. Left so, a column's word register gate drove its
 # registers at up to 115 ps of slew at TT (run top-12, against 60 ps). Their
 # registers go in sets of at most this many behind buffers, and a gate with
-# more than four sets becomes an ICGx3.
+# more than four sets becomes an ICGx3, with more than twelve an ICGx5.
 set register_cluster_size 20
 set register_buffer BUFx4_ASAP7_75t_L
 set register_serial 0
@@ -669,7 +669,8 @@ proc cluster_registers {gate} {
     }
   }
   if {$index > 4} {
-    set master_name [regsub {^ICGx[0-9]+} [[$gate getMaster] getName] ICGx3]
+    set strength [expr {$index > 12 ? "ICGx5" : "ICGx3"}]
+    set master_name [regsub {^ICGx[0-9]+} [[$gate getMaster] getName] $strength]
     $gate swapMaster [[ord::get_db] findMaster $master_name]
   }
   puts [format "%s: %d registers in %d sets" [$gate getName] [llength $registers] $index]
