@@ -89,6 +89,8 @@
       "+test=cases",
       "+test=restarts",
       "+test=backend",
+      "+test=dropped_lists",
+      "+test=uncalibrated_epochs",
       "+test=test_mode"
     ]
   },

@@ -174,6 +174,8 @@
       "+test=cases",
       "+test=restarts",
       "+test=backend",
+      "+test=dropped_lists",
+      "+test=uncalibrated_epochs",
       "+test=test_mode"
     ]
   },

@@ -118,6 +118,8 @@ module acq_column_post
   logic         in_order;
   logic         beat_in_survey;
   logic         epoch_complete;
+  logic         epoch_taken;
+  logic         epoch_sat;
   logic         has_data;
   logic         survey_active;
   logic         finishing;
@@ -291,6 +293,11 @@ module acq_column_post
   assign beat_in_survey = first_beat ? pending_tag : epoch_tag;
   assign epoch_complete = beat_valid && in_order && beat_slot == 3'd7 && beat_phase == LAST_PHASE;
 
+  // An epoch is accumulated if it belongs to the survey and the lane takes
+  // part when it completes it: epochs that the lane completes while it is out
+  // of the survey, uncalibrated, are left out.
+  assign epoch_taken = epoch_complete && epoch_tag && take_part;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_tag <= 1'b0;
@@ -338,19 +345,19 @@ module acq_column_post
       epoch_request <= 1'b0;
       has_data <= 1'b0;
     end else begin
-      if (epoch_complete && epoch_tag)
+      if (epoch_taken)
         epoch_request <= 1'b1;
       else if (ack_received)
         epoch_request <= 1'b0;
       if (begin_strobe)
         has_data <= 1'b0;
-      if (epoch_complete && epoch_tag)
+      if (epoch_taken)
         has_data <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (epoch_complete && epoch_tag) begin
+    if (epoch_taken) begin
       epoch_base <= base;
       epoch_write_mode <= !has_data;
     end
@@ -366,7 +373,7 @@ module acq_column_post
 
   // the back end takes every epoch before the lane completes the next one
   request_taken_in_time: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !(epoch_complete && epoch_tag && epoch_request));
+    !(epoch_taken && epoch_request));
   ring_reads_apart: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(ring_read_mine && ring_read_seen));
   ring_deferred_read_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)

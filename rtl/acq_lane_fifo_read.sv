@@ -32,8 +32,11 @@ module acq_lane_fifo_read
 
   localparam int SETTLE_WIDTH = 4;
 
-  // A restart at the calibrated word needs that word written and seen, and a fill the write side
-  // cannot take for full: it sees the read pointer up to three reads late and flags at 16.
+  // A restart at the calibrated word needs that word and the next one seen, since the next read is
+  // due within three cycles of the start, before a word written after it can be seen; and a fill
+  // the write side cannot take for full: it sees the read pointer up to three reads late and flags
+  // at 16.
+  localparam int RESTART_FILL_MIN = 2;
   localparam int RESTART_FILL_MAX = 12;
 
   // write pointer and write-side status into the core
@@ -105,7 +108,7 @@ module acq_lane_fifo_read
 
   assign fill = write_binary - read_pointer;
   assign buffer_empty = fill == '0;
-  assign fill_in_range = !buffer_empty && fill <= POINTER_WIDTH'(RESTART_FILL_MAX);
+  assign fill_in_range = fill >= POINTER_WIDTH'(RESTART_FILL_MIN) && fill <= POINTER_WIDTH'(RESTART_FILL_MAX);
   assign start_due = run_request && !reading && write_refilled_sync && (on_schedule || word_arrived);
   assign read_start = start_due && (!on_schedule || fill_in_range);
   assign misplaced = start_due && on_schedule && !fill_in_range;

@@ -42,6 +42,7 @@ module acq_post
   output logic [7:0]       list_ready,
   output logic             list_word_valid,
   output logic [45:0]      list_word,
+  output logic             scan_port_busy,
   output logic             busy
 );
 
@@ -128,6 +129,7 @@ module acq_post
     .list_ready(list_ready),
     .list_word_valid(list_word_valid),
     .list_word(list_word),
+    .scan_port_busy(scan_port_busy),
     .busy(busy)
   );
 

@@ -44,6 +44,7 @@ module acq_post_control (
   output logic [7:0]       list_ready,
   output logic             list_word_valid,
   output logic [45:0]      list_word,
+  output logic             scan_port_busy,
   output logic             busy
 );
 
@@ -67,7 +68,7 @@ module acq_post_control (
   logic             start_pass;
   logic             scan_active;
   logic             take_scan;
-  logic             no_data_now;
+  logic             no_scan_now;
 
   logic [7:0]       list_valid;
   logic [7:0]       list_no_data;
@@ -164,9 +165,10 @@ module acq_post_control (
   end
 
 
-  // peak scans, and lists without data, which need no scan
-  assign no_data_now = scan_pending != 8'd0 && scan_no_data[next_scan_lane];
-  assign take_scan = scan_pending != 8'd0 && (no_data_now || !scan_active);
+  // peak scans, and lists without data, which need no scan; a lane that no
+  // longer takes part gets no scan, and its request is only acknowledged
+  assign no_scan_now = scan_pending != 8'd0 && (scan_no_data[next_scan_lane] || !take_part_seen[next_scan_lane]);
+  assign take_scan = scan_pending != 8'd0 && (no_scan_now || !scan_active);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -175,14 +177,14 @@ module acq_post_control (
       scan_served <= 8'd0;
       scan_ack <= 8'd0;
     end else begin
-      peak_start <= take_scan && !no_data_now;
+      peak_start <= take_scan && !no_scan_now;
       scan_ack <= 8'd0;
       scan_served <= scan_served & scan_seen;
       if (take_scan) begin
         scan_served[next_scan_lane] <= 1'b1;
         scan_ack[next_scan_lane] <= 1'b1;
       end
-      if (take_scan && !no_data_now)
+      if (take_scan && !no_scan_now)
         scan_active <= 1'b1;
       else if (store_write)
         scan_active <= 1'b0;
@@ -190,7 +192,7 @@ module acq_post_control (
   end
 
   always_ff @(posedge clk) begin
-    if (take_scan && !no_data_now) begin
+    if (take_scan && !no_scan_now) begin
       scan_lane <= next_scan_lane;
     end else if (list_request) begin
       scan_lane <= list_lane;
@@ -244,6 +246,11 @@ module acq_post_control (
   end
 
   assign scan_read = peak_read || read_command;
+
+  // The merger reads lists over the scan port, so it waits while a scan is
+  // due, runs or stores its list: it sees this in the cycle of the scan's
+  // take, and until the store has left.
+  assign scan_port_busy = scan_active || storing || (scan_pending & take_part_seen) != 8'd0;
   assign scan_address = read_command || scan_write ? LIST_ADDRESS : peak_address;
 
   // lists, held until the merger takes them or the lane leaves the survey
@@ -254,7 +261,7 @@ module acq_post_control (
       for (int lane = 0; lane < 8; lane++) begin
         if (list_ack[lane] || !take_part_seen[lane])
           list_valid[lane] <= 1'b0;
-        else if ((take_scan && no_data_now && next_scan_lane == 3'(lane)) || (store_write && scan_lane == 3'(lane)))
+        else if ((take_scan && no_scan_now && next_scan_lane == 3'(lane)) || (store_write && scan_lane == 3'(lane)))
           list_valid[lane] <= 1'b1;
       end
     end
@@ -262,7 +269,7 @@ module acq_post_control (
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
-      if (take_scan && no_data_now && next_scan_lane == 3'(lane))
+      if (take_scan && no_scan_now && next_scan_lane == 3'(lane))
         list_no_data[lane] <= 1'b1;
       else if (peak_done && scan_lane == 3'(lane))
         list_no_data[lane] <= 1'b0;
@@ -335,6 +342,10 @@ module acq_post_control (
     if (!rst_n)
       reset_seen <= 1'b1;
   end
+
+  // a list read never meets a scan or a store on the scan port
+  list_read_apart_from_scan: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(list_request && (scan_active || storing || peak_start)));
 
   // a lane is never scanned while its own pass runs
   scan_apart_from_pass: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)

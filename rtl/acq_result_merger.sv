@@ -3,6 +3,7 @@ module acq_result_merger (
   input  logic             rst_n,
 
   input  logic             lists_due,
+  input  logic             scan_port_busy,
   input  logic [7:0]       take_part,
   input  logic [7:0]       list_valid,
   input  logic             list_word_valid,
@@ -37,9 +38,10 @@ module acq_result_merger (
   end
 
   // decision
-  // the lists are taken once, when every lane that takes part has one, and
-  // all of them are dropped unless the FIFO is empty at that cycle
-  assign decide = lists_due && !merged && (take_part & ~list_valid_seen) == 8'd0;
+  // the lists are taken once, when every lane that takes part has one and no
+  // scan holds the scan port, and all of them are dropped unless the FIFO is
+  // empty at that cycle
+  assign decide = lists_due && !merged && !scan_port_busy && (take_part & ~list_valid_seen) == 8'd0;
 
   always_comb begin
     next_lane = 3'd0;

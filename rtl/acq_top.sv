@@ -106,6 +106,7 @@ module acq_top (
   logic             overrun;
   logic [7:0]       list_ack;
   logic             list_request;
+  logic             scan_port_busy;
   logic [2:0]       list_lane;
   logic [7:0]       list_ready;
   logic             list_word_valid;
@@ -314,6 +315,7 @@ module acq_top (
     .clk(core_clock),
     .rst_n(north_reset_n),
     .lists_due(lists_due),
+    .scan_port_busy(scan_port_busy),
     .take_part(take_part),
     .list_valid(list_ready),
     .list_word_valid(list_word_valid),
@@ -405,6 +407,7 @@ module acq_top (
     .list_ready(list_ready),
     .list_word_valid(list_word_valid),
     .list_word(list_word),
+    .scan_port_busy(scan_port_busy),
     .busy(back_end_busy)
   );
 

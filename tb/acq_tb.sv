@@ -1564,6 +1564,9 @@ module acq_tb;
     logic [31:0] seed;
     logic [7:0] lanes_survey;
     int start_total;
+    longint strobe;
+    longint deadline;
+    int drifted;
     deskew = '{5, 0, 32, 9, 14, 27, 3, 20};
     done = '{2, 2, 2, 1, 0, 2, 1, 1};
     seed = 32'h1D87_2B41;
@@ -1695,6 +1698,45 @@ module acq_tb;
     check_quiet();
     apb_write(ADDR_STATUS, 32'h0000_0002);
     check_register(ADDR_STATUS, {16'h0, survey_number, 8'h00});
+
+    // Lane 0, still seven words late, drifts on by 2 ps a cycle until its buffer first underflows,
+    // and then holds that phase. Its calibrated word is now too close to the write pointer for a
+    // restart on schedule, so the lane must restart centred and uncalibrated, and rejoin. In 2 ps
+    // steps its edges meet core edges on the way, which the synchronizers must take either way.
+    check_value("lane 0 read margin before the drift", read_margin(0), 1);
+    apb_write(ADDR_LANE_FLAGS, 32'h00FF_FFFF);
+    wander_step[0] = 0.001;
+    wander_cycles[0] = 1500;
+    value = '0;
+    while (!value[0] && wander_cycles[0] > 0) begin
+      apb_read(ADDR_LANE_FLAGS, value);
+    end
+    drifted = 1500 - wander_cycles[0];
+    wander_cycles[0] = 0;
+    if (!value[0]) begin
+      fail("lane 0 drifts 3 ns past seven words late without an underflow");
+    end
+    $display("lane 0 underflows %0d ps past seven words late", 2 * drifted);
+
+    // centred restart
+    deadline = edge_now() + 1000;
+    do begin
+      apb_read(lane_reg(0, LANE_STATUS), value);
+    end while (!(value[7] && value[4]) && edge_now() < deadline);
+    if (!(value[7] && value[4])) begin
+      fail($sformatf("lane 0 is not reading uncalibrated 1,000 cycles after its underflow (LANE_STATUS 0x%05h)",
+                     value));
+    end
+    apb_write(ADDR_LANE_FLAGS, 32'h0000_0001);
+    wait_cycles(3000);
+    apb_read(ADDR_LANE_FLAGS, value);
+    if (value[0]) begin
+      fail("lane 0 flags a buffer error again within 3,000 cycles of its first");
+    end
+    wait_strobe(strobe);
+    wait_cycles(300);
+    apb_read(ADDR_LANE_STATE, value);
+    check_value("lane 0 running in the epoch after its restart", value[8], 1'b1);
   endtask
 
   // Every lane takes the same stimulus, so a lane that keeps its calibrated alignment gives the
@@ -1890,6 +1932,143 @@ module acq_tb;
       check_register(lane_reg(lane, EPOCHS_DONE), 2);
     end
     ready_pattern = READY_LEVEL;
+  endtask
+
+  // Lane 5 is reset after the survey's last strobe, while the back end ranks its list, once early
+  // and once late in the ranking. The lane no longer takes part, so its list is dropped, and lane 2's
+  // list must come whole.
+  task automatic test_dropped_lists();
+    int deskew [LANES];
+    int offsets [2];
+    bit added;
+    longint first;
+    longint ended;
+    logic [31:0] value;
+    deskew = '{0, 0, 4, 0, 0, 12, 0, 0};
+    offsets = '{3400, 3900};
+    clear_plan();
+    add_case("workload", 0, added);
+    if (!added) begin
+      fail("the workload case does not fit an empty plan");
+    end
+    plan_epochs = 1;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (lane != 2 && lane != 5) begin
+        lane_mode[lane] = MODE_ZERO;
+      end
+    end
+    apply_plan();
+    set_deskew(2, deskew[2]);
+    set_deskew(5, deskew[5]);
+    apb_write(ADDR_LANE_ENABLE, 32'h0000_0024);
+    start_strobes(edge_now() + 3000);
+    calibrate_lanes(8'h24);
+
+    for (int round = 0; round < 2; round++) begin
+      next_survey_edge(first);
+      align_lanes(first);
+      apb_write(ADDR_LANE_FLAGS, 32'h00FF_FFFF);
+      start_survey(first);
+      ended = first + strobe_period;
+      wait_edge(ended + offsets[round]);
+      #(0.37 * period_ns) lane_rst_n[5] = 1'b0;
+      #(9.0 * period_ns) lane_rst_n[5] = 1'b1;
+      expect_plan_lane(2, plan_epochs);
+      check_results(ended + strobe_period, -1);
+      wait_not_busy(edge_now() + 5000);
+      wait_cycles(20);
+      check_quiet();
+      apb_read(ADDR_LANE_FLAGS, value);
+      check_value("LANE_FLAGS error and gap after lane 5 left", value[15:0], 16'h0020);
+
+      // recalibrated for the next round
+      set_deskew(5, deskew[5]);
+      wait_cycles(200);
+      check_calibrated(8'h24, 8'h24);
+    end
+  endtask
+
+  // Lane 6 is reset in the epoch before the survey and lane 1 in its first epoch, and both run
+  // uncalibrated until their deskew is written again, unchanged, in epoch 2. An epoch that a lane
+  // completes while uncalibrated is not accumulated, so both lists hold epochs 2 and 3, and lane 3,
+  // left alone, all four.
+  task automatic test_uncalibrated_epochs();
+    int deskew [LANES];
+    bit added;
+    longint first;
+    logic [31:0] value;
+    deskew = '{0, 21, 0, 6, 0, 0, 15, 0};
+    clear_plan();
+    add_case("workload", 0, added);
+    if (!added) begin
+      fail("the workload case does not fit an empty plan");
+    end
+    plan_epochs = 4;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      if (!(lane inside {1, 3, 6})) begin
+        lane_mode[lane] = MODE_ZERO;
+      end
+    end
+    apply_plan();
+    set_deskew(1, deskew[1]);
+    set_deskew(3, deskew[3]);
+    set_deskew(6, deskew[6]);
+    apb_write(ADDR_LANE_ENABLE, 32'h0000_004A);
+    start_strobes(edge_now() + 3000);
+    calibrate_lanes(8'h4A);
+
+    next_survey_edge(first);
+    align_lanes(first);
+    apb_write(ADDR_LANE_FLAGS, 32'h00FF_FFFF);
+    start_survey(first);
+
+    // lane 6 before the survey
+    wait_edge(first - strobe_period + 5000);
+    #(0.37 * period_ns) lane_rst_n[6] = 1'b0;
+    #(9.0 * period_ns) lane_rst_n[6] = 1'b1;
+    wait_cycles(30);
+    check_register(ADDR_LANE_FLAGS, 32'h0000_0040);
+    check_calibrated(8'h40, 8'h00);
+
+    // lane 1 in epoch 0
+    wait_edge(first + 5000);
+    #(0.37 * period_ns) lane_rst_n[1] = 1'b0;
+    #(9.0 * period_ns) lane_rst_n[1] = 1'b1;
+    wait_cycles(30);
+    check_register(ADDR_LANE_FLAGS, 32'h0000_0042);
+    check_calibrated(8'h4A, 8'h08);
+    apb_write(ADDR_LANE_FLAGS, 32'h0000_0042);
+
+    // both have restarted centred, where they were calibrated
+    wait_edge(first + strobe_period + 300);
+    check_alignment(1);
+    check_alignment(6);
+    check_calibrated(8'h42, 8'h00);
+
+    // a deskew write well inside epoch 2 calibrates them in place
+    wait_edge(first + 2 * strobe_period + 5000);
+    set_deskew(1, deskew[1]);
+    set_deskew(6, deskew[6]);
+    wait_cycles(200);
+    check_calibrated(8'h4A, 8'h4A);
+
+    // the reset in the survey flags lane 1's words
+    expect_plan_lane(1, 2);
+    for (int rank = 0; rank < rank_count; rank++) begin
+      expected_list[expected_list.size() - 1 - rank][38] = 1'b1;
+    end
+    expect_plan_lane(3, plan_epochs);
+    expect_plan_lane(6, 2);
+    check_results(first + (plan_epochs + 1) * strobe_period, -1);
+    wait_not_busy(edge_now() + 5000);
+    apb_read(lane_reg(1, EPOCHS_DONE), value);
+    check_value("lane 1 EPOCHS_DONE", value, 2);
+    apb_read(lane_reg(3, EPOCHS_DONE), value);
+    check_value("lane 3 EPOCHS_DONE", value, plan_epochs);
+    apb_read(lane_reg(6, EPOCHS_DONE), value);
+    check_value("lane 6 EPOCHS_DONE", value, 2);
+    apb_read(ADDR_LANE_FLAGS, value);
+    check_value("LANE_FLAGS error and gap after the survey", value[15:0], 16'h0000);
   endtask
 
   // register tables, run by one loop each
@@ -2391,6 +2570,22 @@ module acq_tb;
     end
   end
 
+  initial begin : dropped_lists_run
+    wait (test_go);
+    if (test_name == "dropped_lists") begin
+      test_dropped_lists();
+      test_done = 1;
+    end
+  end
+
+  initial begin : uncalibrated_epochs_run
+    wait (test_go);
+    if (test_name == "uncalibrated_epochs") begin
+      test_uncalibrated_epochs();
+      test_done = 1;
+    end
+  end
+
   initial begin : test_mode_run
     wait (test_go);
     if (test_name == "test_mode") begin
@@ -2420,7 +2615,7 @@ module acq_tb;
     clocks_run = 1;
     $display("test %s, core period %0.3f ns", test_name, period_ns);
     if (!(test_name inside {"workload", "idle", "resets", "lanes", "registers", "deskew", "cases", "restarts", "backend",
-                            "test_mode"})) begin
+                            "dropped_lists", "uncalibrated_epochs", "test_mode"})) begin
       fail({"unknown test ", test_name});
     end
 
