@@ -175,9 +175,11 @@ proc after_clock_tree {} {
 # entry's 33 registers. The write side is small and fenced at the south pins,
 # so its stages are placed here and the tree builder leaves them alone: a
 # buffer at the pin, the rclk gate sized up, one buffer for each quarter of
-# the entry gates, and each entry gate sized up into a buffer at the centre
-# of its registers. An entry gate that drove its 33 registers itself gave
-# them 130 ps of clock slew at SS, since they spread across the band.
+# the entry gates, and each entry gate sized up, driving a buffer at the
+# centre of each half of its registers, west and east. An entry gate that
+# drove its 33 registers itself gave them 130 ps of clock slew at SS, since
+# they spread across the band, and one buffer for all 33 still gave 71.6 ps
+# at TT where they spread over 54 um (run lane-12, against 60 ps).
 # The ungated registers and those behind the rclk gate alone each get a
 # buffer at their centre, which after_clock_tree delays to meet the entries.
 proc place_at_centre {inst iterms} {
@@ -244,10 +246,23 @@ proc build_rclk_stages {} {
         lappend registers $iterm
       }
     }
-    set buffer [drive_loads $rclk_buffer rclk_entry_[$gate getName] \
-      clknet_rclk_entry_[$gate getName] $registers]
-    place_at_centre $buffer $registers
-    [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+    set by_x {}
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend by_x [list $x $iterm]
+    }
+    set by_x [lsort -integer -index 0 $by_x]
+    set half [expr {[llength $by_x] / 2}]
+    foreach side {west east} first [list 0 $half] last [list [expr {$half - 1}] end] {
+      set loads {}
+      foreach entry [lrange $by_x $first $last] {
+        lappend loads [lindex $entry 1]
+      }
+      set buffer [drive_loads $rclk_buffer rclk_entry_[$gate getName]_$side \
+        clknet_rclk_entry_[$gate getName]_$side $loads]
+      place_at_centre $buffer $loads
+      [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+    }
   }
 
   # ungated registers behind a buffer of their own
