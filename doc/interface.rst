@@ -165,7 +165,7 @@ The slave follows APB3. Every access has at least one wait state. ``apb_pready``
 - a write of 1 to ``CONTROL.start`` while a survey is busy,
 - any access while the core side is in reset, or until the APB side has seen the reset end.
 
-A typical access takes four to six ``apb_pclk`` cycles. An access refused during a core reset completes with one wait state. An access that the core side has already performed before a core reset arrives completes without an error, because it took effect.
+An access takes at most nine ``apb_pclk`` cycles from its setup cycle to the cycle in which ``apb_pready`` is high, the first access after an APB reset included. An access that finds the slave idle takes five, or up to seven for a write that is forwarded to a lane. An access that begins in the cycle after the previous one ends, or first after an APB reset, waits two more cycles for the acknowledgement to be seen low. An access refused during a core reset completes with one wait state. An access that the core side has already performed before a core reset arrives completes without an error, because it took effect.
 
 Registers
 =========
@@ -194,12 +194,12 @@ Addresses are byte addresses. Reserved bits read 0 and ignore writes. A write of
      - ``STATUS``
      - RO, [1] W1C
      - 0
-     - [0] busy, [1] overrun, [15:8] survey number of the last survey started
+     - [0] busy, [1] overrun, [15:8] survey number of the last survey started. The first survey after a core reset is number 1, and the number wraps from 255 to 0
    * - 0x00C
      - ``EPOCHS``
      - RW
      - 1
-     - [8:0] epochs per survey, 1 to 256
+     - [8:0] epochs per survey, 1 to 256. ``EPOCHS`` is taken when ``CONTROL.start`` is written, and a later write applies to the next survey
    * - 0x010
      - ``WINDOW``
      - RW
@@ -289,7 +289,7 @@ The block of lane i starts at ``0x100 + 0x40 x i``.
    * - 0x24
      - ``STATUS``
      - RO
-     - 0x10000
+     - 0x10080
      - [15:0] the lane's ``lane_status`` as last seen, bit 7 being ``uncalibrated`` and bit 15 reading 0, [16] ``lane_idle``
    * - 0x28
      - ``PROGRESS``
@@ -302,7 +302,7 @@ The block of lane i starts at ``0x100 + 0x40 x i``.
      - 0
      - [8:0] complete epochs accumulated in the current or last survey
 
-``LANE_FLAGS`` bits are set by the lane's status pulses and survive until written with 1. The survey's own flags in the result words are collected separately from the start of each survey.
+The error and gap bits of ``LANE_FLAGS`` are set by the lane's status pulses. The saturation bits are set by every saturated dump beat, in a survey or not, and come from no ``lane_status`` pulse. Each bit stays set until written with 1. The survey's own flags in the result words are collected separately, over the window that the specification gives for the lane error flag.
 
 Partition ports
 ===============
@@ -458,7 +458,7 @@ The partition's ``lane_status`` widens the plan's eight bits to sixteen, to carr
 
 After a buffer error the run request to the write side rises again only after 16 core cycles in which the write side has been seen stopped and the read pointer has moved by at most one word a cycle, so every synchronizer has settled before the restart. The buffer starts reading once all 16 entries have been written since.
 
-Core reset leaves the lane uncalibrated. A deskew write (``cfg_addr`` 9) calibrates the buffer where it reads, or at its next start if it is not reading, and clears ``uncalibrated`` once the write side has returned the count-lost handshake. For a lane that reads and whose ``lane_rclk`` runs, ``lane_status[7]`` falls within 40 core cycles of the write leaving the top. A calibrated lane restarts at its calibrated alignment, sample for sample, while the fill level of its calibrated word stays within 1 to 12 words. Otherwise it restarts centred at eight words with ``uncalibrated`` set.
+Core reset leaves the lane uncalibrated. A deskew write (``cfg_addr`` 9) calibrates the buffer where it reads, or at its next start if it is not reading, and clears ``uncalibrated`` once the write side has returned the count-lost handshake. For a lane that reads and whose ``lane_rclk`` runs, ``lane_status[7]`` falls within 40 core cycles of the write leaving the top. A calibrated lane restarts at its calibrated alignment, sample for sample, while the fill level of its calibrated word, as the read side sees it, stays within 2 to 12 words. Otherwise it restarts centred at eight words with ``uncalibrated`` set.
 
 Configuration port
 ------------------
@@ -519,11 +519,15 @@ Where requests meet
    * - a write of the pass and the bins being read out of the next word
      - the write returns the old word of its own address on the SRAM output, so the column sends the bin due in the next cycle from a register and reads the word again, and the bins go out one a cycle without a gap
    * - a lane's list and the lane leaving the survey
-     - a list is dropped when the lane no longer takes part, so a lane that becomes uncalibrated after asking for its list sends no words
+     - a list is dropped when the lane no longer takes part, so a lane that becomes uncalibrated after asking for its list sends no words. A lane that has left gets no scan, and the merger reads no list while a scan is due, runs or stores its list, so the lists of the lanes that stay are sent whole
    * - result FIFO push and pop in one cycle
      - both take effect
    * - a new survey's lists and a FIFO that still holds words
-     - the new lists are dropped and ``STATUS.overrun`` is set. The test uses the FIFO's count before that cycle's pop
+     - the new lists are dropped and ``STATUS.overrun`` is set. The test uses the FIFO's count before that cycle's pop. Words waiting in the output stage count as held
+   * - ``CONTROL.start`` and an epoch strobe
+     - a strobe that the pin samples while the access is in flight may or may not begin the survey. Otherwise the first strobe after ``apb_pready`` begins it
+   * - a write of 1 to a ``LANE_FLAGS`` or ``STATUS.overrun`` bit and an event that sets the same bit, in one cycle
+     - the bit stays set
    * - an APB write to ``LANE_ENABLE`` and the end-of-survey clearing of enables in the same cycle
      - the clearing is applied first, then the write
    * - an APB access and configuration forwarding

@@ -181,7 +181,7 @@ Peak selection
 
 After the last epoch of a survey the back end scans the lane's ``32 x CODE_PHASES`` bins. A bin is ranked above another when its power is larger, and on equal power when its code phase is lower, then when its Doppler bin is lower. The four best candidates are reported, best first.
 
-Doppler bin 0 (the fftshifted bin 0 of carrier A) also holds the alias of a signal at the search centre, which appears at the same strength in Doppler bin 16. Bin 0 of code phase p is therefore a candidate only where its power, less the lane's mean bin power, exceeds three times that of bin 16 of the same code phase, less the mean. With N = 32 x ``CODE_PHASES`` bins and T the sum of all of them, the test is done without division::
+Doppler bin 0 (the fftshifted bin 0 of carrier A) also holds the alias of a signal at the search centre, which appears at the same strength in Doppler bin 16. Bin 0 of code phase p is therefore a candidate only where its power, less the lane's mean bin power, exceeds three times that of bin 16 of the same code phase, less the mean. With N = 32 x ``CODE_PHASES`` bins and T the sum of all of them, the rule is::
 
    N x P0 + 2 x T > 3 x N x P16
 
@@ -216,7 +216,7 @@ Result word
      - last word of the survey's list
    * - 38
      - lane error
-     - the lane had an error or a gap during the survey
+     - the lane had an error or a gap from the survey's first strobe to its ending strobe
    * - 37
      - saturation
      - a dump beat of one of the survey's epochs saturated
@@ -229,6 +229,8 @@ Result word
    * - 31:0
      - power
      - accumulated power of the bin
+
+The lane error flag covers the survey from its first strobe to its ending strobe. An error or gap that either strobe causes, or a gap word that reaches the delay line within the deskew before the first strobe, may or may not be counted. ``LANE_FLAGS`` and ``EPOCHS_DONE`` show it.
 
 Lane pipeline
 =============
@@ -255,7 +257,7 @@ A calibrated lane that is turned off and on, or restarted after a buffer error, 
 
 A lane is uncalibrated after a core reset, after a write-side reset, and after a restart whose calibrated word lies outside the buffer. The count-lost bit is kept in the ``lane_rclk`` domain. It is set by ``lane_rst_n`` and cleared only by the handshake, so a write-side reset while the lane's core clock is stopped is seen as soon as the clock runs again. An uncalibrated lane still runs its buffer, joins epochs and reports its status. The top keeps it out of every survey until its deskew is written again.
 
-At each restart of a calibrated lane, the read side checks the calibrated word before it raises the run request. The fill level that the word gives, as the read side sees it, must be 1 to 12 words. The read side then finds the word written, and the write side, which sees the read pointer up to three reads late, sees at most 15 words. From a calibration at eight words this allows 7 words of wander one way and 4 the other. Outside that range, the lane is marked uncalibrated and the buffer restarts centred at eight words. A start on schedule that finds its word outside the range after the refill flags an error and restarts, and the check then restarts it centred.
+At each restart of a calibrated lane, the read side checks the calibrated word before it raises the run request. The fill level that the word gives, as the read side sees it, must be 2 to 12 words. The read side then finds the word and the next one written, since the next read is due within three cycles of the start, before a word written after it can be seen. The write side, which sees the read pointer up to three reads late, sees at most 15 words. From a calibration at eight words this allows 6 words of wander towards underflow and 4 towards overflow. Near each limit lies a band of about half a word in which either outcome can occur, because the fill is seen through the synchronizer. Outside that range, the lane is marked uncalibrated and the buffer restarts centred at eight words. A start on schedule that finds its word outside the range after the refill flags an error and restarts, and the check then restarts it centred.
 
 Unpack and deskew
 -----------------
@@ -303,14 +305,14 @@ The accumulation SRAM holds code phase p's Doppler bins 8q to 8q + 7 in word ``4
 
 The back end is up to 380 um from a column, so the data between them is registered in the column and again at the back end. The ring port returns the 32 bits of the transform asked for, and the accumulation port returns the word it read one bin a cycle. A write returns the old word of its own address on the SRAM's read port, so during a pass the column keeps the bin that is due in the cycle after each write and reads the word again for the bins after it. Updated bins go to the column one a cycle, and the column shifts them into the word it writes. An accumulation read reaches the back end four cycles after it leaves, and a ring read five, and the reads are issued that far ahead of their use. The FFT reads the ring every second cycle, and pairs of dump beats are written every second cycle. A read that meets a dump write waits one cycle, which is always free, and the column sends its data at the same time whether it waited or not.
 
-After the last epoch of a survey, and once the lane's last dump has been processed, the column asks for its list. The peak finder reads T from word 254, divides 2T by the number of bins, then reads the lane's bins once and keeps the four best candidates, one bin a cycle. It uses a port of its own, so it can rank one lane while the FFT works on another, and the lists of a survey are ready about 1,500 cycles after the last lane's pass. The list is written to word 255 of the lane's accumulation SRAM, rank r's power in bits ``[64r + 31:64r]`` and its code phase and Doppler bin in bits ``[64r + 42:64r + 32]``. A lane that completed no epoch in the survey gets a list of four words with the no-data flag, without a scan. A list counts as held until the merger takes it or the lane leaves the survey. The merger reads a lane's list with one read of word 255 and receives its four words in eight cycles.
+After the last epoch of a survey, and once the lane's last dump has been processed, the column asks for its list. The peak finder reads T from word 254 and divides 2T by the number of bins, keeping the remainder, so that the test of bin 0 gives exactly the outcome of the rule in Peak selection. It then reads the lane's bins once and keeps the four best candidates, one bin a cycle. It uses a port of its own, so it can rank one lane while the FFT works on another, and the lists of a survey are ready about 1,500 cycles after the last lane's pass. The list is written to word 255 of the lane's accumulation SRAM, rank r's power in bits ``[64r + 31:64r]`` and its code phase and Doppler bin in bits ``[64r + 42:64r + 32]``. A lane that completed no epoch in the survey gets a list of four words with the no-data flag, without a scan. A list counts as held until the merger takes it or the lane leaves the survey. A lane that has left gets no scan. The list reads share the scan port, so the merger starts only when no scan is due, running or storing its list. The merger reads a lane's list with one read of word 255 and receives its four words in eight cycles.
 
 SRAM clock pins of each column are clocked about 60 ps ahead of the column's port registers, because the fakeram inputs need about 50 ps of hold.
 
 Survey control
 --------------
 
-Writing 1 to ``CONTROL.start`` starts a survey, which begins at the next epoch strobe and lasts the programmed number of epochs (1 to 256). A lane takes part if it is enabled when the survey starts or is enabled during it. A lane whose ``lane_status`` bit 7 (uncalibrated) is set takes no part while the bit is set, and a lane that loses its calibration during a survey leaves it without a list. An epoch belongs to the survey if its strobe is one of the survey's strobes, and only such epochs are accumulated. The first complete epoch of each lane writes its bins, later ones add.
+Writing 1 to ``CONTROL.start`` starts a survey, which begins at the next epoch strobe and lasts the programmed number of epochs (1 to 256). A lane takes part if it is enabled at the survey's first strobe or is enabled before its ending strobe. A lane whose ``lane_status`` bit 7 (uncalibrated) is set takes no part while the bit is set. A lane that loses its calibration during a survey leaves it, and rejoins when its deskew is written again. An epoch belongs to the survey if its strobe is one of the survey's strobes. A lane accumulates only the survey's epochs that it completes while it takes part, the epoch in which it joins included. An epoch counts as completed when its eighth dump has reached the column. The first such epoch of each lane writes its bins, later ones add.
 
 At the strobe that ends the survey, lanes whose ``off_at_end`` bit is set have their enable cleared. Once the back end has a list for every taking-part lane, the merger pushes the lists into the result FIFO. The survey stays busy until then.
 
@@ -360,7 +362,7 @@ Clocks and resets
      - 10 ns
      - every flip-flop in ``shift``
 
-The core tree runs from the west pin as a balanced trunk along the channel north of the partitions. Its budget is 320 ps from the west pin to each partition's clock pin, 230 ps inside the partition and 50 ps of margin, within 600 ps of insertion and 100 ps of skew across both levels. Each rclk tree stays within 350 ps of insertion and 80 ps of skew.
+The core tree runs from the west pin as a balanced trunk along the channel north of the partitions. Its budget is 320 ps from the west pin to each partition's clock pin, 230 ps inside the partition and 50 ps of margin, within 600 ps of insertion and 100 ps of skew across both levels. The partition's share is set by its tree, which needs six buffer stages of 25 to 40 ps at SS to reach 25,000 instances over its 201 um height. The trunk's share covers the test mux and about 700 um of wire to the far partition. Each rclk tree stays within 350 ps of insertion and 80 ps of skew.
 
 Resets are asynchronous at the pins and synchronized in their own domain. Every other flip-flop has a synchronous reset or none, because ASAP7 has no scan flip-flop with an asynchronous reset. In test mode the synchronized resets follow their pins.
 
@@ -455,11 +457,11 @@ Floorplan
 
 The partition's outline is derived from its synthesized area at 52% utilization and an aspect of 1:2.5. The first synthesis gave 81.8 x 201.2 um, against the 64 x 160 um first planned, so the partitions' pitch and the top's width grow to match. ``lane_rclk``, ``lane_rst_n``, ``lane_valid``, ``lane_data`` and the scan chain pins are on its south edge, everything else on the north edge. Routing uses M1 to M6, with power pins on M6. Placement runs south to north in data-flow order: write side and rclk tree, then buffer read, deskew, NCOs and mixers, then the tap array with the code register beside it, and the dump chain leaving north.
 
-The top is about 620 x 310 um. The partitions sit in a row on the south edge at a 76 um pitch with 12 um channels, each over its lane's pins. Above each partition, past a 12 um channel, its two SRAMs stand side by side, 84 um tall. The ring SRAM is mirrored at the column's west side with its pins facing east, and the accumulation SRAM sits at the east side with its pins facing west. The back end is placed between them, in a gap of about 26 um. A north band holds survey control, the result merger, the registers, and the result and APB pins. ``core_clk``, ``scan_clk``, ``core_rst_n`` and ``epoch_strobe`` enter on the west. Routing uses M1 to M7, with M7 straps over the partitions joined to their M6 grid.
+The top is 761.5 x 348.8 um. The partitions sit in a row on the south edge at a 93.69 um pitch with 12 um channels, each over its lane's pins. Above each partition, past a 12 um channel, its two SRAMs stand side by side, 84 um tall. The ring SRAM is mirrored at the column's west side with its pins facing east, and the accumulation SRAM sits at the east side with its pins facing west. The back end is placed between them, in a gap of about 26 um. A north band holds survey control, the result merger, the registers, and the result and APB pins. ``core_clk``, ``scan_clk``, ``core_rst_n`` and ``epoch_strobe`` enter on the west. Routing uses M1 to M7, with M7 straps over the partitions joined to their M6 grid.
 
 The static IR-drop limit of 3% is shared as 2.0% inside the partition and 1.0% in the top. The SRAMs are counted at 2.5 mW (256x128) and 4 mW (256x256).
 
 RTL freeze
 ==========
 
-The RTL of both levels was first frozen at commit ``27f2475``. The revision after the first full pass changed it for the reasons the design review gives: one shared back end (R18 and R23), the result stream's output stage (R19), and the lane's alignment across restarts with the core count and the uncalibrated lanes (R16, R20 to R22). It is frozen again at commit ``8bc451d``, with 100% of lines and branches reached by the bench runs together at both levels (one listed exclusion, an unreachable default in the lane configuration decoder). From this commit on, an RTL change needs a reason from a report, a review or a failing test, and CI runs the coverage check.
+The RTL of both levels is frozen at commit ``327f500``, with 100% of lines and branches reached by the bench runs together at both levels (one listed exclusion, an unreachable default in the lane configuration decoder). An RTL change needs a reason from a report, a review or a failing test, and CI runs the coverage check.

@@ -23,11 +23,13 @@ Integrated design
    * - top 103, settle counter bit 1 inverted
      - cannot be caught: it relabels the counter's states, which still reach all ones 15 steps after every clear
    * - lane 91, ``on_schedule`` inverted in the read start
-     - cannot be caught: the two differ where a calibrated start finds a fill outside 1 to 12 words, a misplaced start that stops the run in the same cycle. The mutant then loads the word register, which is used only while reading and is loaded again at the next start. The other difference needs a centred start outside that range, but a centred start comes a cycle after the fill read 9, so it finds 8 to 10
+     - cannot be caught: the two differ where a calibrated start finds a fill outside 2 to 12 words (1 to 12 before commit ``327f500``), a misplaced start that stops the run in the same cycle. The mutant then loads the word register, which is used only while reading and is loaded again at the next start. The other difference needs a centred start outside that range, but a centred start comes a cycle after the fill read 9, so it finds 8 to 10
    * - lane 95, settle counter not cleared while the lane is off
      - not answered: the counter then counts quiet cycles while the lane is off, so a lane turned on raises its run request at once instead of 16 cycles later. Both meet the specification's rule of 16 quiet cycles, and the specification gives no start-up latency from the enable to test
 
 The same command at commit ``988c1b7``, which holds both bench changes, gave the top 29 of 30 over all modules and 18 of 20 in control logic, and the lane 30 of 30 and 18 of 20, with the same lane mutants proved equivalent. Top 7 and 14 are now caught, in the ``lanes`` and ``registers`` runs. The survivors left are top 13, 93 and 103 and lane 91, which no input can show at a port, and lane 95, which is not answered. The two changes add no simulated time: the ``lanes`` run still ends at 117 us and the ``registers`` run at 29 us.
+
+At commit ``327f500`` (the repairs of the merger's wait for the scan port, the restart's lower fill bound and the epochs a lane accumulates, with the new ``dropped_lists`` and ``uncalibrated_epochs`` runs and the drift case at the end of ``lanes``), the same command gave the top 29 of 30 over all modules and 18 of 20 in control logic, and the lane 30 of 30 and 18 of 20 with one mutant proved equivalent (the lane's figures from run lane-12's sign-off). The survivors are the same mutants as before: top 13, 93 and 102 (the settle counter bit, numbered 103 before), and lane 91 and 95, answered above.
 
 Earlier draw
 ============

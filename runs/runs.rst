@@ -345,6 +345,18 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
      - 69,867
      -
      - `top_closure.rst <top_closure.rst>`_
+   * - top-12
+     - ``acq_top``
+     - ``54a45d2``, ECO at ``800c7a1`` (RTL of ``8bc451d``)
+     - ECO and its detailed route (0 violations); sign-off's timing groups only
+     - -60.6
+     - -204.0
+     - -0.7
+     - 0
+     - not run
+     - 65,735
+     -
+     - `top_closure.rst <top_closure.rst>`_
 
 The lane's placed outline is 81.8 x 201.2 um at 52.2% utilization, with 16.4% SLVT instances. The top's own cells are 26.6% SLVT, and its design area of 184,529 um2 (70% of the core) includes the partitions and SRAMs, so its own cells take about 19,400 um2. The first synthesis of both levels, by unit, is in `sizing.rst <sizing.rst>`_.
 
