@@ -526,3 +526,59 @@ Sign-off reads setup +55.7 ps (``func``, SS) and hold +14.4 ps (FF), clock skew 
      -
 
 At FF the core clock reaches its registers at 137.6 to 155.1 ps and the rclk at 95.0 to 110.8 ps. The rclk tree now leaves the top about 169 ps of its 350 ps, for the test mux and its wire. The core tree misses the 200 ps share by 30.6 ps at its latest register: three different trees are recorded above (the tree builder's H-tree from the centre; a root buffer at the pin with the gates hung on the finished tree; a trunk from the pin with leaves of consecutive scan flops), and the latest is bound by six buffer stages of 25 to 40 ps. It stays open in ``signoff/pending``.
+
+Seventh pass: runs lane-12 and lane-13, the repaired RTL
+========================================================
+
+Run lane-12 rebuilds the lane with ``make lane`` at eight threads on the RTL of commit ``327f500``, whose only lane change is the restart's lower fill bound. Its sign-off failed one check::
+
+   FAIL  clocks       11 of 13 items passed, 417 s
+        fail slew/func/TT: 71.565 ps (at most 60), u_fifo_write/entries[66]$_DFFE_PP_/CLK; 24 of 9973 pins over
+   SIGNOFF FAIL acq_lane (not signed off): 26 passed; failed: clocks
+
+The registers of one buffer entry had been placed across the write side's band, up to 54 um apart, behind the single BUFx16f that the flow places at their centre. Each entry gate now drives two buffers, one at the centre of each half of its registers, west and east (commit ``b3e40f3``). Run lane-13 is lane-12 rebuilt from the clock tree stage with that change, and signs off::
+
+   route: elapsed 1631.61 s, peak 18545472 KB, 0 violations (lane-13, beside the top's detailed route)
+   SIGNOFF PASS acq_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - lane-11
+     - lane-12
+     - lane-13
+   * - setup, ``func`` at SS (ps)
+     - +55.7
+     - +63.9
+     - +62.4
+   * - hold at FF (ps)
+     - +14.4
+     - +12.4
+     - +12.4
+   * - clock slew at TT (ps, limit 60)
+     - 49.6
+     - 71.6 (24 pins over)
+     - 45.2
+   * - core_clk at every register, SS (ps)
+     - 212.5 to 230.6
+     -
+     - 203.2 to 236.8
+   * - lane_rclk at every register, SS (ps)
+     - 160.2 to 181.1
+     -
+     - 162.5 to 181.3
+   * - workload power at TT (mW)
+     - 24.46
+     - 24.39
+     - 24.39
+   * - IR drop, VDD (%)
+     - 0.33
+     -
+     - 0.36
+   * - die (um2)
+     - 16,445.2
+     - 16,434
+     - 16,434
+
+The clock arrivals are from ``scripts/lane_clock_report.tcl`` on lane-13's final extraction, one corner a session (at FF 130.2 to 161.6 ps and 96.7 to 109.4 ps). The core tree misses the partition's 230 ps share by 6.8 ps at its latest register, and stays open in ``signoff/pending``. The top's run top-13 was placed, given its tree and routed on lane-12's views, and its ECO, final stage and sign-off read lane-13's.

@@ -321,6 +321,30 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
      - 64,890
      - 9,089
      - `lane_routing.rst <lane_routing.rst>`_
+   * - lane-12
+     - ``acq_lane``
+     - ``327f500``
+     - sign-off, FAIL at clock slew alone
+     - +63.9
+     - 0.0
+     - +12.4
+     - 0
+     - pass
+     - 65,086
+     - 9,102
+     - `lane_routing.rst <lane_routing.rst>`_
+   * - lane-13
+     - ``acq_lane``
+     - ``b3e40f3``
+     - sign-off, PASS
+     - +62.4
+     - 0.0
+     - +12.4
+     - 0
+     - pass
+     - 65,095
+     - 9,107
+     - `lane_routing.rst <lane_routing.rst>`_
    * - top-10
      - ``acq_top``
      - ``38f2221`` (RTL of ``8bc451d``)
