@@ -9,9 +9,9 @@ Every figure below names the run that measured it, as recorded in ``runs/``. The
 Outline and placement
 =====================
 
-The macro is a rectangle. Run top-9 measured 760.21 x 348.30 um (264,782 um2) against the goal of 270,000 um2. The floorplan script derives the outline from the lane's size, so the revised top's outline follows the routed lane of its own run: the width is eight lane pitches and one channel, and the height holds a 10.8 um band at the south edge, the lanes, a 12 um channel, the SRAM columns and a 40 um band at the north edge, with a 1.08 um core margin all round.
+The macro is a rectangle of 761.51 x 348.84 um (265,644 um2, run top-13) against the goal of 270,000 um2. The floorplan script derives the outline from the lane's size: the width is eight lane pitches and one channel, and the height holds a 10.8 um band at the south edge, the lanes, a 12 um channel, the SRAM columns and a 40 um band at the north edge, with a 1.08 um core margin all round.
 
-The lane copies ``u_lane0`` to ``u_lane7`` sit in one row along the south edge, from west to east, all in orientation R0. The pitch is the lane's width plus a 12 um channel, and the channels hold no rows. Run lane-9's outline is 81.594 x 200.880 um, which gives a pitch of about 93.6 um. Above each lane, past a 12 um channel, stand its two SRAMs: the ring SRAM (``fakeram_256x128``) mirrored (MY) at the column's west side with its pins facing east, and the accumulation SRAM (``fakeram7_256x256``) in R0 at the east side with its pins facing west. The north band holds the shared back end, the result merger and FIFO, the registers and the APB slave.
+The lane copies ``u_lane0`` to ``u_lane7`` sit in one row along the south edge, from west to east, all in orientation R0. The pitch is the lane's width plus a 12 um channel, and the channels hold no rows. Run lane-13's outline is 81.702 x 201.150 um, which gives a pitch of 93.69 um. Above each lane, past a 12 um channel, stand its two SRAMs: the ring SRAM (``fakeram_256x128``) mirrored (MY) at the column's west side with its pins facing east, and the accumulation SRAM (``fakeram7_256x256``) in R0 at the east side with its pins facing west. The north band holds the shared back end, the result merger and FIFO, the registers and the APB slave.
 
 Each lane copy faces its serial PHY, so PHY i should be placed below partition i, close to its pins.
 
@@ -108,7 +108,7 @@ Clocks and modes
      - test only
      - every register in ``shift``
 
-The insertion of ``core_clk`` from its pin to every register of both levels must stay within 600 ps, with 100 ps of skew, and each ``lane<i>_rclk`` within 350 ps and 80 ps. ``make clock-tree`` measures them on the flat netlists of both levels. On run top-9 with the lanes of lane-8, ``core_clk`` reached its latest register at 1,082.2 ps at SS (777.9 ps at FF) with 292.2 ps of skew (269.1 ps at FF), and the recovered clocks at 382.6 to 391.8 ps at SS. These figures are of the clock tree built for the eight back ends before the revision. The revised top's trunk is designed for 350 ps from the ``core_clk`` pin to every lane's clock pin and 200 ps inside the lane. Run lane-9 reaches its latest core register 237.3 ps after the lane's ``core_clk`` pin at SS (mean 216.3 ps) and its ``lane_rclk`` registers 301.8 to 353.8 ps after the lane's ``lane_rclk`` pin. The chip's clock tree must treat the macro's clock pins as sinks with these insertions.
+The insertion of ``core_clk`` from its pin to every register of both levels must stay within 600 ps, with 100 ps of skew, and each ``lane<i>_rclk`` within 350 ps and 80 ps. ``make clock-tree`` measures them on the flat netlists of both levels. On run top-9 with the lanes of lane-8, ``core_clk`` reached its latest register at 1,082.2 ps at SS (777.9 ps at FF) with 292.2 ps of skew (269.1 ps at FF), and the recovered clocks at 382.6 to 391.8 ps at SS. These figures are of the clock tree built for the eight back ends before the revision. The budget gives 320 ps from the ``core_clk`` pin to every lane's clock pin, 230 ps inside the lane and 50 ps of margin. Run lane-13 reaches its core registers 203.2 to 236.8 ps after the lane's ``core_clk`` pin at SS (130.2 to 161.6 ps at FF) and its ``lane_rclk`` registers 162.5 to 181.3 ps after the lane's ``lane_rclk`` pin (96.7 to 109.4 ps at FF). The chip's clock tree must treat the macro's clock pins as sinks with these insertions.
 
 The macro is timed in two modes, set by ``test_mode`` and ``scan_en``:
 

@@ -5,7 +5,7 @@ Release notes
 Release 1.0
 ===========
 
-Release 1.0 of Achernar-ACQ is the hard macro ``acq_top`` with its eight copies of the partition ``acq_lane`` and sixteen SRAMs, in ASAP7 at a 1.0 GHz core clock, on the RTL frozen at commit ``8bc451d``. It is made from one ``make signoff`` run of both levels from a clean checkout: ``make handoff`` writes its views and reports, and ``make release`` runs ``signoff run --release`` on both levels of the same build and records the verdicts in ``handoff/reports/release.rst``. The release is complete when both levels give ``SIGNOFF PASS`` there.
+Release 1.0 of Achernar-ACQ is the hard macro ``acq_top`` with its eight copies of the partition ``acq_lane`` and sixteen SRAMs, in ASAP7 at a 1.0 GHz core clock, on the RTL frozen at commit ``327f500``. It is made from one ``make signoff`` run of both levels from a clean checkout: ``make handoff`` writes its views and reports, and ``make release`` runs ``signoff run --release`` on both levels of the same build and records the verdicts in ``handoff/reports/release.rst``. The release is complete when both levels give ``SIGNOFF PASS`` there.
 
 That run has not yet been made. The last recorded sign-off of each level is:
 
@@ -18,10 +18,10 @@ That run has not yet been made. The last recorded sign-off of each level is:
      - Verdict
      - RTL
    * - ``acq_lane``
-     - lane-11
-     - ``109f722``, signed off at ``d8b8289``
+     - lane-13
+     - ``b3e40f3``
      - ``SIGNOFF PASS``
-     - the frozen RTL of ``8bc451d``
+     - the frozen RTL of ``327f500``
    * - ``acq_top``
      - top-9
      - ``47676ba``
@@ -71,9 +71,9 @@ Closed
 ======
 
 - The specification, the interface, the design review (R1 to R23) and the bit-exact reference model.
-- The revised RTL of both levels, frozen at ``8bc451d``: the bench's ten runs pass at both levels with 100% of lines and branches reached, and the throughput figure is 1,280 bins per epoch against the goal of 1,280.
-- Mutants: 29 of 30 and 18 of 20 in control logic caught at the top, 30 of 30 and 18 of 20 in the lane (commit ``988c1b7``).
-- The lane's flow and its sign-off on the frozen RTL (run lane-11): setup +55.7 ps, hold +14.4 ps, 16,445.2 um2 against the 16,700 um2 goal, no SLVT cell, its rclk tree at 160.2 to 181.1 ps at SS.
+- The RTL of both levels, frozen at ``327f500``: the bench's twelve runs pass at both levels with 100% of lines and branches reached, and the throughput figure is 1,280 bins per epoch against the goal of 1,280.
+- Mutants: 29 of 30 and 18 of 20 in control logic caught at the top (commit ``327f500``), 30 of 30 and 18 of 20 in the lane (run lane-13).
+- The lane's flow and its sign-off on the frozen RTL (run lane-13): setup +62.4 ps, hold +12.4 ps, clock slew 45.2 ps at TT, 16,434 um2 against the 16,700 um2 goal, no SLVT cell, its rclk tree at 162.5 to 181.3 ps at SS.
 - The Gray pointer buses and the idle-to-full power ratio met their limits on run top-9 with the lanes of lane-8 (147.1 ps of delay and 44.6 ps of skew at most at SS, and 4.54% against 15%), on the RTL before the revision.
 
 Open

@@ -436,3 +436,27 @@ After the ECO: final stage, clock tree and sign-off's timing groups
    clock-tree FF: core_clk 509.8 ps, skew 156.5 ps; each lane_rclk 217.5 to 221.0 ps at SS, 20.9 ps skew
 
 How far the ECO's own timing lay from the routed result: setup +14.6 ps before its route against -60.6 ps after it; hold in func -9.3 ps (before the shift session's chains at the same endpoints) against +3.8 ps in the flow's report, and in shift +7.0 ps against -0.7 ps at a port that the chains skip. The setup miss is the ECO's own doing: its hold repair put six more BUFx2 on the stem of ``scan_write`` (nine in all) ahead of a fanout-10 INVx6, and the path then runs through four BUFx2 placement buffers that drive 15 to 27 fF at up to 179 ps of slew, which the new route made worse than the ECO's estimate. Next: repair hold at the endpoints rather than on shared stems, and upsize those buffers, in an ECO round on this database. Clock slew at TT and the spread behind the columns' inner gates are one cause: the nets behind those gates get no tree of their own.
+
+Run top-13: the repaired RTL
+============================
+
+``make top`` at eight threads, with the detailed route and the ECO at 14, on the RTL of commit ``327f500`` and the flow of commit ``54d4b5f``. It was synthesized and placed on lane-12's placed views, and given its clock tree and global route on lane-12's routed views. Run lane-12 then failed its sign-off on clock slew alone (``runs/lane_routing.rst``), and run lane-13 was rebuilt from the lane's clock tree stage while the top's detailed route ran: the top's ECO, final stage and sign-off read lane-13's views (the LEF is the same). A clean ``make`` builds the top's clock tree and routes on lane-13's views from the start, so it does not repeat this run's stages before the ECO exactly.
+
+Two flow changes came with it. The ECO's repairs keep 40 ps of setup slack, where run top-12's ECO lost 75 ps between its own estimate and the routed result. The top's clock tree stage puts the registers behind an inner clock gate into sets of 20 behind buffers where the gate drives more than 20 directly; in this run no inner gate did (the tree builder had built a tree below each), so the step changed nothing, and run top-12's clock slew at TT behind ``u_post2``'s word registers has another cause, not yet found.
+
+.. code-block:: none
+
+   stage        setup (ps)          hold (ps)   notes
+   cts          -86.5 (tns -295.0)  -52.0       placement parasitics; 9,763 hold buffers after the tree
+   grt          -137.8 -> -69.3     -27.7       one endpoint left: res_valid from u_core_reset_sync (port budget)
+                                                hold buffers 8,336 (scan 7,516, functional 209, partition 7, ports 604)
+   route        clean in 9,585 s (peak 21.4 GB, 960,094 um, 733,356 vias), beside lane-13's rebuild
+                passes: 25,114 7,255 6,537 1,381 636 379 298 238 192 141 41 16 16 0
+   eco_func     952 s: before setup -71.8, hold -35.4 (total -4,639.7); ports 209 in, 131 out; slew 203 buffers,
+                21 resized; setup -71.8 -> -41.8 (res_valid); hold rounds -37.7 -> -31.7 -> -17.4 -> -17.4;
+                chains 424 BUFx2 at 327 endpoints; after: setup -23.6, hold -17.3; 3,590 cells changed
+   eco_shift    487 s: before hold -64.8 (total -1,945.8); rounds -60.3 -> -17.3; chains 49 at 45 endpoints;
+                after hold +7.9; 272 cells changed
+   census after the ECO: 10,096 hold buffers (8,996 scan SI, 440 functional, 7 partition, 653 ports)
+
+The setup miss that the ECO's own timing leaves is at ``res_valid``: the output is gated by the core reset's synchronizer at the west edge, whose path crosses the die to the north pins through a chain of placement buffers (125 ps in one of them), against the port's 500 ps budget.
