@@ -4,7 +4,7 @@ Integration notes
 
 Achernar-ACQ is delivered as one hard macro, ``acq_top``, which contains eight copies of the hardened partition ``acq_lane`` and sixteen SRAMs. The chip sees only the top's ports, which the interface document lists with their functions.
 
-Every figure below names the run that measured it, as recorded in ``runs/``. The top has not yet been routed on the revised RTL (commit ``8bc451d``): it has been routed (run top-12, before its ECO), and its signed-off figures are those of run top-9, which was built on the RTL before the revision with the lanes of run lane-8. The lane is signed off on the frozen RTL (run lane-11); where a lane figure below names run lane-9, it is of the lane RTL before the alignment fix and the same floorplan. The open items at the end say what is not yet met or not yet measured.
+Every figure below names the run that measured it, as recorded in ``runs/``. The RTL is frozen at commit ``327f500``. The lane is signed off on it (run lane-13). The top is routed on it (run top-13, with the lanes of lane-13) and is not signed off. Where a top figure below names run top-9, it is the last sign-off of the top, on the RTL before the revision with the lanes of run lane-8, and where a lane figure names run lane-9, it is of the lane RTL before the alignment fix and the same floorplan. The open items at the end say what is not yet met or not yet measured.
 
 Outline and placement
 =====================
@@ -244,9 +244,8 @@ Open items
 
 Each miss below stands in ``signoff/pending`` with its figure and cause.
 
-- The top has not been routed and signed off on the frozen RTL of ``8bc451d``; the lane is (run lane-11, ``SIGNOFF PASS``). The top's outline, pins and power above are those of run top-9, and the revised top's SRAM clock lead and chain lengths are not yet measured on a routed layout. At global route, run top-11 reads setup -1.5 ps at SS and hold -65.2 ps at FF before its ECO, with no overflow (``runs/top_closure.rst``).
-- Run top-9 fails sign-off: setup -424.6 ps at SS from ``res_ready`` into the result FIFO, hold -134.2 ps at FF over 1,597 endpoints behind the result FIFO's clock gates, 35 pins over the 320 ps slew limit and 17 clock pins over 60 ps of clock slew at TT. Flat timing across both levels on run top-9 misses setup by 440.5 ps and hold by 134.2 ps.
-- The clock budget: the lane's core tree reaches its registers at 212.5 to 230.6 ps at SS against its 200 ps share (lane-11), and on the global router's estimate of run top-12 the core clock reaches the lanes' registers at 605.6 to 665.5 ps and the top's at 527.0 to 762.3 ps at SS, against 600 ps and 100 ps of skew. Each ``lane<i>_rclk`` reaches its registers within about 235 ps at SS on the same estimate (lane-11's tree takes 160.2 to 181.1 ps).
-- Hold repair of the top costs a full new route of over two hours a round, and the ECO's own timing has not foretold the routed result.
+- The top's sign-off on the frozen RTL has not run: run top-13 is routed clean and repaired by its ECO, and the ECO's own timing before its new route reads setup -23.6 ps at ``res_valid`` (a port budget) and hold +7.9 ps in shift (``runs/top_closure.rst``). The last timing groups of sign-off, on run top-12 (RTL before the repairs), missed setup by 60.6 ps, hold in shift by 0.7 ps at one port, and clock slew at TT at 531 pins. Run top-9 is the last full sign-off, and failed setup, hold, slew and clock slew. The outline and pins above are those of run top-13, and its power figures those of run top-9.
+- The clock budget: the lane's core tree reaches its registers at 203.2 to 236.8 ps at SS against its 230 ps share (lane-13), and on the routed run top-12 after its ECO the core clock reached its registers at up to 746.0 ps with 233.9 ps of skew at SS, against 600 ps and 100 ps. Each ``lane<i>_rclk`` reached its registers at 217.5 to 221.0 ps at SS (met).
+- The top's ECO routes every signal net again in detail, which takes about as long as the first route.
 - The top's own four scan inputs move at the clock tree stage to the north edge above their chains' first flops, so their pin positions are set by the chains (run top-11: ``scan_in[34]`` at x 155.9 um); on run top-9 flat timing missed setup by 85.4 ps from ``scan_in[13]`` into ``u_lane3``.
 - The Gray pointer buses and the idle-to-full power ratio have not been measured on the revised RTL. On run top-9 the buses met their limits with at most 147.1 ps of delay and 44.6 ps of skew at SS (78.6 ps and 25.9 ps at FF), and the idle run drew 4.54% of the full load's standard-cell power.
