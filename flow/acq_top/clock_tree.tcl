@@ -56,15 +56,6 @@ set gate_master ICGx4_ASAP7_75t_L
 # an inner gate of a back end is hung on the back end's tree within this reach, in um
 set gate_tap_reach 60.0
 
-# The inner gates are off the clock while the tree is built, so the builder
-# leaves their nets alone. Left so, a column's word register gate drove its
-# registers at up to 115 ps of slew at TT (run top-12, against 60 ps). Their
-# registers go in sets of at most this many behind buffers, and a gate with
-# more than four sets becomes an ICGx3, with more than twelve an ICGx5.
-set register_cluster_size 20
-set register_buffer BUFx4_ASAP7_75t_L
-set register_serial 0
-
 # balancing chains
 set chain_buffer BUFx4_ASAP7_75t_L
 # The first pass counts a group's chain with this step and the second with
@@ -619,63 +610,6 @@ proc cluster_gates {net name} {
   puts "$name: [llength $gates] clock gates in $count sets"
 }
 
-# registers on the output of GATE in sets by location, each set behind a
-# buffer at its centre: strips across x, then sets up each strip
-proc cluster_registers {gate} {
-  global register_cluster_size register_buffer
-  set net [[$gate findITerm GCLK] getNet]
-  if {$net == "NULL"} {
-    return
-  }
-  set registers {}
-  foreach iterm [loads $net] {
-    if {[is_register [[[$iterm getInst] getMaster] getName]]} {
-      lassign [inst_centre [$iterm getInst]] x y
-      lappend registers [list $iterm $x $y]
-    }
-  }
-  if {[llength $registers] <= $register_cluster_size} {
-    return
-  }
-  set count [expr {int(ceil(double([llength $registers]) / $register_cluster_size))}]
-  set strips [expr {int(ceil(sqrt($count)))}]
-  set strip_size [expr {int(ceil(double([llength $registers]) / $strips))}]
-  set sorted [lsort -integer -index 1 $registers]
-  set index 0
-  for {set strip 0} {$strip < $strips} {incr strip} {
-    set strip_members [lsort -integer -index 2 [lrange $sorted [expr {$strip * $strip_size}] [expr {($strip + 1) * $strip_size - 1}]]]
-    if {$strip_members == {}} {
-      continue
-    }
-    set sets [expr {int(ceil(double([llength $strip_members]) / $register_cluster_size))}]
-    set set_size [expr {int(ceil(double([llength $strip_members]) / $sets))}]
-    for {set start 0} {$start < [llength $strip_members]} {incr start $set_size} {
-      set members [lrange $strip_members $start [expr {$start + $set_size - 1}]]
-      set xs 0
-      set ys 0
-      foreach member $members {
-        set xs [expr {$xs + [lindex $member 1]}]
-        set ys [expr {$ys + [lindex $member 2]}]
-      }
-      incr ::register_serial
-      set output [clock_buffer $register_buffer clock_registers_$::register_serial $net \
-        [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]]
-      foreach member $members {
-        set iterm [lindex $member 0]
-        $iterm disconnect
-        $iterm connect $output
-      }
-      incr index
-    }
-  }
-  if {$index > 4} {
-    set strength [expr {$index > 12 ? "ICGx5" : "ICGx3"}]
-    set master_name [regsub {^ICGx[0-9]+} [[$gate getMaster] getName] $strength]
-    $gate swapMaster [[ord::get_db] findMaster $master_name]
-  }
-  puts [format "%s: %d registers in %d sets" [$gate getName] [llength $registers] $index]
-}
-
 # mean of the early and late slow-corner arrival of a rising clock at a pin, in ps
 proc clock_arrival {pin_name} {
   set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
@@ -897,11 +831,6 @@ proc hang_gates {} {
   global inner_gates gate_tap_reach
   set block [ord::get_db_block]
   set targets {}
-  dict for {group names} $inner_gates {
-    foreach name $names {
-      cluster_registers [$block findInst $name]
-    }
-  }
   dict for {group names} $inner_gates {
     foreach name $names {
       set inst [$block findInst $name]
