@@ -442,7 +442,7 @@ Run top-13: the repaired RTL
 
 ``make top`` at eight threads, with the detailed route and the ECO at 14, on the RTL of commit ``327f500`` and the flow of commit ``54d4b5f``. It was synthesized and placed on lane-12's placed views, and given its clock tree and global route on lane-12's routed views. Run lane-12 then failed its sign-off on clock slew alone (``runs/lane_routing.rst``), and run lane-13 was rebuilt from the lane's clock tree stage while the top's detailed route ran: the top's ECO, final stage and sign-off read lane-13's views (the LEF is the same). A clean ``make`` builds the top's clock tree and routes on lane-13's views from the start, so it does not repeat this run's stages before the ECO exactly.
 
-Two flow changes came with it. The ECO's repairs keep 40 ps of setup slack, where run top-12's ECO lost 75 ps between its own estimate and the routed result. The top's clock tree stage puts the registers behind an inner clock gate into sets of 20 behind buffers where the gate drives more than 20 directly; in this run no inner gate did (the tree builder had built a tree below each), so the step changed nothing, and run top-12's clock slew at TT behind ``u_post2``'s word registers has another cause, not yet found.
+Two flow changes came with it. The ECO's repairs keep 40 ps of setup slack, where run top-12's ECO lost 75 ps between its own estimate and the routed result. The top's clock tree stage puts the registers behind an inner clock gate into sets of 20 behind buffers where the gate drives more than 20 directly; in this run no inner gate did (the tree builder had built a tree below each), so the step changed nothing and was taken out again (commit ``05b3153``). Run top-12's clock slew at TT behind ``u_post2``'s word registers has another cause: in run top-13 those registers hang on a tree of their own below their gate (a BUFx8 leaf of 21 pins over 8 um), behind a cluster buffer whose net spans 83 um.
 
 .. code-block:: none
 
