@@ -244,8 +244,8 @@ Open items
 
 Each miss below stands in ``signoff/pending`` with its figure and cause.
 
-- The top's sign-off on the frozen RTL has not run: run top-13 is routed clean and repaired by its ECO, and the ECO's own timing before its new route reads setup -23.6 ps at ``res_valid`` (a port budget) and hold +7.9 ps in shift (``runs/top_closure.rst``). The last timing groups of sign-off, on run top-12 (RTL before the repairs), missed setup by 60.6 ps, hold in shift by 0.7 ps at one port, and clock slew at TT at 531 pins. Run top-9 is the last full sign-off, and failed setup, hold, slew and clock slew. The outline and pins above are those of run top-13, and its power figures those of run top-9.
-- The clock budget: the lane's core tree reaches its registers at 203.2 to 236.8 ps at SS against its 230 ps share (lane-13), and on the routed run top-12 after its ECO the core clock reached its registers at up to 746.0 ps with 233.9 ps of skew at SS, against 600 ps and 100 ps. Each ``lane<i>_rclk`` reached its registers at 217.5 to 221.0 ps at SS (met).
+- The top is not signed off. Sign-off's timing groups on run top-13 after its ECO (with lane-13) read setup -28.4 ps at four endpoints from ``u_lane3/dump_slot[2]`` into column 3's ring SRAM address and -30.6 ps at ``res_valid`` against its 500 ps output budget (func, SS), with hold met in both modes at every corner; drc and the other groups have not run on it (``runs/top_closure.rst``). Run top-9 is the last full sign-off of the top, on the RTL before the revision. The outline and pins above are those of run top-13, and the power figures those of run top-9.
+- The clock budget: the lane's core tree reaches its registers at 203.2 to 236.8 ps at SS against its 230 ps share (lane-13), and on run top-13 after its ECO the core clock reaches its registers at up to 719.6 ps with 210.5 ps of skew at SS (473.6 ps and 133.0 ps at FF), against 600 ps and 100 ps. Each ``lane<i>_rclk`` reaches its registers at 167.5 to 228.1 ps at SS (met).
 - The top's ECO routes every signal net again in detail, which takes about as long as the first route.
-- The top's own four scan inputs move at the clock tree stage to the north edge above their chains' first flops, so their pin positions are set by the chains (run top-11: ``scan_in[34]`` at x 155.9 um); on run top-9 flat timing missed setup by 85.4 ps from ``scan_in[13]`` into ``u_lane3``.
-- The Gray pointer buses and the idle-to-full power ratio have not been measured on the revised RTL. On run top-9 the buses met their limits with at most 147.1 ps of delay and 44.6 ps of skew at SS (78.6 ps and 25.9 ps at FF), and the idle run drew 4.54% of the full load's standard-cell power.
+- Flat timing across both levels on run top-13 misses setup by 35.4 ps at SS in func (the same lane 3 path), and lists 4,776 register pins with more than one clock in func.
+- The idle-to-full power ratio has not been measured on the revised RTL; run top-9's idle run drew 4.54% of the full load's standard-cell power. The Gray pointer buses meet their limits on run top-13, with at most 296.8 ps of delay and 143.7 ps of skew at SS.

@@ -74,15 +74,14 @@ Closed
 - The RTL of both levels, frozen at ``327f500``: the bench's twelve runs pass at both levels with 100% of lines and branches reached, and the throughput figure is 1,280 bins per epoch against the goal of 1,280.
 - Mutants: 29 of 30 and 18 of 20 in control logic caught at the top (commit ``327f500``), 30 of 30 and 18 of 20 in the lane (run lane-13).
 - The lane's flow and its sign-off on the frozen RTL (run lane-13): setup +62.4 ps, hold +12.4 ps, clock slew 45.2 ps at TT, 16,434 um2 against the 16,700 um2 goal, no SLVT cell, its rclk tree at 162.5 to 181.3 ps at SS.
-- The Gray pointer buses and the idle-to-full power ratio met their limits on run top-9 with the lanes of lane-8 (147.1 ps of delay and 44.6 ps of skew at most at SS, and 4.54% against 15%), on the RTL before the revision.
+- The Gray pointer buses meet their limits on run top-13 with the lanes of lane-13 (at most 296.8 ps of delay and 143.7 ps of skew at SS).
 
 Open
 ====
 
 Each miss stands in ``signoff/pending`` with its figure and cause.
 
-- A ``make signoff`` of the frozen RTL at both levels: the top has reached global route (run top-12: setup +5.3 ps, hold -69.8 ps before its ECO, no overflow), and its detailed route is clean after 14 passes; its ECO and sign-off have not run.
-- The top's sign-off, which run top-9 failed with setup -424.6 ps at SS, hold -134.2 ps at FF, 35 pins over the slew limit and 17 clock pins over the clock slew limit, and flat timing across both levels (setup -440.5 ps, hold -134.2 ps on top-9 with lane-8).
-- The clock budget: ``core_clk`` up to 762.3 ps with about 235 ps of skew across both levels at SS on the global router's estimate of run top-12 with lane-11 (against 600 ps and 100 ps; run top-9 measured 1,082.2 ps and 292.2 ps on its routed layout), and the lane's core tree at 230.6 ps against its 200 ps share (lane-11).
-- The top's hold repair, whose ECO costs a full new route of over two hours a round.
+- A ``make signoff`` of the frozen RTL at both levels, and the top's sign-off: run top-13 (with lane-13) is routed clean after its ECO, and sign-off's timing groups read setup -28.4 ps at four endpoints and -30.6 ps at ``res_valid`` (func, SS), hold met in both modes; its other groups have not run.
+- Flat timing across both levels (setup -35.4 ps at SS on run top-13) and the idle-to-full power ratio, not measured on the revised RTL.
+- The clock budget: ``core_clk`` up to 719.6 ps with 210.5 ps of skew across both levels at SS on run top-13 (against 600 ps and 100 ps), and the lane's core tree at 236.8 ps against its 230 ps share (lane-13).
 - The files of the release and the figures of its reports, which come from the release run.

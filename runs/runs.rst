@@ -381,6 +381,18 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
      - 65,735
      -
      - `top_closure.rst <top_closure.rst>`_
+   * - top-13
+     - ``acq_top``
+     - ``327f500`` to route, ECO and final at ``a603400`` (lane-13's views from the ECO on)
+     - ECO and its detailed route (0 violations); sign-off's timing groups only
+     - -28.4 (res_valid -30.6)
+     - -80.1
+     - +4.4
+     - 0
+     - not run
+     - 68,509
+     -
+     - `top_closure.rst <top_closure.rst>`_
 
 The lane's placed outline is 81.8 x 201.2 um at 52.2% utilization, with 16.4% SLVT instances. The top's own cells are 26.6% SLVT, and its design area of 184,529 um2 (70% of the core) includes the partitions and SRAMs, so its own cells take about 19,400 um2. The first synthesis of both levels, by unit, is in `sizing.rst <sizing.rst>`_.
 

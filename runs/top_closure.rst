@@ -460,3 +460,34 @@ Two flow changes came with it. The ECO's repairs keep 40 ps of setup slack, wher
    census after the ECO: 10,096 hold buffers (8,996 scan SI, 440 functional, 7 partition, 653 ports)
 
 The setup miss that the ECO's own timing leaves is at ``res_valid``: the output is gated by the core reset's synchronizer at the west edge, whose path crosses the die to the north pins through a chain of placement buffers (125 ps in one of them), against the port's 500 ps budget.
+
+After the ECO of run top-13
+---------------------------
+
+The ECO's route gave new guides to the changed nets and routed every signal net again along the guides. Violations after each pass:
+
+.. code-block:: none
+
+   pass          1      2      3      4    5    6    7   8   9  10  11  12  13  14
+   ECO route  25,508  7,470  6,120  1,411  485  233  115  78  25  13   8   6   6   0
+
+It ended clean in 8,834 s at 14 threads (968,268 um of wire, 758,850 vias, peak 23.4 GB). ``make top`` then wrote the final database and GDS (commit ``a603400`` holds the same flow for every stage after the clock tree), and ``signoff run --only parasitics,slack,electrical,clocks`` (at twelve cores), ``make clock-tree``, ``make gray-buses`` and ``make flat-timing`` ran on it:
+
+.. code-block:: none
+
+   final.tcl report: setup wns -30.1 ps, tns -110.3 ps, hold wns +6.6 ps (func), 68,509 cells, slvt 13.1%
+   PASS  parasitics, electrical
+   fail setup/func/SS: -28.4 ps, u_lane3/dump_slot[2] to u_post3/u_ring_sram/u_macro/addr_in[7]; 4 of 26,311 endpoints
+   fail output_setup/func/SS: -30.6 ps, u_core_reset_sync/sync_stage2 to res_valid; 1 of 131 endpoints
+   hold: met in both modes at every corner, +6.6 ps in func and +4.4 ps in shift at FF (the row for hold in shift is removed)
+   fail clocks slew/TT, both modes: 156.7 ps at u_post/u_control/epoch_ack[6]/CLK; 258 of 11,104 pins over 60 ps
+   fail port_skew/func/SS/core_clk: 78.2 ps (limit 50 ps), u_post7/acc_address_received[7] at 504.1 ps
+                  against the mean of 582.4 ps; 1 of 69 port registers
+   clock-tree SS: core_clk 442.3 to 719.6 ps, skew 210.5 ps (top 442.3 to 719.6, lanes 513.9 to 651.8,
+                  SRAMs 460.6 to 609.8); each lane_rclk 167.5 to 228.1 ps
+   clock-tree FF: core_clk 298.8 to 473.6 ps, skew 133.0 ps; each lane_rclk 100.2 to 137.4 ps
+   gray-buses: PASS, at most 296.8 ps of delay and 143.7 ps of skew (read pointers at SS)
+   flat-timing func SS: setup -35.4 ps (tns -134.4 ps, 6 endpoints), out of the lanes -32.9 ps at the same
+                  u_lane3/dump_slot[2] path; 4,776 register pins with more than one clock
+
+Against run top-12: clock slew at TT 156.7 ps at 258 pins against 115.0 ps at 531, setup -28.4 ps at 4 endpoints against -60.6 ps at 6, hold met in shift where one port missed by 0.7 ps, and the core clock 719.6 ps with 210.5 ps of skew against 746.0 ps and 233.9 ps. The ECO's 40 ps setup margin kept the paths that it repaired, and what misses now lies where it repaired nothing: ``res_valid``, whose reset gating crosses the die from the west edge to the north pins against the port's 500 ps budget, and the lane's dump slot into column 3's ring SRAM address, which runs through the column's share at the far end of the lane's north pins (the SRAM's view is typical only, so that path is an estimate).

@@ -8,7 +8,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The RTL of both levels is frozen at commit `327f500`. On it the lane is signed off (run lane-13, `SIGNOFF PASS`). The top (run top-13) is routed clean and repaired by its ECO, whose new route was running at this commit, and is not signed off: the ECO's own timing before that route reads setup -23.6 ps (`res_valid`, a port budget) and hold +7.9 ps in shift, and the top's sign-off, flat timing, clock trees, Gray buses and power ratio have not run on it. Every figure names its run and commit; the figures below are from commits up to `b3e40f3`.
+The RTL of both levels is frozen at commit `327f500`. On it the lane is signed off (run lane-13, `SIGNOFF PASS`). The top (run top-13) is routed clean, repaired by its ECO and routed clean again, and is not signed off: sign-off's timing groups read setup -28.4 ps at four endpoints and -30.6 ps at `res_valid` (func, SS), with hold met in both modes, and the core clock misses its insertion and skew limits. Every figure names its run and commit; the figures below are from commits up to `a603400`.
 
 | Target | Limit | Figure | Run | Commit |
 | --- | --- | --- | --- | --- |
@@ -25,22 +25,23 @@ The RTL of both levels is frozen at commit `327f500`. On it the lane is signed o
 | lane rclk tree, pin to every register at SS | 350 ps with the top's mux, 80 ps skew | 162.5 to 181.3 ps inside the lane (18.8 ps spread) | lane-13 | `b3e40f3` |
 | lane die area | 16,700 um2 | 16,434 um2 (81.7 x 201.2 um) | lane-13 | `b3e40f3` |
 | lane clock slew at TT | 60 ps | 45.2 ps (lane-12: 71.6 ps at 24 pins, mended by the split entry buffers) | lane-13 | `b3e40f3` |
-| SLVT share of instances | at most 28% | lane 0.0% (lane-13); top 13.8% of its own at global route (top-13) | lane-13, top-13 | `b3e40f3`, `327f500` |
-| top sign-off | `SIGNOFF PASS` | not run on run top-13; run top-12 (RTL before the repairs) after its ECO, `--only parasitics,slack,electrical,clocks,macros`: setup -60.6 ps, hold -0.7 ps (shift, FF), clock slew 115.0 ps at TT | top-12 ECO ([record](runs/top_closure.rst)) | `800c7a1` |
-| core clock insertion and skew across both levels | 600 ps, 100 ps | not measured on run top-13; run top-12 after its ECO: 746.0 ps and 233.9 ps at SS | top-12 ECO with lane-11 | `800c7a1` |
-| each lane rclk, insertion and skew | 350 ps, 80 ps | not measured on run top-13; run top-12 after its ECO: 217.5 to 221.0 ps at SS, 20.9 ps skew | top-12 ECO with lane-11 | `800c7a1` |
+| SLVT share of instances | at most 28% | lane 0.0% (lane-13); top 13.1% of its own after the ECO (top-13) | lane-13, top-13 | `b3e40f3`, `a603400` |
+| top sign-off | `SIGNOFF PASS` | not passed; `--only parasitics,slack,electrical,clocks` after the ECO: setup -28.4 ps (4 endpoints, func SS), `res_valid` -30.6 ps (output budget, func SS), hold +6.6 ps (func FF) and +4.4 ps (shift FF), parasitics and electrical pass, clocks fail clock slew at TT (156.7 ps at 258 of 11,104 pins, limit 60 ps) and the core clock's port skew at SS (78.2 ps at one of 69 port registers, limit 50 ps); drc and the other groups not run | top-13 ECO with lane-13 ([record](runs/top_closure.rst)) | `a603400` |
+| core clock insertion and skew across both levels | 600 ps, 100 ps | `make clock-tree`: 719.6 ps and 210.5 ps at SS, 473.6 ps and 133.0 ps at FF (top's registers 442.3 to 719.6 ps, lanes' 513.9 to 651.8 ps at SS), open | top-13 ECO with lane-13 | `a603400` |
+| each lane rclk, insertion and skew | 350 ps, 80 ps | 167.5 to 228.1 ps at SS (`make clock-tree`) | top-13 ECO with lane-13 | `a603400` |
 | clock trunk to the far lane at SS | 320 ps | lanes' `core_clk` pins at 393.1 to 434.9 ps on the global router's estimate (top-12); probe: 206 ps extracted ([record](runs/clock_trunk.rst)) | top-12; trunk probe | `54a45d2`; `4816e63` |
-| Gray pointer buses, SS and FF | 1.0 ns, 200 ps skew | not measured on the revised top; top-9: at most 147.1 ps and 44.6 ps at SS | top-9 with lane-8 | `47676ba` |
-| flat timing across both levels | 0 or better | not run on the revised top; top-9: setup -440.5 ps, hold -134.2 ps | top-9 with lane-8 | `47676ba` |
+| Gray pointer buses, SS and FF | 1.0 ns, 200 ps skew | at most 296.8 ps of delay and 143.7 ps of skew (read pointers at SS), pass | top-13 ECO with lane-13 | `a603400` |
+| flat timing across both levels | 0 or better | func at SS: setup -35.4 ps (6 endpoints), 4,776 register pins with more than one clock; func at FF: hold met, the same clock list; shift not read | top-13 ECO with lane-13 | `a603400` |
 | idle-to-full standard-cell power | at most 15% | not measured on the revised top; top-9: 4.54% | top-9 with lane-8 | `47676ba` |
 | lane power, workload at TT | none | 24.39 mW | lane-13 | `b3e40f3` |
 
-Closed: the specification, interface, design review (R1 to R23) and reference model; the RTL of both levels, frozen, with the bench's twelve runs passing at both levels, full line and branch coverage and the mutant thresholds; the lane's flow and its sign-off on the frozen RTL (run lane-13); the top's floorplan for the shared back end (column regions, [record](runs/top_closure.rst)), its clock tree stage, its detailed route and its ECO stage with a clean route; the hand-off scripts and their failing case; the own checks and CI.
+Closed: the specification, interface, design review (R1 to R23) and reference model; the RTL of both levels, frozen, with the bench's twelve runs passing at both levels, full line and branch coverage and the mutant thresholds; the lane's flow and its sign-off on the frozen RTL (run lane-13); the top's floorplan for the shared back end (column regions, [record](runs/top_closure.rst)), its clock tree stage, its detailed route and its ECO stage with a clean route, and hold in both modes at every corner (run top-13); the Gray pointer buses (run top-13); the hand-off scripts and their failing case; the own checks and CI.
 
 Open, each listed in `signoff/pending` with its figure and cause:
-- the top's sign-off on the frozen RTL (run top-13's ECO route was running at this commit; the last timing groups, of run top-12 on the RTL before the repairs, missed setup by 60.6 ps, hold in shift by 0.7 ps and clock slew at TT at 531 pins), flat timing, clock trees, Gray buses and power ratio, and so a `make signoff` of both levels at one commit, and release 1.0;
-- the clock budget: the lane's core tree (236.8 ps against 230 ps, lane-13), and the core clock across both levels (run top-12 after its ECO: 746.0 ps and 233.9 ps at SS, against 600 ps and 100 ps);
-- the ECO stage routes every signal net again in detail (run top-13's first pass alone took about 25 minutes): with the routed wires kept, the detailed router stopped on DRT-1231 at an unchanged net on run top-12 ([record](runs/top_closure.rst)).
+- the top's sign-off: setup -28.4 ps at four endpoints from `u_lane3/dump_slot[2]` into column 3's ring SRAM address (an estimate, on the SRAM's typical-only view), `res_valid` 30.6 ps over its output budget, clock slew at TT at 258 pins (156.7 ps, in the shared back end's control) and the core clock's port skew at one port register (78.2 ps); drc, gatesim and the other groups not run on run top-13, and so a `make signoff` of both levels at one commit, the power ratio and release 1.0;
+- flat timing across both levels (setup -35.4 ps at SS, and 4,776 register pins that it finds with more than one clock in func);
+- the clock budget: the lane's core tree (236.8 ps against 230 ps, lane-13), and the core clock across both levels (719.6 ps and 210.5 ps at SS, against 600 ps and 100 ps), the latest register inside a column's share behind its inner gates;
+- the ECO stage routes every signal net again in detail (8,834 s on run top-13): with the routed wires kept, the detailed router stopped on DRT-1231 at an unchanged net on run top-12 ([record](runs/top_closure.rst)).
 
 ## Tools
 
@@ -48,7 +49,7 @@ The project needs the `signoff` command, which is its sign-off: only `SIGNOFF PA
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing what is missing. It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and its failing case, `signoff run --early` on the placed lane and on the top's synthesized netlist, the project's checks that need no routed database, each beside its failing case, and the unit benches of the correlator, the buffer's alignment, the transform, the peak finder and the result stream (`make units`). A clean run of commit `7f7d74e` passed in 20 minutes (1,162 s) on this machine type, at low priority beside the top's detailed route at 14 threads.
+The test command is `make ci`, which `.ci/run` calls after installing what is missing. It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane's flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the floorplan check and its failing case, `signoff run --early` on the placed lane and on the top's synthesized netlist, the project's checks that need no routed database, each beside its failing case, and the unit benches of the correlator, the buffer's alignment, the transform, the peak finder and the result stream (`make units`). A clean run of commit `a603400` passed in 17 minutes (995 s) on this machine type, at low priority beside the top's detailed route at 14 threads.
 
 Each stage of each level has its own target: `make lane-synth`, `lane-scan`, `lane-floorplan`, `lane-pdn`, `lane-gpl`, `lane-place`, `lane-check`, `lane-stitch`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-gds`, `lane-abstract`, and the same with `top-`, where `top-eco` repairs the routed top (port buffers, slew, hold in both modes; `eco_func`, `eco_shift`) and routes it again ahead of `top-final`. A stage is redone only when the content of its inputs or the thread count changes. `THREADS` sets the thread count (8 by default) and `TOP_ROUTE_THREADS` that of the top's detailed route and ECO (14 by default), which run with nothing beside them in a full run; results repeat only at fixed counts. `make signoff` rebuilds both levels to GDS, runs `signoff run --record` on the lane and then on the top, and runs the project's own checks. Its steps run side by side as far as their inputs allow, at most `SIGNOFF_JOBS` (2) at once: the lane's sign-off and checks while the top is built, the top's checks beside its sign-off. Each step leaves its log and exit status in `build/signoff/`, a failing step stops none of the others, and the target fails at the end if any step failed or left no status. From an empty build folder it takes about nine hours, most of it in the top's two detailed routes (about two hours each, at 14 threads) and its sign-off (104 minutes on run top-8); `make own-checks` runs the own checks alone, one after another. `make handoff LANE_RUN=... LANE_COMMIT=... TOP_RUN=... TOP_COMMIT=...` writes the hand-off views and reports of both levels into `build/handoff/` from the routed databases and sign-off runs of the build, keeps the constraints, LEF, Liberty, reports and manifest under `handoff/`, and stops before writing anything when an input is missing (`make test-handoff`); `make release` then runs `signoff run --release` on both levels and records the verdicts (doc/release_notes.rst). `make cases` regenerates the bench's expected results from the reference model, and `make session LEVEL=acq_lane STAGE=cts SCRIPT=file.tcl` runs a script on a stage's database with the flow's libraries.
 
