@@ -31,7 +31,7 @@ The RTL of both levels is frozen at commit `327f500`. On it the lane is signed o
 | each lane rclk, insertion and skew | 350 ps, 80 ps | 167.5 to 228.1 ps at SS (`make clock-tree`) | top-13 ECO with lane-13 | `a603400` |
 | clock trunk to the far lane at SS | 320 ps | lanes' `core_clk` pins at 393.1 to 434.9 ps on the global router's estimate (top-12); probe: 206 ps extracted ([record](runs/clock_trunk.rst)) | top-12; trunk probe | `54a45d2`; `4816e63` |
 | Gray pointer buses, SS and FF | 1.0 ns, 200 ps skew | at most 296.8 ps of delay and 143.7 ps of skew (read pointers at SS), pass | top-13 ECO with lane-13 | `a603400` |
-| flat timing across both levels | 0 or better | func at SS: setup -35.4 ps (6 endpoints), 4,776 register pins with more than one clock; func at FF: hold met, the same clock list; shift not read | top-13 ECO with lane-13 | `a603400` |
+| flat timing across both levels | 0 or better | func at SS: setup -35.4 ps (6 endpoints), 4,776 register pins with more than one clock; func at FF: hold met, the same clock list; shift passes at SS and FF | top-13 ECO with lane-13 | `a603400` |
 | idle-to-full standard-cell power | at most 15% | not measured on the revised top; top-9: 4.54% | top-9 with lane-8 | `47676ba` |
 | lane power, workload at TT | none | 24.39 mW | lane-13 | `b3e40f3` |
 
