@@ -492,3 +492,5 @@ It ended clean in 8,834 s at 14 threads (968,268 um of wire, 758,850 vias, peak 
    flat-timing func FF: hold met, the same 4,776 pins; shift at SS and FF: PASS
 
 Against run top-12: clock slew at TT 156.7 ps at 258 pins against 115.0 ps at 531, setup -28.4 ps at 4 endpoints against -60.6 ps at 6, hold met in shift where one port missed by 0.7 ps, and the core clock 719.6 ps with 210.5 ps of skew against 746.0 ps and 233.9 ps. The ECO's 40 ps setup margin kept the paths that it repaired, and what misses now lies where it repaired nothing: ``res_valid``, whose reset gating crosses the die from the west edge to the north pins against the port's 500 ps budget, and the lane's dump slot into column 3's ring SRAM address, which runs through the column's share at the far end of the lane's north pins (the SRAM's view is typical only, so that path is an estimate).
+
+With ``signoff/pending`` narrowed to the items that fail, ``signoff run --only parasitics,slack,clocks`` on the same database ends ``SIGNOFF PARTIAL`` with slack and clocks ``OPEN``: every failing item has its own row, and no row stands over an item that passes.
