@@ -159,7 +159,7 @@ Every register but the reset synchronizers has a synchronous reset, which acts a
 4. After an epoch, read each lane's ``STATUS``, compute the lane's alignment from its fill level and read phase, and write ``DESKEW``. The write calibrates the lane, which clears its ``uncalibrated`` bit.
 5. Write ``CONTROL.start``. The survey begins at the next epoch, and its result words arrive on the result stream after its last epoch.
 
-A calibrated lane that is turned off and on, or restarted after a buffer error, returns to its calibrated alignment as long as its recovered clock has wandered less than the buffer's tolerance. Otherwise, and after a core or write-side reset, it reports ``uncalibrated`` and takes part in no survey until step 4 is repeated for it.
+A calibrated lane that is turned off and on, or restarted after a buffer error, returns to its calibrated alignment as long as its recovered clock has wandered less than the restart tolerance of the specification's Calibration section. Otherwise, and after a core or write-side reset, it reports ``uncalibrated`` and takes part in no survey until step 4 is repeated for it.
 
 Port budgets
 ============

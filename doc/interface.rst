@@ -458,7 +458,7 @@ The partition's ``lane_status`` widens the plan's eight bits to sixteen, to carr
 
 After a buffer error the run request to the write side rises again only after 16 core cycles in which the write side has been seen stopped and the read pointer has moved by at most one word a cycle, so every synchronizer has settled before the restart. The buffer starts reading once all 16 entries have been written since.
 
-Core reset leaves the lane uncalibrated. A deskew write (``cfg_addr`` 9) calibrates the buffer where it reads, or at its next start if it is not reading, and clears ``uncalibrated`` once the write side has returned the count-lost handshake. For a lane that reads and whose ``lane_rclk`` runs, ``lane_status[7]`` falls within 40 core cycles of the write leaving the top. A calibrated lane restarts at its calibrated alignment, sample for sample, while the fill level of its calibrated word, as the read side sees it, stays within 2 to 12 words. Otherwise it restarts centred at eight words with ``uncalibrated`` set.
+Core reset leaves the lane uncalibrated. A deskew write (``cfg_addr`` 9) calibrates the buffer where it reads, or at its next start if it is not reading, and clears ``uncalibrated`` once the write side has returned the count-lost handshake. For a lane that reads and whose ``lane_rclk`` runs, ``lane_status[7]`` falls within 40 core cycles of the write leaving the top. A calibrated lane restarts at its calibrated alignment, sample for sample, while the fill level of its calibrated word, as the read side sees it, stays within 2 to 12 words, which gives the wander tolerance of the specification's Calibration section. Otherwise it restarts centred at eight words with ``uncalibrated`` set.
 
 Configuration port
 ------------------

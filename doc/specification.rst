@@ -257,7 +257,7 @@ A calibrated lane that is turned off and on, or restarted after a buffer error, 
 
 A lane is uncalibrated after a core reset, after a write-side reset, and after a restart whose calibrated word lies outside the buffer. The count-lost bit is kept in the ``lane_rclk`` domain. It is set by ``lane_rst_n`` and cleared only by the handshake, so a write-side reset while the lane's core clock is stopped is seen as soon as the clock runs again. An uncalibrated lane still runs its buffer, joins epochs and reports its status. The top keeps it out of every survey until its deskew is written again.
 
-At each restart of a calibrated lane, the read side checks the calibrated word before it raises the run request. The fill level that the word gives, as the read side sees it, must be 2 to 12 words. The read side then finds the word and the next one written, since the next read is due within three cycles of the start, before a word written after it can be seen. The write side, which sees the read pointer up to three reads late, sees at most 15 words. From a calibration at eight words this allows 6 words of wander towards underflow and 4 towards overflow. Near each limit lies a band of about half a word in which either outcome can occur, because the fill is seen through the synchronizer. Outside that range, the lane is marked uncalibrated and the buffer restarts centred at eight words. A start on schedule that finds its word outside the range after the refill flags an error and restarts, and the check then restarts it centred.
+At each restart of a calibrated lane, the read side checks the calibrated word before it raises the run request. The fill level that the word gives, as the read side sees it, must be 2 to 12 words. The read side then finds the word and the next one written, since the next read is due within three cycles of the start, before a word written after it can be seen. The write side, which sees the read pointer up to three reads late, sees at most 15 words. From a calibration at eight words, a restart keeps the calibration within 6 words of wander towards underflow and 3.5 words towards overflow, and loses it beyond 7.25 and 4.25 words. In between, either outcome can occur, because the fill is seen through the synchronizer and the recovered clock's phase against the core clock decides in which cycle a word becomes visible. Where the calibration is lost, the lane is marked uncalibrated and the buffer restarts centred at eight words. A start on schedule that finds its word outside the range after the refill flags an error and restarts, and the check then restarts it centred.
 
 Unpack and deskew
 -----------------
