@@ -301,9 +301,9 @@ The ring writer packs the dump beats of code phases 2m and 2m + 1 into one 128-b
 
 After the eighth dump of an epoch that belongs to a survey, the column raises a request that carries the epoch's first slot and whether it is the lane's first complete epoch of the survey. The back end takes one lane at a time, the lowest pending lane first. For that lane the FFT reads each code-phase pair's eight words and streams the four 16-point transforms of the pair (code phase 2m carrier A, 2m carrier B, 2m + 1 carrier A, 2m + 1 carrier B), one bin a cycle, so a lane takes ``32 x CODE_PHASES + 36`` cycles. All lanes dump in the same cycles, so the eighth lane is finished 10,528 cycles after the eighth dump at 40 code phases, within the five windows that the ring allows at the shortest window.
 
-The accumulation SRAM holds code phase p's Doppler bins 8q to 8q + 7 in word ``4p + q``, bin ``8q + r`` in bits ``[32r + 31:32r]``. Each word is read, its eight bins arrive in eight cycles, and it is written back with their sums, two SRAM cycles out of eight. The back end also sums the written bins and writes the sum to bits ``[234:192]`` of word 254 after the pass, so that after the lane's last epoch of a survey word 254 holds the total T of its bins. Every write of a bin word counts eight bins in the lane's progress counter, and the write of the epoch's last word counts the epoch in ``EPOCHS_DONE``.
+The accumulation SRAM holds code phase p's Doppler bins 8q to 8q + 7 in word ``4p + q``, bin ``8q + r`` in bits ``[32r + 31:32r]``. Each word is read, its eight bins arrive in eight cycles, and it is written back with their sums. The SRAM's output is valid only in the cycle after an access, so the column reads the word again in every cycle of those eight that has no other access. The back end also sums the written bins and writes the sum to bits ``[234:192]`` of word 254 after the pass, so that after the lane's last epoch of a survey word 254 holds the total T of its bins. Every write of a bin word counts eight bins in the lane's progress counter, and the write of the epoch's last word counts the epoch in ``EPOCHS_DONE``.
 
-The back end is up to 380 um from a column, so the data between them is registered in the column and again at the back end. The ring port returns the 32 bits of the transform asked for, and the accumulation port returns the word it read one bin a cycle. A write returns the old word of its own address on the SRAM's read port, so during a pass the column keeps the bin that is due in the cycle after each write and reads the word again for the bins after it. Updated bins go to the column one a cycle, and the column shifts them into the word it writes. An accumulation read reaches the back end four cycles after it leaves, and a ring read five, and the reads are issued that far ahead of their use. The FFT reads the ring every second cycle, and pairs of dump beats are written every second cycle. A read that meets a dump write waits one cycle, which is always free, and the column sends its data at the same time whether it waited or not.
+The back end is up to 380 um from a column, so the data between them is registered in the column and again at the back end. The ring port returns the 32 bits of the transform asked for, and the accumulation port returns the word it read one bin a cycle. A write returns the old word of its own address on the SRAM's read port, so during a pass the column keeps the bin that is due in the cycle after each write in a register. Updated bins go to the column one a cycle, and the column shifts them into the word it writes. An accumulation read reaches the back end four cycles after it leaves, and a ring read five, and the reads are issued that far ahead of their use. The FFT reads the ring every second cycle, and pairs of dump beats are written every second cycle. A read that meets a dump write waits one cycle, which is always free, and the column sends its data at the same time whether it waited or not.
 
 After the last epoch of a survey, and once the lane's last dump has been processed, the column asks for its list. The peak finder reads T from word 254 and divides 2T by the number of bins, keeping the remainder, so that the test of bin 0 gives exactly the outcome of the rule in Peak selection. It then reads the lane's bins once and keeps the four best candidates, one bin a cycle. It uses a port of its own, so it can rank one lane while the FFT works on another, and the lists of a survey are ready about 1,500 cycles after the last lane's pass. The list is written to word 255 of the lane's accumulation SRAM, rank r's power in bits ``[64r + 31:64r]`` and its code phase and Doppler bin in bits ``[64r + 42:64r + 32]``. A lane that completed no epoch in the survey gets a list of four words with the no-data flag, without a scan. A list counts as held until the merger takes it or the lane leaves the survey. A lane that has left gets no scan. The list reads share the scan port, so the merger starts only when no scan is due, running or storing its list. The merger reads a lane's list with one read of word 255 and receives its four words in eight cycles.
 

@@ -88,11 +88,10 @@ module acq_column_post
   logic         sram_write;
   logic [7:0]   sram_address;
   logic [255:0] sram_read_data;
-  logic [31:0]  word_slot [8];
+  logic [7:0][31:0] word_slot;
   logic [255:0] write_word;
   logic         word_read;
   logic [7:0]   read_address;
-  logic         restore;
   logic         from_spare;
   logic [31:0]  spare_bin;
   logic         extracting;
@@ -217,11 +216,13 @@ module acq_column_post
   end
 
   // accumulation SRAM, for the pass's read-modify-writes or the peak scan's reads
+  // The macro's output is valid only in the cycle after an access, so the
+  // word being extracted is read again in every cycle that has no other access.
   assign word_read = (acc_mine && !acc_write_received) || (scan_mine && !scan_write_received);
   assign acc_write_now = acc_mine && acc_write_received;
-  assign sram_enable = acc_mine || scan_mine || restore;
+  assign sram_enable = acc_mine || scan_mine || extracting;
   assign sram_write = acc_write_now || (scan_mine && scan_write_received);
-  assign sram_address = restore ? read_address : acc_mine ? acc_address_received : scan_address_received;
+  assign sram_address = acc_mine ? acc_address_received : scan_mine ? scan_address_received : read_address;
 
   // Updated bins shift in from the top in every cycle of the lane's pass, and
   // the words of its list after its scan, so that word 0 is in the low slot
@@ -252,12 +253,10 @@ module acq_column_post
 
   // Bins are sent back straight from the SRAM output, one a cycle after a
   // read. A write returns the old word of its own address there, so the bin
-  // due in the cycle after a write is taken from the spare register, and the
-  // word is read again for the bins after it.
+  // due in the cycle after a write is taken from the spare register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       extracting <= 1'b0;
-      restore <= 1'b0;
       from_spare <= 1'b0;
     end else begin
       if (word_read)
@@ -265,7 +264,6 @@ module acq_column_post
       else if (extract_bin == 3'd7)
         extracting <= 1'b0;
       from_spare <= acc_write_now && extracting;
-      restore <= acc_write_now && extracting;
     end
   end
 
@@ -381,7 +379,7 @@ module acq_column_post
   acc_port_one_user: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(acc_mine && scan_mine));
   write_at_spare_bin: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(acc_write_now && extracting) || extract_bin == 3'(SPARE_BIN - 1));
-  restore_port_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(restore && (acc_mine || scan_mine)));
+  reread_port_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !($past(acc_write_now && extracting) && (acc_mine || scan_mine)));
 
   // survey flags and epoch count
   always_ff @(posedge clk) begin

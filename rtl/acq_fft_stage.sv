@@ -14,8 +14,9 @@ module acq_fft_stage #(
   localparam int WIDTH = IN_WIDTH + 1;
   localparam int HALF_BIT = $clog2(DELAY);
 
-  logic signed [WIDTH-1:0] delay_re [DELAY];
-  logic signed [WIDTH-1:0] delay_im [DELAY];
+  // packed, so that synthesis keeps one register per item rather than a memory
+  logic [DELAY-1:0][WIDTH-1:0] delay_re;
+  logic [DELAY-1:0][WIDTH-1:0] delay_im;
   logic signed [WIDTH-1:0] upper_re;
   logic signed [WIDTH-1:0] upper_im;
   logic signed [WIDTH-1:0] lower_re;

@@ -9,12 +9,14 @@ module fakeram7_256x256 (
 
   logic [255:0] memory [256];
 
-  // read before write, output held while disabled
+  // read before write, output unknown after a cycle without an access
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in)
         memory[addr_in] <= wd_in;
       rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
     end
   end
 
