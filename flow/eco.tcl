@@ -84,25 +84,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-# port buffers
-# Every data port gets a buffer beside its pin, ahead of the logic or the
-# partition pins that it meets. Clocks and ports under case analysis keep
-# their nets.
-if {$mode eq "func"} {
-  buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_[lindex $::env(VT_TAGS) 0]
-}
-
-# slew and capacitance on the extracted wires, with a margin for the nets
-# that are routed again
-repair_design -slew_margin $eco_slew_margin
-
-# setup repair in func
-# On run top-5 the port buffers and the new route left 15 endpoints behind
-# res_ready 6.9 ps short of setup at SS, which no repair had looked at.
-if {$mode eq "func"} {
-  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
-}
-
 # The cells that the repairs add or resize are legalized with every other
 # cell locked, and each net on them loses its wire, so that only it is
 # routed again. The legalizer moves no parasitics: on run top-8 the ECO read
@@ -158,6 +139,30 @@ proc eco_legalize {mode label} {
   puts [format "eco %s: %s: %d changed cells legalized, %d more nets without wires, worst setup %.1f ps, hold %.1f ps" \
     $mode $label [dict size $changed] $unwired $setup $hold]
   return [list $setup $hold]
+}
+
+# port buffers
+# Every data port gets a buffer beside its pin, ahead of the logic or the
+# partition pins that it meets. Clocks and ports under case analysis keep
+# their nets.
+if {$mode eq "func"} {
+  buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_[lindex $::env(VT_TAGS) 0]
+}
+
+# the level's own edits on the routed wires
+if {[info exists ::env(ECO_EDITS)]} {
+  source $::env(ECO_EDITS)
+}
+
+# slew and capacitance on the extracted wires, with a margin for the nets
+# that are routed again
+repair_design -slew_margin $eco_slew_margin
+
+# setup repair in func
+# On run top-5 the port buffers and the new route left 15 endpoints behind
+# res_ready 6.9 ps short of setup at SS, which no repair had looked at.
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
 }
 
 # hold repair

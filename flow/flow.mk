@@ -242,7 +242,8 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.key
 # shift, and the route of the nets that the repairs changed. Each session is
 # a stage of its own with its own key, so that a new route restarts from the
 # repaired database.
-$(BUILD)/acq_top/eco_func.key: FORCE $(BUILD)/acq_top/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_census.tcl
+$(BUILD)/acq_top/eco_func.key: FORCE $(BUILD)/acq_top/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/acq_top/eco_trim.tcl \
+  $(FLOW_DIR)/hold_census.tcl
 	@$(call stamp_threads,$(TOP_ROUTE_THREADS)) $(call level_sdc,acq_top) $(call routed_stage_inputs,acq_top)
 
 $(BUILD)/acq_top/eco_shift.key: FORCE $(BUILD)/acq_top/eco_func.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/hold_census.tcl
@@ -261,7 +262,8 @@ eco_session = env $(call routed_env,acq_top) THREADS=$(TOP_ROUTE_THREADS) STAGE_
 
 $(BUILD)/acq_top/eco_func.odb: $(BUILD)/acq_top/eco_func.key
 	@echo "acq_top eco_func"
-	@$(call eco_session,route,eco_func.tmp,$(FLOW_DIR)/eco.tcl,ECO_MODE=func ECO_SDC=$(abspath $(acq_top_SDC)))
+	@$(call eco_session,route,eco_func.tmp,$(FLOW_DIR)/eco.tcl,ECO_MODE=func ECO_SDC=$(abspath $(acq_top_SDC)) \
+	  ECO_EDITS=$(abspath $(FLOW_DIR)/acq_top/eco_trim.tcl))
 
 $(BUILD)/acq_top/eco_shift.odb: $(BUILD)/acq_top/eco_shift.key
 	@echo "acq_top eco_shift"
