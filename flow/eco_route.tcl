@@ -89,6 +89,23 @@ foreach net [$block getNets] {
   }
 }
 puts "eco route: $stripped nets lose their wires and keep their guides"
+
+# trunk rule at the layers' own width
+# The kit allows on M6 and M7 only widths of 1, 5, 9 and more times the
+# minimum, and run top-13's sign-off found 52 markers of M6.W.3 and M7.W.3
+# on the trunk's double-width wires. The new route keeps the rule's double
+# spacing at the minimum width, which is the wire of the trunk probe.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule != "NULL"} {
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    set layer_rule [$trunk_rule getLayerRule $layer]
+    if {$layer_rule != "NULL" && [$layer_rule getWidth] != [$layer getWidth]} {
+      puts "eco route: trunk rule on [$layer getName] from width [$layer_rule getWidth] to [$layer getWidth]"
+      $layer_rule setWidth [$layer getWidth]
+    }
+  }
+}
+
 detailed_route -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
   -output_drc $::env(STAGE_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set unrouted 0
