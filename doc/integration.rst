@@ -4,7 +4,7 @@ Integration notes
 
 Achernar-ACQ is delivered as one hard macro, ``acq_top``, which contains eight copies of the hardened partition ``acq_lane`` and sixteen SRAMs. The chip sees only the top's ports, which the interface document lists with their functions.
 
-Every figure below names the run that measured it, as recorded in ``runs/``. The RTL is frozen at commit ``327f500``. The lane is signed off on it (run lane-13). The top is routed on it (run top-13, with the lanes of lane-13) and is not signed off. Where a top figure below names run top-9, it is the last sign-off of the top, on the RTL before the revision with the lanes of run lane-8, and where a lane figure names run lane-9, it is of the lane RTL before the alignment fix and the same floorplan. The open items at the end say what is not yet met or not yet measured.
+Every figure below names the run that measured it, as recorded in ``runs/``. The RTL is frozen at commit ``b61b981``; the lane's RTL is that of ``327f500``, on which the lane is signed off (run lane-13). The top was routed on the RTL of ``327f500`` (run top-13, with the lanes of lane-13), which fails gate-level simulation, and is being laid out on ``b61b981`` (run top-14); it is not signed off. Where a top figure below names run top-9, it is the last sign-off of the top, on the RTL before the revision with the lanes of run lane-8, and where a lane figure names run lane-9, it is of the lane RTL before the alignment fix and the same floorplan. The open items at the end say what is not yet met or not yet measured.
 
 Outline and placement
 =====================

@@ -5,7 +5,7 @@ Release notes
 Release 1.0
 ===========
 
-Release 1.0 of Achernar-ACQ is the hard macro ``acq_top`` with its eight copies of the partition ``acq_lane`` and sixteen SRAMs, in ASAP7 at a 1.0 GHz core clock, on the RTL frozen at commit ``327f500``. It is made from one ``make signoff`` run of both levels from a clean checkout: ``make handoff`` writes its views and reports, and ``make release`` runs ``signoff run --release`` on both levels of the same build and records the verdicts in ``handoff/reports/release.rst``. The release is complete when both levels give ``SIGNOFF PASS`` there.
+Release 1.0 of Achernar-ACQ is the hard macro ``acq_top`` with its eight copies of the partition ``acq_lane`` and sixteen SRAMs, in ASAP7 at a 1.0 GHz core clock, on the RTL frozen at commit ``b61b981``. It is made from one ``make signoff`` run of both levels from a clean checkout: ``make handoff`` writes its views and reports, and ``make release`` runs ``signoff run --release`` on both levels of the same build and records the verdicts in ``handoff/reports/release.rst``. The release is complete when both levels give ``SIGNOFF PASS`` there.
 
 That run has not yet been made. The last recorded sign-off of each level is:
 
@@ -21,7 +21,7 @@ That run has not yet been made. The last recorded sign-off of each level is:
      - lane-13
      - ``b3e40f3``
      - ``SIGNOFF PASS``
-     - the frozen RTL of ``327f500``
+     - the frozen RTL of ``b61b981``
    * - ``acq_top``
      - top-9
      - ``47676ba``
@@ -71,8 +71,8 @@ Closed
 ======
 
 - The specification, the interface, the design review (R1 to R23) and the bit-exact reference model.
-- The RTL of both levels, frozen at ``327f500``: the bench's twelve runs pass at both levels with 100% of lines and branches reached, and the throughput figure is 1,280 bins per epoch against the goal of 1,280.
-- Mutants: 29 of 30 and 18 of 20 in control logic caught at the top (commit ``327f500``), 30 of 30 and 18 of 20 in the lane (run lane-13).
+- The RTL of both levels, frozen at ``b61b981`` (the lane's unchanged since ``327f500``): the bench's twelve runs pass at both levels with 100% of lines and branches reached, and the throughput figure is 1,280 bins per epoch against the goal of 1,280.
+- Mutants: 29 of 30 and 18 of 20 in control logic caught at the top (commit ``b61b981``), 30 of 30 and 18 of 20 in the lane (run lane-13).
 - The lane's flow and its sign-off on the frozen RTL (run lane-13): setup +62.4 ps, hold +12.4 ps, clock slew 45.2 ps at TT, 16,434 um2 against the 16,700 um2 goal, no SLVT cell, its rclk tree at 162.5 to 181.3 ps at SS.
 - The Gray pointer buses meet their limits on run top-13 with the lanes of lane-13 (at most 296.8 ps of delay and 143.7 ps of skew at SS).
 
@@ -81,7 +81,7 @@ Open
 
 Each miss stands in ``signoff/pending`` with its figure and cause.
 
-- A ``make signoff`` of the frozen RTL at both levels, and the top's sign-off: run top-13 (with lane-13) is routed clean after its ECO, and sign-off's timing groups read setup -28.4 ps at four endpoints and -30.6 ps at ``res_valid`` (func, SS), hold met in both modes; its other groups have not run.
+- A ``make signoff`` of the frozen RTL at both levels, and the top's sign-off. Run top-13 (RTL of ``327f500``, with lane-13) failed gate-level simulation, which the RTL of ``b61b981`` mends, and its full sign-off also read setup -28.4 ps at four endpoints and -30.6 ps at ``res_valid`` (func, SS), clock slew and port skew misses and DRC markers on the clock trunk, with hold met in both modes. Run top-14 of ``b61b981`` is not yet signed off.
 - Flat timing across both levels (setup -35.4 ps at SS on run top-13) and the idle-to-full power ratio, not measured on the revised RTL.
 - The clock budget: ``core_clk`` up to 719.6 ps with 210.5 ps of skew across both levels at SS on run top-13 (against 600 ps and 100 ps), and the lane's core tree at 236.8 ps against its 230 ps share (lane-13).
 - The files of the release and the figures of its reports, which come from the release run.

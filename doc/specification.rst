@@ -464,4 +464,4 @@ The static IR-drop limit of 3% is shared as 2.0% inside the partition and 1.0% i
 RTL freeze
 ==========
 
-The RTL of both levels is frozen at commit ``327f500``, with 100% of lines and branches reached by the bench runs together at both levels (one listed exclusion, an unreachable default in the lane configuration decoder). An RTL change needs a reason from a report, a review or a failing test, and CI runs the coverage check.
+The RTL of both levels is frozen at commit ``b61b981``, with 100% of lines and branches reached by the bench runs together at both levels (one listed exclusion, an unreachable default in the lane configuration decoder). An RTL change needs a reason from a report, a review or a failing test, and CI runs the coverage check.

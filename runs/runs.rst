@@ -384,13 +384,25 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
    * - top-13
      - ``acq_top``
      - ``327f500`` to route, ECO and final at ``a603400`` (lane-13's views from the ECO on)
-     - ECO and its detailed route (0 violations); sign-off's timing groups only
+     - ECO and its detailed route (0 violations); full sign-off at ``82be713``: FAIL (gatesim, rtl, power, ir, drc, lvs wells, levels; slack and clocks open)
      - -28.4 (res_valid -30.6)
      - -80.1
      - +4.4
      - 0
-     - not run
+     - 52 (M6.W.3 and M7.W.3, 539 of 2,695 windows)
      - 68,509
+     -
+     - `top_closure.rst <top_closure.rst>`_
+   * - top-14
+     - ``acq_top``
+     - ``ca8644c`` (RTL of ``b61b981``, lane-13's views)
+     - global route; detailed route running
+     - -50.4 (global route)
+     - -141.7
+     - -114.1 (before the ECO)
+     - 0
+     - not run
+     - 68,077
      -
      - `top_closure.rst <top_closure.rst>`_
 

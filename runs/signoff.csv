@@ -20,18 +20,17 @@ acq_lane,wire_length_um,178638
 acq_top,bench_idle_end_ns,30835
 acq_top,bench_idle_start_ns,835
 acq_top,bench_lane_bins_per_epoch,1280
-acq_top,bench_survey_end_ns,100358
+acq_top,bench_survey_end_ns,103550
 acq_top,bench_survey_start_ns,31222
-acq_top,cell_area_um2,23634.9
-acq_top,core_area_um2,262392
-acq_top,die_area_um2,264782
-acq_top,excepted_endpoints,356
-acq_top,exceptions,23
-acq_top,hold_slack_ns,-0.134241
+acq_top,cell_area_um2,9693.89
+acq_top,core_area_um2,263251
+acq_top,die_area_um2,265644
+acq_top,excepted_endpoints,348
+acq_top,exceptions,22
+acq_top,hold_slack_ns,0.00444
 acq_top,max_delays_ns,1
 acq_top,period_ns,1
-acq_top,power_mw,335.055
-acq_top,setup_slack_ns,-0.424566
-acq_top,synth_cells,143873
-acq_top,timed_endpoints,94634
-acq_top,wire_length_um,938741
+acq_top,setup_slack_ns,-0.030551
+acq_top,synth_cells,48321
+acq_top,timed_endpoints,52906
+acq_top,wire_length_um,968268

@@ -494,3 +494,74 @@ It ended clean in 8,834 s at 14 threads (968,268 um of wire, 758,850 vias, peak 
 Against run top-12: clock slew at TT 156.7 ps at 258 pins against 115.0 ps at 531, setup -28.4 ps at 4 endpoints against -60.6 ps at 6, hold met in shift where one port missed by 0.7 ps, and the core clock 719.6 ps with 210.5 ps of skew against 746.0 ps and 233.9 ps. The ECO's 40 ps setup margin kept the paths that it repaired, and what misses now lies where it repaired nothing: ``res_valid``, whose reset gating crosses the die from the west edge to the north pins against the port's 500 ps budget, and the lane's dump slot into column 3's ring SRAM address, which runs through the column's share at the far end of the lane's north pins (the SRAM's view is typical only, so that path is an estimate).
 
 With ``signoff/pending`` narrowed to the items that fail, ``signoff run --only parasitics,slack,clocks`` on the same database ends ``SIGNOFF PARTIAL`` with slack and clocks ``OPEN``: every failing item has its own row, and no row stands over an item that passes.
+
+Full sign-off of run top-13
+===========================
+
+``signoff run --record signoff/acq_top.toml`` at seven cores on run top-13 after its ECO (commit ``82be713``, RTL of ``327f500``, lane-13 inside), 5,052 s in all:
+
+.. code-block:: none
+
+   PASS  lock, size, design, structure, equiv, bench, coverage, mutants, placement, grid, crossings,
+         parasitics, electrical, corners, sdc, macros, routing, goals
+   FAIL  gatesim   6 of 24 items passed: every test fails on the synthesized and on the final netlist
+                   synth/test=workload: result word 0 is 0x012a0100eff192c7 (lane 0 rank 0 phase 9 bin 10 ...
+                   power 4025586375), expected 0x000501001524d55a (... phase 0 bin 5 ... power 354735450)
+   ERROR power, ir  the workload test=workload fails on the final netlist
+   FAIL  rtl       632 of 11079 registers' next states differ from the RTL: u_post0.word_slot[1][0] ...
+                   256 of 3968 macro inputs differ: u_post7.u_accumulation_sram.u_macro/wd_in[32] ...
+   FAIL  lvs       wells: 2952 n-wells reach no tap (fill every row): 521.331,112.59 um, 427.635,112.59 um ...
+   FAIL  drc       rule/M6.W.3: 48 of 'M6 vertical width may not be an even integer multiple of its minimum width'
+                   rule/M7.W.3: 4 (539 of 2,695 windows sampled)
+   FAIL  levels    acq_lane: report.json says PASS, but changed since: rtl/acq_fft_stage.sv, rtl/models/...
+   OPEN  slack, clocks  (the rows of the timing groups above)
+
+Gate-level simulation
+---------------------
+
+Cause. The column sends the eight bins of an accumulation word one a cycle from the SRAM's output, and read the word once: for bins 1 to 7 the output was held while ``ce_in`` was low. The project's SRAM models held it, and the bench on RTL passed. The kit's fakeram model, which sign-off puts in place of each macro in the netlists, drives ``rd_out`` unknown in every cycle without ``ce_in``, so the powers summed in every survey were wrong, and the results depended on the start (seeds 1 and 2 gave different words). The same bench with the project's models changed to the kit's behaviour fails on the RTL of ``327f500`` (workload, seed 1: result word 0 power 3,191,278,220 against 354,735,450), with only the accumulation SRAM's model changed as well, and passes with only the ring SRAM's changed, whose data the column takes into a register in the cycle after the read.
+
+Fix (commit ``b61b981``). The column reads the word again in every cycle of its extraction that has no other access (``sram_enable`` includes ``extracting``, and the address falls back to the word read last), which also covers the read after a write that the ``restore`` register made. The SRAM models in ``rtl/models/`` give an unknown output after a cycle without an access, as the kit's do. The fakeram Liberty counts its clock pin's energy in every cycle whether ``ce_in`` is high or not, so sign-off's power does not rise with the added reads; a compiled SRAM would spend a read in each of them.
+
+Register matching
+-----------------
+
+Cause. The 632 registers that the rtl check could not match are the column's eight word slots (``logic [31:0] word_slot [8]``), shifted as a whole, and the FFT's third stage's delay lines (``delay_re``, ``delay_im``). Yosys took each such unpacked array as a memory and merged its words into rows of 128 bits (``word_slot[1][0]`` of the netlist drives ``write_word[128]``, bit 0 of slot 4), so the names no longer named the RTL's items, and the SRAM inputs behind them followed.
+
+Fix (commit ``b61b981``). Both arrays are packed, so synthesis keeps one register for each item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - RTL of ``327f500``, run top-13
+     - RTL of ``b61b981``, its synthesis
+   * - bench on RTL (project's models, kit behaviour)
+     - fails (workload)
+     - 12 of 12 runs pass, also from random starts (seed 3)
+   * - gatesim
+     - 6 of 24
+     - 24 of 24
+   * - rtl
+     - 4 of 6 items (632 registers, 256 macro inputs)
+     - 7 of 7 (two compare points rest on 20,000 random cycles)
+   * - equiv, size
+     - pass
+     - pass
+   * - mutants (all, control), coverage
+     - 29 of 30, 18 of 20; 100%
+     - 29 of 30, 18 of 20 (survivors 13, 93, 101); pass
+
+The second column is ``signoff run --only size,equiv,gatesim,rtl`` with a copy of ``signoff/acq_top.toml`` that names the synthesized database as the layout's netlist, so both netlists of gatesim are the synthesis; its ``structure`` item failed there only because that netlist has no scan ports yet. The bench, coverage and mutants are ``--only lock,design,bench,coverage,mutants`` on ``signoff/acq_top.toml``.
+
+DRC, wells and levels
+---------------------
+
+The DRC markers sit on the clock trunk in the channel at y 214 to 226 um: its rule doubles the width on M6 and M7, and the kit allows there only 1, 5, 9 and more times the minimum width. The ECO's new route (commit ``f397887``) now routes the trunk at the minimum width with the rule's double spacing, which is the wire of the trunk probe (`clock_trunk.rst <clock_trunk.rst>`_); a run of the clock tree stage is not needed for it, since the ECO routes every net again.
+
+The wells item names 2,952 n-wells, 369 for each lane, at the same place inside each lane. The lane cell in the top's GDS holds its 2,582 tap cells with their well shapes (counted with KLayout), and the lane's own sign-off passes the same item on the same GDS, so this is listed as a fault of the check at the top (``signoff/pending``, ``acq_top:lvs:wells``). The levels item asks for the lane to be signed off again after files that the lane's design lists changed; the lane's elaborated RTL is unchanged.
+
+Run top-14: the repaired RTL
+============================
+
+``make top`` at eight threads and 14 for the detailed route, commit ``ca8644c`` (RTL of ``b61b981``, lane-13's views), from synthesis: scan 13 s, global placement 480 s, placement 51 s, clock tree 421 s, shift hold 83 s, global route 5,404 s, most of it in the stage's setup repair beside sign-off and CI runs (setup -162.0 ps before it and -50.4 ps after it, hold -114.1 ps at FF before the ECO, 10,001 hold buffers). Its detailed route was running when this record was written; its ECO, which now applies ``flow/acq_top/eco_trim.tcl`` and the trunk's width of ``f397887``, and its sign-off are not yet run.
