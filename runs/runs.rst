@@ -396,7 +396,7 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
    * - top-14
      - ``acq_top``
      - ``ca8644c`` (RTL of ``b61b981``, lane-13's views)
-     - global route; detailed route running
+     - detailed route (0 violations); ECO func session (setup +48.7, hold -25.1 on its estimate); ECO route not finished
      - -50.4 (global route)
      - -141.7
      - -114.1 (before the ECO)

@@ -559,9 +559,23 @@ DRC, wells and levels
 
 The DRC markers sit on the clock trunk in the channel at y 214 to 226 um: its rule doubles the width on M6 and M7, and the kit allows there only 1, 5, 9 and more times the minimum width. The ECO's new route (commit ``f397887``) now routes the trunk at the minimum width with the rule's double spacing, which is the wire of the trunk probe (`clock_trunk.rst <clock_trunk.rst>`_); a run of the clock tree stage is not needed for it, since the ECO routes every net again.
 
-The wells item names 2,952 n-wells, 369 for each lane, at the same place inside each lane. The lane cell in the top's GDS holds its 2,582 tap cells with their well shapes (counted with KLayout), and the lane's own sign-off passes the same item on the same GDS, so this is listed as a fault of the check at the top (``signoff/pending``, ``acq_top:lvs:wells``). The levels item asks for the lane to be signed off again after files that the lane's design lists changed; the lane's elaborated RTL is unchanged.
+The wells item names 2,952 n-wells, 369 for each lane, at the same place inside each lane. The lane cell in the top's GDS holds its 2,582 tap cells with their well shapes (counted with KLayout), and the lane's own sign-off passes the same item on the same GDS, so this is listed as a fault of the check at the top (``signoff/pending``, ``acq_top:lvs:wells``). The levels item asks for the lane to be signed off again after files that the lane's design lists changed; the lane's elaborated RTL is unchanged, and ``signoff run --record signoff/acq_lane.toml`` at commit ``7c41234`` (three cores, beside the top's route) gave ``SIGNOFF PASS acq_lane`` with 27 checks and the figures of run lane-13 unchanged in ``runs/signoff.csv``.
 
 Run top-14: the repaired RTL
 ============================
 
-``make top`` at eight threads and 14 for the detailed route, commit ``ca8644c`` (RTL of ``b61b981``, lane-13's views), from synthesis: scan 13 s, global placement 480 s, placement 51 s, clock tree 421 s, shift hold 83 s, global route 5,404 s, most of it in the stage's setup repair beside sign-off and CI runs (setup -162.0 ps before it and -50.4 ps after it, hold -114.1 ps at FF before the ECO, 10,001 hold buffers). Its detailed route was running when this record was written; its ECO, which now applies ``flow/acq_top/eco_trim.tcl`` and the trunk's width of ``f397887``, and its sign-off are not yet run.
+``make top`` at eight threads and 14 for the detailed route, commit ``ca8644c`` (RTL of ``b61b981``, lane-13's views), from synthesis: scan 13 s, global placement 480 s, placement 51 s, clock tree 421 s, shift hold 83 s, global route 5,404 s, most of it in the stage's setup repair beside sign-off and CI runs (setup -162.0 ps before it and -50.4 ps after it, hold -114.1 ps at FF before the ECO, 10,001 hold buffers). The ``make`` that started the run was stopped by mistake at 14:28 while its detailed route ran on; the route ended clean and its database was moved into place as the stage's recipe does, and ``make top`` then went on from the ECO at commit ``7c41234``, whose flow files after the route are those of ``f397887``.
+
+.. code-block:: none
+
+   route      clean in 7,614 s at 14 threads (998,877 um, 753,409 vias, peak 21.0 GB)
+              passes: 26,564 6,393 5,484 960 284 142 83 59 54 26 13 7 7 1 1 1 0
+   eco_func   963 s: before setup -60.0 ps, hold -102.2 ps (total -13,247.4 ps), flow's extraction
+              eco trim: 106 clock nets with pins over 55.0 ps at the slow corner
+              eco trim: 197 clock buffers, 6 drivers resized, 4 nets left with pins over 55.0 ps
+              eco trim: core_clk mean arrival 607.4 ps; u_result_fifo/entry[1][29] at 535.6 ps: 4 BUFx2 on its clock pin
+              eco trim: 76 port registers, 8 clock delay buffers; 149 nets on the setup paths within 15 ps
+              hold rounds -120.7 -> -56.1 -> -40.4 -> -40.4 ps; chains 230 BUFx2 at 181 endpoints
+              after: setup +48.7 ps, hold -25.1 ps (before the shift session); 4,932 cells changed
+
+The four clock nets that the edits leave are the roots of the columns' gated trees (``clknet_0_post_clock[N]``, up to 171.9 ps at SS), which carry the tree builder's non-default rule and drive the SRAMs' clock pins; the edits leave such nets alone, since the ECO's route would not carry the rule over. The shift session and the ECO's route were running when this record was written, and the final stage, the sign-off and the figures of the timing groups after the route are not yet run.

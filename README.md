@@ -8,7 +8,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The RTL of both levels is frozen at commit `b61b981`. The lane's RTL is unchanged since `327f500`, and on it the lane is signed off (run lane-13, `SIGNOFF PASS`). The top is not signed off. Its full sign-off on run top-13 (RTL of `327f500`) failed gate-level simulation in every run: the column sent seven of each accumulation word's eight bins from an SRAM output that the kit's fakeram model leaves unknown while the macro is not enabled. Commit `b61b981` reads the word again in those cycles and keeps the arrays that synthesis had merged as registers, and its synthesis passes gatesim (24 of 24), rtl and equiv. Run top-14 lays out that RTL; it has reached detailed routing, and its ECO and sign-off are not yet run. Every figure names its run and commit; the figures below are from commits up to `ca8644c`.
+The RTL of both levels is frozen at commit `b61b981`. The lane's RTL is unchanged since `327f500`, and on it the lane is signed off (run lane-13, `SIGNOFF PASS`). The top is not signed off. Its full sign-off on run top-13 (RTL of `327f500`) failed gate-level simulation in every run: the column sent seven of each accumulation word's eight bins from an SRAM output that the kit's fakeram model leaves unknown while the macro is not enabled. Commit `b61b981` reads the word again in those cycles and keeps the arrays that synthesis had merged as registers, and its synthesis passes gatesim (24 of 24), rtl and equiv. Run top-14 lays out that RTL: it is routed clean (7,614 s) and its ECO's func session has run (setup +48.7 ps on its own estimate, 197 clock buffers against the slow clock pins), while its ECO route, final stage and sign-off are not yet done. Every figure names its run and commit; the figures below are from commits up to `7c41234`.
 
 | Target | Limit | Figure | Run | Commit |
 | --- | --- | --- | --- | --- |
@@ -26,7 +26,7 @@ The RTL of both levels is frozen at commit `b61b981`. The lane's RTL is unchange
 | lane die area | 16,700 um2 | 16,434 um2 (81.7 x 201.2 um) | lane-13 | `b3e40f3` |
 | lane clock slew at TT | 60 ps | 45.2 ps (lane-12: 71.6 ps at 24 pins, mended by the split entry buffers) | lane-13 | `b3e40f3` |
 | SLVT share of instances | at most 28% | lane 0.0% (lane-13); top 13.1% of its own after the ECO (top-13) | lane-13, top-13 | `b3e40f3`, `a603400` |
-| top sign-off | `SIGNOFF PASS` | not passed; full run on run top-13: gatesim (6 of 24) and rtl fail on the RTL of `327f500`, power and ir cannot run (the workload fails on the netlist), drc 52 markers of M6.W.3 and M7.W.3 on the clock trunk, lvs wells (a fault of the check at the top, `signoff/pending`), levels (the lane's sign-off predates files that its design lists); setup -28.4 ps (4 endpoints, func SS), `res_valid` -30.6 ps, clock slew at TT 156.7 ps at 258 pins, the core clock's port skew 78.2 ps at one register; 20 checks pass, among them hold in both modes (+6.6 ps func, +4.4 ps shift at FF), electrical, crossings, routing and macros | top-13 ECO with lane-13 ([record](runs/top_closure.rst)) | `82be713` |
+| top sign-off | `SIGNOFF PASS` | not passed; full run on run top-13: gatesim (6 of 24) and rtl fail on the RTL of `327f500`, power and ir cannot run (the workload fails on the netlist), drc 52 markers of M6.W.3 and M7.W.3 on the clock trunk, lvs wells (a fault of the check at the top, `signoff/pending`), levels (the lane's sign-off predated files that its design lists; it passes again at `7c41234`); setup -28.4 ps (4 endpoints, func SS), `res_valid` -30.6 ps, clock slew at TT 156.7 ps at 258 pins, the core clock's port skew 78.2 ps at one register; 20 checks pass, among them hold in both modes (+6.6 ps func, +4.4 ps shift at FF), electrical, crossings, routing and macros | top-13 ECO with lane-13 ([record](runs/top_closure.rst)) | `82be713` |
 | gate-level simulation of the repaired RTL | every run passes | 24 of 24 on its synthesis; rtl 7 of 7 | top-14 synthesis | `b61b981` |
 | core clock insertion and skew across both levels | 600 ps, 100 ps | `make clock-tree`: 719.6 ps and 210.5 ps at SS, 473.6 ps and 133.0 ps at FF (top's registers 442.3 to 719.6 ps, lanes' 513.9 to 651.8 ps at SS), open | top-13 ECO with lane-13 | `a603400` |
 | each lane rclk, insertion and skew | 350 ps, 80 ps | 167.5 to 228.1 ps at SS (`make clock-tree`) | top-13 ECO with lane-13 | `a603400` |
@@ -39,7 +39,7 @@ The RTL of both levels is frozen at commit `b61b981`. The lane's RTL is unchange
 Closed: the specification, interface, design review (R1 to R23) and reference model; the RTL of both levels, frozen, with the bench's twelve runs passing at both levels, full line and branch coverage and the mutant thresholds, and gate-level simulation passing on the top's synthesis; the lane's flow and its sign-off (run lane-13); the top's floorplan for the shared back end (column regions, [record](runs/top_closure.rst)), its clock tree stage, its detailed route and its ECO stage with a clean route, and hold in both modes at every corner (run top-13); the Gray pointer buses (run top-13); the hand-off scripts and their failing case; the own checks and CI.
 
 Open, each listed in `signoff/pending` with its figure and cause:
-- the top's layout of the repaired RTL (run top-14: detailed route running) and its sign-off, with the lane signed off again beside it (levels), then a `make signoff` of both levels at one commit, the power ratio and release 1.0;
+- the top's layout of the repaired RTL (run top-14) and its sign-off, then a `make signoff` of both levels at one commit, the power ratio and release 1.0;
 - on run top-13: setup -28.4 ps at four endpoints from `u_lane3/dump_slot[2]` into column 3's ring SRAM address (an estimate, on the SRAM's typical-only view), `res_valid` 30.6 ps over its output budget, clock slew at TT at 258 pins (156.7 ps), the core clock's port skew at one port register (78.2 ps), and the trunk's DRC markers; the ECO of run top-14 applies `flow/acq_top/eco_trim.tcl` against the first four and routes the trunk at a legal width against the last, neither yet run;
 - the top's lvs wells item, which finds every n-well inside the lanes without a tap though the lanes' taps are in the GDS (`tool:` row; the lane's own wells item, which passes, stands in);
 - flat timing across both levels (setup -35.4 ps at SS, and 4,776 register pins that it finds with more than one clock in func, run top-13);
