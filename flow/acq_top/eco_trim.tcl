@@ -8,7 +8,15 @@ proc trim_location {inst} {
   return [list [expr {($x + [$master getWidth] / 2.0) / $::trim_dbu}] [expr {($y + [$master getHeight] / 2.0) / $::trim_dbu}]]
 }
 
+# a pin's own place: an SRAM's clock pin lies at its edge, far from its centre
 proc trim_pin_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL"} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      return [list [expr {$x / double($::trim_dbu)}] [expr {$y / double($::trim_dbu)}]]
+    }
+  }
   return [trim_location [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
 }
 
@@ -56,9 +64,13 @@ if {1} {
   dict for {name slews} $slow_nets {
     set net [get_nets $name]
     set db_net [sta::sta_to_db_net $net]
-    if {[$db_net getNonDefaultRule] != "NULL"} {
-      puts "eco trim: $name has a non-default rule and is left alone (worst [format %.1f [tcl::mathfunc::max {*}$slews]] ps)"
-      continue
+    # A root net with a non-default rule feeds the balanced branches of its
+    # tree; on run top-14 four such roots also fed an SRAM's clock pin (25 fF)
+    # at its far edge, at 122 to 172 ps of slew. Only the groups that hold
+    # an SRAM's pin get a buffer there, so the branches keep their balance.
+    set root [expr {[$db_net getNonDefaultRule] != "NULL"}]
+    if {$root} {
+      puts "eco trim: $name has a non-default rule: only its SRAM pins get a buffer (worst [format %.1f [tcl::mathfunc::max {*}$slews]] ps)"
     }
     set driver [get_pins -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} {
@@ -91,8 +103,27 @@ if {1} {
       }
     }
 
-    if {[llength $groups] > 1} {
-      foreach group [lrange $groups 1 end] {
+    if {$root} {
+      set far {}
+      foreach group $groups {
+        set macro 0
+        foreach member [lindex $group 1] {
+          if {[[[sta::sta_to_db_inst [get_cells -of_objects [get_pins [lindex $member 0]]]] getMaster] isBlock]} {
+            set macro 1
+          }
+        }
+        if {$macro} {
+          lappend far $group
+        }
+      }
+      if {[llength $far] == [llength $groups]} {
+        set far [lrange $far 1 end]
+      }
+    } else {
+      set far [lrange $groups 1 end]
+    }
+    if {[llength $groups] > 1 || $root} {
+      foreach group $far {
         lassign $group seed members
         set x 0.0
         set y 0.0
