@@ -24,7 +24,8 @@ foreach {layers adjustment} $routing_adjustments {
 # routes the nets that change after its start. A net made in an earlier
 # session is unknown to it, and taking a pin off such a net and back on
 # marked nothing (0 nets rerouted), so each changed net is made again under
-# its own name, with its pins moved onto it.
+# its own name, with its pins moved onto it and its non-default rule kept
+# (the columns' clock roots, whose SRAM pins the trim gives a buffer).
 set kept 0
 set changed {}
 foreach net [$block getNets] {
@@ -37,9 +38,6 @@ foreach net [$block getNets] {
       error "net [$net getName] has a wire but no global route guides"
     }
   } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    if {[$net getNonDefaultRule] != "NULL"} {
-      error "changed net [$net getName] has a non-default rule, which is not carried over"
-    }
     lappend changed [$net getName]
   }
 }
@@ -52,6 +50,11 @@ proc eco_renew_net {block name} {
   set net [$block findNet $name]
   set fresh [odb::dbNet_create $block ${name}__eco_route]
   $fresh setSigType [$net getSigType]
+  set rule [$net getNonDefaultRule]
+  if {$rule != "NULL"} {
+    $fresh setNonDefaultRule $rule
+    puts "eco route: $name keeps its rule [$rule getName]"
+  }
   foreach iterm [$net getITerms] {
     $iterm connect $fresh
   }
