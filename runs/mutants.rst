@@ -31,6 +31,8 @@ The same command at commit ``988c1b7``, which holds both bench changes, gave the
 
 At commit ``327f500`` (the repairs of the merger's wait for the scan port, the restart's lower fill bound and the epochs a lane accumulates, with the new ``dropped_lists`` and ``uncalibrated_epochs`` runs and the drift case at the end of ``lanes``), the same command gave the top 29 of 30 over all modules and 18 of 20 in control logic, and the lane 30 of 30 and 18 of 20 with one mutant proved equivalent (the lane's figures from run lane-12's sign-off). The survivors are the same mutants as before: top 13, 93 and 102 (the settle counter bit, numbered 103 before), and lane 91 and 95, answered above.
 
+At commit ``b61b981`` (the column reads the extracted word again in each idle cycle of its extraction), the same command on the top gave 29 of 30 over all modules and 18 of 20 in control logic. The survivors are top 13, 93 and 101 (the settle counter bit, numbered 102 before), answered above.
+
 Earlier draw
 ============
 

@@ -406,7 +406,7 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
      -
      - `top_closure.rst <top_closure.rst>`_
 
-The lane's placed outline is 81.8 x 201.2 um at 52.2% utilization, with 16.4% SLVT instances. The top's own cells are 26.6% SLVT, and its design area of 184,529 um2 (70% of the core) includes the partitions and SRAMs, so its own cells take about 19,400 um2. The first synthesis of both levels, by unit, is in `sizing.rst <sizing.rst>`_.
+Run lane-13's die is 81.7 x 201.2 um (16,434 um2), with no SLVT cell: the lane maps to RVT and takes LVT where timing needs it (`lane_routing.rst <lane_routing.rst>`_). The top's SLVT share is in the README's table with its run. The first synthesis of both levels, by unit, is in `sizing.rst <sizing.rst>`_.
 
 Bench runs
 ==========
@@ -444,4 +444,4 @@ Bench runs by ``signoff run`` on the RTL, with Verilator. Times are each run alo
      - 42.6
      - pass at both levels
 
-Mutants (``--only lock,design,bench,mutants``, commit ``192a59b``): the top caught 30 of 30 over all modules and 15 of 20 in control logic, and the lane 30 of 30 and 18 of 20. The records of the surviving mutants are in `mutants.rst <mutants.rst>`_.
+Mutants (``--only lock,design,bench,mutants``): at commit ``b61b981`` the top caught 29 of 30 over all modules and 18 of 20 in control logic, and in run lane-13 (``b3e40f3``) the lane caught 30 of 30 and 18 of 20. The records of the surviving mutants are in `mutants.rst <mutants.rst>`_.
