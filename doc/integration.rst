@@ -4,12 +4,12 @@ Integration notes
 
 Achernar-ACQ is delivered as one hard macro, ``acq_top``, which contains eight copies of the hardened partition ``acq_lane`` and sixteen SRAMs. The chip sees only the top's ports, which the interface document lists with their functions.
 
-Every figure below names the run that measured it, as recorded in ``runs/``. The RTL is frozen at commit ``b61b981``; the lane's RTL is that of ``327f500``, on which the lane is signed off (run lane-13). The top was routed on the RTL of ``327f500`` (run top-13, with the lanes of lane-13), which fails gate-level simulation, and is being laid out on ``b61b981`` (run top-14); it is not signed off. Where a top figure below names run top-9, it is the last sign-off of the top, on the RTL before the revision with the lanes of run lane-8, and where a lane figure names run lane-9, it is of the lane RTL before the alignment fix and the same floorplan. The open items at the end say what is not yet met or not yet measured.
+Every figure below names the run that measured it, as recorded in ``runs/``. The RTL is frozen at commit ``b61b981``; the lane's RTL is that of ``327f500``, on which the lane is signed off (run lane-13). The top is laid out on ``b61b981`` with the lanes of lane-13 (run top-14, ECO at ``549ffb2``); it is not signed off. Where a top figure below names run top-9, it is the last sign-off of the top, on the RTL before the revision with the lanes of run lane-8, and where a lane figure names run lane-9, it is of the lane RTL before the alignment fix and the same floorplan. The open items at the end say what is not yet met or not yet measured.
 
 Outline and placement
 =====================
 
-The macro is a rectangle of 761.51 x 348.84 um (265,644 um2, run top-13) against the goal of 270,000 um2. The floorplan script derives the outline from the lane's size: the width is eight lane pitches and one channel, and the height holds a 10.8 um band at the south edge, the lanes, a 12 um channel, the SRAM columns and a 40 um band at the north edge, with a 1.08 um core margin all round.
+The macro is a rectangle of 761.51 x 348.84 um (265,644 um2, runs top-13 and top-14) against the goal of 270,000 um2. The floorplan script derives the outline from the lane's size: the width is eight lane pitches and one channel, and the height holds a 10.8 um band at the south edge, the lanes, a 12 um channel, the SRAM columns and a 40 um band at the north edge, with a 1.08 um core margin all round.
 
 The lane copies ``u_lane0`` to ``u_lane7`` sit in one row along the south edge, from west to east, all in orientation R0. The pitch is the lane's width plus a 12 um channel, and the channels hold no rows. Run lane-13's outline is 81.702 x 201.150 um, which gives a pitch of 93.69 um. Above each lane, past a 12 um channel, stand its two SRAMs: the ring SRAM (``fakeram_256x128``) mirrored (MY) at the column's west side with its pins facing east, and the accumulation SRAM (``fakeram7_256x256``) in R0 at the east side with its pins facing west. The north band holds the shared back end, the result merger and FIFO, the registers and the APB slave.
 
@@ -244,8 +244,8 @@ Open items
 
 Each miss below stands in ``signoff/pending`` with its figure and cause.
 
-- The top is not signed off. Sign-off's timing groups on run top-13 after its ECO (with lane-13) read setup -28.4 ps at four endpoints from ``u_lane3/dump_slot[2]`` into column 3's ring SRAM address and -30.6 ps at ``res_valid`` against its 500 ps output budget (func, SS), with hold met in both modes at every corner; drc and the other groups have not run on it (``runs/top_closure.rst``). Run top-9 is the last full sign-off of the top, on the RTL before the revision. The outline and pins above are those of run top-13, and the power figures those of run top-9.
-- The clock budget: the lane's core tree reaches its registers at 203.2 to 236.8 ps at SS against its 230 ps share (lane-13), and on run top-13 after its ECO the core clock reaches its registers at up to 719.6 ps with 210.5 ps of skew at SS (473.6 ps and 133.0 ps at FF), against 600 ps and 100 ps. Each ``lane<i>_rclk`` reaches its registers at 167.5 to 228.1 ps at SS (met).
+- The top is not signed off. The full sign-off of run top-14 (``549ffb2``) fails on timing alone: setup -61.7 ps at five endpoints in the register file's read path and -32.7 ps at ``res_valid`` against its 500 ps output budget (func, SS), hold -29.9 ps at FF (170 endpoints in func, 172 in shift) and -17.6 ps at TT in the result FIFO's scan paths, removal -4.6 ps at two lane reset endpoints in shift at FF, one pin 0.5 ps over the 320 ps slew limit, clock slew at TT of 95.2 ps at 45 pins, and the core clock's port skew of 70.5 ps at one register (``runs/top_closure.rst``). Gate-level simulation, rtl, power, drop and drc pass on it; lvs fails only its wells item, which counts the lanes' n-wells without their taps. The outline and pins above are those of run top-14, and the power figures those of run top-9 unless named otherwise.
+- The clock budget: the lane's core tree reaches its registers at 203.2 to 236.8 ps at SS against its 230 ps share (lane-13), and on run top-14 the core clock reaches its registers at up to 818.2 ps with 255.1 ps of skew at SS (195.8 ps of skew at FF), against 600 ps and 100 ps; the trunk takes about 400 ps of it. Each ``lane<i>_rclk`` reaches its registers at 167.4 to 241.2 ps at SS (met).
 - The top's ECO routes every signal net again in detail, which takes about as long as the first route.
-- Flat timing across both levels on run top-13 misses setup by 35.4 ps at SS in func (the same lane 3 path), and lists 4,776 register pins with more than one clock in func.
-- The idle-to-full power ratio has not been measured on the revised RTL; run top-9's idle run drew 4.54% of the full load's standard-cell power. The Gray pointer buses meet their limits on run top-13, with at most 296.8 ps of delay and 143.7 ps of skew at SS.
+- Flat timing across both levels on run top-14 misses setup by 61.7 ps at SS in func (the register file's read path) and hold by 29.9 ps at FF in both modes, and lists 4,776 register pins with more than one clock in func.
+- The idle-to-full power ratio on run top-14 with lane-13 is 3.48% (idle 7.260 mW against 208.835 mW of standard-cell power at TT, the top's own cells and eight lanes), against at most 15%. The Gray pointer buses meet their limits on run top-14, with at most 296.8 ps of delay and 143.7 ps of skew at SS.

@@ -74,14 +74,15 @@ Closed
 - The RTL of both levels, frozen at ``b61b981`` (the lane's unchanged since ``327f500``): the bench's twelve runs pass at both levels with 100% of lines and branches reached, and the throughput figure is 1,280 bins per epoch against the goal of 1,280.
 - Mutants: 29 of 30 and 18 of 20 in control logic caught at the top (commit ``b61b981``), 30 of 30 and 18 of 20 in the lane (run lane-13).
 - The lane's flow and its sign-off on the frozen RTL (run lane-13): setup +62.4 ps, hold +12.4 ps, clock slew 45.2 ps at TT, 16,434 um2 against the 16,700 um2 goal, no SLVT cell, its rclk tree at 162.5 to 181.3 ps at SS.
-- The Gray pointer buses meet their limits on run top-13 with the lanes of lane-13 (at most 296.8 ps of delay and 143.7 ps of skew at SS).
+- The Gray pointer buses meet their limits on run top-14 with the lanes of lane-13 (at most 296.8 ps of delay and 143.7 ps of skew at SS).
+- The top's layout of the frozen RTL (run top-14, ECO at ``549ffb2``): gate-level simulation on the synthesized and final netlists (24 runs), rtl, equiv, power, drop, drc and routing pass in its full sign-off, and the idle-to-full power ratio is 3.48% against at most 15%.
 
 Open
 ====
 
 Each miss stands in ``signoff/pending`` with its figure and cause.
 
-- A ``make signoff`` of the frozen RTL at both levels, and the top's sign-off. Run top-13 (RTL of ``327f500``, with lane-13) failed gate-level simulation, which the RTL of ``b61b981`` mends, and its full sign-off also read setup -28.4 ps at four endpoints and -30.6 ps at ``res_valid`` (func, SS), clock slew and port skew misses and DRC markers on the clock trunk, with hold met in both modes. Run top-14 of ``b61b981`` is not yet signed off.
-- Flat timing across both levels (setup -35.4 ps at SS on run top-13) and the idle-to-full power ratio, not measured on the revised RTL.
-- The clock budget: ``core_clk`` up to 719.6 ps with 210.5 ps of skew across both levels at SS on run top-13 (against 600 ps and 100 ps), and the lane's core tree at 236.8 ps against its 230 ps share (lane-13).
+- A ``make signoff`` of the frozen RTL at both levels, and the top's sign-off. The full sign-off of run top-14 fails setup (-61.7 ps in the register file's read path, -32.7 ps at ``res_valid``), hold (-29.9 ps at FF and -17.6 ps at TT in the result FIFO's scan paths), removal at two lane reset endpoints in shift (-4.6 ps), one slew pin (320.5 ps against 320 ps), clock slew at TT (95.2 ps at 45 pins) and the port skew at one register (70.5 ps); its lvs wells item is a fault of the check at the top.
+- Flat timing across both levels (setup -61.7 ps at SS, hold -29.9 ps at FF on run top-14).
+- The clock budget: ``core_clk`` up to 818.2 ps with 255.1 ps of skew across both levels at SS on run top-14 (against 600 ps and 100 ps), and the lane's core tree at 236.8 ps against its 230 ps share (lane-13).
 - The files of the release and the figures of its reports, which come from the release run.

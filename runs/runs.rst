@@ -395,15 +395,15 @@ Every implementation run at 1.0 GHz, newest last. Slack is at SS with 5% OCV and
      - `top_closure.rst <top_closure.rst>`_
    * - top-14
      - ``acq_top``
-     - ``ca8644c`` (RTL of ``b61b981``, lane-13's views)
-     - detailed route (0 violations); ECO func session (setup +48.7, hold -25.1 on its estimate); ECO route not finished
-     - -50.4 (global route)
-     - -141.7
-     - -114.1 (before the ECO)
+     - ``ca8644c`` to route, ECO at ``549ffb2`` (RTL of ``b61b981``, lane-13's views)
+     - ECO and its detailed route (0 violations); full sign-off: FAIL (slack, electrical, clocks; lvs wells open; gatesim, rtl, power, ir and drc failed only on stale pending rows)
+     - -61.7 (res_valid -32.7)
+     - -133.5
+     - -29.9
      - 0
-     - not run
-     - 68,077
-     -
+     - 0 (539 of 2,695 windows)
+     - 73,989
+     - 10,056
      - `top_closure.rst <top_closure.rst>`_
 
 Run lane-13's die is 81.7 x 201.2 um (16,434 um2), with no SLVT cell: the lane maps to RVT and takes LVT where timing needs it (`lane_routing.rst <lane_routing.rst>`_). The top's SLVT share is in the README's table with its run. The first synthesis of both levels, by unit, is in `sizing.rst <sizing.rst>`_.

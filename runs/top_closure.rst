@@ -570,12 +570,48 @@ Run top-14: the repaired RTL
 
    route      clean in 7,614 s at 14 threads (998,877 um, 753,409 vias, peak 21.0 GB)
               passes: 26,564 6,393 5,484 960 284 142 83 59 54 26 13 7 7 1 1 1 0
-   eco_func   963 s: before setup -60.0 ps, hold -102.2 ps (total -13,247.4 ps), flow's extraction
-              eco trim: 106 clock nets with pins over 55.0 ps at the slow corner
-              eco trim: 197 clock buffers, 6 drivers resized, 4 nets left with pins over 55.0 ps
-              eco trim: core_clk mean arrival 607.4 ps; u_result_fifo/entry[1][29] at 535.6 ps: 4 BUFx2 on its clock pin
-              eco trim: 76 port registers, 8 clock delay buffers; 149 nets on the setup paths within 15 ps
-              hold rounds -120.7 -> -56.1 -> -40.4 -> -40.4 ps; chains 230 BUFx2 at 181 endpoints
-              after: setup +48.7 ps, hold -25.1 ps (before the shift session); 4,932 cells changed
 
-The four clock nets that the edits leave are the roots of the columns' gated trees (``clknet_0_post_clock[N]``, up to 171.9 ps at SS), which carry the tree builder's non-default rule and drive the SRAMs' clock pins; the edits leave such nets alone, since the ECO's route would not carry the rule over. The shift session and the ECO's route were running when this record was written, and the final stage, the sign-off and the figures of the timing groups after the route are not yet run.
+A first func session at ``f397887`` (963 s) left four clock nets with pins over 55 ps at SS: the roots of the columns' gated trees (``clknet_0_post_clock[N]``, up to 171.9 ps), which carry the tree builder's non-default rule and drive an SRAM's clock pin (25 fF) at the macro's edge, and which the edits then left alone. Commit ``1be4324`` gives such a root's SRAM pin a buffer of its own and forms the sink groups at the pins' own places; commit ``549ffb2`` lets the ECO's route keep a changed net's rule (its first attempt stopped at the check for one). The ECO then ran again from its func session:
+
+.. code-block:: none
+
+   eco_func   861 s: before setup -60.0 ps, hold -102.2 ps, the flow's extraction of the route
+              eco trim: 106 clock nets with pins over 55.0 ps at the slow corner
+              eco trim: 189 clock buffers, 14 drivers resized, 0 nets left with pins over 55.0 ps
+              eco trim: core_clk mean arrival 606.1 ps; u_result_fifo/entry[1][29] at 535.5 ps and
+                        entry[3][17] at 538.3 ps: 4 BUFx2 each on the clock pin
+              eco trim: 76 port registers, 8 clock delay buffers; 220 nets on the setup paths within 15 ps
+              hold rounds -120.7 -> -56.1 -> -46.7 -> -46.7 ps; chains 359 BUFx2 at 285 endpoints
+              after: setup +51.9 ps, hold -25.0 ps (estimate); 5,544 cells changed
+   eco_shift  566 s: hold in shift -119.1 -> -14.9 ps in three rounds, chains 34 BUFx2 at 34 endpoints
+   eco route  9,966 changed nets with new guides, 67,692 keep theirs; trunk rule to 32 nm on M6 and M7
+              clean in 9,630 s at 14 threads (1,016,036 um, 794,747 vias, peak 23.8 GB)
+              passes: 27,866 7,119 6,173 1,038 311 215 119 86 74 30 19 8 2 2 0
+   final      235 s; flow's report: setup -61.7 ps, hold -29.9 ps, 73,989 cells, 13,683 hold buffers
+   gds        48 s
+
+Full sign-off of run top-14
+---------------------------
+
+``signoff run -j 11 --record signoff/acq_top.toml`` on the final database of run top-14, with the pending list of ``af6e880``, beside ``make clock-tree``, ``gray-buses``, ``flat-timing``, ``vt-share``, ``xprop``, ``scan-shift-top`` and ``power-ratio``. It read the pending rows of run top-13; the rows under which nothing failed any more (gatesim, rtl, power, ir and the trunk's drc rule) were then taken out, and the rows of the new misses put in (``signoff/pending``). It took 5,074 s and ended ``SIGNOFF FAIL`` (20 checks pass). Groups as the run reported them:
+
+.. code-block:: none
+
+   pass     lock size design structure equiv bench coverage mutants placement grid parasitics
+            corners crossings drc constrained exceptions sdc macros routing levels goals
+   pass     gatesim 24 runs, rtl, power (303.6 mW at TT, 289.9 mW of it in the lanes and SRAMs),
+            ir (0.527%, 3.69 mV): each failed only on its stale pending row
+   open     lvs: wells, 2,952 n-wells inside the lanes (tool: row)
+   fail     slack: setup/func/SS -61.7 ps (5 endpoints), u_register_file/access_address[7] to
+            response_data[7]; res_valid -32.7 ps; hold at FF -29.9 ps (170 endpoints in func,
+            172 in shift), at TT -17.6 ps, u_result_fifo/entry[29][25] to entry[6][25] SI;
+            removal/shift/FF -4.6 ps, lane5_rst_n to u_lane5/lane_rst_n
+   fail     electrical: slew at SS 320.5 ps against 320 ps at u_column2/_1132_/A
+   fail     clocks: slew at TT 95.2 ps at 45 of 11,104 pins (u_post1/acc_address_received[1]);
+            port skew 70.5 ps at SS and 55.0 ps at TT at u_post7/word_slot[150]
+
+Against run top-13, the repaired RTL passes gate-level simulation, rtl, power and drop, and the trunk at the layers' minimum width passes drc; clock slew at TT falls from 258 pins and 156.7 ps to 45 pins and 95.2 ps. Hold, met on run top-13, now misses at FF and TT in both modes, and the register file's read path, launched 638.9 ps and captured 534.1 ps after the clock pin at SS, misses setup by 61.7 ps. The ECO's sessions had ended at hold -25.0 ps (func) and -14.9 ps (shift) on their own estimate, and setup +51.9 ps, which the new route took to -61.7 ps; the misses were not traced further in this run.
+
+The path to the latest register, ``u_post5/word_slot[10]`` at 818.2 ps (``make clock-tree``, SS), runs through the trunk, whose rule now has the layers' minimum width, to its column tap in about 400 ps, then the column's gate, its inner gate and two of the trim's buffers. ``make clock-tree`` reads 818.2 ps and 255.1 ps of skew at SS (run top-13: 719.6 ps and 210.5 ps), the lanes' registers at 552.7 to 719.7 ps (513.9 to 651.8 ps), each lane_rclk at 167.4 to 241.2 ps; ``make gray-buses`` passes (296.8 ps and 143.7 ps at SS, as on run top-13, since the buses lie inside the lanes); ``make flat-timing`` fails as listed under ``flat_timing`` in ``signoff/pending``; ``make vt-share`` passes (12.05% SLVT in the top, 1.50% overall); ``make xprop`` passes; ``make power-ratio`` passes at 3.48% (idle 7.260 mW against 208.835 mW of standard-cell power at TT, the top's own cells and eight lanes). ``make scan-shift-top`` did not run on this layout: started with ``THREADS=4``, its prerequisites rebuilt both levels' stages from synthesis at four threads, which rewrote the chain lists of run top-14, and it was stopped in the lane's detailed route. The final databases, netlists, parasitics and GDS of lane-13 and top-14, which every figure above reads, were not touched.
+
+A probe of ``make flat-timing``'s list of 4,776 register pins with more than one clock in func (run top-13's netlists, one ``sta`` session at SS): the pins are the rclk registers of every lane, and at ``u_lane0/u_fifo_write/clear_done`` the timer's clocks property holds ``lane0_rclk`` alone, as it does at the top's rclk multiplexer output; the multiplexer's other input carries ``core_clk`` and its select is held by the case on ``test_mode``. Why ``check_setup`` lists the pins is not found.
