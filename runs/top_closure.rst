@@ -593,7 +593,7 @@ A first func session at ``f397887`` (963 s) left four clock nets with pins over 
 Full sign-off of run top-14
 ---------------------------
 
-``signoff run -j 11 --record signoff/acq_top.toml`` on the final database of run top-14, with the pending list of ``af6e880``, beside ``make clock-tree``, ``gray-buses``, ``flat-timing``, ``vt-share``, ``xprop``, ``scan-shift-top`` and ``power-ratio``. It read the pending rows of run top-13; the rows under which nothing failed any more (gatesim, rtl, power, ir and the trunk's drc rule) were then taken out, and the rows of the new misses put in (``signoff/pending``). It took 5,074 s and ended ``SIGNOFF FAIL`` (20 checks pass). Groups as the run reported them:
+``signoff run -j 11 --record signoff/acq_top.toml`` on the final database of run top-14, with the pending list of ``af6e880``, beside ``make clock-tree``, ``gray-buses``, ``flat-timing``, ``vt-share``, ``xprop``, ``scan-shift-top`` and ``power-ratio``. It read the pending rows of run top-13; the rows under which nothing failed any more (gatesim, rtl, power, ir and the trunk's drc rule) were then taken out, and the rows of the new misses put in (``signoff/pending``); a second run of the parasitics, slack, electrical and clocks groups with that list (``7361966``) read each of them ``OPEN``, with the same figures. It took 5,074 s and ended ``SIGNOFF FAIL`` (20 checks pass). Groups as the run reported them:
 
 .. code-block:: none
 
